@@ -116,10 +116,12 @@ goes low, the partly assembled block and any block waiting for its sweep are
 discarded, and a sweep in progress stops at once unless it is a dump sweep
 whose strobe edge (2.6) is at or before edge X. Such a dump sweep runs to its
 last tap, and all its dump words are sent. ``sts_running`` goes low at edge
-S + T + 4 after such a dump (the edge after its last word), or at edge X + 1
-when no dump sweep runs. From the next edge on the channel is idle and
-captures again at the first edge at which ``cfg_enable`` is sampled high. A
-sample accepted at edge X itself is discarded.
+S + T + 4 (the edge after the last word) when the last dump word of a dump
+with S <= X is driven from edge X or later, and at edge X + 1 otherwise. The
+channel is idle from the edge at which ``sts_running`` goes low, and captures
+again at the first later edge at which ``cfg_enable`` is sampled high, so the
+earliest new capture is edge X + 2. A sample accepted at edge X itself is
+discarded.
 
 2.4 Blocks and the sample handshake
 -----------------------------------
@@ -131,7 +133,7 @@ low from edge a_b until the strobe edge S_b of that block's sweep and high
 again from edge S_b, so a sample can next be accepted at edge S_b + 1. Outside
 these windows a running channel holds ``smp_ready`` high. ``sts_stall`` is
 high in the cycle after each edge at which ``smp_valid`` is high and
-``smp_ready`` is low while the channel is running.
+``smp_ready`` is low while ``sts_running`` is high.
 
 2.5 Epochs and intervals
 ------------------------
@@ -139,7 +141,9 @@ high in the cycle after each edge at which ``smp_valid`` is high and
 Epochs are counted from the opening epoch, which is number 0. An epoch flag on
 an accepted sample is ignored (no restart of the code, no count, and a pulse
 on ``sts_epoch_skip``) when an earlier sample of the same block carried a
-counted epoch. An interval ends at its K-th counted epoch, which is also the
+counted epoch. ``sts_epoch_skip`` is high in the cycle after each edge that
+accepts a sample whose epoch flag is ignored (a sample accepted at edge X
+gives no pulse). An interval ends at its K-th counted epoch, which is also the
 opening epoch (number 0) of the next interval. The block that holds that epoch
 is the dump block of the interval, and the epoch's index in that block is e.
 For every other block e is taken as 0 for the split below. A missing epoch
