@@ -294,7 +294,8 @@ Otherwise W is unchanged.
 A frame holds taps F to F+63 (the window) of 32 consecutive dumps (periods 0
 to 31) of one channel, as ``I16`` and ``Q16``. At capture of a channel's
 configuration its period count is cleared and W is set to 0. The window F of a
-frame is the value of W when the first word of its period-0 dump arrives. A
+frame is the value of W after the mode reports of all earlier dumps of the
+run have been formed (0 for the first frame after capture). A
 dump whose first word arrives while the channel's previous frame is complete
 but not yet wholly read by the FFT is not written; it is counted as a skip and
 the period count does not advance. After period 31 has been written the frame
@@ -418,14 +419,17 @@ Offset     Name         Type   Reset        Fields and errors
                                             at or above the degree
 +0x0C      SCALE        RW     0            4:0 DSHIFT, 12:8 PSHIFT, 20:16 FSHIFT
 +0x10      THRESHOLD    RW     0            15:0 mode threshold
-+0x14      DUMPS        RO     0            15:0 dumps sent since capture or reset
++0x14      DUMPS        RO     0            15:0 dumps sent since capture or reset,
+                                            modulo 2^16
 +0x18      EVENTS       RO     0            7:0 refused samples, 15:8 ignored epochs,
                                             23:16 dumps not written to the corner
                                             turn (each saturates at 255)
 =========  ===========  =====  ===========  ================================================
 
 Writes to any register of channel c's block while ENABLE bit c is 1 end with
-an error. Writes to RO registers end with an error. RUNNING is the
+an error. Writes to RO registers end with an error. Bits outside the fields
+are ignored on write and read as 0, and the range checks apply to the fields
+only. An address whose bits 1:0 are not zero is unmapped. RUNNING is the
 synchronized level of each partition's ``sts_running``. Counts (DROPS, DUMPS,
 EVENTS) are kept on ``clk`` and cleared by a core reset or, for a
 channel's own counts, at its capture. Each count steps by at most one per
@@ -454,9 +458,11 @@ cycles.
 
 Each ENABLE bit crosses to ``clk`` through a two-flop synchronizer. The
 partition of channel c sees ``cfg_enable`` high only when the synchronized bit
-is high and the top holds no work of the channel's earlier run: a profile,
-mode report or frame still in progress or waiting. It sees ``cfg_enable`` low
-at the cycle after the synchronized bit falls. The configuration written over
+is high, its own ``sts_running`` has fallen since the last disable, and the
+top holds no work of the channel's earlier run: a profile or mode report in
+the top or its staging slots, or a complete frame waiting for or in the FFT.
+A partly filled frame is discarded at the next capture. The partition sees
+``cfg_enable`` low at the cycle after the synchronized bit falls. The configuration written over
 APB is stable from the ENABLE write until the bit is cleared, and the shortest
 time from clearing ENABLE to the next completed configuration write (two
 ``pclk`` cycles, 40 ns) is longer than the synchronizer's worst delay (three

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ssc_chan #(
-    parameter int BLOCK_SAMPLES = 48
+    parameter int BLOCK_SAMPLES = 32
 ) (
     input  logic        clk,
     input  logic        rst_n,

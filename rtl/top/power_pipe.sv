@@ -1,0 +1,95 @@
+// ============================================================================
+// power_pipe.sv : pipelined I^2 + Q^2 with shift and saturation
+// ============================================================================
+
+module power_pipe #(
+    parameter int TAG_WIDTH = 2
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 test_enable,
+    input  logic                 in_valid,
+    input  logic [TAG_WIDTH-1:0] in_tag,
+    input  logic [15:0]          in_re,
+    input  logic [15:0]          in_im,
+    input  logic [4:0]           in_shift,
+    output logic                 out_valid,
+    output logic [TAG_WIDTH-1:0] out_tag,
+    output logic [15:0]          out_power,
+    output logic                 active
+);
+
+    logic                 square_valid;
+    logic                 sum_valid;
+    logic [TAG_WIDTH-1:0] square_tag;
+    logic [TAG_WIDTH-1:0] sum_tag;
+    logic [4:0]           square_shift;
+    logic [4:0]           sum_shift;
+    logic [31:0]          square_re;
+    logic [31:0]          square_im;
+    logic [31:0]          sum;
+    logic [31:0]          shifted;
+    logic                 square_clk;
+    logic                 sum_clk;
+    logic                 power_clk;
+
+    // Valid chain
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            square_valid <= 1'b0;
+            sum_valid    <= 1'b0;
+            out_valid    <= 1'b0;
+        end else begin
+            square_valid <= in_valid;
+            sum_valid    <= square_valid;
+            out_valid    <= sum_valid;
+        end
+    end
+
+    clock_gate u_square_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (test_enable),
+        .gclk        (square_clk)
+    );
+
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (square_valid),
+        .test_enable (test_enable),
+        .gclk        (sum_clk)
+    );
+
+    clock_gate u_power_gate (
+        .clk         (clk),
+        .enable      (sum_valid),
+        .test_enable (test_enable),
+        .gclk        (power_clk)
+    );
+
+    // No reset in the three data stages: each is read only with its valid.
+    // A square of at most 2^30 fits 32 bits, and so does the sum.
+    always_ff @(posedge square_clk) begin
+        square_re    <= 32'($signed(in_re) * $signed(in_re));
+        square_im    <= 32'($signed(in_im) * $signed(in_im));
+        square_tag   <= in_tag;
+        square_shift <= in_shift;
+    end
+
+    always_ff @(posedge sum_clk) begin
+        sum       <= square_re + square_im;
+        sum_tag   <= square_tag;
+        sum_shift <= square_shift;
+    end
+
+    // Shift and saturate
+    assign shifted = sum >> sum_shift;
+
+    always_ff @(posedge power_clk) begin
+        out_power <= (shifted[31:16] != 16'd0) ? 16'hFFFF : shifted[15:0];
+        out_tag   <= sum_tag;
+    end
+
+    assign active = square_valid || sum_valid || out_valid;
+
+endmodule

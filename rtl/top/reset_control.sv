@@ -1,0 +1,62 @@
+// ============================================================================
+// reset_control.sv : reset synchronizers and partition reset pipeline
+// ============================================================================
+
+module reset_control (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       pclk,
+    input  logic       presetn,
+    input  logic       test_mode,
+    output logic       core_rst_n,
+    output logic [3:0] chan_rst_n,
+    output logic       apb_rst_n
+);
+
+    logic       core_meta;
+    logic       core_sync;
+    logic       core_stage;
+    logic [3:0] chan_stage;
+    logic       apb_meta;
+    logic       apb_sync;
+
+    // Core synchronizer and release stage
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            core_meta <= 1'b0;
+            core_sync <= 1'b0;
+        end else begin
+            core_meta <= 1'b1;
+            core_sync <= core_meta;
+        end
+    end
+
+    // The top and the four partitions leave reset at the same edge, one flop
+    // each so that every reset tree starts from its own driver.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            core_stage <= 1'b0;
+            chan_stage <= 4'b0;
+        end else begin
+            core_stage <= core_sync;
+            chan_stage <= {4{core_sync}};
+        end
+    end
+
+    // APB synchronizer
+    always_ff @(posedge pclk or negedge presetn) begin
+        if (!presetn) begin
+            apb_meta <= 1'b0;
+            apb_sync <= 1'b0;
+        end else begin
+            apb_meta <= 1'b1;
+            apb_sync <= apb_meta;
+        end
+    end
+
+    // Test bypass
+    assign core_rst_n = test_mode ? rst_n : core_stage;
+    assign chan_rst_n = test_mode ? {4{rst_n}} : chan_stage;
+    assign apb_rst_n  = test_mode ? presetn : apb_sync;
+
+endmodule
