@@ -41,6 +41,7 @@ module sweep_sequencer (
     logic       stopping;
     logic       run_state;
     logic       dump_busy;
+    logic [1:0] dumps_open;
     logic [9:0] last_tap;
     logic [9:0] tap;
     logic       tap_last;
@@ -129,16 +130,20 @@ module sweep_sequencer (
         end
     end
 
-    // Open until the last dump word is loaded
+    // Dumps open until their last word is loaded
+    // Two dump sweeps can overlap by the pipeline depth when dump blocks
+    // follow each other, so the open dumps are counted.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dump_busy <= 1'b0;
-        end else if (strobe & assembly_dump) begin
-            dump_busy <= 1'b1;
-        end else if (dump_next & tag3_last) begin
-            dump_busy <= 1'b0;
+            dumps_open <= '0;
+        end else if ((strobe & assembly_dump) & ~(dump_next & tag3_last)) begin
+            dumps_open <= dumps_open + 2'd1;
+        end else if (~(strobe & assembly_dump) & (dump_next & tag3_last)) begin
+            dumps_open <= dumps_open - 2'd1;
         end
     end
+
+    assign dump_busy = (dumps_open != 2'd0);
 
     // ------------------------------------------------------------------------
     // Pipeline tags

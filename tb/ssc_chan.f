@@ -1,0 +1,13 @@
+// ============================================================================
+// ssc_chan.f : file list of the channel partition testbench
+// ============================================================================
+// RTL modules are found by file name in their folders, one module a file.
++define+FUNCTIONAL
++libext+.sv
+-y rtl/lib
+-y rtl/chan
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+tb/models/sg13g2_slgcp_1.sv
+rtl/chan/ssc_chan.sv
+tb/ssc_chan_tb.sv
