@@ -1,0 +1,165 @@
+# ============================================================================
+# Makefile : kit copy, synthesis, simulation and early sign-off
+# ============================================================================
+
+SHELL  := /bin/bash
+PYTHON ?= python3
+
+BUILD       := build
+KIT_DIR     := $(BUILD)/kit
+SYNTH_DIR   ?= $(BUILD)/synth
+SIM_DIR     ?= $(BUILD)/sim
+EQUIV_DIR   ?= $(BUILD)/equiv
+SIGNOFF_DIR ?= $(BUILD)/signoff
+
+.DEFAULT_GOAL := all
+.SECONDARY:
+.PHONY: all kit synth synth-chan synth-top sim sim-chan sim-top equiv equiv-chan equiv-top \
+        check-withdrawn early early-chan early-top FORCE
+
+comma := ,
+space := $(eval) $(eval)
+
+include tools/tools.mk
+
+# Content stamps: $(call stamp,FILES,WORDS) rewrites $@ only when the content
+# of the files or the words change, and a stage depends on its stamp alone.
+stamp = @$(PYTHON) flow/stamp.py $@ $(foreach word,$(2),--words '$(word)') $(1)
+
+# A list of design.json, with its patterns expanded; a name that matches
+# nothing stays, so that its stage fails.
+json_list = $(foreach name,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(1) $(2)),$(or $(wildcard $(name)),$(name)))
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+# Run-time copy of the kit and the layout platform without the withdrawn
+# two-port SRAM. Synthesis, layout and sign-off read this copy.
+KIT_STAMP    := $(KIT_DIR)/kit.sha256
+KIT_REFS     := $(KIT_DIR)/ihp-sg13g2/libs.ref
+KIT_PLATFORM := $(KIT_DIR)/platform
+KIT_CELLS    := $(KIT_REFS)/sg13g2_stdcell
+KIT_SRAMS    := $(KIT_REFS)/sg13g2_sram
+
+KIT_TECH_LEF      := $(KIT_CELLS)/lef/sg13g2_tech.lef
+KIT_CELL_LEF      := $(KIT_CELLS)/lef/sg13g2_stdcell.lef
+KIT_CELL_GDS      := $(KIT_CELLS)/gds/sg13g2_stdcell.gds
+KIT_CELL_CDL      := $(KIT_CELLS)/cdl/sg13g2_stdcell.cdl
+KIT_CELL_LIB_SLOW := $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_CELL_LIB_TYP  := $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+KIT_CELL_LIB_FAST := $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+SRAM          := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LEF      := $(KIT_SRAMS)/lef/$(SRAM).lef
+SRAM_GDS      := $(KIT_SRAMS)/gds/$(SRAM).gds
+SRAM_LIB_SLOW := $(KIT_SRAMS)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_TYP  := $(KIT_SRAMS)/lib/$(SRAM)_typ_1p20V_25C.lib
+SRAM_LIB_FAST := $(KIT_SRAMS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+kit: $(KIT_STAMP)
+
+$(KIT_STAMP): FORCE
+	@$(PYTHON) flow/make_kit.py $(KIT_DIR)
+
+check-withdrawn: $(KIT_STAMP)
+	@$(PYTHON) flow/check_withdrawn.py $(KIT_DIR) \
+	    $(wildcard $(SYNTH_DIR)/*.v $(BUILD)/*/final.def $(BUILD)/*/final.gds)
+	@$(PYTHON) tests/check_withdrawn_test.py
+
+# ----------------------------------------------------------------------------
+# Designs
+# ----------------------------------------------------------------------------
+
+RTL_ssc_chan        := $(call json_list,designs/ssc_chan.json,files)
+BLACKBOXES_ssc_chan :=
+RESETS_ssc_chan     := rst_n
+SDC_ssc_chan        := constraints/ssc_chan_func.sdc
+LIBS_ssc_chan       := $(KIT_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+LEFS_ssc_chan       := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF)
+CLOCKS_ssc_chan     := clk
+
+# The partition stays a black box at the top, with its ports from its RTL.
+RTL_lokrum_ssc        := $(call json_list,designs/lokrum_ssc.json,files)
+BLACKBOXES_lokrum_ssc := ssc_chan
+RESETS_lokrum_ssc     := rst_n presetn
+SDC_lokrum_ssc        := constraints/lokrum_ssc_func.sdc
+LIBS_lokrum_ssc       := $(KIT_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+LEFS_lokrum_ssc       := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF)
+CLOCKS_lokrum_ssc     := clk pclk
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: synth-chan synth-top
+synth-chan: $(SYNTH_DIR)/ssc_chan.v
+synth-top: $(SYNTH_DIR)/lokrum_ssc.v
+
+$(SYNTH_DIR)/%.stamp: $(KIT_STAMP) FORCE
+	$(call stamp,$(KIT_STAMP) $(SYNTH_SCRIPTS) $(RTL_$*) $(SDC_$*),\
+	    $(subst $(space),_,$(SYNTH_VERSION)) top=$* boxes=$(subst $(space),$(comma),$(BLACKBOXES_$*)) resets=$(subst $(space),$(comma),$(RESETS_$*)) \
+	    $(LIBS_$*) $(LEFS_$*))
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+sim: sim-chan sim-top
+sim-chan: $(SIM_DIR)/ssc_chan.log
+sim-top: $(SIM_DIR)/lokrum_ssc.log
+
+BENCH_LIST_ssc_chan   := tb/ssc_chan.f
+BENCH_TOP_ssc_chan    := ssc_chan_tb
+BENCH_LIST_lokrum_ssc := tb/lokrum_ssc.f
+BENCH_TOP_lokrum_ssc  := lokrum_ssc_tb
+
+$(SIM_DIR)/%.stamp: $(KIT_STAMP) FORCE
+	$(call stamp,--list $(BENCH_LIST_$*) $(wildcard tests/cases/* model/*.py),\
+	    $(subst $(space),_,$(SIM_VERSION)) top=$(BENCH_TOP_$*) $(SIM_PLUSARGS) seed=$(SIM_SEED))
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+equiv: equiv-chan equiv-top
+equiv-chan: $(EQUIV_DIR)/ssc_chan.pass
+equiv-top: $(EQUIV_DIR)/lokrum_ssc.pass
+
+$(EQUIV_DIR)/%.stamp: $(SYNTH_DIR)/%.v FORCE
+	$(call stamp,$(SYNTH_DIR)/$*.v $(RTL_$*) tools/tools.mk,$(subst $(space),_,$(EQUIV_VERSION)))
+
+# ----------------------------------------------------------------------------
+# Early sign-off
+# ----------------------------------------------------------------------------
+
+# Constraints and exceptions judged on the synthesized netlists
+early: early-chan early-top
+early-chan: $(SIGNOFF_DIR)/ssc_chan.early.done
+early-top: $(SIGNOFF_DIR)/lokrum_ssc.early.done
+
+# The top's run reads the partition's views once the layout has written them.
+EARLY_INPUTS_lokrum_ssc = $(wildcard $(BUILD)/ssc_chan/views/*)
+SIGNOFF_VERSION := $(shell signoff --version 2>&1 | head -1)
+
+$(SIGNOFF_DIR)/%.early.stamp: $(SYNTH_DIR)/%.v FORCE
+	$(call stamp,$(SYNTH_DIR)/$*.v signoff/$*.toml signoff/$*.limits.toml designs/$*.json \
+	    $(wildcard constraints/$*_*.sdc signoff/pending) $(EARLY_INPUTS_$*),$(subst $(space),_,$(SIGNOFF_VERSION)))
+
+$(SIGNOFF_DIR)/%.early.done: $(SIGNOFF_DIR)/%.early.stamp
+	@signoff run signoff/$*.toml --early $(SYNTH_DIR)/$*.v --out $(SIGNOFF_DIR)/$*.early -j $(THREADS)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The layout starts from the synthesized netlists.
+ssc_chan_NETLIST   := $(SYNTH_DIR)/ssc_chan.v
+lokrum_ssc_NETLIST := $(SYNTH_DIR)/lokrum_ssc.v
+
+-include flow/flow.mk
+
+all: kit synth sim equiv check-withdrawn early $(LAYOUT_GOALS)
+
+FORCE:

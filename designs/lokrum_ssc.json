@@ -1,0 +1,31 @@
+{
+  "top": "lokrum_ssc",
+  "files": [
+    "rtl/lib/*.sv",
+    "rtl/chan/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.8125, "target_ns": 7.8125},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lokrum_ssc_tb",
+    "files": ["tb/lokrum_ssc_tb.sv"],
+    "inc": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/top_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "ssc_chan"],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": ["constraints/lokrum_ssc_func.sdc"]
+  },
+  "goal": {"figure": "bench_sample_rate_ksps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
