@@ -1,0 +1,117 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan review and their fixes
+.. ============================================================================
+
+========================
+Lokrum-SSC design review
+========================
+
+1. Review of the plan
+=====================
+
+The architecture plan was reviewed before any design work. The review worked
+concrete cases by hand from the requirements and the plan, and nothing was
+run then. Each finding was shown with its failing case and accepted. Its fix
+is part of the Lokrum-SSC specification (spec) or interface datasheet
+(interface), cited by section, and the run named last covers the case. The
+findings are listed in Table 1.
+
+.. list-table:: Table 1. Findings of the review.
+   :header-rows: 1
+   :widths: 7 38 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With whole-packet reports, the four profiles of one sustained-workload dump cannot leave together. While one 128-beat profile holds the link, the other channels produce 384 beats (49 kbit) with no macro or flop space to hold them.
+     - high
+     - Reports interleaved beat by beat with self-describing beats, two staging slots per source, drops counted and flagged, no source stalled, every report ended with ``axis_tlast`` (interface 3.6, 3.7).
+     - ``lokrum_ssc`` bench run test=workload (four channels dumping together, no drop), test=backpressure (``axis_tready`` low longer than a dump)
+   * - DR-2
+     - Intervals closed at block boundaries are 7 or 8 blocks at M = 32. A 7-block dump integrates 112 of 127 chips (-1.2 dB, sidelobes near -20 dB), and the FFT sees an uneven time grid.
+     - high
+     - Interval ends at the K-th epoch, and the block holding it is swept once with a sum before and a sum after the epoch (spec 2.2, interface 2.7).
+     - ``ssc_chan`` bench run test=epochs (epoch at index 0, 1, M/2 and M-1, compared with a direct correlation over K periods)
+   * - DR-3
+     - Tap 0 needs M/2+1 = 17 chips at M = 32, but a degree-7 state holds 7. Stepping for the rest costs at least 10 cycles a block, and ``smp_ready`` falls within three blocks.
+     - high
+     - Chips shifted into a chip register as the samples arrive, the backward generator used only for earlier chips (spec 2.1).
+     - ``ssc_chan`` bench run test=degrees (degrees 7 to 12 at full rate, ``tap_stalls`` 0), test=workload
+   * - DR-4
+     - With pins on the side facing the top, about 120 nets of P0 and P3 must cross a 30 um channel that offers about 75 usable Metal2 and Metal4 tracks.
+     - high
+     - Pins on the north edge at the pin corner, opening into the corridor, width on the 0.48 um Metal2 grid (spec 8.2).
+     - top-level global route without overflow, floorplan check of pin sides
+   * - DR-5
+     - The first interval after reset or enable dumps unwritten memory. Gate simulation fills it at random, so the first dump and the next window differ from run to run.
+     - medium
+     - A channel waits for its first epoch, and the opening block writes fresh and sends no dump (interface 2.3).
+     - ``ssc_chan`` bench run test=resets and test=enable (RTL and netlist, random and all-ones memory), ``lokrum_ssc`` bench run test=reenable
+   * - DR-6
+     - Toggle handshakes fail when one domain is reset alone. An APB reset after an even number of writes leaves the channel running with ENABLE read as 0, a core reset after an odd number replays the last write, and a write during reset is reported failed and applied later.
+     - medium
+     - Configuration on ``pclk``, ENABLE crossing as a synchronized level, capture on its rise and after a core reset, writes to an enabled channel failed (spec 6.1, interface 3.9).
+     - ``lokrum_ssc`` bench run test=resets (each reset alone, in each cycle of the crossing, access in the first cycle after), test=apb
+   * - DR-7
+     - With a 127-chip code and T = 1,024 each path peaks four times, so three paths give two distinct modes, and a window placed at an alias near tap 1,018 runs past tap 1,023.
+     - medium
+     - Modes searched and the window placed over taps 0 to min(T, 2L)-1 only (interface 3.3).
+     - ``lokrum_ssc`` bench run test=window (both ends of the range), test=workload (three paths, three modes)
+   * - DR-8
+     - The ``smp*`` budget gave the partition 4.0 ns of the 7.8125 - 3.5 - 0.25 = 4.06 ns, leaving the top 62 ps for a port buffer and strip wire that need 0.3 to 0.5 ns.
+     - medium
+     - Top 1.0 ns, partition ``smp_*`` input and output delays 4.5 ns (spec 10).
+     - flat timing on every ``smp*`` path at the slow corner
+   * - DR-9
+     - The dump latency could not be measured, because the strobe was an internal event that the bench cannot see and netlists rename.
+     - medium
+     - Strobe defined on port events (interface 2.6), computed by the bench, internal bound checked by an RTL assertion (spec 4.3).
+     - ``ssc_chan`` bench run test=workload (``dump_latency_cycles`` at most 7 on RTL and netlists)
+   * - DR-10
+     - The heights did not add up, 25 + 1,140 + 140 = 1,305 um against a 1,280 um die.
+     - low
+     - Corridor of 115 um, which still holds about 130 nets each way in about 30 um of tracks (spec 8.1).
+     - floorplan check (outline derived, sum checked)
+   * - DR-11
+     - Allowing only even T narrowed the required range without need, since an odd T costs one idle cycle a block and T+1 is at most 1,024.
+     - low
+     - Any T from 64 to 1,024 (spec 4.1, interface 2.6).
+     - ``ssc_chan`` bench run test=taps (T = 65 and 1,023 at full rate, bank assertions on)
+
+2. Second reading
+=================
+
+A second reading of the plan found the five cases of Table 2, each entered
+because it held for the plan as written.
+
+.. list-table:: Table 2. Cases of the second reading.
+   :header-rows: 1
+   :widths: 7 38 35 20
+
+   * - ID
+     - Failing case
+     - Disposition
+     - Covered by
+   * - R2-1
+     - Re-enabling a channel during its last dump changed the configuration under that dump.
+     - Fixed. Capture waits until the channel is idle and the top holds no work of the old run (interface 2.3, 3.9).
+     - ``ssc_chan`` bench run test=enable, ``lokrum_ssc`` bench run test=reenable
+   * - R2-2
+     - The first interval was correlated with unaligned chips when its epoch fell inside a block.
+     - Fixed. After capture, samples are accepted and discarded until the first epoch, which starts block 0 (interface 2.3).
+     - ``ssc_chan`` bench run test=enable, test=epochs
+   * - R2-3
+     - The beat carrying ``axis_tlast`` could itself be dropped.
+     - Fixed. A third staging slot takes only a report's last beat, and later reports are dropped whole while it is occupied (interface 3.7).
+     - ``lokrum_ssc`` bench run test=backpressure
+   * - R2-4
+     - After a re-enable the Doppler window could lie outside the new tap range.
+     - Fixed. Capture clears the period count and sets the window to taps 0 to 63 (interface 3.4).
+     - ``lokrum_ssc`` bench run test=reenable
+   * - R2-5
+     - Gray-coded counts could change several bits at once, after a core reset or where one counter served several sources.
+     - Fixed. Each count crossing to ``pclk`` steps by at most one per cycle: drops of all sources are first collected in a pending count on ``clk`` that feeds one Gray counter, and the APB copy is updated only when two successive samples agree (interface 3.8).
+     - ``lokrum_ssc`` bench run test=counts
