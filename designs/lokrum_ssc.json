@@ -16,7 +16,8 @@
     "top": "lokrum_ssc_tb",
     "files": ["tb/lokrum_ssc_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases"],
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=apb", "+test=core_reset", "+test=apb_reset", "+test=both_resets", "+test=enable_sweep", "+test=reenable"]
   },
   "spec": "doc/specification.rst",
   "model": "model/top_model.py",

@@ -259,7 +259,7 @@ apb_pwrite         in     1       APB write
 apb_paddr          in     12      APB byte address
 apb_pwdata         in     32      APB write data
 apb_prdata         out    32      APB read data
-apb_pready         out    1       APB ready (always high out of reset)
+apb_pready         out    1       APB ready (see 3.8)
 apb_pslverr        out    1       APB error
 scan_en            in     1       scan shift enable
 test_mode          in     1       test mode
@@ -397,7 +397,10 @@ its content until it is taken.
 -----------------
 
 All registers are 32 bits wide. ``apb_pready`` is high out of reset, so every
-transfer takes the two APB cycles. A transfer listed as an error in Table 7
+transfer takes the two APB cycles. It is low while ``presetn`` or its
+synchronized copy is low, so a transfer whose setup phase falls in the two
+``pclk`` cycles after ``presetn`` rises waits one access cycle and is then
+carried out. A transfer listed as an error in Table 7
 ends with ``apb_pslverr`` high and changes nothing. Reads of unmapped
 addresses return 0 with an error. During ``presetn`` low no transfer is
 accepted.
@@ -448,8 +451,11 @@ bypassed.
 
 A core reset alone clears the partitions, the data path and the counts, ends
 any report at once (a report that was under way is not completed) and leaves
-the APB registers as they are. Two to four cycles after the reset ends, every
-channel whose ENABLE bit is set captures its configuration again. No sample
+the APB registers as they are. Every channel whose ENABLE bit is set captures
+its configuration again at the latest at edge 7, counting from edge 0, the
+first ``clk`` edge at which ``rst_n`` is sampled high: two edges for the reset
+synchronizer, two for the ENABLE synchronizer, which the core reset clears,
+one for the top's enable register and one for the capture. No sample
 is accepted while ``rst_n`` or its synchronized copy is low.
 
 An APB reset alone returns the registers to their reset values, which clears

@@ -275,7 +275,10 @@ module apb_registers (
     logic        write_now;
     logic        unused_write_bits;
 
-    assign setup_phase    = apb_psel && !apb_penable;
+    // A transfer whose setup phase fell in the synchronized reset is answered
+    // one access cycle late: ready is low out of reset, so the access phase
+    // waits and is then taken as its setup.
+    assign setup_phase    = apb_psel && (!apb_penable || !apb_pready);
     assign access_phase   = apb_psel && apb_penable;
     assign aligned        = (apb_paddr[1:0] == 2'b00);
     assign global_block   = (apb_paddr[11:4] == 8'h00);

@@ -1,0 +1,1567 @@
+// ============================================================================
+// lokrum_ssc_tb.sv : self-checking testbench of the correlator top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module lokrum_ssc_tb;
+
+    // ------------------------------------------------------------------------
+    // Sizes and codes
+    // ------------------------------------------------------------------------
+
+    localparam int CHANNELS      = 4;
+    localparam int SOURCES       = 3;
+    localparam int CASE_WORDS    = 1 << 17;
+    localparam int MAX_SEGMENTS  = 4;
+    localparam int MAX_REPORTS   = 4096;
+    localparam int MAX_CHIPS     = 4096;
+    localparam int MAX_TIMELINE  = 1024;
+
+    // Inputs change this long after the clock edge. The design loads some
+    // registers from its ports through clock gates, and a change at the
+    // edge itself would race with those gated clocks in a zero-delay run.
+    localparam real DRIVE_NS = 1.0;
+
+    localparam logic [31:0] CASE_MAGIC = 32'h4C4B5443;
+    localparam logic [31:0] END_MAGIC  = 32'h454E4443;
+    localparam logic [31:0] ID_VALUE   = 32'h4C4B5301;
+
+    localparam logic [11:0] ADDRESS_ID      = 12'h000;
+    localparam logic [11:0] ADDRESS_ENABLE  = 12'h004;
+    localparam logic [11:0] ADDRESS_RUNNING = 12'h008;
+    localparam logic [11:0] ADDRESS_DROPS   = 12'h00C;
+
+    localparam int OFFSET_TAPS      = 'h00;
+    localparam int OFFSET_PERIODS   = 'h04;
+    localparam int OFFSET_CODE      = 'h08;
+    localparam int OFFSET_SCALE     = 'h0C;
+    localparam int OFFSET_THRESHOLD = 'h10;
+    localparam int OFFSET_DUMPS     = 'h14;
+    localparam int OFFSET_EVENTS    = 'h18;
+
+    // segment record fields
+    localparam int FIELD_GAP     = 5;
+    localparam int FIELD_DUMPS   = 6;
+    localparam int FIELD_IGNORED = 7;
+    localparam int FIELD_SKIPS   = 8;
+    localparam int FIELD_PERIODS = 9;
+    localparam int FIELD_FIRST   = 10;
+
+    // expectation requests
+    localparam int SWITCH_NOW  = 0;
+    localparam int SWITCH_LAZY = 1;
+    localparam int CLOSE_ENDED = 2;
+
+    // A count that has been still this long must read back exactly. It
+    // covers two clk cycles to the count, the Gray synchronizer, the
+    // agreement stage and the read register.
+    localparam real COUNT_LAG_NS = 200.0;
+
+    // ------------------------------------------------------------------------
+    // Clocks and resets
+    // ------------------------------------------------------------------------
+
+    real period_ns;
+    logic clk = 1'b0;
+    logic pclk = 1'b0;
+    logic rst_n;
+    logic presetn;
+    int   cycle = 0;
+    bit   reset_seen = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 7.8125;
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    initial forever #10.0 pclk = ~pclk;
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    // ------------------------------------------------------------------------
+    // Design under test
+    // ------------------------------------------------------------------------
+
+    logic         smp_valid [CHANNELS] = '{default: 1'b0};
+    logic [11:0]  smp_i     [CHANNELS] = '{default: 12'd0};
+    logic [11:0]  smp_q     [CHANNELS] = '{default: 12'd0};
+    logic         smp_epoch [CHANNELS] = '{default: 1'b0};
+    logic         smp_ready [CHANNELS];
+
+    logic         axis_tvalid;
+    logic         axis_tready = 1'b0;
+    logic [127:0] axis_tdata;
+    logic         axis_tlast;
+    logic [1:0]   axis_tid;
+    logic [1:0]   axis_tdest;
+    logic [31:0]  axis_tuser;
+
+    logic         apb_psel = 1'b0;
+    logic         apb_penable = 1'b0;
+    logic         apb_pwrite = 1'b0;
+    logic [11:0]  apb_paddr = '0;
+    logic [31:0]  apb_pwdata = '0;
+    logic [31:0]  apb_prdata;
+    logic         apb_pready;
+    logic         apb_pslverr;
+
+    logic [23:0]  scan_out;
+
+    lokrum_ssc dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .pclk        (pclk),
+        .presetn     (presetn),
+        .smp0_valid  (smp_valid[0]),
+        .smp0_ready  (smp_ready[0]),
+        .smp0_i      (smp_i[0]),
+        .smp0_q      (smp_q[0]),
+        .smp0_epoch  (smp_epoch[0]),
+        .smp1_valid  (smp_valid[1]),
+        .smp1_ready  (smp_ready[1]),
+        .smp1_i      (smp_i[1]),
+        .smp1_q      (smp_q[1]),
+        .smp1_epoch  (smp_epoch[1]),
+        .smp2_valid  (smp_valid[2]),
+        .smp2_ready  (smp_ready[2]),
+        .smp2_i      (smp_i[2]),
+        .smp2_q      (smp_q[2]),
+        .smp2_epoch  (smp_epoch[2]),
+        .smp3_valid  (smp_valid[3]),
+        .smp3_ready  (smp_ready[3]),
+        .smp3_i      (smp_i[3]),
+        .smp3_q      (smp_q[3]),
+        .smp3_epoch  (smp_epoch[3]),
+        .axis_tvalid (axis_tvalid),
+        .axis_tready (axis_tready),
+        .axis_tdata  (axis_tdata),
+        .axis_tlast  (axis_tlast),
+        .axis_tid    (axis_tid),
+        .axis_tdest  (axis_tdest),
+        .axis_tuser  (axis_tuser),
+        .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
+        .apb_pwrite  (apb_pwrite),
+        .apb_paddr   (apb_paddr),
+        .apb_pwdata  (apb_pwdata),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr),
+        .scan_en     (1'b0),
+        .test_mode   (1'b0),
+        .scan_in     (24'd0),
+        .scan_out    (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Case file
+    // ------------------------------------------------------------------------
+
+    logic [31:0] case_mem [0:CASE_WORDS-1];
+    string       test_name;
+
+    int apb_count;
+    int segment_count [CHANNELS];
+    int segment_base  [CHANNELS][MAX_SEGMENTS];
+    int report_first  [CHANNELS][MAX_SEGMENTS][SOURCES];
+    int report_total  [CHANNELS][MAX_SEGMENTS][SOURCES];
+    int report_offset [MAX_REPORTS];
+    int report_count;
+    bit case_ok;
+
+    function automatic int seg_word(int channel, int segment, int field);
+        return int'(case_mem[segment_base[channel][segment] + field]);
+    endfunction
+
+    function automatic int rep_beats(int report);
+        return int'(case_mem[report_offset[report]][31:16]);
+    endfunction
+
+    function automatic bit rep_digest(int report);
+        return case_mem[report_offset[report]][4];
+    endfunction
+
+    function automatic int rep_number(int report);
+        return int'(case_mem[report_offset[report] + 1][15:0]);
+    endfunction
+
+    function automatic int rep_window(int report);
+        return int'(case_mem[report_offset[report] + 1][25:16]);
+    endfunction
+
+    function automatic logic [31:0] rep_word(int report, int position);
+        return case_mem[report_offset[report] + 2 + position];
+    endfunction
+
+    task automatic load_case();
+        string path;
+        int    pointer;
+        int    periods;
+        int    reports;
+        int    kind;
+
+        path = {"tests/cases/top_", test_name, ".hex"};
+        for (int word = 0; word < CASE_WORDS; word++)
+            case_mem[word] = '0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            segment_count[channel] = 0;
+            for (int segment = 0; segment < MAX_SEGMENTS; segment++)
+                for (int source = 0; source < SOURCES; source++) begin
+                    report_first[channel][segment][source] = 0;
+                    report_total[channel][segment][source] = 0;
+                end
+        end
+        $readmemh(path, case_mem);
+        case_ok = 1'b0;
+        report_count = 0;
+        if (case_mem[0] !== CASE_MAGIC) begin
+            $display("ERROR: %s is missing or not a case file", path);
+            return;
+        end
+
+        apb_count = int'(case_mem[1]);
+        pointer = 2 + 5 * apb_count;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            segment_count[channel] = int'(case_mem[pointer]);
+            pointer++;
+            if (segment_count[channel] > MAX_SEGMENTS) begin
+                $display("ERROR: %s holds more segments than the bench takes", path);
+                return;
+            end
+            for (int segment = 0; segment < segment_count[channel]; segment++) begin
+                segment_base[channel][segment] = pointer;
+                periods = int'(case_mem[pointer + FIELD_PERIODS]);
+                pointer += FIELD_FIRST;
+                for (int period = 0; period < periods; period++)
+                    pointer += 2 + 2 * int'(case_mem[pointer][23:16]);
+                reports = int'(case_mem[pointer]);
+                pointer++;
+                for (int source = 0; source < SOURCES; source++) begin
+                    report_first[channel][segment][source] = report_count;
+                    report_total[channel][segment][source] = 0;
+                end
+                if (report_count + reports > MAX_REPORTS || pointer > CASE_WORDS - 1000) begin
+                    $display("ERROR: %s is larger than the bench takes", path);
+                    return;
+                end
+                for (int report = 0; report < reports; report++) begin
+                    kind = int'(case_mem[pointer][3:0]);
+                    if (report_total[channel][segment][kind] == 0)
+                        report_first[channel][segment][kind] = report_count;
+                    report_total[channel][segment][kind]++;
+                    report_offset[report_count] = pointer;
+                    report_count++;
+                    pointer += 2 + (case_mem[pointer][4] ? 1 : int'(case_mem[pointer][31:16]));
+                end
+            end
+        end
+
+        if (case_mem[pointer] !== END_MAGIC) begin
+            $display("ERROR: %s does not end where its records say", path);
+            return;
+        end
+        case_ok = 1'b1;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Errors
+    // ------------------------------------------------------------------------
+
+    int errors_main = 0;
+    int errors_source = 0;
+    int errors_sink = 0;
+
+    task automatic note(input string message);
+        $display("cycle %0d: %s", cycle, message);
+    endtask
+
+    task automatic fail(input string message);
+        errors_main++;
+        if (errors_main <= 30)
+            $display("ERROR: cycle %0d: %s", cycle, message);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sample sources
+    // ------------------------------------------------------------------------
+
+    // requests from the test sequence
+    int  source_request     [CHANNELS] = '{default: 0};
+    int  source_request_seg [CHANNELS];
+    bit  source_request_run [CHANNELS];
+    bit  source_request_now [CHANNELS];
+
+    // source state, owned by the source process
+    int  source_taken       [CHANNELS] = '{default: 0};
+    bit  source_on          [CHANNELS] = '{default: 1'b0};
+    bit  source_waiting     [CHANNELS];
+    bit  source_done        [CHANNELS] = '{default: 1'b1};
+    int  source_seg         [CHANNELS];
+    int  source_period      [CHANNELS];
+    int  source_pointer     [CHANNELS];
+    int  source_index       [CHANNELS];
+    int  source_hold        [CHANNELS];
+    int  source_length      [CHANNELS];
+    bit  chips              [CHANNELS][MAX_CHIPS];
+
+    // measurements
+    bit  counting           [CHANNELS] = '{default: 1'b0};
+    int  refused            [CHANNELS] = '{default: 0};
+    int  accepted           [CHANNELS] = '{default: 0};
+    int  first_accept       [CHANNELS];
+    int  last_accept        [CHANNELS];
+    int  input_stalls = 0;
+    int  since_release = 0;
+    int  ready_rise         [CHANNELS] = '{default: -1};
+
+    // refused-sample count as the design must hold it
+    real timeline_time      [CHANNELS][MAX_TIMELINE];
+    int  timeline_value     [CHANNELS][MAX_TIMELINE];
+    int  timeline_count     [CHANNELS] = '{default: 0};
+
+    logic        valid_reg [CHANNELS] = '{default: 1'b0};
+    logic [11:0] i_reg     [CHANNELS] = '{default: 12'd0};
+    logic [11:0] q_reg     [CHANNELS] = '{default: 12'd0};
+    logic        epoch_reg [CHANNELS] = '{default: 1'b0};
+
+    function automatic void timeline_add(int channel, int value);
+        if (timeline_count[channel] < MAX_TIMELINE) begin
+            timeline_time[channel][timeline_count[channel]] = $realtime;
+            timeline_value[channel][timeline_count[channel]] = value;
+            timeline_count[channel]++;
+        end
+    endfunction
+
+    function automatic void build_chips(int channel, int segment);
+        logic [31:0] code;
+        logic [11:0] state;
+        logic [11:0] poly;
+        logic [11:0] mask;
+        int          degree;
+
+        code = case_mem[segment_base[channel][segment] + 2];
+        poly = code[11:0];
+        state = code[23:12];
+        degree = int'(code[27:24]);
+        mask = 12'((1 << degree) - 1);
+        for (int chip = 0; chip < int'(mask); chip++) begin
+            chips[channel][chip] = state[0];
+            state = (state >> 1) | (12'(^(state & poly & mask)) << (degree - 1));
+        end
+        source_length[channel] = 2 * int'(mask);
+    endfunction
+
+    task automatic present(int channel);
+        logic [31:0] header;
+        int          rays;
+        int          position;
+        int          delay;
+        int          sum_i;
+        int          sum_q;
+        logic [31:0] ray;
+
+        header = case_mem[source_pointer[channel]];
+        rays = int'(header[23:16]);
+        sum_i = 0;
+        sum_q = 0;
+        for (int number = 0; number < rays; number++) begin
+            delay = int'(case_mem[source_pointer[channel] + 2 + 2 * number]);
+            ray = case_mem[source_pointer[channel] + 3 + 2 * number];
+            position = source_index[channel] - delay;
+            if (position < 0)
+                position += source_length[channel];
+            if (chips[channel][position >> 1]) begin
+                sum_i -= int'($signed(ray[31:16]));
+                sum_q -= int'($signed(ray[15:0]));
+            end else begin
+                sum_i += int'($signed(ray[31:16]));
+                sum_q += int'($signed(ray[15:0]));
+            end
+        end
+        valid_reg[channel] = 1'b1;
+        i_reg[channel] = sum_i[11:0];
+        q_reg[channel] = sum_q[11:0];
+        epoch_reg[channel] = source_index[channel] == 0
+                              || (source_index[channel] == 1 && header[24]);
+    endtask
+
+    function automatic void advance(int channel);
+        int samples;
+        int rays;
+
+        samples = int'(case_mem[source_pointer[channel]][15:0]);
+        source_hold[channel] = seg_word(channel, source_seg[channel], FIELD_GAP);
+        source_index[channel]++;
+        if (source_index[channel] < samples)
+            return;
+
+        rays = int'(case_mem[source_pointer[channel]][23:16]);
+        source_pointer[channel] += 2 + 2 * rays;
+        source_period[channel]++;
+        source_index[channel] = 0;
+        if (source_period[channel] >= seg_word(channel, source_seg[channel], FIELD_PERIODS))
+            source_done[channel] = 1'b1;
+        else
+            source_hold[channel] += int'(case_mem[source_pointer[channel] + 1]);
+    endfunction
+
+    always @(posedge clk) begin
+        if (!reset_seen)
+            since_release = 0;
+        else if (!rst_n)
+            since_release = 0;
+        else if (since_release < 1000000)
+            since_release++;
+
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+
+            // reset checks
+            if (reset_seen && (!rst_n || since_release <= 2) && smp_ready[channel] === 1'b1) begin
+                errors_source++;
+                $display("ERROR: cycle %0d: smp%0d_ready high while the core reset is not yet released",
+                         cycle, channel);
+            end
+            if (rst_n && since_release > 2 && $isunknown(smp_ready[channel])) begin
+                errors_source++;
+                $display("ERROR: cycle %0d: smp%0d_ready unknown", cycle, channel);
+            end
+            if (!rst_n)
+                ready_rise[channel] = -1;
+            else if (ready_rise[channel] < 0 && smp_ready[channel] === 1'b1)
+                ready_rise[channel] = since_release;
+
+            // handshake at this edge
+            if (valid_reg[channel] === 1'b1 && smp_ready[channel] === 1'b1) begin
+                accepted[channel]++;
+                if (accepted[channel] == 1)
+                    first_accept[channel] = cycle;
+                last_accept[channel] = cycle;
+            end
+            if (valid_reg[channel] === 1'b1 && smp_ready[channel] !== 1'b1) begin
+                input_stalls++;
+                if (counting[channel] && rst_n) begin
+                    refused[channel]++;
+                    if (refused[channel] <= 255)
+                        timeline_add(channel, refused[channel]);
+                end
+            end
+            if (smp_ready[channel] === 1'b1 && source_on[channel])
+                counting[channel] = 1'b1;
+
+            // requests
+            if (source_request[channel] != source_taken[channel]) begin
+                source_taken[channel] = source_request[channel];
+                valid_reg[channel] = 1'b0;
+                source_on[channel] = source_request_run[channel];
+                if (source_on[channel]) begin
+                    source_seg[channel] = source_request_seg[channel];
+                    build_chips(channel, source_seg[channel]);
+                    source_pointer[channel] = segment_base[channel][source_seg[channel]] + FIELD_FIRST;
+                    source_period[channel] = 0;
+                    source_index[channel] = 0;
+                    source_hold[channel] = 0;
+                    source_done[channel] = 1'b0;
+                    source_waiting[channel] = !source_request_now[channel];
+                    counting[channel] = 1'b0;
+                    refused[channel] = 0;
+                    accepted[channel] = 0;
+                    timeline_add(channel, 0);
+                    if (source_request_now[channel])
+                        present(channel);
+                end
+                continue;
+            end
+
+            if (!source_on[channel] || source_done[channel]) begin
+                valid_reg[channel] = 1'b0;
+                continue;
+            end
+
+            // next offer
+            if (valid_reg[channel] === 1'b1 && smp_ready[channel] === 1'b1) begin
+                advance(channel);
+                if (source_done[channel] || source_hold[channel] > 0)
+                    valid_reg[channel] = 1'b0;
+                else
+                    present(channel);
+            end else if (valid_reg[channel] !== 1'b1) begin
+                if (source_waiting[channel]) begin
+                    if (smp_ready[channel] === 1'b1) begin
+                        source_waiting[channel] = 1'b0;
+                        present(channel);
+                    end
+                end else if (source_hold[channel] > 1) begin
+                    source_hold[channel]--;
+                end else begin
+                    source_hold[channel] = 0;
+                    present(channel);
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Result stream sink
+    // ------------------------------------------------------------------------
+
+    // requests from the test sequence
+    int  sink_request = 0;
+    int  sink_taken = 0;
+    logic [3:0] sink_request_mask;
+    int  sink_request_seg;
+    int  sink_request_mode;
+    bit  sink_request_clear;
+
+    bit  drops_allowed = 1'b0;
+    int  ready_density = 16;
+    bit  ready_low = 1'b0;
+
+    // expectation state, owned by the sink process
+    int          newest_seg   [CHANNELS] = '{default: 0};
+    int          list_seg     [CHANNELS][SOURCES] = '{default: '{default: 0}};
+    int          list_pointer [CHANNELS][SOURCES] = '{default: '{default: 0}};
+    bit          list_closed  [CHANNELS][SOURCES] = '{default: '{default: 1'b0}};
+    bit          report_open  [CHANNELS][SOURCES] = '{default: '{default: 1'b0}};
+    int          last_position[CHANNELS][SOURCES];
+    int          beats_got    [CHANNELS][SOURCES];
+    logic [31:0] digest       [CHANNELS][SOURCES];
+    bit          last_whole   [CHANNELS][SOURCES] = '{default: '{default: 1'b0}};
+    int          missing_beats = 0;
+    int          loss_flags = 0;
+    int          beats_taken = 0;
+    int          map_beats_seen = 0;
+    int          last_beat_cycle = 0;
+    int          profile_latest [CHANNELS] = '{default: -1};
+
+    logic [15:0]  ready_lfsr = 16'hACE1;
+    logic         ready_reg = 1'b0;
+
+    // pins follow the source and sink registers after the drive delay
+    always @(posedge clk) begin
+        #(DRIVE_NS);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            smp_valid[channel] = valid_reg[channel];
+            smp_i[channel]     = i_reg[channel];
+            smp_q[channel]     = q_reg[channel];
+            smp_epoch[channel] = epoch_reg[channel];
+        end
+        axis_tready = ready_reg;
+    end
+
+    bit           held = 1'b0;
+    logic [127:0] held_data;
+    logic [31:0]  held_user;
+    logic [1:0]   held_id;
+    logic [1:0]   held_dest;
+    logic         held_last;
+
+    function automatic logic [31:0] beat_hash(logic [127:0] data);
+        logic [31:0] value;
+        value = 32'h811C9DC5;
+        for (int word = 0; word < 4; word++) begin
+            value = (value ^ data[32 * word +: 32]) * 32'h01000193;
+            value = value ^ (value >> 15);
+        end
+        return value;
+    endfunction
+
+    function automatic logic [31:0] digest_step(logic [31:0] value, logic [31:0] hash);
+        logic [31:0] next;
+        next = (value ^ hash) * 32'h9E3779B1;
+        return next ^ (next >> 16);
+    endfunction
+
+    function automatic int beat_position(int source, int index);
+        int tap;
+        int first_bin;
+        case (source)
+            0: return (index % 8 == 0) ? index / 8 : -1;
+            2: return (index == 0) ? 0 : (index == 4) ? 1 : -1;
+            default: begin
+                tap = index >> 5;
+                first_bin = index & 31;
+                if (first_bin % 8 != 0)
+                    return -1;
+                return (tap >> 1) * 8 + (first_bin >> 3) * 2 + (tap & 1);
+            end
+        endcase
+    endfunction
+
+    function automatic void sink_fail(string message);
+        errors_sink++;
+        if (errors_sink <= 30)
+            $display("ERROR: cycle %0d: %s", cycle, message);
+    endfunction
+
+    function automatic void reset_list(int channel, int source, int segment);
+        list_seg[channel][source] = segment;
+        list_pointer[channel][source] = 0;
+        list_closed[channel][source] = 1'b0;
+        report_open[channel][source] = 1'b0;
+        last_whole[channel][source] = 1'b0;
+    endfunction
+
+    function automatic void take_beat(logic [1:0] id, logic [1:0] dest, logic [127:0] data,
+                                      logic [31:0] user, logic last);
+        int    channel;
+        int    source;
+        int    segment;
+        int    report;
+        int    number;
+        int    position;
+        int    beats;
+        bit    loss;
+        string where;
+
+        channel = int'(id);
+        source = int'(dest);
+        number = int'(user[28:21]);
+        beats_taken++;
+        last_beat_cycle = cycle;
+        where = $sformatf("beat tid %0d tdest %0d report %0d index %0d", channel, source,
+                          number, user[10:0]);
+        if (source > 2) begin
+            sink_fail({where, ": tdest out of range"});
+            return;
+        end
+        if (source == 0)
+            profile_latest[channel] = number;
+        if (source == 1)
+            map_beats_seen++;
+
+        // follow the newest segment once the older list is finished
+        segment = list_seg[channel][source];
+        if (!report_open[channel][source] && segment < newest_seg[channel]
+            && (list_closed[channel][source]
+                || list_pointer[channel][source] >= report_total[channel][segment][source])) begin
+            reset_list(channel, source, newest_seg[channel]);
+            segment = newest_seg[channel];
+        end
+
+        // find the report
+        if (!report_open[channel][source]) begin
+            while (list_pointer[channel][source] < report_total[channel][segment][source]) begin
+                report = report_first[channel][segment][source] + list_pointer[channel][source];
+                if (rep_number(report) % 256 == number)
+                    break;
+                if (!drops_allowed)
+                    sink_fail($sformatf("%s: report %0d never arrived", where, rep_number(report)));
+                missing_beats += rep_beats(report);
+                list_pointer[channel][source]++;
+            end
+            if (list_pointer[channel][source] >= report_total[channel][segment][source]) begin
+                sink_fail({where, ": no such report expected"});
+                return;
+            end
+            report_open[channel][source] = 1'b1;
+            last_position[channel][source] = -1;
+            beats_got[channel][source] = 0;
+            digest[channel][source] = '0;
+        end
+        report = report_first[channel][segment][source] + list_pointer[channel][source];
+        beats = rep_beats(report);
+        if (rep_number(report) % 256 != number) begin
+            sink_fail($sformatf("%s: report %0d not ended", where, rep_number(report)));
+            return;
+        end
+
+        // beat position and description
+        position = beat_position(source, int'(user[10:0]));
+        if (position < 0 || position >= beats) begin
+            sink_fail({where, ": index not in the report"});
+            return;
+        end
+        if (position <= last_position[channel][source]
+            || (!drops_allowed && position != last_position[channel][source] + 1))
+            sink_fail($sformatf("%s: follows position %0d", where, last_position[channel][source]));
+        if (int'(user[20:11]) != (source == 1 ? rep_window(report) : 0))
+            sink_fail($sformatf("%s: window %0d, expected %0d", where, user[20:11],
+                                source == 1 ? rep_window(report) : 0));
+        if (user[29] != (position == 0))
+            sink_fail({where, ": first-beat flag wrong"});
+        if (user[31])
+            sink_fail({where, ": tuser bit 31 set"});
+        if (last != (position == beats - 1))
+            sink_fail($sformatf("%s: tlast %0d at position %0d of %0d", where, last, position, beats));
+        loss = beats_got[channel][source] + 1 < beats;
+        if (user[30] != (last && loss))
+            sink_fail($sformatf("%s: loss flag %0d, %0d of %0d beats delivered", where, user[30],
+                                beats_got[channel][source] + 1, beats));
+        if (user[30])
+            loss_flags++;
+
+        // content
+        if (rep_digest(report))
+            digest[channel][source] = digest_step(digest[channel][source], beat_hash(data));
+        else if (beat_hash(data) !== rep_word(report, position))
+            sink_fail($sformatf("%s: tdata %032h differs from the model", where, data));
+
+        beats_got[channel][source]++;
+        last_position[channel][source] = position;
+        if (last) begin
+            if (rep_digest(report) && digest[channel][source] !== rep_word(report, 0))
+                sink_fail($sformatf("%s: report content differs from the model (digest %08h, expected %08h)",
+                                    where, digest[channel][source], rep_word(report, 0)));
+            missing_beats += beats - beats_got[channel][source];
+            last_whole[channel][source] = beats_got[channel][source] == beats;
+            report_open[channel][source] = 1'b0;
+            list_pointer[channel][source]++;
+        end
+    endfunction
+
+    always @(posedge clk) begin
+
+        // requests
+        if (sink_request != sink_taken) begin
+            sink_taken = sink_request;
+            if (sink_request_clear)
+                missing_beats = 0;
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                if (!sink_request_mask[channel])
+                    continue;
+                newest_seg[channel] = sink_request_seg;
+                profile_latest[channel] = -1;
+                for (int source = 0; source < SOURCES; source++) begin
+                    if (sink_request_mode == CLOSE_ENDED) begin
+                        if (report_open[channel][source])
+                            sink_fail($sformatf("channel %0d: a report of tdest %0d was never ended",
+                                                channel, source));
+                        report_open[channel][source] = 1'b0;
+                        list_closed[channel][source] = 1'b1;
+                    end
+                    if (sink_request_mode == SWITCH_NOW)
+                        reset_list(channel, source, sink_request_seg);
+                end
+            end
+        end
+
+        // bus rules
+        if (reset_seen && !rst_n && axis_tvalid === 1'b1)
+            sink_fail("axis_tvalid high during the core reset");
+        if (reset_seen && rst_n && $isunknown(axis_tvalid))
+            sink_fail("axis_tvalid unknown");
+        if (held && rst_n) begin
+            if (axis_tvalid !== 1'b1 || axis_tdata !== held_data || axis_tuser !== held_user
+                || axis_tid !== held_id || axis_tdest !== held_dest || axis_tlast !== held_last)
+                sink_fail("a beat changed or vanished before it was taken");
+        end
+
+        if (reset_seen && rst_n && axis_tvalid === 1'b1 && axis_tready)
+            take_beat(axis_tid, axis_tdest, axis_tdata, axis_tuser, axis_tlast);
+
+        held = reset_seen && rst_n && axis_tvalid === 1'b1 && !axis_tready;
+        held_data = axis_tdata;
+        held_user = axis_tuser;
+        held_id = axis_tid;
+        held_dest = axis_tdest;
+        held_last = axis_tlast;
+
+        // ready pattern
+        ready_lfsr = {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
+        ready_reg = !ready_low && int'(ready_lfsr[3:0]) < ready_density;
+    end
+
+    // ------------------------------------------------------------------------
+    // Requests to the source and sink processes
+    // ------------------------------------------------------------------------
+
+    task automatic expect_segments(logic [3:0] mask, int segment, int mode,
+                                   bit clear_missing = 1'b0);
+        @(negedge clk);
+        sink_request_mask = mask;
+        sink_request_seg = segment;
+        sink_request_mode = mode;
+        sink_request_clear = clear_missing;
+        sink_request++;
+        while (sink_taken != sink_request)
+            @(negedge clk);
+    endtask
+
+    function automatic bit sources_taken(logic [3:0] mask);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            if (mask[channel] && source_taken[channel] != source_request[channel])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    task automatic start_sources(logic [3:0] mask, int segment, bit offer_now = 1'b0);
+        @(negedge clk);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            if (mask[channel]) begin
+                source_request_seg[channel] = segment;
+                source_request_run[channel] = 1'b1;
+                source_request_now[channel] = offer_now;
+                source_request[channel]++;
+            end
+        while (!sources_taken(mask))
+            @(negedge clk);
+    endtask
+
+    task automatic stop_sources(logic [3:0] mask);
+        @(negedge clk);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            if (mask[channel]) begin
+                source_request_run[channel] = 1'b0;
+                source_request[channel]++;
+            end
+        while (!sources_taken(mask))
+            @(negedge clk);
+    endtask
+
+    task automatic start_segments(logic [3:0] mask, int segment, int mode);
+        expect_segments(mask, segment, mode);
+        start_sources(mask, segment);
+    endtask
+    // ------------------------------------------------------------------------
+    // APB master
+    // ------------------------------------------------------------------------
+
+    // transfers of concurrent steps are served in the order they asked
+    int apb_ticket = 0;
+    int apb_serving = 0;
+    int apb_presetn_edges = 0;
+    int errors_apb = 0;
+
+    always @(posedge pclk) begin
+        if (!presetn)
+            apb_presetn_edges <= 0;
+        else if (apb_presetn_edges < 1000)
+            apb_presetn_edges <= apb_presetn_edges + 1;
+        if (reset_seen && presetn && apb_presetn_edges >= 4 && apb_pready !== 1'b1) begin
+            errors_apb <= errors_apb + 1;
+            $display("ERROR: %0t ns: apb_pready low out of reset", $realtime);
+        end
+    end
+
+    // Drives one transfer. The setup phase starts after the next pclk edge,
+    // or at once with start_now, which the reset runs use to place a
+    // transfer in the first cycle after presetn rises. keep_select leaves
+    // psel high for a back-to-back transfer that follows.
+    task automatic apb_transfer(input bit write, input logic [11:0] address,
+                                input logic [31:0] wdata, output logic [31:0] rdata,
+                                output bit error, input bit back_to_back = 1'b0,
+                                input bit start_now = 1'b0, input bit keep_select = 1'b0);
+        int waits;
+        int ticket;
+        ticket = apb_ticket;
+        apb_ticket++;
+        while (apb_serving != ticket)
+            @(posedge pclk);
+        if (!back_to_back && !start_now)
+            @(posedge pclk);
+        if (!start_now)
+            #(DRIVE_NS);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = address;
+        apb_pwdata = write ? wdata : 32'hA5A5_5A5A;
+        @(posedge pclk);
+        #(DRIVE_NS);
+        apb_penable = 1'b1;
+        waits = 0;
+        do begin
+            @(posedge pclk);
+            waits++;
+        end while (apb_pready !== 1'b1 && waits < 50);
+        if (waits >= 50)
+            fail($sformatf("APB transfer to %03h never completed", address));
+        rdata = apb_prdata;
+        error = apb_pslverr === 1'b1;
+        if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata)))
+            fail($sformatf("APB transfer to %03h returned unknown bits", address));
+        if (!keep_select) begin
+            #(DRIVE_NS);
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+        end
+        apb_serving++;
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] data,
+                             input bit expect_error = 1'b0, input bit start_now = 1'b0);
+        logic [31:0] unused;
+        bit          error;
+        apb_transfer(1'b1, address, data, unused, error, 1'b0, start_now);
+        if (error != expect_error)
+            fail($sformatf("APB write %08h to %03h: pslverr %0d, expected %0d", data, address,
+                           error, expect_error));
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+        bit error;
+        apb_transfer(1'b0, address, 32'h0, data, error);
+        if (error)
+            fail($sformatf("APB read of %03h ended with pslverr", address));
+    endtask
+
+    task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected,
+                              input logic [31:0] mask = 32'hFFFF_FFFF);
+        logic [31:0] data;
+        apb_read(address, data);
+        if ((data & mask) !== (expected & mask))
+            fail($sformatf("APB read of %03h: %08h, expected %08h", address, data & mask,
+                           expected & mask));
+    endtask
+
+    function automatic logic [11:0] channel_address(int channel, int offset);
+        return 12'(32'h100 + 32'h20 * channel + offset);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    real core_reset_time = -1.0;
+
+    // Resets are asserted between edges and held for exactly two cycles of
+    // their own clock, the specified minimum.
+    task automatic core_reset_pulse();
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        core_reset_time = $realtime;
+        #(period_ns * 2.0);
+        rst_n = 1'b1;
+    endtask
+
+    // Core reset in mid-traffic. The sources move to the next segment while
+    // the reset is low, so its first sample is offered through the reset
+    // and in the first cycle after it.
+    task automatic core_reset_restart(int segment, bit with_apb_reset);
+        @(posedge pclk);
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        if (with_apb_reset)
+            presetn = 1'b0;
+        core_reset_time = $realtime;
+        fork
+            begin
+                #(period_ns * 2.0);
+                rst_n = 1'b1;
+            end
+            if (with_apb_reset) begin
+                #40.0;
+                presetn = 1'b1;
+                apb_write(channel_address(0, OFFSET_TAPS), seg_word(0, segment, 0), 1'b0, 1'b1);
+            end
+            start_sources(4'hF, segment, 1'b1);
+        join
+        expect_segments(4'hF, segment, SWITCH_NOW, 1'b1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test steps
+    // ------------------------------------------------------------------------
+
+    logic [3:0] enable_mask = '0;
+
+    task automatic configure(int channel, int segment);
+        apb_write(channel_address(channel, OFFSET_TAPS), seg_word(channel, segment, 0));
+        apb_write(channel_address(channel, OFFSET_PERIODS), seg_word(channel, segment, 1));
+        apb_write(channel_address(channel, OFFSET_CODE), seg_word(channel, segment, 2));
+        apb_write(channel_address(channel, OFFSET_SCALE), seg_word(channel, segment, 3));
+        apb_write(channel_address(channel, OFFSET_THRESHOLD), seg_word(channel, segment, 4));
+    endtask
+
+    task automatic expect_configuration(int channel, int segment);
+        apb_expect(channel_address(channel, OFFSET_TAPS), seg_word(channel, segment, 0));
+        apb_expect(channel_address(channel, OFFSET_PERIODS), seg_word(channel, segment, 1));
+        apb_expect(channel_address(channel, OFFSET_CODE), seg_word(channel, segment, 2));
+        apb_expect(channel_address(channel, OFFSET_SCALE), seg_word(channel, segment, 3));
+        apb_expect(channel_address(channel, OFFSET_THRESHOLD), seg_word(channel, segment, 4));
+    endtask
+
+    task automatic change_enable(logic [3:0] clear_bits, logic [3:0] set_bits);
+        enable_mask = (enable_mask & ~clear_bits) | set_bits;
+        apb_write(ADDRESS_ENABLE, 32'(enable_mask));
+    endtask
+
+    function automatic bit lists_done(int channel, int segment);
+        for (int source = 0; source < SOURCES; source++) begin
+            if (report_open[channel][source])
+                return 1'b0;
+            if (list_seg[channel][source] == segment) begin
+                if (list_pointer[channel][source] < report_total[channel][segment][source])
+                    return 1'b0;
+            end else if (report_total[channel][segment][source] > 0) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // Waits until every channel of the mask has sent its stimulus and its
+    // expected reports. Where drops are allowed, a stream that has been
+    // quiet for a while after the stimulus ends the wait too.
+    task automatic wait_segments(logic [3:0] mask, int limit);
+        int start;
+        bit done;
+        start = cycle;
+        do begin
+            repeat (16) @(negedge clk);
+            done = 1'b1;
+            for (int channel = 0; channel < CHANNELS; channel++)
+                if (mask[channel]) begin
+                    if (!source_done[channel])
+                        done = 1'b0;
+                    else if (!lists_done(channel, newest_seg[channel])
+                             && !(drops_allowed && cycle - last_beat_cycle > 20000))
+                        done = 1'b0;
+                end
+        end while (!done && cycle - start < limit);
+        if (!done) begin
+            fail($sformatf("segments of channels %b not finished after %0d cycles", mask, limit));
+            show_state();
+        end
+        for (int channel = 0; channel < CHANNELS; channel++)
+            if (mask[channel])
+                note($sformatf("channel %0d: segment %0d ended, %0d samples taken, %0d refused",
+                               channel, newest_seg[channel], accepted[channel], refused[channel]));
+    endtask
+
+    task automatic wait_quiet(int cycles);
+        do @(negedge clk);
+        while (cycle - last_beat_cycle < cycles);
+    endtask
+
+    int missing_unstarted = 0;
+
+    // Reports that never started count as dropped. Then the channel's
+    // counts are checked against the case.
+    task automatic finish_segment(int channel, int segment, bit check_counts = 1'b1);
+        logic [31:0] events;
+        logic [31:0] dumps;
+        int          expected_refused;
+        int          report;
+
+        for (int source = 0; source < SOURCES; source++) begin
+            if (report_open[channel][source])
+                fail($sformatf("channel %0d: report of tdest %0d not ended", channel, source));
+            if (list_seg[channel][source] != segment && report_total[channel][segment][source] > 0)
+                fail($sformatf("channel %0d: no report of tdest %0d arrived", channel, source));
+            else if (list_seg[channel][source] == segment)
+                for (int pointer = list_pointer[channel][source];
+                     pointer < report_total[channel][segment][source]; pointer++) begin
+                    report = report_first[channel][segment][source] + pointer;
+                    if (!drops_allowed)
+                        fail($sformatf("channel %0d: report %0d of tdest %0d missing", channel,
+                                       rep_number(report), source));
+                    missing_unstarted += rep_beats(report);
+                end
+        end
+        if (!check_counts)
+            return;
+
+        apb_read(channel_address(channel, OFFSET_DUMPS), dumps);
+        apb_read(channel_address(channel, OFFSET_EVENTS), events);
+        expected_refused = refused[channel] > 255 ? 255 : refused[channel];
+        if (dumps !== 32'(seg_word(channel, segment, FIELD_DUMPS) & 16'hFFFF))
+            fail($sformatf("channel %0d: DUMPS %0d, expected %0d", channel, dumps,
+                           seg_word(channel, segment, FIELD_DUMPS)));
+        if (events[7:0] !== 8'(expected_refused))
+            fail($sformatf("channel %0d: EVENTS refused %0d, counted %0d", channel, events[7:0],
+                           expected_refused));
+        if (events[15:8] !== 8'(seg_word(channel, segment, FIELD_IGNORED)))
+            fail($sformatf("channel %0d: EVENTS ignored epochs %0d, expected %0d", channel,
+                           events[15:8], seg_word(channel, segment, FIELD_IGNORED)));
+        if (events[23:16] !== 8'(seg_word(channel, segment, FIELD_SKIPS)))
+            fail($sformatf("channel %0d: EVENTS skipped dumps %0d, expected %0d", channel,
+                           events[23:16], seg_word(channel, segment, FIELD_SKIPS)));
+        if (events[31:24] !== 8'h00)
+            fail($sformatf("channel %0d: EVENTS bits 31:24 set", channel));
+    endtask
+
+    task automatic expect_drops(int expected);
+        apb_expect(ADDRESS_DROPS, 32'(expected & 16'hFFFF));
+    endtask
+
+    task automatic wait_profile(int channel, int number);
+        while (profile_latest[channel] < number)
+            @(negedge clk);
+    endtask
+
+    task automatic expect_ready(logic [3:0] mask, int limit);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            if (mask[channel] && (ready_rise[channel] < 0 || ready_rise[channel] > limit))
+                fail($sformatf("smp%0d_ready rose at edge %0d after the core reset, limit %0d",
+                               channel, ready_rise[channel], limit));
+    endtask
+
+    task automatic expect_disabled(int cycles, string reason);
+        repeat (cycles) begin
+            @(posedge clk);
+            for (int channel = 0; channel < CHANNELS; channel++)
+                if (smp_ready[channel] !== 1'b0)
+                    fail($sformatf("smp%0d_ready high %s", channel, reason));
+        end
+    endtask
+
+    // The APB copy of a count follows only while two pclk samples agree, so
+    // it may lag a burst of steps by much more than the synchronizer. A read
+    // must return a value that the count held since its last clear and no
+    // less than the previous read. Once the count has been still for a
+    // while, the read must show it.
+    task automatic check_refused_read(int channel, int value, int previous, real previous_time,
+                                      real start, real finish);
+        int  first;
+        int  last_value;
+        real last_time;
+        bit  found;
+        bit  cleared;
+        first = 0;
+        for (int entry = 0; entry < timeline_count[channel]; entry++)
+            if (timeline_value[channel][entry] == 0 && timeline_time[channel][entry] <= start - COUNT_LAG_NS)
+                first = entry;
+        found = 1'b0;
+        cleared = 1'b0;
+        last_value = 0;
+        last_time = 0.0;
+        for (int entry = first; entry < timeline_count[channel]; entry++)
+            if (timeline_time[channel][entry] <= finish) begin
+                if (timeline_value[channel][entry] == value)
+                    found = 1'b1;
+                if (timeline_value[channel][entry] == 0
+                    && timeline_time[channel][entry] > previous_time - COUNT_LAG_NS)
+                    cleared = 1'b1;
+                last_value = timeline_value[channel][entry];
+                last_time = timeline_time[channel][entry];
+            end
+        if (!found)
+            fail($sformatf("EVENTS of channel %0d read %0d refused samples, a value the count did not hold",
+                           channel, value));
+        else if (value < previous && !cleared)
+            fail($sformatf("EVENTS of channel %0d fell from %0d to %0d", channel, previous, value));
+        else if (last_time <= start - COUNT_LAG_NS && value != last_value)
+            fail($sformatf("EVENTS of channel %0d read %0d, the count has held %0d since %0t",
+                           channel, value, last_value, last_time));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Runs
+    // ------------------------------------------------------------------------
+
+    task automatic run_workload();
+        int lowest;
+        int rate;
+
+        for (int channel = 0; channel < CHANNELS; channel++)
+            configure(channel, 0);
+        start_segments(4'hF, 0, SWITCH_NOW);
+        change_enable(4'h0, 4'hF);
+        wait_segments(4'hF, 400000);
+        wait_quiet(200);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            finish_segment(channel, 0);
+        expect_drops(0);
+
+        lowest = 0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            rate = 0;
+            if (accepted[channel] > 1)
+                rate = int'((longint'(accepted[channel]) - 1) * 128000
+                            / (longint'(last_accept[channel]) - longint'(first_accept[channel])));
+            if (channel == 0 || rate < lowest)
+                lowest = rate;
+        end
+        $display("FIGURE sample_rate_ksps %0d", lowest);
+        $display("FIGURE input_stalls %0d", input_stalls);
+    endtask
+
+    task automatic run_backpressure();
+        drops_allowed = 1'b1;
+        ready_density = 11;
+        for (int channel = 0; channel < CHANNELS; channel++)
+            configure(channel, 0);
+        start_segments(4'hF, 0, SWITCH_NOW);
+        change_enable(4'h0, 4'hF);
+
+        // held low across several dumps
+        wait_profile(0, 8);
+        ready_low = 1'b1;
+        repeat (3000) @(posedge clk);
+        ready_low = 1'b0;
+
+        // held low over the first maps, then open for the rest
+        while (map_beats_seen == 0)
+            @(negedge clk);
+        ready_low = 1'b1;
+        repeat (2500) @(posedge clk);
+        ready_density = 16;
+        ready_low = 1'b0;
+
+        wait_segments(4'hF, 200000);
+        wait_quiet(500);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            finish_segment(channel, 0);
+            if (!last_whole[channel][1])
+                fail($sformatf("channel %0d: last map not delivered whole", channel));
+        end
+        if (missing_beats == 0 || loss_flags == 0)
+            fail($sformatf("back-pressure dropped %0d beats and flagged %0d reports",
+                           missing_beats + missing_unstarted, loss_flags));
+        expect_drops(missing_beats + missing_unstarted);
+        $display("back-pressure: %0d beats dropped, %0d reports flagged",
+                 missing_beats + missing_unstarted, loss_flags);
+    endtask
+
+    task automatic run_apb();
+        int          pointer;
+        logic [31:0] operation;
+        logic [31:0] data;
+        bit          error;
+
+        for (int number = 0; number < apb_count; number++) begin
+            pointer = 2 + 5 * number;
+            operation = case_mem[pointer];
+            if (operation[1:0] == 2'd2) begin
+                #(real'(case_mem[pointer + 2]));
+                continue;
+            end
+            apb_transfer(!operation[0], case_mem[pointer + 1][11:0], case_mem[pointer + 2],
+                         data, error, operation[7], 1'b0,
+                         number + 1 < apb_count && case_mem[pointer + 5][7]
+                         && case_mem[pointer + 5][1:0] != 2'd2);
+            if (operation[5] && error != operation[4])
+                fail($sformatf("APB step %0d (%s %03h): pslverr %0d, expected %0d", number,
+                               operation[0] ? "read" : "write", case_mem[pointer + 1], error,
+                               operation[4]));
+            if (operation[6] && (data & case_mem[pointer + 4]) !== case_mem[pointer + 3])
+                fail($sformatf("APB step %0d (read %03h): %08h, expected %08h", number,
+                               case_mem[pointer + 1], data & case_mem[pointer + 4],
+                               case_mem[pointer + 3]));
+        end
+    endtask
+
+    // continuous count reads of the core reset run
+    bit reader_stop = 1'b0;
+    int reader_reads = 0;
+
+    task automatic read_counts_loop();
+        logic [31:0] data;
+        logic [31:0] last_dumps;
+        logic [31:0] last_drops;
+        bit          drops_cleared;
+        int          last_refused;
+        real         last_refused_time;
+        real         start;
+        real         finish;
+        last_dumps = '0;
+        last_drops = '0;
+        last_refused = 0;
+        last_refused_time = 0.0;
+        drops_cleared = 1'b0;
+        while (!reader_stop) begin
+            start = $realtime;
+            apb_read(channel_address(0, OFFSET_EVENTS), data);
+            finish = $realtime;
+            check_refused_read(0, int'(data[7:0]), last_refused, last_refused_time, start, finish);
+            last_refused = int'(data[7:0]);
+            last_refused_time = finish;
+
+            apb_read(channel_address(0, OFFSET_DUMPS), data);
+            if (data < last_dumps && !(core_reset_time > 0.0 && $realtime - core_reset_time < 2000.0))
+                fail($sformatf("DUMPS of channel 0 fell from %0d to %0d", last_dumps, data));
+            if (data > 32'(seg_word(0, 0, FIELD_DUMPS)))
+                fail($sformatf("DUMPS of channel 0 read %0d, more than were sent", data));
+            last_dumps = data;
+
+            apb_read(ADDRESS_DROPS, data);
+            if (core_reset_time > 0.0 && data == 0)
+                drops_cleared = 1'b1;
+            if (drops_cleared ? data != 0 : data < last_drops)
+                fail($sformatf("DROPS read %0d after %0d", data, last_drops));
+            last_drops = data;
+            reader_reads++;
+        end
+    endtask
+
+    task automatic run_core_reset();
+        logic [31:0] drops;
+
+        drops_allowed = 1'b1;
+        for (int channel = 0; channel < CHANNELS; channel++)
+            configure(channel, 0);
+        start_segments(4'hF, 0, SWITCH_NOW);
+        change_enable(4'h0, 4'hF);
+
+        fork
+            read_counts_loop();
+            begin
+                // drops first, then a core reset while they are counted
+                wait_profile(0, 3);
+                ready_low = 1'b1;
+                repeat (1500) @(posedge clk);
+                ready_low = 1'b0;
+                wait_profile(0, 7);
+                apb_read(ADDRESS_DROPS, drops);
+                if (drops == 0)
+                    fail("no drops counted before the core reset");
+
+                note($sformatf("core reset with DROPS at %0d", drops));
+                core_reset_restart(1, 1'b0);
+                drops_allowed = 1'b0;
+                repeat (8) @(posedge clk);
+                // capture by edge 7 of the datasheet, the 8th edge counted here
+                expect_ready(4'hF, 8);
+
+                wait_segments(4'hF, 100000);
+                wait_quiet(200);
+                reader_stop = 1'b1;
+            end
+        join
+
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            finish_segment(channel, 1);
+            expect_configuration(channel, 1);
+        end
+        apb_expect(ADDRESS_ENABLE, 32'hF);
+        apb_expect(ADDRESS_RUNNING, 32'hF);
+        expect_drops(0);
+        if (reader_reads < 50)
+            fail($sformatf("only %0d count reads", reader_reads));
+    endtask
+
+    task automatic run_apb_reset();
+        for (int channel = 0; channel < CHANNELS; channel++)
+            configure(channel, 0);
+        start_segments(4'hF, 0, SWITCH_NOW);
+        change_enable(4'h0, 4'hF);
+        wait_profile(0, 4);
+
+        // APB reset alone in mid-traffic, then a transfer in its first cycle
+        fork
+            begin
+                @(posedge pclk);
+                #6.0;
+                presetn = 1'b0;
+                #40.0;
+                presetn = 1'b1;
+                apb_write(channel_address(0, OFFSET_TAPS), seg_word(0, 1, 0), 1'b0, 1'b1);
+            end
+            begin
+                @(negedge presetn);
+                repeat (4) @(posedge clk);
+                expect_disabled(100, "after the APB reset");
+            end
+        join
+        enable_mask = '0;
+        stop_sources(4'hF);
+        wait_quiet(3000);
+        apb_expect(ADDRESS_RUNNING, 32'h0);
+        expect_segments(4'hF, 1, CLOSE_ENDED);
+
+        // reset values, apart from the write just after the reset
+        apb_expect(ADDRESS_ID, ID_VALUE);
+        apb_expect(ADDRESS_ENABLE, 32'h0);
+        apb_expect(channel_address(0, OFFSET_TAPS), seg_word(0, 1, 0));
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (channel > 0)
+                apb_expect(channel_address(channel, OFFSET_TAPS), 32'd1024);
+            apb_expect(channel_address(channel, OFFSET_PERIODS), 32'd1);
+            apb_expect(channel_address(channel, OFFSET_CODE), 32'h7001003);
+            apb_expect(channel_address(channel, OFFSET_SCALE), 32'h0);
+            apb_expect(channel_address(channel, OFFSET_THRESHOLD), 32'h0);
+        end
+
+        for (int channel = 0; channel < CHANNELS; channel++)
+            configure(channel, 1);
+        start_sources(4'hF, 1);
+        change_enable(4'h0, 4'hF);
+        wait_segments(4'hF, 100000);
+        wait_quiet(200);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            finish_segment(channel, 1);
+        expect_drops(0);
+    endtask
+
+    task automatic run_both_resets();
+        for (int channel = 0; channel < CHANNELS; channel++)
+            configure(channel, 0);
+        start_segments(4'hF, 0, SWITCH_NOW);
+        change_enable(4'h0, 4'hF);
+        wait_profile(0, 4);
+
+        core_reset_restart(1, 1'b1);
+        enable_mask = '0;
+
+        // nothing is enabled, so the offered samples wait
+        expect_disabled(200, "with every channel disabled");
+        apb_expect(ADDRESS_ENABLE, 32'h0);
+        apb_expect(ADDRESS_RUNNING, 32'h0);
+        apb_expect(ADDRESS_DROPS, 32'h0);
+        apb_expect(channel_address(0, OFFSET_TAPS), seg_word(0, 1, 0));
+        apb_expect(channel_address(1, OFFSET_TAPS), 32'd1024);
+
+        for (int channel = 0; channel < CHANNELS; channel++)
+            configure(channel, 1);
+        change_enable(4'h0, 4'hF);
+        wait_segments(4'hF, 100000);
+        wait_quiet(200);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            finish_segment(channel, 1);
+    endtask
+
+    task automatic run_enable_sweep();
+        for (int channel = 0; channel < CHANNELS; channel++)
+            configure(channel, 0);
+
+        for (int offset = 0; offset < 14; offset++) begin
+            start_segments(4'hF, 0, SWITCH_NOW);
+            fork
+                change_enable(4'h0, 4'hF);
+                begin
+                    @(posedge apb_psel);
+                    repeat (offset) @(posedge clk);
+                    core_reset_pulse();
+                end
+            join
+
+            // restart the stream in case a sample went in before the reset
+            start_segments(4'hF, 0, SWITCH_NOW);
+            wait_segments(4'hF, 20000);
+            wait_quiet(100);
+            for (int channel = 0; channel < CHANNELS; channel++)
+                finish_segment(channel, 0);
+
+            change_enable(4'hF, 4'h0);
+            repeat (50) @(posedge clk);
+            apb_expect(ADDRESS_RUNNING, 32'h0);
+            expect_disabled(1, "after disable");
+        end
+    endtask
+
+    task automatic run_reenable();
+        for (int channel = 0; channel < 3; channel++)
+            configure(channel, 0);
+        start_segments(4'h7, 0, SWITCH_NOW);
+        change_enable(4'h0, 4'h7);
+
+        fork
+            begin
+                // disable, reconfigure and enable while dump 3 is swept
+                wait_profile(0, 3);
+                stop_sources(4'h1);
+                change_enable(4'h1, 4'h0);
+                repeat (6) @(posedge clk);
+                if (smp_ready[0] !== 1'b0)
+                    fail("smp0_ready high after disable");
+                configure(0, 1);
+                expect_segments(4'h1, 1, SWITCH_LAZY);
+                change_enable(4'h0, 4'h1);
+                start_sources(4'h1, 1);
+            end
+            begin
+                // disable and enable while idle
+                wait_segments(4'h4, 100000);
+                wait_quiet(100);
+                finish_segment(2, 0);
+                change_enable(4'h4, 4'h0);
+                repeat (20) @(posedge clk);
+                configure(2, 1);
+                start_segments(4'h4, 1, SWITCH_NOW);
+                change_enable(4'h0, 4'h4);
+            end
+        join
+
+        wait_segments(4'h7, 200000);
+        wait_quiet(200);
+        for (int channel = 0; channel < 3; channel++)
+            finish_segment(channel, newest_seg[channel]);
+        apb_expect(ADDRESS_RUNNING, 32'h7);
+        expect_drops(0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+
+    int max_cycles = 0;
+    bit watchdog = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        load_case();
+
+        case (test_name)
+            "workload":     max_cycles = 400000;
+            "backpressure": max_cycles = 150000;
+            default:        max_cycles = 120000;
+        endcase
+
+        // The resets are pulsed twice. A two-state simulator starts them at
+        // zero and sees no falling edge, so the second pulse is the one that
+        // clears the registers behind the reset synchronizers there.
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        #60.0;
+        rst_n = 1'b1;
+        presetn = 1'b1;
+        #60.0;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        reset_seen = 1'b1;
+        #100.0;
+        presetn = 1'b1;
+        #13.0;
+        rst_n = 1'b1;
+        repeat (10) @(posedge pclk);
+
+        if (case_ok) begin
+            apb_expect(ADDRESS_ID, ID_VALUE);
+            case (test_name)
+                "workload":     run_workload();
+                "backpressure": run_backpressure();
+                "apb":          run_apb();
+                "core_reset":   run_core_reset();
+                "apb_reset":    run_apb_reset();
+                "both_resets":  run_both_resets();
+                "enable_sweep": run_enable_sweep();
+                "reenable":     run_reenable();
+                default:        fail({"unknown test ", test_name});
+            endcase
+        end else begin
+            fail("no case file");
+        end
+
+        repeat (20) @(posedge clk);
+        finish_run();
+    end
+
+    task automatic show_state();
+        for (int channel = 0; channel < CHANNELS; channel++)
+            $display("channel %0d: segment %0d, source %s, %0d samples taken, period %0d, reports %0d/%0d %0d/%0d %0d/%0d",
+                     channel, newest_seg[channel], source_done[channel] ? "done" : "busy",
+                     accepted[channel], source_period[channel],
+                     list_pointer[channel][0], report_total[channel][list_seg[channel][0]][0],
+                     list_pointer[channel][1], report_total[channel][list_seg[channel][1]][1],
+                     list_pointer[channel][2], report_total[channel][list_seg[channel][2]][2]);
+    endtask
+
+    task automatic finish_run();
+        int total;
+        total = errors_main + errors_source + errors_sink + errors_apb + int'(watchdog);
+        $display("test %s: %0d cycles, %0d beats, %0d errors", test_name, cycle, beats_taken, total);
+        if (total == 0) begin
+            $display("BENCH PASS");
+            $finish;
+        end else begin
+            $display("BENCH FAIL");
+            $fatal(1, "%0d errors", total);
+        end
+    endtask
+
+    always @(posedge clk)
+        if (max_cycles > 0 && cycle > max_cycles && !watchdog) begin
+            watchdog = 1'b1;
+            $display("ERROR: watchdog after %0d cycles", cycle);
+            show_state();
+            finish_run();
+        end
+
+endmodule
