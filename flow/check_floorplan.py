@@ -1,0 +1,470 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed layout against its floorplan and scan plan
+# ============================================================================
+
+"""Usage: check_floorplan.py --level LEVEL --def DEF --settings TCL --lef LEF...
+                             [--fault NAME --work DIR]
+
+Checks utilization, keep-outs, pin sides, macro orientation, scan chains and
+routing layers of a placed DEF against the level's layout settings, and exits
+1 on any failure. With --fault the DEF is first spoiled in one known way and
+written to DIR, and the run exits 0 only if the check then fails.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+FAULTS = ("orientation", "pin-side", "keep-out", "chain", "layer", "utilization")
+DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+EDGE_TOLERANCE = 2.0
+
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+def tcl_words(text):
+    """Split a Tcl list into words, keeping braced words whole."""
+    words, depth, word = [], 0, ""
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                word += char
+            else:
+                words.append(word)
+                word = ""
+        elif char.isspace() and depth == 0:
+            if word:
+                words.append(word)
+                word = ""
+        else:
+            word += char
+    if word:
+        words.append(word)
+    return words
+
+
+def read_settings(path):
+    """{name: value} of every 'set name value' line, values as Tcl text."""
+    settings, pending = {}, ""
+    for line in Path(path).read_text().splitlines():
+        if not pending and (line.lstrip().startswith("#") or not line.strip()):
+            continue
+        pending += line + "\n"
+        if pending.count("{") != pending.count("}"):
+            continue
+        words = tcl_words(pending)
+        pending = ""
+        if len(words) == 3 and words[0] == "set":
+            settings[words[1]] = words[2]
+    return settings
+
+
+def floats(text):
+    return [float(word) for word in tcl_words(text)]
+
+
+def tcl_match(pattern, name):
+    """Tcl's string match, with a backslash quoting the next character."""
+    expression, index = "", 0
+    while index < len(pattern):
+        char = pattern[index]
+        if char == "\\" and index + 1 < len(pattern):
+            index += 1
+            expression += re.escape(pattern[index])
+        elif char == "*":
+            expression += ".*"
+        elif char == "?":
+            expression += "."
+        else:
+            expression += re.escape(char)
+        index += 1
+    return re.fullmatch(expression, name) is not None
+
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+def read_lef_sizes(paths):
+    """{macro: (width, height)} from LEF files."""
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def sections(lines):
+    """{SECTION: [statement text]} for COMPONENTS, PINS, NETS, SPECIALNETS."""
+    found, name, statement = {}, None, ""
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if name is None and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+            name = words[0]
+            found[name] = []
+            continue
+        if name and words[0] == "END" and len(words) > 1 and words[1] == name:
+            name = None
+            continue
+        if name:
+            statement += " " + line.strip()
+            if statement.rstrip().endswith(";"):
+                found[name].append(statement.strip())
+                statement = ""
+    return found
+
+
+class Layout:
+    def __init__(self, text):
+        lines = text.splitlines()
+        self.units = 1000.0
+        self.die = None
+        for line in lines:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                self.units = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                numbers = [float(n) for n in re.findall(r"-?\d+", line)]
+                self.die = [n / self.units for n in numbers[:4]]
+        parts = sections(lines)
+
+        self.components = {}
+        for statement in parts.get("COMPONENTS", []):
+            match = re.match(r"- (\S+) (\S+)", statement)
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+            if match:
+                location = None
+                if place:
+                    location = (int(place.group(2)) / self.units,
+                                int(place.group(3)) / self.units, place.group(4))
+                self.components[match.group(1)] = (match.group(2), location)
+
+        self.pins = {}
+        for statement in parts.get("PINS", []):
+            match = re.match(r"- (\S+)", statement)
+            layer = re.search(r"\+ LAYER (\S+)", statement)
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", statement)
+            special = "+ SPECIAL" in statement
+            if match and place and not special:
+                self.pins[match.group(1)] = (layer.group(1) if layer else None,
+                                             int(place.group(2)) / self.units,
+                                             int(place.group(3)) / self.units)
+
+        # net: ([(component, pin)], [port], [routed layer])
+        self.nets = {}
+        for statement in parts.get("NETS", []):
+            match = re.match(r"- (\S+)", statement)
+            if not match:
+                continue
+            terms = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+            cells = [(c, p) for c, p in terms if c != "PIN"]
+            ports = [p for c, p in terms if c == "PIN"]
+            layers = re.findall(r"(?:ROUTED|NEW) (\S+)", statement)
+            self.nets[match.group(1)] = (cells, ports, layers)
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, name, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:<14} {detail}")
+        if not ok:
+            self.failures += 1
+
+
+def geometry(level, settings, layout):
+    """Core box and the macros (banks, corner-turn macros, partitions)."""
+    mx, my = float(settings["margin_x"]), float(settings["margin_y"])
+    if level == "ssc_chan":
+        core = (mx, my, mx + float(settings["core_width"]), my + float(settings["core_height"]))
+    else:
+        core = (mx, my, float(settings["die_width"]) - mx, float(settings["die_height"]) - my)
+
+    masters = {settings["macro_master"], settings.get("partition_master")}
+    macros = {name: (master, location) for name, (master, location) in layout.components.items()
+              if master in masters and location}
+    return core, macros
+
+
+def expected_orientation(level, settings, name, master, location, sizes):
+    if level == "ssc_chan":
+        if tcl_match(settings["bank_north"], name.replace("\\", "")):
+            return "N"
+        return "FS"
+    if master == settings["partition_master"]:
+        x = location[0]
+        for place, orient in zip(floats(settings["partition_x"]), tcl_words(settings["partition_orient"])):
+            if abs(place - x) < 0.01:
+                return DEF_ORIENT[orient]
+        return None
+    height = sizes[master][1]
+    for pair in tcl_words(settings["macro_pairs"]):
+        x, y = floats(pair)
+        if abs(location[0] - x) < 0.01 and abs(location[1] - y) < 0.01:
+            return "FS"
+        upper = y + height + float(settings["macro_pair_gap"])
+        if abs(location[0] - x) < 0.01 and abs(location[1] - upper) < 0.01:
+            return "N"
+    return None
+
+
+def check_utilization(report, settings, layout, sizes, core):
+    """Cells and macros over the core; at the top, over the core less the
+    partitions, which is all the room the top's own logic has."""
+    low, high = floats(settings["utilization_band"])
+    partition = settings.get("partition_master")
+    room = (core[2] - core[0]) * (core[3] - core[1])
+    area = 0.0
+    for master, location in layout.components.values():
+        if not location or master not in sizes or master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        width, height = sizes[master]
+        if master == partition:
+            room -= width * height
+        else:
+            area += width * height
+    utilization = area / room
+    report.check(low <= utilization <= high, "utilization",
+                 f"{utilization:.3f} of {room / 1e6:.3f} mm2, band {low}..{high}")
+
+
+def check_keep_outs(report, level, settings, layout, sizes, macros):
+    halo = floats(settings["bank_halo_x"] + " " + settings["bank_halo_y"]) if level == "ssc_chan" \
+        else floats(settings["macro_halo"])
+    boxes = []
+    for name, (master, location) in macros.items():
+        width, height = sizes[master]
+        if location[2] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = location[0], location[1]
+        boxes.append((name, x - halo[0], y - halo[1], x + width + halo[0], y + height + halo[1]))
+    intruders = []
+    for name, (master, location) in layout.components.items():
+        if name in macros or not location or master not in sizes:
+            continue
+        width, height = sizes[master]
+        cx, cy = location[0] + width / 2, location[1] + height / 2
+        for macro, x0, y0, x1, y1 in boxes:
+            if x0 < cx < x1 and y0 < cy < y1:
+                intruders.append(f"{name} in {macro}")
+    report.check(not intruders, "keep-outs",
+                 f"{len(intruders)} cells in macro halos {halo}" + (f", first {intruders[0]}" if intruders else ""))
+
+
+def check_orientation(report, level, settings, sizes, macros):
+    wrong = []
+    for name, (master, location) in sorted(macros.items()):
+        expected = expected_orientation(level, settings, name, master, location, sizes)
+        if location[2] != expected:
+            wrong.append(f"{name} {location[2]} (expected {expected})")
+    report.check(not wrong and macros, "orientation",
+                 f"{len(macros)} macros" + (f", wrong: {', '.join(wrong)}" if wrong else ""))
+
+
+def check_pin_sides(report, level, settings, layout, sizes, core):
+    die = layout.die
+    strip = float(settings["pin_strip_width"] if level == "ssc_chan" else settings["partition_pin_strip"])
+    wrong = []
+    for port, (layer, x, y) in sorted(layout.pins.items()):
+        edge = "top" if abs(y - die[3]) < EDGE_TOLERANCE else "bottom" if abs(y - die[1]) < EDGE_TOLERANCE \
+            else "left" if abs(x - die[0]) < EDGE_TOLERANCE else "right" if abs(x - die[2]) < EDGE_TOLERANCE \
+            else "inside"
+        if level == "ssc_chan":
+            south = any(tcl_match(pattern, port) for pattern in tcl_words(settings["pin_south_ports"]))
+            want = "bottom" if south else "top"
+            span = (core[2] - strip, core[2])
+        else:
+            sample = re.fullmatch(r"smp(\d)_.*", port)
+            want = "bottom" if sample else "top"
+            width = sizes[settings["partition_master"]][0]
+            xs = floats(settings["partition_x"])
+            if sample:
+                channel = int(sample.group(1))
+                x0 = xs[channel]
+                if tcl_words(settings["partition_orient"])[channel] == "R0":
+                    span = (x0 + width - strip, x0 + width)
+                else:
+                    span = (x0, x0 + strip)
+            else:
+                span = (xs[1] + width, xs[2])
+        if edge != want or not span[0] <= x <= span[1]:
+            wrong.append(f"{port} on {edge} at x {x:.2f}")
+    report.check(not wrong and layout.pins, "pin sides",
+                 f"{len(layout.pins)} pins" + (f", wrong: {', '.join(wrong[:4])}" if wrong else ""))
+
+
+def next_scan_input(layout, net_of, net, scan_out):
+    """The first flop whose SCD the net reaches through buffers and inverters,
+    which repair may put into the chain, or the scan output port."""
+    queue, seen = [net], set()
+    while queue:
+        net = queue.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
+        cells, ports, _ = layout.nets[net]
+        if scan_out in ports:
+            return None, True
+        flops = [cell for cell, pin in cells if pin == "SCD"]
+        if flops:
+            return flops[0], False
+        for cell, pin in cells:
+            master = layout.components[cell][0]
+            output = "X" if master.startswith("sg13g2_buf") else "Y" if master.startswith("sg13g2_inv") else None
+            if pin == "A" and output and (cell, output) in net_of:
+                queue.append(net_of[(cell, output)])
+    return None, False
+
+
+def check_chains(report, settings, layout):
+    plan = [tcl_words(entry) for entry in tcl_words(settings["scan_plan"])]
+    expected = sum(int(entry[1]) for entry in plan)
+    family = re.sub(r"_\d+$", "", settings["scan_master"])
+    net_of = {}
+    for net, (cells, ports, _) in layout.nets.items():
+        for cell, pin in cells:
+            net_of[(cell, pin)] = net
+        for port in ports:
+            net_of[("PIN", port)] = net
+
+    sync = tcl_words(settings["sync_first_stages"])
+    complete, covered, sync_ends = 0, set(), []
+    for entry in plan:
+        for scan_in, scan_out in zip(tcl_words(entry[2]), tcl_words(entry[3])):
+            net, length, ended, last = net_of.get(("PIN", scan_in)), 0, False, None
+            while net and not ended:
+                flop, ended = next_scan_input(layout, net_of, net, scan_out)
+                if not flop or flop in covered:
+                    break
+                covered.add(flop)
+                length += 1
+                last = flop
+                net = net_of.get((flop, "Q"))
+            if ended and length:
+                complete += 1
+                if any(tcl_match(pattern, last.replace("\\", "")) for pattern in sync):
+                    sync_ends.append(scan_out)
+    flops = [name for name, (master, _) in layout.components.items() if re.sub(r"_\d+$", "", master) == family]
+    report.check(complete == expected and len(covered) == len(flops) and not sync_ends, "scan chains",
+                 f"{complete} of {expected} chains complete, {len(covered)} of {len(flops)} scan flops on them"
+                 + (f", ending on a synchronizer: {', '.join(sync_ends)}" if sync_ends else ""))
+
+
+def check_layers(report, settings, layout):
+    top = settings["signal_layers"].split("-")[-1]
+    limit = LAYER_ORDER.index(top)
+    high = sorted({layer for layer, _, _ in layout.pins.values() if layer and LAYER_ORDER.index(layer) > limit})
+    for cells, ports, layers in layout.nets.values():
+        high += [layer for layer in layers if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > limit]
+    report.check(top == "Metal5" and not high, "layers",
+                 f"signal layers {settings['signal_layers']}" + (f", above {top}: {sorted(set(high))}" if high else ""))
+
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+def spoil(text, fault, layout, settings):
+    """The DEF text with one known fault."""
+    if fault == "orientation":
+        name = next(n for n, (m, _) in layout.components.items() if m.startswith("RM_"))
+        return re.sub(rf"(- {re.escape(name)} \S+ \+ \S+ \( -?\d+ -?\d+ \) )(\S+)", r"\1S", text, count=1)
+    if fault == "pin-side":
+        port = next(p for p in layout.pins if not p.startswith("smp"))
+        die = layout.die
+        x, y = int((die[0] + 1) * layout.units), int((die[3] / 2) * layout.units)
+        pattern = rf"(- {re.escape(port)} .*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \))"
+        return re.sub(pattern, rf"\g<1>{x} {y}\2", text, count=1, flags=re.S)
+    if fault == "keep-out":
+        macro, (master, location) = next((n, v) for n, v in layout.components.items() if v[0].startswith("RM_"))
+        cell = next(n for n, (m, l) in layout.components.items() if m.startswith("sg13g2_") and l)
+        x, y = int((location[0] + 10) * layout.units), int((location[1] + 10) * layout.units)
+        return re.sub(rf"(- {re.escape(cell)} \S+ \+ \S+ \( )-?\d+ -?\d+", rf"\g<1>{x} {y}", text, count=1)
+    if fault == "chain":
+        return re.sub(r" \( (\S+) SCD \)", "", text, count=1)
+    if fault == "layer":
+        port = next(iter(layout.pins))
+        pattern = rf"(- {re.escape(port)} .*?\+ LAYER )\S+"
+        return re.sub(pattern, r"\g<1>TopMetal2", text, count=1, flags=re.S)
+    if fault == "utilization":
+        flop = settings["scan_master"]
+        location = next(l for m, l in layout.components.values() if m == flop and l)
+        x, y = int(location[0] * layout.units), int(location[1] * layout.units)
+        count = 40000
+        text = re.sub(r"(?m)^(COMPONENTS )(\d+)", lambda m: f"{m.group(1)}{int(m.group(2)) + count}", text)
+        extra = "".join(f"    - spoil_{i} sg13g2_dfrbpq_1 + PLACED ( {x} {y} ) N ;\n" for i in range(count))
+        return text.replace("END COMPONENTS", extra + "END COMPONENTS", 1)
+    raise ValueError(fault)
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def run(level, text, settings, sizes):
+    layout = Layout(text)
+    report = Report()
+    core, macros = geometry(level, settings, layout)
+    check_utilization(report, settings, layout, sizes, core)
+    check_keep_outs(report, level, settings, layout, sizes, macros)
+    check_orientation(report, level, settings, sizes, macros)
+    check_pin_sides(report, level, settings, layout, sizes, core)
+    check_chains(report, settings, layout)
+    check_layers(report, settings, layout)
+    return report.failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--level", required=True, choices=("ssc_chan", "lokrum_ssc"))
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--fault", choices=FAULTS)
+    parser.add_argument("--work", default=".")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(args.lef)
+    text = Path(args.def_path).read_text()
+
+    if not args.fault:
+        failures = run(args.level, text, settings, sizes)
+        print(f"{args.level}: {'floorplan check passed' if not failures else f'{failures} checks failed'}")
+        return 1 if failures else 0
+
+    spoiled = spoil(text, args.fault, Layout(text), settings)
+    if spoiled == text:
+        print(f"{args.level}: fault {args.fault} could not be made")
+        return 1
+    path = Path(args.work) / f"{args.level}_{args.fault}.def"
+    path.write_text(spoiled)
+    failures = run(args.level, spoiled, settings, sizes)
+    print(f"{args.level}: fault {args.fault} in {path} {'caught' if failures else 'MISSED'}")
+    return 0 if failures else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

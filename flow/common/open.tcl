@@ -1,0 +1,54 @@
+# ============================================================================
+# open.tcl : kit views, partition views and the saved stage
+# ============================================================================
+
+# Run-to-run repeatability needs a fixed thread count.
+set_thread_count 8
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach view $::env(MACRO_LEFS) {
+    read_lef $view
+}
+
+# Hold is repaired against the fast corner where its views are given. Views
+# of a block are written with the slow corner alone.
+if {[info exists ::env(CELL_LIB_FAST)]} {
+    define_corners slow fast
+    read_liberty -corner slow $::env(CELL_LIB)
+    foreach view $::env(MACRO_LIBS) {
+        read_liberty -corner slow $view
+    }
+    read_liberty -corner fast $::env(CELL_LIB_FAST)
+    foreach view $::env(MACRO_LIBS_FAST) {
+        read_liberty -corner fast $view
+    }
+} else {
+    read_liberty $::env(CELL_LIB)
+    foreach view $::env(MACRO_LIBS) {
+        read_liberty $view
+    }
+}
+
+# Clock gates stay where synthesis put them, and the two-output flops would
+# need an inverter once swapped for scan.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_*}
+
+# ----------------------------------------------------------------------------
+# Saved stage
+# ----------------------------------------------------------------------------
+
+set layout_dir $::env(LAYOUT_DIR)
+
+if {[info exists ::env(FROM_STAGE)]} {
+    read_db $layout_dir/$::env(FROM_STAGE).odb
+}
+
+proc save_stage {name} {
+    write_db  $::layout_dir/$name.odb
+    write_def $::layout_dir/$name.def
+}

@@ -1,0 +1,32 @@
+# ============================================================================
+# timing.tcl : constraints, wire models and stage reports
+# ============================================================================
+
+read_sdc $::env(SDC)
+source $::env(RC_SETTINGS)
+
+# The functional constraints hold scan_en and test_mode at 0. The layout frees
+# them, so that the scan enable gets its buffer tree and shift paths are timed.
+foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+}
+
+# Timed within one cycle of clk, the scan enable gets a shallow buffer tree
+# rather than the chains that fanout repair alone builds.
+set_input_delay 0 -clock clk [get_ports scan_en]
+
+proc report_stage {name} {
+    set report $::layout_dir/$name.rpt
+    close [open $report w]
+    foreach command {
+        {report_design_area}
+        {report_worst_slack -max -digits 3}
+        {report_worst_slack -min -digits 3}
+        {report_tns -digits 3}
+        {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+        {report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3}
+        {report_checks -path_delay min -group_path_count 3 -digits 3}
+    } {
+        tee -file $report -append $command
+    }
+}

@@ -1,0 +1,54 @@
+# ============================================================================
+# pdn.tcl : ssc_chan power grid and supply pins
+# ============================================================================
+
+set level_dir [file dirname [file normalize [info script]]]
+source $level_dir/../common/open.tcl
+source $level_dir/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+# The banks' array supply shares VDD.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# The TopMetal1 straps are the partition's supply pins, which the top's
+# TopMetal2 straps cross.
+define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width \
+    -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
+    -extend_to_boundary
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+
+# ----------------------------------------------------------------------------
+# Bank grid
+# ----------------------------------------------------------------------------
+
+# The banks' supply pins run upright on Metal4, so Metal5 straps cross them
+# and carry the supply up to the TopMetal1 straps.
+define_pdn_grid -name banks -macro -cells $macro_master -voltage_domains CORE
+add_pdn_stripe -grid banks -layer $macro_strap_layer -width $macro_strap_width \
+    -spacing $macro_strap_spacing -pitch $macro_strap_pitch -offset $macro_strap_offset
+add_pdn_connect -grid banks -layers [list Metal4 $macro_strap_layer]
+add_pdn_connect -grid banks -layers [list $macro_strap_layer $strap_layer]
+
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+save_stage 2_pdn

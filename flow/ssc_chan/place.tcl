@@ -1,0 +1,43 @@
+# ============================================================================
+# place.tcl : ssc_chan placement, scan stitching and repair
+# ============================================================================
+
+set level_dir [file dirname [file normalize [info script]]]
+source $level_dir/../common/open.tcl
+source $level_dir/settings.tcl
+source $level_dir/../common/timing.tcl
+
+set_routing_layers -signal $signal_layers
+
+# ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+
+# The chains follow a first placement, which the timed one below replaces.
+global_placement -density $place_density
+set scan_step stitch
+source $level_dir/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Timed placement
+# ----------------------------------------------------------------------------
+
+buffer_ports
+global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_timing -setup
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place
