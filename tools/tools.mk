@@ -65,6 +65,21 @@ $(SIM_DIR)/%.log: $(SIM_DIR)/%.stamp
 	 fi
 	@mv $@.run $@
 
+# Every run of a bench, one log a run: $(SIM_DIR)/LEVEL/RUN.log for the
+# plusarg +test=RUN.
+define bench_run
+$(SIM_DIR)/$(1)/%.log: $(SIM_DIR)/$(1).stamp
+	@mkdir -p $$(@D)
+	@$$(SIM) -f $$(BENCH_LIST_$(1)) --top $$(BENCH_TOP_$(1)) --timescale 1ns/1ps --seed $$(SIM_SEED) +test=$$* > $$@.run 2>&1; \
+	 status=$$$$?; echo "simulation: $(1) test=$$* $$$$(grep -h 'BENCH' $$@.run | tail -n 1)"; \
+	 if [ $$$$status -ne 0 ] || ! grep -q "BENCH PASS" $$@.run || grep -q "BENCH FAIL" $$@.run; then \
+	     echo "simulation: $(1) test=$$* failed (exit $$$$status), see $$@.run"; exit 1; \
+	 fi
+	@mv $$@.run $$@
+endef
+
+$(foreach level,ssc_chan lokrum_ssc,$(eval $(call bench_run,$(level))))
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
