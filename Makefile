@@ -158,6 +158,25 @@ $(SIGNOFF_DIR)/%.early.done: $(SIGNOFF_DIR)/%.early.stamp
 ssc_chan_NETLIST   := $(SYNTH_DIR)/ssc_chan.v
 lokrum_ssc_NETLIST := $(SYNTH_DIR)/lokrum_ssc.v
 
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Every bench run that design.json lists, in the simulator, with the models'
+# unit tests and the withdrawn-macro check: the project's test command.
+bench_runs = $(patsubst +test=%,%,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1)))
+RUNS_ssc_chan   := $(call bench_runs,designs/ssc_chan.json)
+RUNS_lokrum_ssc := $(call bench_runs,designs/lokrum_ssc.json)
+
+.PHONY: check unit-tests bench-runs
+check: unit-tests bench-runs check-withdrawn
+
+unit-tests:
+	@$(PYTHON) -m unittest tests.test_chan_model tests.test_top_model
+
+bench-runs: $(foreach run,$(RUNS_ssc_chan),$(SIM_DIR)/ssc_chan/$(run).log) \
+            $(foreach run,$(RUNS_lokrum_ssc),$(SIM_DIR)/lokrum_ssc/$(run).log)
+
 -include flow/flow.mk
 
 all: kit synth sim equiv check-withdrawn early $(LAYOUT_GOALS)
