@@ -181,4 +181,8 @@ bench-runs: $(foreach run,$(RUNS_ssc_chan),$(SIM_DIR)/ssc_chan/$(run).log) \
 
 all: kit synth sim equiv check-withdrawn early $(LAYOUT_GOALS)
 
+# The layout of both levels as far as the flow goes, with its checks
+.PHONY: layout
+layout: $(LAYOUT_GOALS)
+
 FORCE:

@@ -1,0 +1,22 @@
+.. ============================================================================
+.. README.rst : table of layout and sign-off runs
+.. ============================================================================
+
+=======
+Runs
+=======
+
+Each run that decided something has a record in this folder. Table 1 gives
+the figures of every run at the last stage it reached, at the slow corner for
+setup and the fast corner for hold. Areas are die areas.
+
+Table 1. Runs.
+
+=====  ==========  ==============  ========  ========  ========  =========  =====  ==========
+Run    Level       Stage reached   WNS (ns)  TNS (ns)  Hold      Overflow   DRC    Area (mm2)
+                                                       (ns)      (edges)
+=====  ==========  ==============  ========  ========  ========  =========  =====  ==========
+R01    ssc_chan    synthesis       +0.249    0         n/a       n/a        n/a    n/a
+R02    ssc_chan    global route    +0.568    0         +0.075    0          n/a    0.801
+R02    lokrum_ssc  placement       +0.127    0         n/a       n/a        n/a    6.950
+=====  ==========  ==============  ========  ========  ========  =========  =====  ==========
