@@ -14,6 +14,9 @@ PNR       = laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIM       = poppy sim --threads $(THREADS)
 EQUIV     = eqcheck
 
+# The tree builder spends skew on timing unless a bound is given.
+CTS_OPTIONS = -max_skew 0.15
+
 # Version lines go into the content stamps, so a new tool redoes its stages.
 SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -1)
 SIM_VERSION   := $(shell poppy --version 2>&1 | head -1)
@@ -64,6 +67,11 @@ $(SIM_DIR)/%.log: $(SIM_DIR)/%.stamp
 	     echo "simulation: $* failed (exit $$status), see $@.run"; exit 1; \
 	 fi
 	@mv $@.run $@
+
+# Checks: $(call SIM_CHECK,FILE_LIST,TOP) from the project root, and the
+# option that turns timing off in gate-level runs
+SIM_CHECK      = $(SIM) --timescale 1ns/1ps -f $(1) --top $(2)
+SIM_GATE_LEVEL = -nospecify
 
 # Every run of a bench, one log a run: $(SIM_DIR)/LEVEL/RUN.log for the
 # plusarg +test=RUN.
