@@ -178,6 +178,7 @@ bench-runs: $(foreach run,$(RUNS_ssc_chan),$(SIM_DIR)/ssc_chan/$(run).log) \
             $(foreach run,$(RUNS_lokrum_ssc),$(SIM_DIR)/lokrum_ssc/$(run).log)
 
 -include flow/flow.mk
+include checks/checks.mk
 
 all: kit synth sim equiv check-withdrawn early $(LAYOUT_GOALS)
 

@@ -1,0 +1,191 @@
+# ============================================================================
+# checks.mk : reset, scan shift and TopMetal2 checks
+# ============================================================================
+
+CHECKS_DIR    := $(BUILD)/checks
+CHECK_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
+MODEL_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS   := $(MODEL_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(MODEL_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS   := $(MODEL_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(MODEL_DIR)/sg13g2_sram/verilog/$(SRAM).v
+GATE_MODEL    := tb/models/sg13g2_slgcp_1.sv
+
+.PHONY: check-xprop check-xprop-fault check-scan check-scan-fault \
+        check-tm2 check-tm2-gds check-tm2-fault
+
+# The checks judge the netlists and layouts already built, and fail where
+# one is missing, so that no check starts synthesis or a layout stage.
+need = @for file in $(1); do test -s $$file || { echo "checks: $$file is missing"; exit 1; }; done
+
+# $(call file_list,LIST,WORDS): a file list for the simulator
+file_list = @mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+
+# The simulator's command line comes from tools/tools.mk.
+sim_ready = @$(if $(value SIM_CHECK),true,echo "checks: SIM_CHECK is not defined in tools/tools.mk"; exit 1)
+
+# $(call simulate,LIST,TOP,LOG,WORD[,OPTIONS]): a shell command that passes
+# when the simulator exits 0 and the bench prints WORD PASS and no WORD FAIL
+simulate = { $(call SIM_CHECK,$(1),$(2)) $(5) > $(3) 2>&1; status=$$?; \
+             grep -h "^$(4) " $(3) | sed 's/^/  /'; \
+             if [ $$status -ne 0 ] || ! grep -q "$(4) PASS" $(3) || grep -q "$(4) FAIL" $(3); then \
+                 echo "checks: $(2) failed (exit $$status), see $(3)"; false; \
+             fi; }
+
+# $(call expect_failure,RECIPE_LINE,WHAT): the check must fail on a fault
+expect_failure = @if $(1); then echo "checks: FAULT MISSED: $(2) passed"; exit 1; \
+                  else echo "checks: fault caught: $(2) failed as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Reset from an unknown state
+# ----------------------------------------------------------------------------
+
+XPROP_DIR := $(CHECKS_DIR)/xprop
+
+XPROP_chan_rtl  = +define+FUNCTIONAL $(SRAM_MODELS) $(GATE_MODEL) $(RTL_ssc_chan) checks/xprop/chan_reset_tb.sv
+XPROP_chan_gate = +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_DIR)/ssc_chan.v checks/xprop/chan_reset_tb.sv
+XPROP_top_rtl   = +define+FUNCTIONAL $(SRAM_MODELS) $(GATE_MODEL) $(RTL_lokrum_ssc) checks/xprop/top_reset_tb.sv
+XPROP_top_gate  = +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_DIR)/ssc_chan.v \
+                  $(SYNTH_DIR)/lokrum_ssc.v checks/xprop/top_reset_tb.sv
+
+# The gate-level runs use the kit's own clock-gate model, which the
+# simulator builds. The partition's netlist stands in for it at the top.
+XPROP_RUNS := chan_rtl chan_gate top_rtl top_gate
+
+# $(call xprop_run,RUN,FOLDER): one run from the file list FOLDER/RUN.f
+xprop_run = $(call simulate,$(2)/$(1).f,$(if $(findstring top,$(1)),top,chan)_reset_tb,$(2)/$(1).log,XPROP,\
+                $(if $(findstring gate,$(1)),$(SIM_GATE_LEVEL)))
+
+check-xprop:
+	$(sim_ready)
+	$(call need,$(SYNTH_DIR)/ssc_chan.v $(SYNTH_DIR)/lokrum_ssc.v)
+	@mkdir -p $(XPROP_DIR)
+	@failed=0; \
+	 $(foreach run,$(XPROP_RUNS),echo "checks: reset from unknown, $(run)"; \
+	     printf '%s\n' $(XPROP_$(run)) > $(XPROP_DIR)/$(run).f; \
+	     $(call xprop_run,$(run),$(XPROP_DIR)) || failed=$$((failed + 1));) \
+	 if [ $$failed -ne 0 ]; then echo "checks: reset check failed in $$failed of $(words $(XPROP_RUNS)) runs"; exit 1; fi
+
+# The register behind sts_running loses its reset, once in a copy of the
+# partition's netlist and once in a copy of its RTL. Each run must fail on
+# that output.
+XPROP_FAULTS := $(XPROP_DIR)/faults
+
+check-xprop-fault:
+	$(sim_ready)
+	$(call need,$(SYNTH_DIR)/ssc_chan.v)
+	@rm -rf $(XPROP_FAULTS)
+	@mkdir -p $(XPROP_FAULTS)
+	@$(PYTHON) checks/plant.py reset-netlist --netlist $(SYNTH_DIR)/ssc_chan.v --top ssc_chan \
+	    --port sts_running --out $(XPROP_FAULTS)/ssc_chan.v
+	$(call file_list,$(XPROP_FAULTS)/chan_gate.f,$(subst $(SYNTH_DIR)/ssc_chan.v,$(XPROP_FAULTS)/ssc_chan.v,$(XPROP_chan_gate)))
+	$(call expect_failure,$(call xprop_run,chan_gate,$(XPROP_FAULTS)),reset check of the netlist without the reset of sts_running)
+	@grep -q "XPROP sts_running unknown" $(XPROP_FAULTS)/chan_gate.log
+	@$(PYTHON) checks/plant.py reset-rtl --rtl rtl/chan/sweep_sequencer.sv --register sts_running \
+	    --out $(XPROP_FAULTS)/sweep_sequencer.sv
+	$(call file_list,$(XPROP_FAULTS)/chan_rtl.f,$(subst rtl/chan/sweep_sequencer.sv,$(XPROP_FAULTS)/sweep_sequencer.sv,$(XPROP_chan_rtl)))
+	$(call expect_failure,$(call xprop_run,chan_rtl,$(XPROP_FAULTS)),reset check of the RTL without the reset of sts_running)
+	@grep -q "XPROP sts_running unknown" $(XPROP_FAULTS)/chan_rtl.log
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+SCAN_LEFS_ssc_chan   = $(TECH_LEF) $(CELL_LEF) $(ssc_chan_MACRO_LEFS)
+SCAN_LEFS_lokrum_ssc = $(TECH_LEF) $(CELL_LEF) $(lokrum_ssc_MACRO_LEFS)
+SCAN_NETLISTS_ssc_chan   = $(SCAN_DIR)/ssc_chan.v
+SCAN_NETLISTS_lokrum_ssc = $(SCAN_DIR)/ssc_chan.v $(SCAN_DIR)/lokrum_ssc.v
+SCAN_BENCH_ssc_chan   = chan_shift_tb
+SCAN_BENCH_lokrum_ssc = top_shift_tb
+
+# Stitched netlist of a level, written from its placed DEF
+$(SCAN_DIR)/%.v: FORCE
+	$(call need,$($*_DIR)/3_place.def $(SCAN_LEFS_$*))
+	@mkdir -p $(SCAN_DIR)
+	@TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(filter-out $(TECH_LEF) $(CELL_LEF),$(SCAN_LEFS_$*))" \
+	 DEF=$($*_DIR)/3_place.def NETLIST=$@ \
+	 $(PNR) -log $(SCAN_DIR)/$*.write.log checks/scan/write_netlist.tcl < /dev/null > /dev/null 2>&1 \
+	 || { tail -n 20 $(SCAN_DIR)/$*.write.log; exit 1; }
+
+# Chains traced through the netlist, against the flow's record in the log
+$(SCAN_DIR)/%/chains.svh: $(SCAN_DIR)/%.v
+	@mkdir -p $(@D)
+	@echo "checks: scan chains of $*"
+	@$(PYTHON) checks/scan/chains.py --netlist $(SCAN_NETLISTS_$*) --top $* \
+	    --record $($*_DIR)/3_place.log --json $(@D)/chains.json --include $@
+
+$(SCAN_DIR)/lokrum_ssc/chains.svh: $(SCAN_DIR)/ssc_chan.v
+
+# A level's chains: traced, then shifted. The top's run holds the stitched
+# partitions, so chains 8 to 23 are shifted through them.
+scan-%: $(SCAN_DIR)/ssc_chan.v $(SCAN_DIR)/%.v $(SCAN_DIR)/%/chains.svh
+	$(sim_ready)
+	$(call file_list,$(SCAN_DIR)/$*/shift.f,+define+FUNCTIONAL +incdir+$(SCAN_DIR)/$* $(CELL_MODELS) $(SRAM_MODELS) \
+	    $(SCAN_NETLISTS_$*) checks/scan/scan_shifter.sv checks/scan/$(SCAN_BENCH_$*).sv)
+	@echo "checks: scan shift of $*"
+	@$(call simulate,$(SCAN_DIR)/$*/shift.f,$(SCAN_BENCH_$*),$(SCAN_DIR)/$*/shift.log,SCAN,$(SIM_GATE_LEVEL))
+
+check-scan: scan-ssc_chan scan-lokrum_ssc
+
+# Chain 1 of a copy of the partition's netlist is cut at its middle flop,
+# whose scan input is tied low. Tracing and shifting must both fail.
+SCAN_FAULTS := $(SCAN_DIR)/faults
+
+check-scan-fault: $(SCAN_DIR)/ssc_chan/chains.svh
+	$(sim_ready)
+	@mkdir -p $(SCAN_FAULTS)
+	@$(PYTHON) checks/plant.py scan-cut --netlist $(SCAN_DIR)/ssc_chan.v \
+	    --chains $(SCAN_DIR)/ssc_chan/chains.json --chain 1 --out $(SCAN_FAULTS)/ssc_chan.v
+	$(call expect_failure,$(PYTHON) checks/scan/chains.py --netlist $(SCAN_FAULTS)/ssc_chan.v --top ssc_chan \
+	    --record $(ssc_chan_DIR)/3_place.log --json $(SCAN_FAULTS)/chains.json \
+	    --include $(SCAN_FAULTS)/chains.svh > $(SCAN_FAULTS)/trace.log,chain trace of the cut netlist)
+	@grep "BROKEN" $(SCAN_FAULTS)/trace.log
+	$(call file_list,$(SCAN_FAULTS)/shift.f,+define+FUNCTIONAL +incdir+$(SCAN_FAULTS) $(CELL_MODELS) $(SRAM_MODELS) \
+	    $(SCAN_FAULTS)/ssc_chan.v checks/scan/scan_shifter.sv checks/scan/chan_shift_tb.sv)
+	$(call expect_failure,$(call simulate,$(SCAN_FAULTS)/shift.f,chan_shift_tb,$(SCAN_FAULTS)/shift.log,SCAN,\
+	    $(SIM_GATE_LEVEL)),scan shift of the cut netlist)
+	@grep -q "SCAN chain 1: .* wrong" $(SCAN_FAULTS)/shift.log
+
+# ----------------------------------------------------------------------------
+# TopMetal2 space beside wide lines
+# ----------------------------------------------------------------------------
+
+TM2_DIR       := $(CHECKS_DIR)/tm2
+TM2_LAYER_MAP ?= $(or $(LAYER_MAP),$(KIT_PLATFORM)/sg13g2.map)
+TM2_DEF       ?= $(lastword $(sort $(wildcard $(lokrum_ssc_DIR)/[2-9]_*.def)))
+TM2_GDS       ?= $(lokrum_ssc_DIR)/final.gds
+
+# $(call tm2,--def FILE or --gds FILE,NAME): the reader's messages go to a
+# log, whose end is shown when the check writes no report.
+tm2 = { rm -f $(TM2_DIR)/$(2).txt; \
+        $(CHECK_PYTHON) checks/tm2/tm2_spacing.py $(1) --lef $(TECH_LEF) --map $(TM2_LAYER_MAP) \
+            --report $(TM2_DIR)/$(2).txt > $(TM2_DIR)/$(2).log 2>&1; status=$$?; \
+        if [ -s $(TM2_DIR)/$(2).txt ]; then head -n 24 $(TM2_DIR)/$(2).txt; \
+        else tail -n 3 $(TM2_DIR)/$(2).log; fi; test $$status -eq 0; }
+
+# The top's latest DEF from the power grid on
+check-tm2:
+	@mkdir -p $(TM2_DIR)
+	@test -n "$(TM2_DEF)" || { echo "checks: no DEF of lokrum_ssc from the power grid on"; exit 1; }
+	@$(call tm2,--def $(TM2_DEF),def)
+
+check-tm2-gds:
+	@mkdir -p $(TM2_DIR)
+	@$(call tm2,--gds $(TM2_GDS),gds)
+
+# Two 8 um lines over 60 um: 4 um apart must fail, 6 um apart must pass.
+check-tm2-fault:
+	@mkdir -p $(TM2_DIR)/faults
+	@for space in 4 6; do \
+	    $(PYTHON) checks/plant.py tm2-pair --space $$space --out $(TM2_DIR)/faults/pair$$space.def || exit 1; \
+	    $(CHECK_PYTHON) checks/plant.py tm2-pair --space $$space --gds --out $(TM2_DIR)/faults/pair$$space.gds || exit 1; \
+	done
+	$(call expect_failure,$(call tm2,--def $(TM2_DIR)/faults/pair4.def,faults/pair4_def),TopMetal2 check of a DEF pair 4 um apart)
+	$(call expect_failure,$(call tm2,--gds $(TM2_DIR)/faults/pair4.gds,faults/pair4_gds),TopMetal2 check of a GDS pair 4 um apart)
+	@grep -q "VIOLATION space 4.000" $(TM2_DIR)/faults/pair4_def.txt
+	@grep -q "VIOLATION space 4.000" $(TM2_DIR)/faults/pair4_gds.txt
+	@$(call tm2,--def $(TM2_DIR)/faults/pair6.def,faults/pair6_def)
+	@$(call tm2,--gds $(TM2_DIR)/faults/pair6.gds,faults/pair6_gds)
+	@echo "checks: pairs 6 um apart passed as they must"

@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+# ============================================================================
+# plant.py : faulty copies of netlists, RTL and layouts
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist  # noqa: E402
+
+DRIVERS = {"Q": "flop", "X": "buffer", "Y": "inverter"}
+
+
+def statement_span(text, name):
+    pattern = re.compile(r"^\s*\S+\s+\\?" + re.escape(name) + r"\s*\(", re.MULTILINE)
+    match = pattern.search(text)
+    if not match:
+        raise SystemExit(f"plant: no instance {name}")
+    return match.start(), text.index(";", match.end()) + 1
+
+
+def reconnect(text, name, pin, net):
+    start, end = statement_span(text, name)
+    statement, count = re.subn(r"\." + pin + r"\((?:[^()]*)\)", f".{pin}({net})", text[start:end])
+    if count != 1:
+        raise SystemExit(f"plant: {name} has {count} pins {pin}")
+    return text[:start] + statement + text[end:]
+
+
+# ----------------------------------------------------------------------------
+# Reset removed from the register behind an output port
+# ----------------------------------------------------------------------------
+
+def reset_netlist(args):
+    modules = netlist.read(args.netlist)
+    module = modules[args.top]
+    drivers = {}
+    for instance in module.instances:
+        for pin, bits in instance.pins.items():
+            if pin in DRIVERS and len(bits) == 1:
+                drivers[bits[0]] = (instance, pin)
+    aliases = dict(module.assigns)
+    net = args.port
+    while True:
+        net = aliases.get(net, net)
+        instance, pin = drivers[net]
+        if pin == "Q":
+            break
+        net = instance.pins["A"][0]
+    text = reconnect(Path(args.netlist).read_text(), instance.name, "RESET_B", "1'b1")
+    Path(args.out).write_text(text)
+    print(f"plant: {args.out}: reset of {instance.name} ({instance.cell}, drives {args.port}) tied off")
+
+
+def reset_rtl(args):
+    text = Path(args.rtl).read_text()
+    line = f"{args.register} <= "
+    reset = text.find("if (!rst_n) begin")
+    position = text.find(line, reset)
+    if reset < 0 or position < 0:
+        raise SystemExit(f"plant: no reset of {args.register} in {args.rtl}")
+    start = text.rfind("\n", 0, position) + 1
+    end = text.find("\n", position) + 1
+    Path(args.out).write_text(text[:start] + text[end:])
+    print(f"plant: {args.out}: reset of {args.register} removed ({text[start:end].strip()})")
+
+
+# ----------------------------------------------------------------------------
+# Scan chain cut in its middle
+# ----------------------------------------------------------------------------
+
+def scan_cut(args):
+    chains = json.loads(Path(args.chains).read_text())["chains"]
+    flops = chains[args.chain]["flops"]
+    if not flops:
+        raise SystemExit(f"plant: chain {args.chain} has no flops of its own")
+    flop = flops[len(flops) // 2]
+    text = reconnect(Path(args.netlist).read_text(), flop, "SCD", "1'b0")
+    Path(args.out).write_text(text)
+    print(f"plant: {args.out}: chain {args.chain} cut at flop {len(flops) // 2 + 1} of {len(flops)}, "
+          f"{flop} SCD tied low")
+
+
+# ----------------------------------------------------------------------------
+# Two wide TopMetal2 lines side by side
+# ----------------------------------------------------------------------------
+
+def tm2_pair(args):
+    width, length, space = 8.0, 60.0, args.space
+    lower = (20.0, 20.0, 20.0 + length, 20.0 + width)
+    upper = (20.0, lower[3] + space, 20.0 + length, lower[3] + space + width)
+    if args.gds:
+        import klayout.db as db
+        layout = db.Layout()
+        layout.dbu = 0.001
+        cell = layout.create_cell("tm2_pair")
+        layer = layout.layer(134, 0)
+        for box in (lower, upper):
+            cell.shapes(layer).insert(db.DBox(*box))
+        layout.write(args.out)
+    else:
+        def wire(box):
+            middle = round((box[1] + box[3]) / 2 * 1000)
+            return (f"TopMetal2 {round(width * 1000)} + SHAPE STRIPE "
+                    f"( {round(box[0] * 1000)} {middle} ) ( {round(box[2] * 1000)} {middle} )")
+        lines = [
+            "VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN tm2_pair ;",
+            "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 120000 120000 ) ;",
+            "SPECIALNETS 2 ;",
+            "    - VDD ( * VDD ) + USE POWER",
+            "      + ROUTED " + wire(lower) + " ;",
+            "    - VSS ( * VSS ) + USE GROUND",
+            "      + ROUTED " + wire(upper) + " ;",
+            "END SPECIALNETS", "END DESIGN", "",
+        ]
+        Path(args.out).write_text("\n".join(lines))
+    print(f"plant: {args.out}: two {width:g} um TopMetal2 lines, {space:g} um apart over {length:g} um")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("reset-netlist")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--port", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=reset_netlist)
+
+    command = commands.add_parser("reset-rtl")
+    command.add_argument("--rtl", required=True)
+    command.add_argument("--register", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=reset_rtl)
+
+    command = commands.add_parser("scan-cut")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--chains", required=True)
+    command.add_argument("--chain", type=int, required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=scan_cut)
+
+    command = commands.add_parser("tm2-pair")
+    command.add_argument("--space", type=float, required=True)
+    command.add_argument("--gds", action="store_true")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=tm2_pair)
+
+    args = parser.parse_args()
+    args.run(args)
+
+
+if __name__ == "__main__":
+    main()
