@@ -51,15 +51,6 @@ module sign_tree #(
         return level;
     endfunction
 
-    function automatic int node_base(int level);
-        int base;
-        base = 0;
-        for (int l = 0; l < level; l++) begin
-            base += row_count(l);
-        end
-        return base;
-    endfunction
-
     function automatic int smallest(int a, int b, int c);
         return (a < b) ? ((a < c) ? a : c) : ((b < c) ? b : c);
     endfunction
@@ -112,12 +103,10 @@ module sign_tree #(
     localparam int LEVELS     = level_count();
     localparam int SPLIT      = (LEVELS + 2) / 2;
     localparam int SPLIT_ROWS = row_count(SPLIT);
-    localparam int NODES      = node_base(LEVELS + 1);
 
     // Each sample row carries an offset of 2048
     localparam row_t OFFSET = row_t'(-(BLOCK_SAMPLES * 2048));
 
-    row_t node [TREES][NODES];
     row_t stage1_rows [TREES][SPLIT_ROWS];
     row_t total [4];
 
@@ -147,66 +136,67 @@ module sign_tree #(
     );
 
     // ------------------------------------------------------------------------
-    // Sign-select
+    // Sign-select and carry-save levels
     // ------------------------------------------------------------------------
 
-    // The sign bit is inverted so that rows need no sign extension
-    for (genvar n = 0; n < BLOCK_SAMPLES; n++) begin : g_sample
-        logic [11:0] flipped_i;
-        logic [11:0] flipped_q;
-        logic        early;
-        logic        late;
+    // Each level holds its own rows, and the next level reads them by name
+    for (genvar l = 0; l <= LEVELS; l++) begin : g_level
+        localparam int COUNT = row_count(l);
 
-        assign flipped_i = block[n][23:12] ^ {12{signs[n]}};
-        assign flipped_q = block[n][11:0] ^ {12{signs[n]}};
-        assign early     = block_early[n];
-        assign late      = ~block_early[n];
+        row_t rows [TREES][COUNT];
 
-        assign node[0][n] = row_t'({~(flipped_i[11] & early), flipped_i[10:0] & {11{early}}});
-        assign node[1][n] = row_t'({~(flipped_i[11] & late), flipped_i[10:0] & {11{late}}});
-        assign node[2][n] = row_t'({~(flipped_q[11] & early), flipped_q[10:0] & {11{early}}});
-        assign node[3][n] = row_t'({~(flipped_q[11] & late), flipped_q[10:0] & {11{late}}});
-        assign node[4][n] = row_t'({signs[n] & early});
-        assign node[5][n] = row_t'({signs[n] & late});
-    end
+        if (l == 0) begin : g_select
+            // The sign bit is inverted so that rows need no sign extension
+            for (genvar n = 0; n < BLOCK_SAMPLES; n++) begin : g_sample
+                logic [11:0] flipped_i;
+                logic [11:0] flipped_q;
+                logic        early;
+                logic        late;
 
-    // ------------------------------------------------------------------------
-    // Carry-save levels
-    // ------------------------------------------------------------------------
+                assign flipped_i = block[n][23:12] ^ {12{signs[n]}};
+                assign flipped_q = block[n][11:0] ^ {12{signs[n]}};
+                assign early     = block_early[n];
+                assign late      = ~block_early[n];
 
-    for (genvar l = 1; l <= LEVELS; l++) begin : g_level
-        localparam int PRIOR  = row_count(l - 1);
-        localparam int GROUPS = PRIOR / 3;
-        localparam int SOURCE = node_base(l - 1);
-        localparam int TARGET = node_base(l);
+                assign rows[0][n] = row_t'({~(flipped_i[11] & early), flipped_i[10:0] & {11{early}}});
+                assign rows[1][n] = row_t'({~(flipped_i[11] & late), flipped_i[10:0] & {11{late}}});
+                assign rows[2][n] = row_t'({~(flipped_q[11] & early), flipped_q[10:0] & {11{early}}});
+                assign rows[3][n] = row_t'({~(flipped_q[11] & late), flipped_q[10:0] & {11{late}}});
+                assign rows[4][n] = row_t'({signs[n] & early});
+                assign rows[5][n] = row_t'({signs[n] & late});
+            end
+        end else begin : g_add
+            localparam int PRIOR  = row_count(l - 1);
+            localparam int GROUPS = PRIOR / 3;
 
-        row_t source [TREES][PRIOR];
+            row_t source [TREES][PRIOR];
 
-        for (genvar k = 0; k < TREES; k++) begin : g_tree
-            for (genvar r = 0; r < PRIOR; r++) begin : g_source
-                if (l - 1 == SPLIT) begin : g_held
-                    assign source[k][r] = stage1_rows[k][r];
-                end else begin : g_wire
-                    assign source[k][r] = node[k][SOURCE+r];
+            for (genvar k = 0; k < TREES; k++) begin : g_tree
+                for (genvar r = 0; r < PRIOR; r++) begin : g_source
+                    if (l - 1 == SPLIT) begin : g_held
+                        assign source[k][r] = stage1_rows[k][r];
+                    end else begin : g_wire
+                        assign source[k][r] = g_level[l-1].rows[k][r];
+                    end
                 end
-            end
 
-            // Full adders on whole rows
-            for (genvar g = 0; g < GROUPS; g++) begin : g_group
-                row_t a;
-                row_t b;
-                row_t c;
+                // Full adders on whole rows
+                for (genvar g = 0; g < GROUPS; g++) begin : g_group
+                    row_t a;
+                    row_t b;
+                    row_t c;
 
-                assign a = source[k][3*g];
-                assign b = source[k][3*g+1];
-                assign c = source[k][3*g+2];
+                    assign a = source[k][3*g];
+                    assign b = source[k][3*g+1];
+                    assign c = source[k][3*g+2];
 
-                assign node[k][TARGET+2*g]   = a ^ b ^ c;
-                assign node[k][TARGET+2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
-            end
+                    assign rows[k][2*g]   = a ^ b ^ c;
+                    assign rows[k][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+                end
 
-            for (genvar r = 3 * GROUPS; r < PRIOR; r++) begin : g_pass
-                assign node[k][TARGET+r-GROUPS] = source[k][r];
+                for (genvar r = 3 * GROUPS; r < PRIOR; r++) begin : g_pass
+                    assign rows[k][r-GROUPS] = source[k][r];
+                end
             end
         end
     end
@@ -227,7 +217,7 @@ module sign_tree #(
                 logic [HIGH-LOW:0] held;
 
                 always_ff @(posedge stage1_clk) begin
-                    held <= node[k][node_base(SPLIT)+r][HIGH:LOW];
+                    held <= g_level[SPLIT].rows[k][r][HIGH:LOW];
                 end
 
                 assign stage1_rows[k][r] = row_t'(held) << LOW;
@@ -244,8 +234,8 @@ module sign_tree #(
         row_t sum;
         row_t held;
 
-        assign sum = node[k][node_base(LEVELS)] + node[k][node_base(LEVELS)+1]
-                   + node[COUNT][node_base(LEVELS)] + node[COUNT][node_base(LEVELS)+1] + OFFSET;
+        assign sum = g_level[LEVELS].rows[k][0] + g_level[LEVELS].rows[k][1]
+                   + g_level[LEVELS].rows[COUNT][0] + g_level[LEVELS].rows[COUNT][1] + OFFSET;
 
         always_ff @(posedge stage2_clk) begin
             held <= sum;

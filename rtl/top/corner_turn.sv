@@ -156,12 +156,9 @@ module corner_turn (
         // --------------------------------------------------------------------
 
         logic [31:0] held;
-        logic        write_enable;
-        logic        write_macro;
-        logic [8:0]  write_address;
-        logic [63:0] write_data;
         logic        held_clk;
-        logic        write_clk;
+        logic [63:0] write_data;
+        logic [8:0]  write_address;
 
         clock_gate u_held_gate (
             .clk         (clk),
@@ -170,31 +167,15 @@ module corner_turn (
             .gclk        (held_clk)
         );
 
-        clock_gate u_write_gate (
-            .clk         (clk),
-            .enable      (store_second),
-            .test_enable (test_enable),
-            .gclk        (write_clk)
-        );
-
-        // No reset: held and the write word are used only with write_enable
+        // No reset: held is used only with the odd tap that follows it
         always_ff @(posedge held_clk) begin
             held <= sample;
         end
 
-        always_ff @(posedge write_clk) begin
-            write_data    <= {held, sample};
-            write_address <= {period[3:0], offset[5:1]};
-            write_macro   <= period[4];
-        end
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                write_enable <= 1'b0;
-            end else begin
-                write_enable <= store_second;
-            end
-        end
+        // The macro takes the word straight from the delay line, since its
+        // setup leaves room for the window logic in front of it
+        assign write_data    = {held, sample};
+        assign write_address = {period[3:0], offset[5:1]};
 
         // --------------------------------------------------------------------
         // Macros
@@ -208,7 +189,7 @@ module corner_turn (
             logic [63:0] captured;
             logic        data_clk;
 
-            assign macro_write = write_enable && (write_macro == m);
+            assign macro_write = store_second && (period[4] == m);
             assign macro_read  = read_enable && (read_channel == c) && (read_macro == m);
 
             sram_sp_512x64 u_sram (
@@ -249,7 +230,7 @@ module corner_turn (
             );
         end
 
-        assign busy[c] = (|delay_valid[DELAY:1]) || write_enable || complete;
+        assign busy[c] = (|delay_valid[DELAY:1]) || complete;
 
         a_read_complete_frame : assert property (
             @(posedge clk) disable iff (!rst_n)

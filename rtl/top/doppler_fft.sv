@@ -167,12 +167,24 @@ module doppler_fft (
     logic [4:0] position_5;
 
     // Block position of stream a entering each stage, in cycles from the
-    // first read. Stream b enters h = 2^(s-1) cycles later.
-    assign position_1 = 1'(phase - 5'd2);
-    assign position_2 = 2'(phase - 5'd4);
-    assign position_3 = 3'(phase - 5'd7);
-    assign position_4 = 4'(phase - 5'd15);
-    assign position_5 = 5'(phase - 5'd27);
+    // first read. Stream b enters h = 2^(s-1) cycles later. Each position
+    // is phase less a fixed offset, counted in a register of its own so
+    // that the stage selects and twiddle tables start from flops.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            position_1 <= 1'(5'd0 - 5'd2);
+            position_2 <= 2'(5'd0 - 5'd4);
+            position_3 <= 3'(5'd0 - 5'd7);
+            position_4 <= 4'(5'd0 - 5'd15);
+            position_5 <= 5'(5'd0 - 5'd27);
+        end else begin
+            position_1 <= position_1 + 1'd1;
+            position_2 <= position_2 + 2'd1;
+            position_3 <= position_3 + 3'd1;
+            position_4 <= position_4 + 4'd1;
+            position_5 <= position_5 + 5'd1;
+        end
+    end
 
     logic [5:0][15:0] a_re;
     logic [5:0][15:0] a_im;

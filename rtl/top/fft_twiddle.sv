@@ -16,29 +16,96 @@ module fft_twiddle #(
 );
 
     // Twiddle magnitudes, 32767 * cos(2 pi k / 32)
-    localparam logic signed [16:0] K1 = 17'sd32137;
-    localparam logic signed [16:0] K2 = 17'sd30273;
-    localparam logic signed [16:0] K3 = 17'sd27245;
-    localparam logic signed [16:0] K4 = 17'sd23170;
-    localparam logic signed [16:0] K5 = 17'sd18204;
-    localparam logic signed [16:0] K6 = 17'sd12539;
-    localparam logic signed [16:0] K7 = 17'sd6393;
-    localparam logic signed [16:0] K8 = 17'sd32767;
+    localparam logic signed [16:0] K1  = 17'sd32137;
+    localparam logic signed [16:0] K2  = 17'sd30273;
+    localparam logic signed [16:0] K3  = 17'sd27245;
+    localparam logic signed [16:0] K4  = 17'sd23170;
+    localparam logic signed [16:0] K5  = 17'sd18204;
+    localparam logic signed [16:0] K6  = 17'sd12539;
+    localparam logic signed [16:0] K7  = 17'sd6393;
+    localparam logic signed [16:0] ONE = 17'sd32768;
 
-    logic               twiddle_clk;
-    logic signed [15:0] load_re;
-    logic signed [15:0] load_im;
-    logic [3:0]         load_index;
-    logic signed [31:0] cos_re;
-    logic signed [31:0] sin_im;
-    logic signed [31:0] cos_im;
-    logic signed [31:0] sin_re;
-    logic signed [15:0] product_re;
-    logic signed [15:0] product_im;
-    logic               product_pass;
-    logic               product_rotate;
-    logic signed [32:0] rotated_re;
-    logic signed [32:0] rotated_im;
+    // Stage 3 sees m = 0, 4, 8 and 12 only, stage 4 even m only
+    localparam logic [3:0] INDEX_MASK = (STAGE == 3) ? 4'b1100
+                                      : (STAGE == 4) ? 4'b1110
+                                      : 4'b1111;
+
+    // C_m in bits 32:16 and S_m in bits 15:0. Stages 4 and 5 take m = 0 and
+    // 8 as products by 2^15, which the rounding returns exactly. Stage 3 has
+    // its own form below and reads no table.
+    function automatic logic [32:0] twiddle(input logic [3:0] m);
+        logic signed [16:0] cosine;
+        logic signed [16:0] sine;
+        case (m & INDEX_MASK)
+            4'd1: begin
+                cosine = K1;
+                sine   = K7;
+            end
+            4'd2: begin
+                cosine = K2;
+                sine   = K6;
+            end
+            4'd3: begin
+                cosine = K3;
+                sine   = K5;
+            end
+            4'd5: begin
+                cosine = K5;
+                sine   = K3;
+            end
+            4'd6: begin
+                cosine = K6;
+                sine   = K2;
+            end
+            4'd7: begin
+                cosine = K7;
+                sine   = K1;
+            end
+            4'd9: begin
+                cosine = -K7;
+                sine   = K1;
+            end
+            4'd10: begin
+                cosine = -K6;
+                sine   = K2;
+            end
+            4'd11: begin
+                cosine = -K5;
+                sine   = K3;
+            end
+            4'd13: begin
+                cosine = -K3;
+                sine   = K5;
+            end
+            4'd14: begin
+                cosine = -K2;
+                sine   = K6;
+            end
+            4'd15: begin
+                cosine = -K1;
+                sine   = K7;
+            end
+            4'd0: begin
+                cosine = ONE;
+                sine   = 17'sd0;
+            end
+            4'd8: begin
+                cosine = 17'sd0;
+                sine   = ONE;
+            end
+            4'd12: begin
+                cosine = -K4;
+                sine   = K4;
+            end
+            default: begin
+                cosine = K4;
+                sine   = K4;
+            end
+        endcase
+        return {cosine, sine[15:0]};
+    endfunction
+
+    logic twiddle_clk;
 
     clock_gate u_gate (
         .clk         (clk),
@@ -47,144 +114,138 @@ module fft_twiddle #(
         .gclk        (twiddle_clk)
     );
 
-    // No reset in the three stages: the caller marks idle outputs invalid
-    always_ff @(posedge twiddle_clk) begin
-        load_re    <= in_re;
-        load_im    <= in_im;
-        load_index <= index;
-    end
+    if (STAGE == 3) begin : g_fixed
 
-    // ------------------------------------------------------------------------
-    // Products
-    // ------------------------------------------------------------------------
+        // --------------------------------------------------------------------
+        // Stage 3: m = 4 and 12 with |C| = S = K4
+        // --------------------------------------------------------------------
 
-    logic signed [31:0] cos_re_next;
-    logic signed [31:0] sin_im_next;
-    logic signed [31:0] cos_im_next;
-    logic signed [31:0] sin_re_next;
-    logic               cos_negative_next;
-    logic               cos_negative;
+        // With s = re + im and d = im - re, m = 4 gives p = K4 * (s, d) and
+        // m = 12 gives p = K4 * (d, -s). m = 0 and 8 pass around the products.
+        logic signed [16:0] load_sum;
+        logic signed [16:0] load_difference;
+        logic signed [15:0] load_re;
+        logic signed [15:0] load_im;
+        logic [3:0]         load_index;
+        logic signed [31:0] product_sum;
+        logic signed [31:0] product_difference;
+        logic signed [15:0] product_re;
+        logic signed [15:0] product_im;
+        logic               product_pass;
+        logic               product_rotate;
+        logic               product_negative;
+        logic signed [32:0] rounded_sum;
+        logic signed [32:0] rounded_negative_sum;
+        logic signed [32:0] rounded_difference;
 
-    if (STAGE == 3) begin : g_stage_3
-        // Only m = 4 and 12 remain, both with |C| = S = K4
-        logic signed [31:0] re_k4;
-        logic signed [31:0] im_k4;
-
-        assign re_k4 = 32'(load_re * K4);
-        assign im_k4 = 32'(load_im * K4);
-
-        assign cos_re_next       = re_k4;
-        assign cos_im_next       = im_k4;
-        assign sin_im_next       = im_k4;
-        assign sin_re_next       = re_k4;
-        assign cos_negative_next = (load_index == 4'd12);
-    end else if (STAGE == 4) begin : g_stage_4
-        // Even m only: magnitudes K2, K4 and K6 as constant products, and
-        // C < 0 for m > 8
-        logic signed [31:0] re_k2;
-        logic signed [31:0] re_k4;
-        logic signed [31:0] re_k6;
-        logic signed [31:0] im_k2;
-        logic signed [31:0] im_k4;
-        logic signed [31:0] im_k6;
-
-        assign re_k2 = 32'(load_re * K2);
-        assign re_k4 = 32'(load_re * K4);
-        assign re_k6 = 32'(load_re * K6);
-        assign im_k2 = 32'(load_im * K2);
-        assign im_k4 = 32'(load_im * K4);
-        assign im_k6 = 32'(load_im * K6);
-
-        always_comb begin
-            case (load_index)
-                4'd2, 4'd14: begin
-                    cos_re_next      = re_k2;
-                    cos_im_next      = im_k2;
-                    sin_im_next      = im_k6;
-                    sin_re_next      = re_k6;
-                end
-                4'd6, 4'd10: begin
-                    cos_re_next      = re_k6;
-                    cos_im_next      = im_k6;
-                    sin_im_next      = im_k2;
-                    sin_re_next      = re_k2;
-                end
-                default: begin
-                    cos_re_next      = re_k4;
-                    cos_im_next      = im_k4;
-                    sin_im_next      = im_k4;
-                    sin_re_next      = re_k4;
-                end
-            endcase
+        // No reset in the three stages: the caller marks idle outputs invalid
+        always_ff @(posedge twiddle_clk) begin
+            load_sum        <= 17'(in_re) + 17'(in_im);
+            load_difference <= 17'(in_im) - 17'(in_re);
+            load_re         <= in_re;
+            load_im         <= in_im;
+            load_index      <= index & INDEX_MASK;
         end
 
-        assign cos_negative_next = load_index[3];
-    end else begin : g_stage_5
-        logic signed [16:0] cosine;
-        logic signed [16:0] sine;
-
-        // Twiddle table of all sixteen m
-        always_comb begin
-            case (load_index)
-                4'd0:    begin cosine =  K8; sine = 17'sd0; end
-                4'd1:    begin cosine =  K1; sine = K7; end
-                4'd2:    begin cosine =  K2; sine = K6; end
-                4'd3:    begin cosine =  K3; sine = K5; end
-                4'd4:    begin cosine =  K4; sine = K4; end
-                4'd5:    begin cosine =  K5; sine = K3; end
-                4'd6:    begin cosine =  K6; sine = K2; end
-                4'd7:    begin cosine =  K7; sine = K1; end
-                4'd8:    begin cosine =  17'sd0; sine = K8; end
-                4'd9:    begin cosine = -K7; sine = K1; end
-                4'd10:   begin cosine = -K6; sine = K2; end
-                4'd11:   begin cosine = -K5; sine = K3; end
-                4'd12:   begin cosine = -K4; sine = K4; end
-                4'd13:   begin cosine = -K3; sine = K5; end
-                4'd14:   begin cosine = -K2; sine = K6; end
-                default: begin cosine = -K1; sine = K7; end
-            endcase
+        always_ff @(posedge twiddle_clk) begin
+            product_sum        <= 32'(load_sum) * 32'(K4);
+            product_difference <= 32'(load_difference) * 32'(K4);
+            product_re         <= load_re;
+            product_im         <= load_im;
+            product_pass       <= (load_index == 4'd0);
+            product_rotate     <= (load_index == 4'd8);
+            product_negative   <= (load_index == 4'd12);
         end
 
-        assign cos_re_next       = 32'(cosine * load_re);
-        assign sin_im_next       = 32'(sine * load_im);
-        assign cos_im_next       = 32'(cosine * load_im);
-        assign sin_re_next       = 32'(sine * load_re);
-        assign cos_negative_next = 1'b0;
-    end
+        // Rounding
+        assign rounded_sum          = 33'(product_sum) + 33'sd16384;
+        assign rounded_negative_sum = 33'sd16384 - 33'(product_sum);
+        assign rounded_difference   = 33'(product_difference) + 33'sd16384;
 
-    always_ff @(posedge twiddle_clk) begin
-        cos_re         <= cos_re_next;
-        cos_negative   <= cos_negative_next;
-        sin_im         <= sin_im_next;
-        cos_im         <= cos_im_next;
-        sin_re         <= sin_re_next;
-        product_re     <= load_re;
-        product_im     <= load_im;
-        product_pass   <= (load_index == 4'd0);
-        product_rotate <= (load_index == 4'd8);
-    end
+        always_ff @(posedge twiddle_clk) begin
+            if (product_pass) begin
+                out_re <= 17'(product_re);
+                out_im <= 17'(product_im);
+            end else if (product_rotate) begin
+                out_re <= 17'(product_im);
+                out_im <= -17'(product_re);
+            end else if (product_negative) begin
+                out_re <= 17'(rounded_difference >>> 15);
+                out_im <= 17'(rounded_negative_sum >>> 15);
+            end else begin
+                out_re <= 17'(rounded_sum >>> 15);
+                out_im <= 17'(rounded_difference >>> 15);
+            end
+        end
 
-    // ------------------------------------------------------------------------
-    // Rounding, with m = 0 and m = 8 taken exactly
-    // ------------------------------------------------------------------------
+    end else begin : g_table
 
-    // Stages 3 and 4 keep |C| in the products and apply its sign here
-    assign rotated_re = cos_negative ? (33'(sin_im) - 33'(cos_re) + 33'sd16384)
-                                     : (33'(sin_im) + 33'(cos_re) + 33'sd16384);
-    assign rotated_im = cos_negative ? (-33'(cos_im) - 33'(sin_re) + 33'sd16384)
-                                     : (33'(cos_im) - 33'(sin_re) + 33'sd16384);
+        // --------------------------------------------------------------------
+        // Load, with the products of the low factor bytes
+        // --------------------------------------------------------------------
 
-    always_ff @(posedge twiddle_clk) begin
-        if (product_pass) begin
-            out_re <= 17'(product_re);
-            out_im <= 17'(product_im);
-        end else if (product_rotate) begin
-            out_re <= 17'(product_im);
-            out_im <= -17'(product_re);
-        end else begin
+        // C = 256 * C[16:8] + C[7:0] with the low byte taken as unsigned, and
+        // likewise S. The low products take the first cycle, which is
+        // otherwise empty, and the high products are added in the second.
+        logic signed [16:0] in_cosine;
+        logic [15:0]        in_sine;
+        logic signed [15:0] load_re;
+        logic signed [15:0] load_im;
+        logic signed [8:0]  load_cos_high;
+        logic [7:0]         load_sin_high;
+        logic signed [23:0] low_cos_re;
+        logic signed [23:0] low_sin_im;
+        logic signed [23:0] low_cos_im;
+        logic signed [23:0] low_sin_re;
+
+        assign {in_cosine, in_sine} = twiddle(index);
+
+        // No reset in the three stages: the caller marks idle outputs invalid
+        always_ff @(posedge twiddle_clk) begin
+            load_re       <= in_re;
+            load_im       <= in_im;
+            load_cos_high <= in_cosine[16:8];
+            load_sin_high <= in_sine[15:8];
+            low_cos_re    <= 24'(in_re * $signed({1'b0, in_cosine[7:0]}));
+            low_sin_im    <= 24'(in_im * $signed({1'b0, in_sine[7:0]}));
+            low_cos_im    <= 24'(in_im * $signed({1'b0, in_cosine[7:0]}));
+            low_sin_re    <= 24'(in_re * $signed({1'b0, in_sine[7:0]}));
+        end
+
+        // --------------------------------------------------------------------
+        // Products
+        // --------------------------------------------------------------------
+
+        logic signed [8:0]  sin_high;
+        logic signed [31:0] cos_re;
+        logic signed [31:0] sin_im;
+        logic signed [31:0] cos_im;
+        logic signed [31:0] sin_re;
+
+        assign sin_high = {1'b0, load_sin_high};
+
+        always_ff @(posedge twiddle_clk) begin
+            cos_re <= 32'(load_re * load_cos_high) * 32'sd256 + 32'(low_cos_re);
+            sin_im <= 32'(load_im * sin_high) * 32'sd256 + 32'(low_sin_im);
+            cos_im <= 32'(load_im * load_cos_high) * 32'sd256 + 32'(low_cos_im);
+            sin_re <= 32'(load_re * sin_high) * 32'sd256 + 32'(low_sin_re);
+        end
+
+        // --------------------------------------------------------------------
+        // Rounding
+        // --------------------------------------------------------------------
+
+        logic signed [32:0] rotated_re;
+        logic signed [32:0] rotated_im;
+
+        assign rotated_re = 33'(sin_im) + 33'(cos_re) + 33'sd16384;
+        assign rotated_im = 33'(cos_im) - 33'(sin_re) + 33'sd16384;
+
+        always_ff @(posedge twiddle_clk) begin
             out_re <= 17'(rotated_re >>> 15);
             out_im <= 17'(rotated_im >>> 15);
         end
+
     end
 
 endmodule

@@ -13,20 +13,23 @@ module gray_counter #(
     output logic [WIDTH-1:0] gray
 );
 
-    logic [WIDTH-1:0] binary;
-    logic [WIDTH-1:0] binary_next;
+    localparam logic [WIDTH-1:0] TOP = {1'b1, {(WIDTH - 1){1'b0}}};
+
+    logic             parity;
+    logic [WIDTH-1:0] lowest;
+    logic [WIDTH-1:0] flip;
     logic             at_limit;
 
-    // Gray to binary
-    always_comb begin
-        binary[WIDTH-1] = gray[WIDTH-1];
-        for (int b = WIDTH - 2; b >= 0; b--) begin
-            binary[b] = binary[b+1] ^ gray[b];
-        end
-    end
+    // The step works on the Gray code itself, so no chain of XOR gates turns
+    // it back into binary. With even parity bit 0 turns, else the bit above
+    // the lowest set bit. The top code (binary all ones) wraps to zero.
+    assign parity = ^gray;
+    assign lowest = gray & (~gray + 1'b1);
+    assign flip   = !parity ? {{(WIDTH - 1){1'b0}}, 1'b1}
+                  : (lowest == TOP) ? TOP
+                  : (lowest << 1);
 
-    assign at_limit    = SATURATE && (&binary);
-    assign binary_next = binary + 1'b1;
+    assign at_limit = SATURATE && (gray == TOP);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -34,7 +37,7 @@ module gray_counter #(
         end else if (clear) begin
             gray <= '0;
         end else if (step && !at_limit) begin
-            gray <= binary_next ^ (binary_next >> 1);
+            gray <= gray ^ flip;
         end
     end
 

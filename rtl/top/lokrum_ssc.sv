@@ -272,7 +272,7 @@ module lokrum_ssc (
     logic [3:0]         mode_valid;
     logic [3:0]         mode_first;
     logic [3:0]         mode_last;
-    logic [3:0][116:0]  mode_payload;
+    logic [3:0][111:0]  mode_payload;
     logic [3:0]         receiver_busy;
     logic [3:0]         profile_busy;
     logic [3:0]         mode_busy;

@@ -19,7 +19,7 @@ module mode_tracker (
     output logic         report_valid,
     output logic         report_first,
     output logic         report_last,
-    output logic [116:0] report_payload,
+    output logic [111:0] report_payload,
     output logic         busy
 );
 
@@ -200,11 +200,13 @@ module mode_tracker (
     // Mode report
     // ------------------------------------------------------------------------
 
-    logic [MODES-1:0][26:0] mode_word;
+    logic [MODES-1:0][25:0] mode_word;
     logic [7:0]             report_number;
 
+    // A mode's power is above that of the tap before it, so it is never
+    // zero and stands for the valid flag of the report
     for (genvar j = 0; j < MODES; j++) begin : g_words
-        assign mode_word[j] = entry_valid[j] ? {entry_power[j], 1'b1, entry_tap[j]} : 27'd0;
+        assign mode_word[j] = entry_valid[j] ? {entry_power[j], entry_tap[j]} : 26'd0;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -230,8 +232,8 @@ module mode_tracker (
     assign report_valid   = report_now || report_next;
     assign report_first   = report_now;
     assign report_last    = report_next;
-    assign report_payload = report_now ? {report_number, 1'b0, mode_word[3:0]}
-                                       : {report_number, 1'b1, mode_word[7:4]};
+    assign report_payload = report_now ? {report_number, mode_word[3:0]}
+                                       : {report_number, mode_word[7:4]};
 
     assign busy = report_now || report_next;
 

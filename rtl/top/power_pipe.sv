@@ -3,7 +3,8 @@
 // ============================================================================
 
 module power_pipe #(
-    parameter int TAG_WIDTH = 2
+    parameter int TAG_WIDTH    = 2,
+    parameter bit STEADY_SHIFT = 1'b0
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
@@ -23,10 +24,9 @@ module power_pipe #(
     logic                 sum_valid;
     logic [TAG_WIDTH-1:0] square_tag;
     logic [TAG_WIDTH-1:0] sum_tag;
-    logic [4:0]           square_shift;
     logic [4:0]           sum_shift;
-    logic [31:0]          square_re;
-    logic [31:0]          square_im;
+    logic [30:0]          square_re;
+    logic [30:0]          square_im;
     logic [31:0]          sum;
     logic [31:0]          shifted;
     logic                 square_clk;
@@ -68,18 +68,35 @@ module power_pipe #(
     );
 
     // No reset in the three data stages: each is read only with its valid.
-    // A square of at most 2^30 fits 32 bits, and so does the sum.
+    // A square is at most 2^30 and fits 31 bits, and the sum fits 32.
     always_ff @(posedge square_clk) begin
-        square_re    <= 32'($signed(in_re) * $signed(in_re));
-        square_im    <= 32'($signed(in_im) * $signed(in_im));
+        square_re    <= 31'($signed(in_re) * $signed(in_re));
+        square_im    <= 31'($signed(in_im) * $signed(in_im));
         square_tag   <= in_tag;
-        square_shift <= in_shift;
     end
 
     always_ff @(posedge sum_clk) begin
-        sum       <= square_re + square_im;
-        sum_tag   <= square_tag;
-        sum_shift <= square_shift;
+        sum     <= 32'(square_re) + 32'(square_im);
+        sum_tag <= square_tag;
+    end
+
+    // A shift that holds while the pipe has data is read where it is used,
+    // else it travels with its data
+    if (STEADY_SHIFT) begin : g_steady
+        assign sum_shift = in_shift;
+    end else begin : g_carried
+        logic [4:0] square_shift;
+        logic [4:0] carried_shift;
+
+        always_ff @(posedge square_clk) begin
+            square_shift <= in_shift;
+        end
+
+        always_ff @(posedge sum_clk) begin
+            carried_shift <= square_shift;
+        end
+
+        assign sum_shift = carried_shift;
     end
 
     // Shift and saturate

@@ -45,8 +45,10 @@ module profile_power (
         end
     end
 
+    // pshift changes only at capture, when the pipe is empty
     power_pipe #(
-        .TAG_WIDTH (2)
+        .TAG_WIDTH    (2),
+        .STEADY_SHIFT (1'b1)
     ) u_power (
         .clk         (clk),
         .rst_n       (rst_n),

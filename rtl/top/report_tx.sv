@@ -35,7 +35,7 @@ module report_tx (
     input  logic [3:0]          mode_valid,
     input  logic [3:0]          mode_first,
     input  logic [3:0]          mode_last,
-    input  logic [3:0][116:0]   mode_payload,
+    input  logic [3:0][111:0]   mode_payload,
     input  logic                map_valid,
     input  logic                map_first,
     input  logic                map_last,
@@ -69,7 +69,7 @@ module report_tx (
     logic [3:0]                 mode_ready;
     logic [3:0]                 mode_head_last;
     logic [3:0]                 mode_head_loss;
-    logic [3:0][116:0]          mode_head;
+    logic [3:0][111:0]          mode_head;
     logic [3:0][2:0]            mode_held;
     logic                       map_pop;
     logic                       map_ready;
@@ -79,7 +79,7 @@ module report_tx (
     logic [2:0]                 map_held;
     logic [2:0][155:0]          map_held_payload;
     logic [3:0][2:0][142:0]     unused_profile_payload;
-    logic [3:0][2:0][116:0]     unused_mode_payload;
+    logic [3:0][2:0][111:0]     unused_mode_payload;
 
     for (genvar c = 0; c < 4; c++) begin : g_channel
         report_source #(
@@ -103,7 +103,7 @@ module report_tx (
         );
 
         report_source #(
-            .WIDTH (117)
+            .WIDTH (112)
         ) u_modes (
             .clk          (clk),
             .rst_n        (rst_n),
@@ -221,7 +221,7 @@ module report_tx (
     // ------------------------------------------------------------------------
 
     logic [142:0]     profile_beat;
-    logic [116:0]     mode_beat;
+    logic [111:0]     mode_beat;
     logic [3:0][31:0] mode_words;
     logic [127:0]     beat_data;
     logic [1:0]       beat_id;
@@ -236,9 +236,15 @@ module report_tx (
     assign profile_beat = profile_head[profile_pick];
     assign mode_beat    = mode_head[mode_pick];
 
-    // Mode word: power, valid, tap
+    // Mode word: power, valid, tap. A mode is valid where its power is not
+    // zero, and the second beat of a report is its last.
     for (genvar j = 0; j < 4; j++) begin : g_mode_word
-        assign mode_words[j] = {mode_beat[27*j+26 -: 17], 5'd0, mode_beat[27*j+9 -: 10]};
+        logic [15:0] power;
+        logic [9:0]  tap;
+
+        assign power         = mode_beat[26*j+25 -: 16];
+        assign tap           = mode_beat[26*j+9 -: 10];
+        assign mode_words[j] = {power, (power != 16'd0), 5'd0, tap};
     end
 
     always_comb begin
@@ -265,8 +271,8 @@ module report_tx (
             beat_id     = mode_pick;
             beat_dest   = DEST_MODES;
             beat_window = 10'd0;
-            beat_number = mode_beat[116:109];
-            beat_index  = {8'd0, mode_beat[108], 2'd0};
+            beat_number = mode_beat[111:104];
+            beat_index  = {8'd0, mode_head_last[mode_pick], 2'd0};
             beat_last   = mode_head_last[mode_pick];
             beat_loss   = mode_head_loss[mode_pick];
         end
@@ -282,7 +288,8 @@ module report_tx (
     // selects what the registers load, and the arbiter sees only whether the
     // second entry is free.
     logic [164:0] beat;
-    logic [164:0] head;
+    logic [163:0] head;
+    logic         head_last;
     logic [164:0] second;
     logic         second_valid;
     logic         head_free;
@@ -323,16 +330,26 @@ module report_tx (
         .gclk        (second_clk)
     );
 
+    // Last flag reset, so that no control output is unknown after reset
+    always_ff @(posedge head_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_last <= 1'b0;
+        end else begin
+            head_last <= second_valid ? second[164] : beat[164];
+        end
+    end
+
     // No reset: shown only with axis_tvalid and second_valid
     always_ff @(posedge head_clk) begin
-        head <= second_valid ? second : beat;
+        head <= second_valid ? second[163:0] : beat[163:0];
     end
 
     always_ff @(posedge second_clk) begin
         second <= beat;
     end
 
-    assign {axis_tlast, axis_tid, axis_tdest, axis_tuser, axis_tdata} = head;
+    assign axis_tlast = head_last;
+    assign {axis_tid, axis_tdest, axis_tuser, axis_tdata} = head;
 
     // ------------------------------------------------------------------------
     // Assertions

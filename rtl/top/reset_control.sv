@@ -54,9 +54,10 @@ module reset_control (
         end
     end
 
-    // Test bypass
-    assign core_rst_n = test_mode ? rst_n : core_stage;
-    assign chan_rst_n = test_mode ? {4{rst_n}} : chan_stage;
-    assign apb_rst_n  = test_mode ? presetn : apb_sync;
+    // Test bypass. Written as an OR with the release stage, which the reset
+    // itself clears, so each reset pin sees one gate and never a choice.
+    assign core_rst_n = core_stage | (test_mode & rst_n);
+    assign chan_rst_n = chan_stage | {4{test_mode & rst_n}};
+    assign apb_rst_n  = apb_sync | (test_mode & presetn);
 
 endmodule
