@@ -177,6 +177,18 @@ unit-tests:
 bench-runs: $(foreach run,$(RUNS_ssc_chan),$(SIM_DIR)/ssc_chan/$(run).log) \
             $(foreach run,$(RUNS_lokrum_ssc),$(SIM_DIR)/lokrum_ssc/$(run).log)
 
+# Whole sign-off: both levels rebuilt to GDS, the partition's run first since
+# the top's run reads its verdict, then the own checks. Every part runs, and
+# the target fails if any part failed.
+.PHONY: signoff
+signoff: kit synth
+	@status=0; \
+	 $(MAKE) --no-print-directory ssc_chan-final ssc_chan-views lokrum_ssc-final || status=1; \
+	 signoff run signoff/ssc_chan.toml -j $(THREADS) || status=1; \
+	 signoff run signoff/lokrum_ssc.toml -j $(THREADS) || status=1; \
+	 $(MAKE) --no-print-directory check-xprop check-scan check-tm2 check-tm2-gds || status=1; \
+	 exit $$status
+
 -include flow/flow.mk
 include checks/checks.mk
 
