@@ -381,6 +381,11 @@ module lokrum_ssc_tb;
                 sum_q += int'($signed(ray[15:0]));
             end
         end
+        // quiet samples after an early epoch
+        if (source_index[channel] < int'(header[31:25])) begin
+            sum_i = 0;
+            sum_q = 0;
+        end
         valid_reg[channel] = 1'b1;
         i_reg[channel] = sum_i[11:0];
         q_reg[channel] = sum_q[11:0];
@@ -1436,10 +1441,10 @@ module lokrum_ssc_tb;
     endtask
 
     task automatic run_reenable();
-        for (int channel = 0; channel < 3; channel++)
+        for (int channel = 0; channel < CHANNELS; channel++)
             configure(channel, 0);
-        start_segments(4'h7, 0, SWITCH_NOW);
-        change_enable(4'h0, 4'h7);
+        start_segments(4'hF, 0, SWITCH_NOW);
+        change_enable(4'h0, 4'hF);
 
         fork
             begin
@@ -1456,7 +1461,7 @@ module lokrum_ssc_tb;
                 start_sources(4'h1, 1);
             end
             begin
-                // disable and enable while idle
+                // disable and enable while idle, once the map has left
                 wait_segments(4'h4, 100000);
                 wait_quiet(100);
                 finish_segment(2, 0);
@@ -1465,14 +1470,16 @@ module lokrum_ssc_tb;
                 configure(2, 1);
                 start_segments(4'h4, 1, SWITCH_NOW);
                 change_enable(4'h0, 4'h4);
+                repeat (100) @(posedge clk);
+                apb_expect(ADDRESS_RUNNING, 32'h4, 32'h4);
             end
         join
 
-        wait_segments(4'h7, 200000);
+        wait_segments(4'hF, 200000);
         wait_quiet(200);
-        for (int channel = 0; channel < 3; channel++)
+        for (int channel = 0; channel < CHANNELS; channel++)
             finish_segment(channel, newest_seg[channel]);
-        apb_expect(ADDRESS_RUNNING, 32'h7);
+        apb_expect(ADDRESS_RUNNING, 32'hF);
         expect_drops(0);
     endtask
 

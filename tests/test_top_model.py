@@ -264,18 +264,80 @@ class PartitionAgreementTest(unittest.TestCase):
         # lower channels first. The paused dumps come long after all four.
         sys.path.insert(0, str(ROOT / "tests" / "cases"))
         import gen_top
-        for name in ("backpressure",):
+        for name in ("backpressure", "reenable"):
             case = gen_top.RUNS[name]()
             for channel, segments in enumerate(case.segments):
-                segment = segments[0]
-                for block_samples in (16, 32, 48):
-                    dumps = partition_run(segment, block_samples).dumps
-                    complete = dumps[31].first_edge + segment.config.taps
-                    after = dumps[32].first_edge - complete
-                    if 32 in segment.busy_dumps:
-                        self.assertLess(after, 512 * (channel + 1), (name, channel))
-                        after = dumps[33].first_edge - complete
-                    self.assertGreater(after, 6000, (name, channel, block_samples))
+                for segment in segments:
+                    if not any(period.pause for period in segment.periods):
+                        continue
+                    self.check_pause(name, channel, segment)
+
+    def check_pause(self, name, channel, segment):
+        for block_samples in (16, 32, 48):
+            dumps = partition_run(segment, block_samples).dumps
+            complete = dumps[31].first_edge + segment.config.taps
+            after = dumps[32].first_edge - complete
+            if 32 in segment.busy_dumps:
+                self.assertLess(after, 512 * (channel + 1), (name, channel))
+                after = dumps[33].first_edge - complete
+            self.assertGreater(after, 6000, (name, channel, block_samples))
+
+    def test_early_epochs_shift_the_blocks(self):
+        # Every channel needs blocks that open on the second half of a chip,
+        # with dumps after them, in the core reset run.
+        sys.path.insert(0, str(ROOT / "tests" / "cases"))
+        import gen_top
+        case = gen_top.RUNS["core_reset"]()
+        for channel, segments in enumerate(case.segments):
+            segment = segments[1]
+            epochs = np.cumsum([0] + [period.samples for period in segment.periods])
+            for block_samples in (16, 32, 48):
+                result = partition_run(segment, block_samples)
+                shifted = [number for number, block in enumerate(result.blocks)
+                           if (block.first_sample
+                               - epochs[np.searchsorted(epochs, block.first_sample, "right") - 1]) % 2]
+                dumps = [number for number, block in enumerate(result.blocks)
+                         if block.kind == "dump"]
+                self.assertTrue(shifted and dumps[-1] > shifted[0], (channel, block_samples))
+
+
+def frame_windows(segment, channel):
+    """(window, modes in the dump before) of every frame after the first."""
+    model = tm.TopModel()
+    model.capture(channel, segment.config)
+    frames = []
+    found = False
+    for number, words in enumerate(segment.dump_words()):
+        state = model.channels[channel]
+        read = number not in segment.busy_dumps
+        opens = state.period == 0 and not (state.frame_waiting and not read)
+        if opens and state.frames > 0:
+            frames.append((state.window, found))
+        model.dump(channel, words, frame_read=read)
+        found = model.reports[-1].beats[0].tdata != 0
+    return frames
+
+
+class WindowCoverageTest(unittest.TestCase):
+    """Maps that show the window moved by a mode and kept without one."""
+
+    # Channel 1 moves only back to 0 and channel 2 never keeps a window.
+    MOVED = {0, 2, 3}
+    KEPT = {0, 1, 3}
+
+    def test_windows_seen(self):
+        sys.path.insert(0, str(ROOT / "tests" / "cases"))
+        import gen_top
+        moved, kept = set(), set()
+        for name in ("backpressure", "reenable"):
+            case = gen_top.RUNS[name]()
+            for channel, segments in enumerate(case.segments):
+                for segment in segments:
+                    for window, found in frame_windows(segment, channel):
+                        if window:
+                            (moved if found else kept).add(channel)
+        self.assertEqual(moved, self.MOVED)
+        self.assertEqual(kept, self.KEPT)
 
 
 class CaseFileTest(unittest.TestCase):

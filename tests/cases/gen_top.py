@@ -77,6 +77,7 @@ class Period:
     rays: list
     double_epoch: bool = False
     pause: int = 0
+    quiet: int = 0
 
 
 @dataclass
@@ -96,20 +97,32 @@ class Segment:
             sign = signs[(index - ray.delay) % length]
             x_i += sign * ray.i
             x_q += sign * ray.q
+        x_i[:period.quiet] = 0
+        x_q[:period.quiet] = 0
         if np.abs(x_i).max() > 2047 or np.abs(x_q).max() > 2047:
             raise ValueError("sample outside 12 bits")
         return x_i, x_q
 
     def dump_words(self):
-        """Dump words of every interval that the stimulus closes."""
+        """Dump words of every interval that the stimulus closes.
+
+        A period one sample short ends with an early epoch, which leaves the
+        following blocks starting on the second half of a chip. Taps that
+        reach back across that epoch depend on where the blocks fall, so the
+        next period must open with at least T zero samples.
+        """
         config = self.config
         signs = sample_signs(config)
         length = len(signs)
-        full = [p for p in self.periods if p.samples == length]
-        if len(full) < len(self.periods) - 1 or self.periods[:len(full)] != full:
+        closed = self.periods[:-1]
+        if any(p.samples not in (length, length - 1) for p in closed):
             raise ValueError("only the last period may be partial")
-        if len(full) < len(self.periods) and self.periods[-1].samples < MAX_BLOCK:
+        if self.periods[-1].samples not in (length, length - 1) \
+                and self.periods[-1].samples < MAX_BLOCK:
             raise ValueError("a partial last period needs a whole block")
+        for early, following in zip(self.periods, self.periods[1:]):
+            if early.samples == length - 1 and following.quiet < config.taps:
+                raise ValueError("an early epoch needs T quiet samples after it")
 
         taps = np.arange(config.taps)[:, None]
         offsets = np.arange(length)[None, :]
@@ -122,8 +135,8 @@ class Segment:
             sum_q = np.zeros(length, dtype=np.int64)
             for period in self.periods[closing - config.periods:closing]:
                 x_i, x_q = self.period_samples(period, signs)
-                sum_i += x_i
-                sum_q += x_q
+                sum_i[:period.samples] += x_i
+                sum_q[:period.samples] += x_q
             words_i = matrix @ sum_i
             words_q = matrix @ sum_q
             dumps.append([(tm.signed32(int(i)), tm.signed32(int(q)))
@@ -163,10 +176,11 @@ def rays_at(paths, period):
 
 
 def stream(config, count, paths, tail=MAX_BLOCK, schedule=None,
-           double_every=0, pauses=None):
+           double_every=0, pauses=None, early=()):
     """count full periods and a partial one of tail samples.
 
-    schedule(period) may return other paths for a period.
+    schedule(period) may return other paths for a period. A period listed in
+    early ends one sample short, and the next one opens with T zero samples.
     """
     length = 2 * ((1 << config.degree) - 1)
     pauses = pauses or {}
@@ -174,9 +188,12 @@ def stream(config, count, paths, tail=MAX_BLOCK, schedule=None,
     for number in range(count + (1 if tail else 0)):
         active = schedule(number) if schedule else paths
         samples = length if number < count else tail
+        if number in early:
+            samples -= 1
+        quiet = config.taps if number - 1 in early else 0
         periods.append(Period(samples, rays_at(active, number),
                               double_every > 0 and number % double_every == 1,
-                              pauses.get(number, 0)))
+                              pauses.get(number, 0), quiet))
     return periods
 
 
@@ -406,7 +423,8 @@ def core_reset():
     for channel, config in enumerate(configs):
         case.add(channel, Segment(config, stream(config, counts_before[channel], before,
                                                  double_every=3)))
-        case.add(channel, Segment(config, stream(config, counts_after[channel], after)))
+        case.add(channel, Segment(config, stream(config, counts_after[channel], after,
+                                                 early={0})))
     return case
 
 
@@ -444,7 +462,21 @@ def enable_sweep():
     return case
 
 
+def fading(paths):
+    """Paths whose period 31 is too weak for a mode."""
+    weak = [(delay, amplitude // 100, doppler_bin, phase)
+            for delay, amplitude, doppler_bin, phase in paths]
+    return lambda period: weak if period == 31 else paths
+
+
 def reenable():
+    """Re-enables and window placement over two frames.
+
+    Channel 0 is disabled in mid-dump and channel 2 after its map has left.
+    The second frame of channels 0 and 1 follows a dump without modes, so
+    its window (1 for T = 65) is the one that the dump kept. That of channel
+    3 follows dumps whose strongest mode moved the window.
+    """
     case = Case("reenable")
     first = tm.ChannelConfig(taps=256, periods=1, **code(7, 0x003, 0x001),
                              dshift=3, pshift=12, fshift=12, threshold=400)
@@ -452,22 +484,32 @@ def reenable():
     case.add(0, Segment(first, stream(first, 4, first_paths, tail=100)))
 
     second = tm.ChannelConfig(taps=65, periods=1, **code(7, 0x011, 0x02A),
-                              dshift=2, pshift=11, fshift=0, threshold=300)
+                              dshift=2, pshift=14, fshift=0, threshold=300)
     second_paths = [(60, 500, 6, 0.2), (8, 350, 22, 0.5), (33, 250, 13, 0.8)]
-    case.add(0, Segment(second, stream(second, 32, second_paths)))
+    case.add(0, Segment(second, stream(second, 64, None, schedule=fading(second_paths),
+                                       pauses={33: PAUSE_CYCLES})))
 
-    # Saturates the scaling, the tap power and the butterflies.
+    # Saturates the scaling, the tap power and the butterflies. The channel
+    # is enabled again once its map has left.
     running = tm.ChannelConfig(taps=64, periods=1, **code(7, 0x027, 0x033),
                                dshift=0, pshift=0, fshift=16, threshold=300)
     running_paths = [(14, 700, 10, 0.125), (37, 600, 2, 0.375), (62, 250, 26, 0.25)]
-    case.add(1, Segment(running, stream(running, 32, running_paths)))
-
-    idle = tm.ChannelConfig(taps=64, periods=1, **code(7, 0x009, 0x005),
-                            dshift=3, pshift=10, fshift=10, threshold=300)
-    case.add(2, Segment(idle, stream(idle, 3, running_paths)))
+    case.add(2, Segment(running, stream(running, 32, running_paths)))
     idle_next = tm.ChannelConfig(taps=72, periods=2, **code(8, 0x04D, 0x0C3),
                                  dshift=4, pshift=10, fshift=10, threshold=300)
     case.add(2, Segment(idle_next, stream(idle_next, 4, running_paths)))
+
+    staying = tm.ChannelConfig(taps=65, periods=1, **code(7, 0x009, 0x005),
+                               dshift=3, pshift=14, fshift=12, threshold=300)
+    staying_paths = [(50, 600, 4, 0.1), (12, 300, 21, 0.6), (30, 200, 9, 0.3)]
+    case.add(1, Segment(staying, stream(staying, 64, None, schedule=fading(staying_paths),
+                                        pauses={33: PAUSE_CYCLES})))
+
+    moving = tm.ChannelConfig(taps=65, periods=1, **code(7, 0x01D, 0x041),
+                              dshift=3, pshift=14, fshift=12, threshold=300)
+    moving_paths = [(44, 550, 27, 0.7), (5, 350, 3, 0.2), (61, 250, 15, 0.9)]
+    case.add(3, Segment(moving, stream(moving, 64, moving_paths,
+                                       pauses={33: PAUSE_CYCLES})))
     return case
 
 
@@ -493,8 +535,10 @@ def segment_words(channel, segment):
     words += [segment.gap, counts["dumps"], counts["ignored"], counts["skips"],
               len(segment.periods)]
     for period in segment.periods:
+        if period.quiet > 127:
+            raise ValueError("more quiet samples than the period header holds")
         words.append(period.samples | (len(period.rays) << 16)
-                     | (int(period.double_epoch) << 24))
+                     | (int(period.double_epoch) << 24) | (period.quiet << 25))
         words.append(period.pause)
         for ray in period.rays:
             words.append(ray.delay)
