@@ -59,8 +59,8 @@ chan   clock gate of the code window always open        no effect: the window is
                                                         strobe, so shifts between sweeps are unused
 top    end of a channel's open map frame stuck at 0     test gap: no run re-enables a channel
                                                         after it has sent a map
-top    synchronizer first stage of a count copy         to be judged: an APB reset alone while the
-       without reset                                    count moves
+top    synchronizer first stage of a count copy         no specified effect: the APB copy takes
+       without reset                                    only values that two samples agree on
 top    SRAM read enable held during corner-turn writes  no effect: corner-turn reads are captured
                                                         in the cycle after the read
 top    read load in opening blocks (partition 0)        no effect, as for the partition
@@ -69,6 +69,8 @@ top    channel 3's block start half stuck at 0          test gap: no top run put
                                                         channel 3 at an odd sample index
 =====  ===============================================  ==========================================
 
-The three test gaps are answered by new stimulus in the top's bench, recorded
-in a later run. The no-effect dispositions rest on reading the RTL and the
-specification; they were not proved.
+The three test gaps were answered in commit 06e2d44 by new stimulus in the
+top's bench runs core_reset and reenable, and each new test was seen to fail
+on a copy of the RTL that carries its mutant. The no-effect dispositions rest
+on reading the RTL and the specification; they were not proved, and the
+synchronizer mutant was not simulated.
