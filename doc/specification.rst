@@ -479,5 +479,8 @@ measured top it puts the die at about 7.07 mm2 before any clock tree or repair
 cell, over the 7 mm2 cap. M below 32 misses the 4,000 kS/s rate. M = 32 is
 the only value that meets both, at an estimated 6.34 mm2. The planned sizes
 are corrected to about 15,000 cells per partition and 54,000 at the top. The
+second RTL pass (commit ebfc67e) left the partition at 15,118 cells and the
+top at 55,805 (14,032 flip-flops, 1.288 mm2 with scan flops), as the FFT's
+added pipeline took what the other units saved. The
 outlines of section 8 are re-derived from these areas by the floorplan
 scripts, which state the derivation.
