@@ -189,3 +189,31 @@ check-tm2-fault:
 	@$(call tm2,--def $(TM2_DIR)/faults/pair6.def,faults/pair6_def)
 	@$(call tm2,--gds $(TM2_DIR)/faults/pair6.gds,faults/pair6_gds)
 	@echo "checks: pairs 6 um apart passed as they must"
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top
+# ----------------------------------------------------------------------------
+
+# The top with each partition's own netlist and parasitics in place of its
+# timing view. Setup is judged at the slow corner and hold at the fast one,
+# in both modes, over all paths, the sample ports and the dump crossing.
+FLAT_DIR       ?= $(BUILD)/flat
+FLAT_MODES     := func shift
+FLAT_SDC_func  ?= constraints/lokrum_ssc_func.sdc
+FLAT_SDC_shift ?= constraints/lokrum_ssc_shift.sdc
+
+flat_options = --pnr '$(PNR)' --out $(FLAT_DIR) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+               --macro-lefs $(SRAM_LEF) --libs-slow $(CELL_LIB) $(SRAM_LIB) \
+               --libs-fast $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
+
+.PHONY: check-flat
+check-flat:
+	@mkdir -p $(FLAT_DIR)
+	@$(PYTHON) checks/flat/flat.py inputs $(flat_options) \
+	    --top-dir $(lokrum_ssc_DIR) --block-dir $(ssc_chan_DIR) --block-views $(ssc_chan_VIEWS) \
+	    --rc-settings $(RC_SETTINGS) --rc-rules $(RC_RULES) \
+	    --top-sdc $(lokrum_ssc_SDC) --block-sdc $(ssc_chan_SDC)
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,\
+	    $(PYTHON) checks/flat/flat.py time $(flat_options) --mode $(mode) --corner $(corner) \
+	        --sdc $(FLAT_SDC_$(mode)) || exit 1;))
+	@$(PYTHON) checks/flat/flat.py judge --out $(FLAT_DIR) --modes $(FLAT_MODES)
