@@ -100,13 +100,17 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # Crossings between clk and pclk
 # ----------------------------------------------------------------------------
 
-# ENABLE bits enter two-flop synchronizers on clk. A channel's configuration
-# cannot be written while its ENABLE bit is set, and the partitions and the
-# top's data path use it only behind the synchronized enable. One clk period
-# bounds both, which keeps the layout from eating the 16.6 ns margin of the
-# enable crossing, and hold is not checked across the asynchronous boundary.
+# ENABLE bits enter two-flop synchronizers on clk. One clk period bounds them,
+# which keeps the layout from eating the 16.6 ns margin of the enable
+# crossing, and hold is not checked across the asynchronous boundary.
 set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# The configuration registers change only while their channel's ENABLE bit is
+# clear, and a capture follows the last configuration write by the ENABLE
+# write and the synchronizer, over 60 ns. Two clk periods bound these paths
+# into the partitions and the top's channel logic with that margin kept.
+set_max_delay 15.625 -ignore_clock_latency -from [get_cells u_apb.g_config*] -to [get_clocks clk]
 
 # Gray counts and the RUNNING levels are sampled on pclk. One clk period keeps
 # the skew between the bits of a count below one step of the count.
