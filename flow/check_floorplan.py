@@ -3,13 +3,20 @@
 # check_floorplan.py : placed layout against its floorplan and scan plan
 # ============================================================================
 
-"""Usage: check_floorplan.py --level LEVEL --def DEF --settings TCL --lef LEF...
-                             [--fault NAME --work DIR]
+"""Usage: check_floorplan.py --level LEVEL --def DEF --start-def DEF --settings TCL
+                             --lef LEF... [--fault NAME --work DIR]
 
-Checks utilization, keep-outs, pin sides, macro orientation, scan chains and
-routing layers of a placed DEF against the level's layout settings, and exits
-1 on any failure. With --fault the DEF is first spoiled in one known way and
-written to DIR, and the run exits 0 only if the check then fails.
+Checks keep-outs, pin sides, macro orientation, scan chains and routing
+layers of a placed DEF against the level's layout settings, and the
+utilization of the DEF that placement starts from, and exits 1 on any
+failure. With --fault a DEF is first spoiled in one known way and written to
+DIR, and the run exits 0 only if the check then fails.
+
+Utilization is the standard-cell area over the core area left to standard
+cells: the core less the macro and partition footprints and less the
+placement blockages, a partial blockage by the share that it bars. It is
+measured after the scan swap, before the clock tree and any repair. Halos
+are not placement blockages and are not taken off.
 """
 
 import argparse
@@ -110,13 +117,14 @@ def read_lef_sizes(paths):
 
 
 def sections(lines):
-    """{SECTION: [statement text]} for COMPONENTS, PINS, NETS, SPECIALNETS."""
+    """{SECTION: [statement text]} for COMPONENTS, PINS, NETS, SPECIALNETS
+    and BLOCKAGES."""
     found, name, statement = {}, None, ""
     for line in lines:
         words = line.split()
         if not words:
             continue
-        if name is None and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+        if name is None and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
             name = words[0]
             found[name] = []
             continue
@@ -144,6 +152,17 @@ class Layout:
                 numbers = [float(n) for n in re.findall(r"-?\d+", line)]
                 self.die = [n / self.units for n in numbers[:4]]
         parts = sections(lines)
+
+        # (x0, y0, x1, y1, barred share) of each placement blockage
+        self.blockages = []
+        for statement in parts.get("BLOCKAGES", []):
+            if not statement.startswith("- PLACEMENT"):
+                continue
+            partial = re.search(r"\+ PARTIAL (\S+)", statement)
+            share = 1.0 - float(partial.group(1)) / 100 if partial else 1.0
+            for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+                x0, y0, x1, y1 = (int(n) / self.units for n in box)
+                self.blockages.append((x0, y0, x1, y1, share))
 
         self.components = {}
         for statement in parts.get("COMPONENTS", []):
@@ -230,24 +249,55 @@ def expected_orientation(level, settings, name, master, location, sizes):
     return None
 
 
-def check_utilization(report, settings, layout, sizes, core):
-    """Cells and macros over the core; at the top, over the core less the
-    partitions, which is all the room the top's own logic has."""
+def barred_area(core, hard, partial):
+    """Area of the core under the hard boxes, plus the barred share of the
+    area that only partial boxes (x0, y0, x1, y1, share) cover."""
+    def clip(box):
+        return (max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3]))
+
+    hard = [clip(box) for box in hard]
+    partial = [clip(box[:4]) + (box[4],) for box in partial]
+    xs = sorted({core[0], core[2]} | {b[i] for b in hard + partial for i in (0, 2)})
+    ys = sorted({core[1], core[3]} | {b[i] for b in hard + partial for i in (1, 3)})
+    barred = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+            inside = [b for b in hard + partial if b[0] < cx < b[2] and b[1] < cy < b[3]]
+            if not inside:
+                continue
+            share = 1.0 if any(len(b) == 4 for b in inside) else max(b[4] for b in inside)
+            barred += share * (x1 - x0) * (y1 - y0)
+    return barred
+
+
+def check_utilization(report, settings, start, sizes, core):
+    """Standard cells of the starting DEF over the room left to them."""
     low, high = floats(settings["utilization_band"])
-    partition = settings.get("partition_master")
-    room = (core[2] - core[0]) * (core[3] - core[1])
-    area = 0.0
-    for master, location in layout.components.values():
-        if not location or master not in sizes or master.startswith(("sg13g2_fill", "sg13g2_decap")):
+    blocks = {settings["macro_master"], settings.get("partition_master")}
+
+    area, hard = 0.0, []
+    for master, location in start.components.values():
+        if master not in sizes or master.startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
         width, height = sizes[master]
-        if master == partition:
-            room -= width * height
-        else:
+        if master not in blocks:
             area += width * height
+            continue
+        if not location:
+            report.check(False, "utilization", f"a {master} is not placed")
+            return
+        if location[2] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = location[0], location[1]
+        hard.append((x, y, x + width, y + height))
+
+    hard += [box[:4] for box in start.blockages if box[4] >= 1.0]
+    partial = [box for box in start.blockages if box[4] < 1.0]
+    room = (core[2] - core[0]) * (core[3] - core[1]) - barred_area(core, hard, partial)
     utilization = area / room
     report.check(low <= utilization <= high, "utilization",
-                 f"{utilization:.3f} of {room / 1e6:.3f} mm2, band {low}..{high}")
+                 f"{utilization:.4f}, {area / 1e6:.4f} mm2 of cells in {room / 1e6:.4f} mm2, band {low}..{high}")
 
 
 def check_keep_outs(report, level, settings, layout, sizes, macros):
@@ -316,8 +366,8 @@ def check_pin_sides(report, level, settings, layout, sizes, core):
 
 
 def next_scan_input(layout, net_of, net, scan_out):
-    """The first flop whose SCD the net reaches through buffers and inverters,
-    which repair may put into the chain, or the scan output port."""
+    """The first flop whose SCD the net reaches through buffers, delay cells and
+    inverters, which repair may put into the chain, or the scan output port."""
     queue, seen = [net], set()
     while queue:
         net = queue.pop(0)
@@ -332,7 +382,7 @@ def next_scan_input(layout, net_of, net, scan_out):
             return flops[0], False
         for cell, pin in cells:
             master = layout.components[cell][0]
-            output = "X" if master.startswith("sg13g2_buf") else "Y" if master.startswith("sg13g2_inv") else None
+            output = "X" if master.startswith(("sg13g2_buf", "sg13g2_dlygate")) else "Y" if master.startswith("sg13g2_inv") else None
             if pin == "A" and output and (cell, output) in net_of:
                 queue.append(net_of[(cell, output)])
     return None, False
@@ -386,7 +436,7 @@ def check_layers(report, settings, layout):
 # Faults
 # ----------------------------------------------------------------------------
 
-def spoil(text, fault, layout, settings):
+def spoil(text, fault, layout, settings, sizes):
     """The DEF text with one known fault."""
     if fault == "orientation":
         name = next(n for n, (m, _) in layout.components.items() if m.startswith("RM_"))
@@ -409,12 +459,14 @@ def spoil(text, fault, layout, settings):
         pattern = rf"(- {re.escape(port)} .*?\+ LAYER )\S+"
         return re.sub(pattern, r"\g<1>TopMetal2", text, count=1, flags=re.S)
     if fault == "utilization":
+        # Cells for 5 % more area than the starting DEF holds, a step the
+        # band must see.
         flop = settings["scan_master"]
-        location = next(l for m, l in layout.components.values() if m == flop and l)
-        x, y = int(location[0] * layout.units), int(location[1] * layout.units)
-        count = 40000
+        area = sum(sizes[m][0] * sizes[m][1] for m, _ in layout.components.values()
+                   if m.startswith("sg13g2_") and m in sizes)
+        count = int(0.05 * area / (sizes[flop][0] * sizes[flop][1])) + 1
         text = re.sub(r"(?m)^(COMPONENTS )(\d+)", lambda m: f"{m.group(1)}{int(m.group(2)) + count}", text)
-        extra = "".join(f"    - spoil_{i} sg13g2_dfrbpq_1 + PLACED ( {x} {y} ) N ;\n" for i in range(count))
+        extra = "".join(f"    - spoil_{i} {flop} ;\n" for i in range(count))
         return text.replace("END COMPONENTS", extra + "END COMPONENTS", 1)
     raise ValueError(fault)
 
@@ -423,11 +475,11 @@ def spoil(text, fault, layout, settings):
 # Main
 # ----------------------------------------------------------------------------
 
-def run(level, text, settings, sizes):
+def run(level, text, start_text, settings, sizes):
     layout = Layout(text)
     report = Report()
     core, macros = geometry(level, settings, layout)
-    check_utilization(report, settings, layout, sizes, core)
+    check_utilization(report, settings, Layout(start_text), sizes, core)
     check_keep_outs(report, level, settings, layout, sizes, macros)
     check_orientation(report, level, settings, sizes, macros)
     check_pin_sides(report, level, settings, layout, sizes, core)
@@ -440,6 +492,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", required=True, choices=("ssc_chan", "lokrum_ssc"))
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--start-def", dest="start_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--fault", choices=FAULTS)
@@ -449,19 +502,26 @@ def main():
     settings = read_settings(args.settings)
     sizes = read_lef_sizes(args.lef)
     text = Path(args.def_path).read_text()
+    start_text = Path(args.start_path).read_text()
 
     if not args.fault:
-        failures = run(args.level, text, settings, sizes)
+        failures = run(args.level, text, start_text, settings, sizes)
         print(f"{args.level}: {'floorplan check passed' if not failures else f'{failures} checks failed'}")
         return 1 if failures else 0
 
-    spoiled = spoil(text, args.fault, Layout(text), settings)
-    if spoiled == text:
+    # The utilization fault spoils the starting DEF, every other the placed one.
+    spoiled_start = args.fault == "utilization"
+    original = start_text if spoiled_start else text
+    spoiled = spoil(original, args.fault, Layout(original), settings, sizes)
+    if spoiled == original:
         print(f"{args.level}: fault {args.fault} could not be made")
         return 1
     path = Path(args.work) / f"{args.level}_{args.fault}.def"
     path.write_text(spoiled)
-    failures = run(args.level, spoiled, settings, sizes)
+    if spoiled_start:
+        failures = run(args.level, text, spoiled, settings, sizes)
+    else:
+        failures = run(args.level, spoiled, start_text, settings, sizes)
     print(f"{args.level}: fault {args.fault} in {path} {'caught' if failures else 'MISSED'}")
     return 0 if failures else 1
 

@@ -10,13 +10,19 @@ KIT_DIR         ?= build/kit
 KIT_REFS        ?= $(KIT_DIR)/ihp-sg13g2/libs.ref
 TECH_LEF        ?= $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF        ?= $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_GDS        ?= $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 CELL_LIB        ?= $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_TYP    ?= $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_LIB_FAST   ?= $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_LEF        ?= $(KIT_REFS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+SRAM_GDS        ?= $(KIT_REFS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 SRAM_LIB        ?= $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_LIB_TYP    ?= $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 SRAM_LIB_FAST   ?= $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 RC_SETTINGS     ?= $(KIT_DIR)/platform/setRC.tcl
-export TECH_LEF CELL_LEF CELL_LIB RC_SETTINGS
+RC_RULES        ?= $(KIT_DIR)/platform/rcx_patterns.rules
+LAYER_MAP       ?= $(KIT_DIR)/platform/sg13g2.map
+export TECH_LEF CELL_LEF CELL_LIB RC_SETTINGS RC_RULES
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -24,29 +30,40 @@ export TECH_LEF CELL_LEF CELL_LIB RC_SETTINGS
 
 LAYOUT_ROOT         ?= build
 PICTURE_TOOL        ?= openroad
+KLAYOUT             ?= klayout
 
 ssc_chan_NETLIST    ?= build/synth/ssc_chan.v
 ssc_chan_SDC        ?= constraints/ssc_chan_func.sdc
 ssc_chan_DIR        := $(LAYOUT_ROOT)/ssc_chan
+ssc_chan_VIEWS      := $(ssc_chan_DIR)/views
 ssc_chan_MACRO_LEFS := $(SRAM_LEF)
 ssc_chan_MACRO_LIBS := $(SRAM_LIB)
+ssc_chan_MACRO_LIBS_FAST := $(SRAM_LIB_FAST)
+ssc_chan_MACRO_GDS  := $(SRAM_GDS)
 
+# The top places the partition from the views of its routed layout.
 lokrum_ssc_NETLIST  ?= build/synth/lokrum_ssc.v
 lokrum_ssc_SDC      ?= constraints/lokrum_ssc_func.sdc
 lokrum_ssc_DIR      := $(LAYOUT_ROOT)/lokrum_ssc
-lokrum_ssc_MACRO_LEFS := $(SRAM_LEF) $(ssc_chan_DIR)/ssc_chan.lef
-lokrum_ssc_MACRO_LIBS := $(SRAM_LIB) $(ssc_chan_DIR)/ssc_chan_slow.lib
+lokrum_ssc_MACRO_LEFS := $(SRAM_LEF) $(ssc_chan_VIEWS)/ssc_chan.lef
+lokrum_ssc_MACRO_LIBS := $(SRAM_LIB) $(ssc_chan_VIEWS)/ssc_chan_slow.lib
+lokrum_ssc_MACRO_LIBS_FAST := $(SRAM_LIB_FAST) $(ssc_chan_VIEWS)/ssc_chan_fast.lib
+lokrum_ssc_MACRO_GDS  := $(SRAM_GDS) $(ssc_chan_VIEWS)/ssc_chan.gds
 
 COMMON_SCRIPTS  := $(wildcard flow/common/*.tcl)
-KIT_VIEWS        = $(TECH_LEF) $(CELL_LEF) $(CELL_LIB) $(RC_SETTINGS)
+KIT_VIEWS        = $(TECH_LEF) $(CELL_LEF) $(CELL_LIB) $(RC_SETTINGS) $(RC_RULES)
 
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 
+# Prerequisites may name a level's own variables ($$*).
+.SECONDEXPANSION:
+
 # A stage is redone when the sums of its inputs change, not their times: each
 # stamp is rewritten only when the sums differ, and the stage depends on its
-# stamp alone, its inputs being only ordered before it.
+# stamp alone, its inputs being only ordered before it. A stage that fails
+# loses its database, so that it runs again, and keeps its DEF and reports.
 .PHONY: FORCE
 FORCE:
 
@@ -60,27 +77,32 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 # Stages from the clock tree on also load the fast corner, for hold.
-FAST_VIEWS = CELL_LIB_FAST=$(CELL_LIB_FAST) MACRO_LIBS_FAST="$(SRAM_LIB_FAST)"
+FAST_VIEWS = CELL_LIB_FAST=$(CELL_LIB_FAST) MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)"
 
-# Options that only the layout tool knows, such as a bound on the skew of
+# Options that only the layout tool knows, such as the bound on the skew of
 # the clock tree, come with the tool settings.
-CTS_OPTIONS ?=
 export CTS_OPTIONS
 
 # $(call stage,LEVEL,NUMBER_NAME,SCRIPT,PREVIOUS,EXTRA_INPUTS,CORNERS)
+# SCRIPT is flow/LEVEL/SCRIPT.tcl, or flow/common/SCRIPT.tcl where the level
+# has none of its own.
+stage_script = $(or $(wildcard flow/$(1)/$(2).tcl),flow/common/$(2).tcl)
+
 define stage
-$($(1)_DIR)/$(2).sums: STAMP_INPUTS = flow/$(1)/$(3).tcl flow/$(1)/settings.tcl \
+$($(1)_DIR)/$(2).sums: STAMP_INPUTS = $(call stage_script,$(1),$(3)) flow/$(1)/settings.tcl \
     $(wildcard flow/$(1)/scan.tcl) $(COMMON_SCRIPTS) $(KIT_VIEWS) \
     $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS) $($(1)_SDC) $(4:%=$($(1)_DIR)/%.odb) $(5) \
-    $(if $(6),$(CELL_LIB_FAST) $(SRAM_LIB_FAST))
+    $(if $(6),$(CELL_LIB_FAST) $($(1)_MACRO_LIBS_FAST))
 $($(1)_DIR)/$(2).sums: STAMP_WORDS = $(if $(filter cts,$(3)),$(CTS_OPTIONS))
-$($(1)_DIR)/$(2).sums: | $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS) $(4:%=$($(1)_DIR)/%.odb) $(5)
+$($(1)_DIR)/$(2).sums: | $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS) $(4:%=$($(1)_DIR)/%.odb) $(5) \
+    $(if $(6),$($(1)_MACRO_LIBS_FAST))
 
 $($(1)_DIR)/$(2).odb: $($(1)_DIR)/$(2).sums
-	LAYOUT_DIR=$($(1)_DIR) NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) \
+	LAYOUT_DIR=$($(1)_DIR) LEVEL_DIR=flow/$(1) NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) \
 	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
-	$(if $(4),FROM_STAGE=$(4)) $(if $(6),$(FAST_VIEWS)) \
-	$(PNR) -log $($(1)_DIR)/$(2).log flow/$(1)/$(3).tcl < /dev/null
+	$(if $(4),FROM_STAGE=$(4)) $(if $(6),$(call FAST_VIEWS,$(1))) \
+	$(PNR) -log $($(1)_DIR)/$(2).log $(call stage_script,$(1),$(3)) < /dev/null \
+	    || { rm -f $$@; exit 1; }
 
 $($(1)_DIR)/$(2).def: $($(1)_DIR)/$(2).odb
 
@@ -93,30 +115,74 @@ $(eval $(call stage,ssc_chan,2_pdn,pdn,1_floorplan))
 $(eval $(call stage,ssc_chan,3_place,place,2_pdn))
 $(eval $(call stage,ssc_chan,4_cts,cts,3_place,,fast))
 $(eval $(call stage,ssc_chan,5_route,route,4_cts,,fast))
+$(eval $(call stage,ssc_chan,6_detail,detail,5_route,,fast))
+$(eval $(call stage,ssc_chan,7_final,final,6_detail,,fast))
 
 $(eval $(call stage,lokrum_ssc,1_floorplan,floorplan,,$(lokrum_ssc_NETLIST)))
 $(eval $(call stage,lokrum_ssc,2_pdn,pdn,1_floorplan))
 $(eval $(call stage,lokrum_ssc,3_place,place,2_pdn))
+$(eval $(call stage,lokrum_ssc,4_cts,cts,3_place,,fast))
+$(eval $(call stage,lokrum_ssc,5_route,route,4_cts,,fast))
+$(eval $(call stage,lokrum_ssc,6_detail,detail,5_route,,fast))
+$(eval $(call stage,lokrum_ssc,7_final,final,6_detail,,fast))
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+
+# The last stage writes final.odb and final.def beside its own database.
+$(LAYOUT_ROOT)/%/final.def: $(LAYOUT_ROOT)/%/7_final.odb
+	@test -f $@
+
+# The GDS merges the cells' and macros' layouts into the routed DEF.
+$(LAYOUT_ROOT)/%/final.gds: $(LAYOUT_ROOT)/%/final.def flow/merge_gds.py $(CELL_GDS) $(SRAM_GDS) \
+                            $$($$*_MACRO_GDS)
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$< -rd out=$@ -rd map=$(LAYER_MAP) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $($*_MACRO_LEFS)" \
+	    -rd gds="$(CELL_GDS) $($*_MACRO_GDS)" -rd prefix=$* > $(@D)/final_gds.log 2>&1 \
+	    || { tail -n 20 $(@D)/final_gds.log; exit 1; }
+
+$(foreach level,ssc_chan lokrum_ssc,$(eval $(level)-final: $(LAYOUT_ROOT)/$(level)/final.def $(LAYOUT_ROOT)/$(level)/final.gds))
+.PHONY: ssc_chan-final lokrum_ssc-final
 
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
 
-# The top reads the partition as a block, from views of its placed layout
-# until the routed one exists.
-$(ssc_chan_DIR)/views.sums: STAMP_INPUTS = flow/ssc_chan/views.tcl $(COMMON_SCRIPTS) \
-    $(KIT_VIEWS) $(ssc_chan_MACRO_LEFS) $(ssc_chan_MACRO_LIBS) $(ssc_chan_SDC) \
-    $(ssc_chan_DIR)/3_place.odb
-$(ssc_chan_DIR)/views.sums: | $(ssc_chan_DIR)/3_place.odb
+# Abstract, netlist and layout once; each corner's timing model and
+# parasitics in a session of its own, with that corner's views alone loaded.
+VIEW_CORNERS := slow typ fast
+VIEW_LIBS_slow := $(CELL_LIB) $(SRAM_LIB)
+VIEW_LIBS_typ  := $(CELL_LIB_TYP) $(SRAM_LIB_TYP)
+VIEW_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 
-$(ssc_chan_DIR)/ssc_chan.lef: $(ssc_chan_DIR)/views.sums
-	LAYOUT_DIR=$(ssc_chan_DIR) SDC=$(ssc_chan_SDC) FROM_STAGE=3_place \
+$(ssc_chan_VIEWS)/ssc_chan.lef: $(ssc_chan_DIR)/7_final.odb flow/ssc_chan/abstract.tcl $(COMMON_SCRIPTS)
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(ssc_chan_DIR) VIEWS_DIR=$(@D) FROM_STAGE=7_final \
 	MACRO_LEFS="$(ssc_chan_MACRO_LEFS)" MACRO_LIBS="$(ssc_chan_MACRO_LIBS)" \
-	$(PNR) -log $(ssc_chan_DIR)/views.log flow/ssc_chan/views.tcl < /dev/null
+	$(PNR) -log $(@D)/abstract.log flow/ssc_chan/abstract.tcl < /dev/null
 
-$(ssc_chan_DIR)/ssc_chan_slow.lib: $(ssc_chan_DIR)/ssc_chan.lef
+$(ssc_chan_VIEWS)/ssc_chan.v: $(ssc_chan_VIEWS)/ssc_chan.lef
+	@test -f $@
 
-ssc_chan-views: $(ssc_chan_DIR)/ssc_chan.lef
+$(ssc_chan_VIEWS)/ssc_chan_%.lib: $(ssc_chan_DIR)/7_final.odb flow/ssc_chan/timing_view.tcl \
+                                  $(COMMON_SCRIPTS) $(ssc_chan_SDC)
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(ssc_chan_DIR) VIEWS_DIR=$(@D) FROM_STAGE=7_final SDC=$(ssc_chan_SDC) \
+	MACRO_LEFS="$(ssc_chan_MACRO_LEFS)" \
+	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
+	$(PNR) -log $(@D)/timing_$*.log flow/ssc_chan/timing_view.tcl < /dev/null
+
+$(ssc_chan_VIEWS)/ssc_chan_%.spef: $(ssc_chan_VIEWS)/ssc_chan_%.lib
+	@test -f $@
+
+$(ssc_chan_VIEWS)/ssc_chan.gds: $(ssc_chan_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+SSC_CHAN_VIEWS := $(addprefix $(ssc_chan_VIEWS)/,ssc_chan.lef ssc_chan.v ssc_chan.gds \
+                  $(foreach corner,$(VIEW_CORNERS),ssc_chan_$(corner).lib ssc_chan_$(corner).spef))
+ssc_chan-views: $(SSC_CHAN_VIEWS)
 .PHONY: ssc_chan-views
 
 # ----------------------------------------------------------------------------
@@ -124,27 +190,30 @@ ssc_chan-views: $(ssc_chan_DIR)/ssc_chan.lef
 # ----------------------------------------------------------------------------
 
 # build/LEVEL/STAGE.png from build/LEVEL/N_STAGE.def
-.SECONDEXPANSION:
 $(LAYOUT_ROOT)/%.png: $$(wildcard $$(dir $$@)[0-9]_$$(notdir $$*).def) flow/picture.tcl
 	@test -n "$<" || { echo "no DEF for $@"; exit 1; }
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ \
-	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(if $(findstring lokrum_ssc,$@),$(ssc_chan_DIR)/ssc_chan.lef)" \
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(if $(findstring lokrum_ssc,$@),$(ssc_chan_VIEWS)/ssc_chan.lef)" \
 	$(PICTURE_TOOL) -exit -no_init flow/picture.tcl
 
+# Utilization is judged on the DEF that placement starts from, the rest on
+# the placed one.
 FLOORPLAN_FAULTS := orientation pin-side keep-out chain layer utilization
-CHECK_LEFS        = $(CELL_LEF) $(SRAM_LEF) $(ssc_chan_DIR)/ssc_chan.lef
+CHECK_LEFS        = $(CELL_LEF) $(SRAM_LEF) $(ssc_chan_VIEWS)/ssc_chan.lef
 
-check-floorplan-%: $$($$*_DIR)/3_place.def $(ssc_chan_DIR)/ssc_chan.lef
-	python3 flow/check_floorplan.py --level $* --def $< --settings flow/$*/settings.tcl \
-	    --lef $(CHECK_LEFS)
+check-floorplan-%: $$($$*_DIR)/3_place.def $$($$*_DIR)/2_pdn.def $(ssc_chan_VIEWS)/ssc_chan.lef
+	python3 flow/check_floorplan.py --level $* --def $< --start-def $(word 2,$^) \
+	    --settings flow/$*/settings.tcl --lef $(CHECK_LEFS)
 
-# Each fault spoils a copy of the placed DEF, and the check must fail on it.
-check-floorplan-faults-%: $$($$*_DIR)/3_place.def $(ssc_chan_DIR)/ssc_chan.lef
+# Each fault spoils a copy of a DEF, and the check must fail on it.
+check-floorplan-faults-%: $$($$*_DIR)/3_place.def $$($$*_DIR)/2_pdn.def $(ssc_chan_VIEWS)/ssc_chan.lef
 	mkdir -p $($*_DIR)/faults
 	for fault in $(FLOORPLAN_FAULTS); do \
-	    python3 flow/check_floorplan.py --level $* --def $< --settings flow/$*/settings.tcl \
-	        --lef $(CHECK_LEFS) --fault $$fault --work $($*_DIR)/faults || exit 1; \
+	    python3 flow/check_floorplan.py --level $* --def $< --start-def $(word 2,$^) \
+	        --settings flow/$*/settings.tcl --lef $(CHECK_LEFS) --fault $$fault \
+	        --work $($*_DIR)/faults || exit 1; \
 	done
 
-LAYOUT_GOALS ?= check-floorplan-ssc_chan check-floorplan-faults-ssc_chan \
+LAYOUT_GOALS ?= ssc_chan-final ssc_chan-views \
+                check-floorplan-ssc_chan check-floorplan-faults-ssc_chan \
                 check-floorplan-lokrum_ssc check-floorplan-faults-lokrum_ssc

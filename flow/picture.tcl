@@ -24,4 +24,10 @@ if {![string match *_pdn.def $::env(DEF)]} {
     }
 }
 
-save_image -resolution 1.0 $::env(PICTURE)
+# A window {x0 y0 x1 y1} in microns, where one is given, shows a part of the
+# die in detail.
+if {[info exists ::env(AREA)]} {
+    save_image -area $::env(AREA) -width 1600 $::env(PICTURE)
+} else {
+    save_image -resolution 1.0 $::env(PICTURE)
+}

@@ -15,9 +15,13 @@ foreach view $::env(MACRO_LEFS) {
     read_lef $view
 }
 
-# Hold is repaired against the fast corner where its views are given. Views
-# of a block are written with the slow corner alone.
-if {[info exists ::env(CELL_LIB_FAST)]} {
+# Hold is repaired against the fast corner where its views are given. A
+# block's timing views are written with one corner's views alone.
+if {[info exists ::env(VIEW_LIBS)]} {
+    foreach view $::env(VIEW_LIBS) {
+        read_liberty $view
+    }
+} elseif {[info exists ::env(CELL_LIB_FAST)]} {
     define_corners slow fast
     read_liberty -corner slow $::env(CELL_LIB)
     foreach view $::env(MACRO_LIBS) {

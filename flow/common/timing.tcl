@@ -11,9 +11,13 @@ foreach port {scan_en test_mode} {
     unset_case_analysis [get_ports $port]
 }
 
-# Timed within one cycle of clk, the scan enable gets a shallow buffer tree
-# rather than the chains that fanout repair alone builds.
+# Timed against clk, the scan enable gets a shallow buffer tree rather than
+# the chains that fanout repair alone builds. It switches only between shift
+# and capture at 25 MHz, so four cycles of clk (31.25 ns) are given, and the
+# top's tree into the partitions is not rebuffered to meet one.
 set_input_delay 0 -clock clk [get_ports scan_en]
+set_multicycle_path 4 -setup -from [get_ports scan_en]
+set_multicycle_path 3 -hold  -from [get_ports scan_en]
 
 proc report_stage {name} {
     set report $::layout_dir/$name.rpt

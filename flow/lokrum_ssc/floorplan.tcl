@@ -108,19 +108,22 @@ foreach x $partition_x orient $partition_orient {
     }
 }
 
-# The south strip keeps cells only under the pin corners. No vertical signal
-# layer crosses a partition or a macro, so logic placed elsewhere in the
-# strip waited on detours of over 800 um, and its wires crowded the strip.
-set strip_llx $core_llx
-foreach corner $corners {
-    create_blockage -region [list $strip_llx $core_lly [lindex $corner 0] $partition_y]
-    set strip_llx [lindex $corner 1]
+# Under a partition the south strip keeps cells only below its pin corner.
+# No vertical signal layer crosses a partition, so logic placed elsewhere
+# under it waited on detours of over 800 um, and its wires crowded the strip.
+# The macro columns stand on the core's edge, and the strip under the logic
+# between them is open.
+foreach x $partition_x orient $partition_orient corner $corners {
+    if {$orient eq "R0"} {
+        create_blockage -region [list $x $core_lly [lindex $corner 0] $partition_y]
+    } else {
+        create_blockage -region [list [lindex $corner 1] $core_lly [expr {$x + $partition_width}] $partition_y]
+    }
 }
-create_blockage -region [list $strip_llx $core_lly $core_urx $partition_y]
 
-# The narrow channels between partitions and macro columns carry the wires
-# between the south strip, the region and the corridor, and keep no cells:
-# with cells in them 7 % of the die was over capacity at global route.
+# The channels between partitions and macro columns carry the wires between
+# the south strip, the region and the corridor, and keep no cells: with
+# cells in them 7 % of the die was over capacity at global route.
 set spans {}
 foreach x $partition_x {
     lappend spans [list $x [expr {$x + $partition_width}]]
@@ -138,6 +141,14 @@ foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
         create_blockage -region [list $gap_llx $core_lly $gap_urx $partition_top]
     }
 }
+
+# The corridor over P0 and over P3, beyond their pin corners, is far from
+# all that the top's logic talks to. Logic placed there sent its wires
+# through the corridor over P1 and P2, which overflowed, so it keeps no
+# cells. A partial blockage served worse: the placer filled it, and
+# legalizing then moved cells by up to 800 um.
+create_blockage -region [list $core_llx $partition_top [lindex $corners 0 0] $core_ury]
+create_blockage -region [list [lindex $corners end 1] $partition_top $core_urx $core_ury]
 
 # ----------------------------------------------------------------------------
 # Pins

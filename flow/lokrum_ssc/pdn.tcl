@@ -10,13 +10,7 @@ source $level_dir/settings.tcl
 # Supply nets
 # ----------------------------------------------------------------------------
 
-# The macros' array supply shares VDD.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
-global_connect
+source $level_dir/../common/supplies.tcl
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -23,12 +23,18 @@ source $level_dir/scan.tcl
 # ----------------------------------------------------------------------------
 
 buffer_ports
-global_placement -timing_driven -skip_initial_place -density $place_density
+
+# The timed placement also reads congestion from trial routes and gives
+# room where the channels around the macro columns crowd.
+global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_timing -setup
+
+# Remapping in the timing repair can leave a small gate on a long wire.
+repair_design
 
 # ----------------------------------------------------------------------------
 # Legal placement

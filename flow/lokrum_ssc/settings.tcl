@@ -6,72 +6,85 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The die is held under 7 mm2, which the measured netlists do not allow at
-# 63 % utilization in both levels:
+# Utilization is the standard-cell area after the scan swap over the core
+# left to standard cells: the core less the partitions and macros, less the
+# placement blockages (the south strip under the partitions, the channels
+# and the corridor beyond the outer pin corners). At 63 % from the
+# synthesized netlist:
 #
-#   partitions at 63 %, 4 x 879.36 x 1009.26          3,550,000 um2
-#   corner-turn macros, 8 x 784.48 x 191.34            1,200,819 um2
-#   top cells (synthesized, 54,313 with the macros)    1,079,299 um2
-#   top at 63 %: 2,280,118 / 0.63                      3,619,235 um2
-#   die, with margins, south strip and corridor      about 7.2 mm2
+#   standard cells after the swap, 55,830                 1,288,349 um2
+#   room at 63 %, 1,288,349 / 0.63                        2,044,998 um2
+#   partitions, 4 x 879.36 x 903.42                       3,177,726 um2
+#   corner-turn macros, 8 x 784.48 x 191.34               1,200,819 um2
+#   south strip under the partitions and channels           252,552 um2
+#   corridor over P0 and P3 beyond their pin corners       184,976 um2
+#   core = 2,044,767 + 4,816,073 (at the width below)     6,860,840 um2
 #
-# With the partitions at 70 % (die 879.36 x 910.98 um) the top has the core
-# less the partitions, 3,690,860 um2, at 62 % (67 % once the flops are
-# swapped for scan).
-#
-# Heights from south to north, in rows of 3.78 um:
+# The height is fixed by the partitions, so the room comes from the width of
+# the logic between the macro columns. Heights from south to north, in rows
+# of 3.78 um:
 #
 #   margin                                      3.78
-#   south strip, sample port buffers           26.46     y =   30.24 (P0 to P3, pairs 0)
-#   partitions                                910.98
+#   south strip, sample port buffers           26.46     y =   30.24, under the partitions
+#   partitions                                903.42
 #   corridor                                  117.18     (at least 115)
 #   margin                                      3.78
-#   die height                               1062.18 um  (279 rows in the core)
+#   die height                               1054.62 um  (277 rows in the core)
 #
-# In the top region the macros stand in two columns of two pairs, each pair
-# a mirrored macro (pins north), 70 um and an upright one (pins south):
+# The macro columns stand on the core's south edge, each two pairs of a
+# mirrored macro (pins north), 70 um and an upright one (pins south):
 #
-#   pair 0                                    452.68     y =   30.24
+#   pair 0                                    452.68     y =    3.78
 #   back to back                                7.56
-#   pair 1                                    452.68     y =  490.48
-#   FFT, power, mode, report and APB logic    115.24     to the core top at 1058.40
+#   pair 1                                    452.68     y =  464.02
+#   logic above the columns                   134.14     to the core top at 1050.84
 #
-# Widths from west to east, partitions on the 0.48 um site grid:
+# Widths from west to east, partitions and columns on the 0.48 um site grid:
 #
 #   margin                                      2.40
 #   P0                                        879.36     x =    2.40
 #   channel                                    30.24
 #   P1                                        879.36     x =  912.00
-#   top region                               2960.16     x = 1791.36 to 4751.52
-#     gap, west column (channels 0 and 1)     30.24      x = 1821.60
-#     logic between the columns             1330.72
-#     east column (channels 2 and 3), gap     30.24      x = 3936.80
-#   P2, mirrored                              879.36     x = 4751.52
+#   top region                               2974.56     x = 1791.36 to 4765.92
+#     channel                                 60.48
+#     west column (channels 0 and 1)         784.48      x = 1851.84
+#     logic between the columns             1284.32
+#     east column (channels 3 and 2)         784.48      x = 3920.64
+#     channel                                 60.80
+#   P2, mirrored                              879.36     x = 4765.92
 #   channel                                    30.24
-#   P3, mirrored                              879.36     x = 5661.12
+#   P3, mirrored                              879.36     x = 5675.52
 #   margin                                      2.40
-#   die width                                6542.88 um  (13631 sites)
+#   die width                                6557.28 um
 #
-# Die 6542.88 x 1062.18 = 6,949,716 um2, six times as long as tall: a
-# squarer die of the same area would only add corridor, far from the top's
-# logic.
-set die_width           6542.88
-set die_height          1062.18
+# The room is then 2,044,767 um2, 63.0 %, and the die 6557.28 x 1054.62 um,
+# 6,915,439 um2, 6.2 times as long as tall. The height is that of a
+# partition, whose banks fix its width, and the top's cells, over twice the
+# plan's, set the length. The halos take another 96,551 um2 of rows, so the
+# rows themselves are 66.1 % full.
+set die_width           6557.28
+set die_height          1054.62
 set margin_x            2.40
 set margin_y            3.78
 set south_strip         26.46
 set corridor_min        115.0
 
 set partition_master    ssc_chan
-set partition_x         {2.40 912.00 4751.52 5661.12}
+set partition_x         {2.40 912.00 4765.92 5675.52}
 set partition_orient    {R0 R0 MY MY}
 set partition_pin_strip 90.08
 
 set macro_master        RM_IHPSG13_1P_512x64_c2_bm_bist
-set macro_pairs         {{1821.60 30.24} {1821.60 490.48} {3936.80 30.24} {3936.80 490.48}}
+
+# The pairs take the channels in the order of their instance names. On the
+# east the upper pair comes first, so that in each column the upper pair,
+# nearest the corridor, serves the partition next to it, whose bus then
+# stays short. The wide channels beside the columns carry both partitions'
+# buses down to the pairs and keep no cells.
+set macro_pairs         {{1851.84 3.78} {1851.84 464.02} {3920.64 464.02} {3920.64 3.78}}
 set macro_pair_gap      70.0
 set macro_halo          {4.80 7.56}
-set channel_width_max   40.0
+set channel_width_max   70.0
 
 set pin_edge_space      3.84
 set pin_layers_across   {Metal2 Metal4}
@@ -125,4 +138,34 @@ set macro_strap_offset  6.00
 
 set signal_layers       Metal2-Metal5
 set place_density       0.60
-set utilization_band    {0.60 0.80}
+set utilization_band    {0.62 0.64}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Leaves of eight at most, as the kit's fanout limit of 8 binds clock nets.
+set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer   sg13g2_buf_16
+set clock_leaf_buffer   sg13g2_buf_4
+set clock_leaf_size     8
+set clock_leaf_span     60
+set hold_margin         0.10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set route_adjustments   {Metal2 0.30 Metal3 0.20 Metal4 0.10 Metal5 0.10}
+set route_timed_share   0
+set clock_layers        Metal3-Metal5
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      30
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+
+# Plain fill cells alone, because the decap cells break M1.b.
+set route_seed          0
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -17,6 +17,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_span \
     {*}$::env(CTS_OPTIONS)
 
+source $level_dir/../common/clock_nets.tcl
+buffer_bare_clock_nets $clock_leaf_buffer
+
 # The port budgets count from the mean arrival at the registers, which the
 # constraints can give only once the tree stands, so they are read again.
 set ::clock_tree_built 1
@@ -35,5 +38,6 @@ check_placement
 
 estimate_parasitics -placement
 report_clock_skew
+report_clock_latency
 report_stage 4_cts
 save_stage 4_cts

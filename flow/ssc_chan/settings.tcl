@@ -6,24 +6,30 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline from the synthesized netlist. At 63 % (cells and macros over the
-# core) the partitions and the top would need about 7.2 mm2 (see the top's
-# settings), so the partition starts at 70 % and the top takes the rest:
+# Utilization is the standard-cell area after the scan swap over the core
+# left to standard cells: the core less the banks, less the share of the pin
+# strip's partial blockages that they bar. At 63 % from the synthesized
+# netlist:
 #
-#   standard cells, 15,126                           251,600 um2
-#   two banks, 2 x 784.48 x 191.34                   300,205 um2
-#   core = 551,805 / 0.70                            788,292 um2
-#   core width  = 784.48 bank + 90 pin strip          874.48 -> 874.56 um (1822 sites)
-#   core height = 788,292 / 874.56 = 901.4 um         -> 903.42 um (239 rows)
+#   standard cells after the swap, 15,116                  289,890 um2
+#   room at 63 %, 289,890 / 0.63                           460,143 um2
+#   banks, 2 x 784.48 x 191.34                             300,205 um2
+#   pin strip beside the banks, 2 x 90.08 x 191.34 x 0.70   24,130 um2
+#   core = 460,143 + 300,205 + 24,130                      784,478 um2
+#   core width  = 784.48 bank + 90.08 pin strip             874.56 um (1822 sites)
+#   core height = 784,478 / 874.56 = 897.0 um     -> 895.86 um (237 rows)
 #
-# Heights from south to north:
+# The 237 rows give 459,139 um2 of room, 63.1 % (238 rows would give 62.7 %).
+# The halos take another 12,485 um2 of rows, so the rows themselves are
+# 64.9 % full. Heights from south to north:
 #
-#   bank 1 + logic + bank 0 = 191.34 + 520.74 + 191.34 = 903.42 um
+#   bank 1 + logic + bank 0 = 191.34 + 513.18 + 191.34 = 895.86 um
 #
 # The die adds one row at the north and south and 2.40 um at the sides, so
 # its width (879.36 um) stays a multiple of the 0.48 um site for mirroring.
+# Die 879.36 x 903.42 um.
 set core_width          874.56
-set core_height         903.42
+set core_height         895.86
 set margin_x            2.40
 set margin_y            3.78
 
@@ -79,7 +85,7 @@ set macro_strap_offset  6.00
 
 set signal_layers       Metal2-Metal5
 set place_density       0.60
-set utilization_band    {0.65 0.80}
+set utilization_band    {0.62 0.64}
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -88,6 +94,7 @@ set utilization_band    {0.65 0.80}
 # Leaves of eight at most, as the kit's fanout limit of 8 binds clock nets.
 set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer   sg13g2_buf_16
+set clock_leaf_buffer   sg13g2_buf_4
 set clock_leaf_size     8
 set clock_leaf_span     60
 set hold_margin         0.10
@@ -99,3 +106,13 @@ set hold_margin         0.10
 set route_adjustments   {Metal2 0.60 Metal3 0.40 Metal4 0.15 Metal5 0.15}
 set route_timed_share   0
 set clock_layers        Metal3-Metal5
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      30
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+
+# Plain fill cells alone, because the decap cells break M1.b.
+set route_seed          0
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
