@@ -194,6 +194,15 @@ include checks/checks.mk
 
 all: kit synth sim equiv check-withdrawn early $(LAYOUT_GOALS)
 
+# Committed pictures: the flow's pictures of a stage, scaled down
+doc/pictures/ssc_chan_%.png: $(LAYOUT_ROOT)/ssc_chan/%.png
+	@mkdir -p $(@D)
+	convert $< -resize 800x -colors 64 $@
+
+doc/pictures/lokrum_ssc_%.png: $(LAYOUT_ROOT)/lokrum_ssc/%.png
+	@mkdir -p $(@D)
+	convert $< -resize 1600x -colors 64 $@
+
 # The layout of both levels as far as the flow goes, with its checks
 .PHONY: layout
 layout: $(LAYOUT_GOALS)

@@ -19,4 +19,10 @@ Run    Level       Stage reached   WNS (ns)  TNS (ns)  Hold      Overflow   DRC 
 R01    ssc_chan    synthesis       +0.249    0         n/a       n/a        n/a    n/a
 R02    ssc_chan    global route    +0.568    0         +0.075    0          n/a    0.801
 R02    lokrum_ssc  placement       +0.127    0         n/a       n/a        n/a    6.950
+R04    ssc_chan    sign-off        +0.514    0         +0.046    0          0      0.794
+R04    lokrum_ssc  global route    -0.239    -4.273    -1.242    2,763      n/a    6.915
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
+
+The top's row in R04 is the global route of commit dc17de2 at 63%
+utilization, before its detailed route; its hold figure comes from clock nets
+detoured around the overflow and is not a sign-off figure.

@@ -89,6 +89,15 @@ gds = "build/kit/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_
 lib = { slow = "build/kit/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/kit/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/kit/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_taps[10]"]
+reason = "the last tap is T - 1, which fits in ten bits for every legal T (64 to 1024), so the top bit of T never changes it"
+
+# ----------------------------------------------------------------------------
 # Test
 # ----------------------------------------------------------------------------
 
