@@ -194,6 +194,22 @@ include checks/checks.mk
 
 all: kit synth sim equiv check-withdrawn early $(LAYOUT_GOALS)
 
+# Hand-off views of both levels under build/handoff/LEVEL
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff handoff-chan handoff-top
+handoff: handoff-chan handoff-top
+
+handoff-chan: ssc_chan-views
+	@mkdir -p $(HANDOFF)/ssc_chan
+	cp $(BUILD)/ssc_chan/views/ssc_chan.gds $(BUILD)/ssc_chan/views/ssc_chan.lef $(BUILD)/ssc_chan/views/ssc_chan.v \
+	   $(BUILD)/ssc_chan/views/ssc_chan_*.lib $(BUILD)/ssc_chan/views/ssc_chan_*.spef \
+	   constraints/ssc_chan_func.sdc constraints/ssc_chan_shift.sdc $(HANDOFF)/ssc_chan/
+
+handoff-top: lokrum_ssc-final
+	@mkdir -p $(HANDOFF)/lokrum_ssc
+	cp $(BUILD)/lokrum_ssc/final.gds $(BUILD)/lokrum_ssc/final.def \
+	   constraints/lokrum_ssc_func.sdc constraints/lokrum_ssc_shift.sdc $(HANDOFF)/lokrum_ssc/
+
 # Committed pictures: the flow's pictures of a stage, scaled down
 doc/pictures/ssc_chan_%.png: $(LAYOUT_ROOT)/ssc_chan/%.png
 	@mkdir -p $(@D)
