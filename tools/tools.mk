@@ -131,3 +131,69 @@ $(EQUIV_DIR)/%.pass: $(EQUIV_DIR)/%.stamp
 	 if [ $$status -ne 0 ]; then echo "equivalence: $* failed (exit $$status)"; exit 1; fi
 	@touch $@
 
+# ----------------------------------------------------------------------------
+# Equivalence of the layout netlists
+# ----------------------------------------------------------------------------
+
+# The last netlist of each level's layout against the RTL. A level names its
+# routed netlist (LAYOUT_NETLIST_NAME) or the DEF of its last stage
+# (LAYOUT_DEF_NAME), from which the netlist is written. Fill cells and antenna
+# diodes drive nothing and are removed, while clock-tree buffers and clock
+# gates stay as the checker reads them. Scan is stitched in the layout, so the
+# scan outputs are taken off both sides, and scan_en and test_mode are held
+# at 0.
+EQUIV_LAYOUT_DIR   ?= $(EQUIV_DIR)/layout
+EQUIV_PHYSICAL     := sg13g2_fill_ sg13g2_decap_ sg13g2_antennanp
+EQUIV_SCAN_OUTPUTS := scan_out
+
+$(EQUIV_LAYOUT_DIR)/%.pass: $(EQUIV_LAYOUT_DIR)/%.stamp
+	@rm -rf $(EQUIV_LAYOUT_DIR)/$*
+	@mkdir -p $(EQUIV_LAYOUT_DIR)/$*/inputs
+	@work=$(EQUIV_LAYOUT_DIR)/$*; \
+	 $(if $(LAYOUT_DEF_$*),\
+	     TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$($*_MACRO_LEFS)" \
+	     DEF=$(LAYOUT_DEF_$*) NETLIST=$$work/layout.v \
+	     $(PNR) -log $$work/write.log checks/scan/write_netlist.tcl < /dev/null > /dev/null 2>&1 \
+	     || { tail -n 20 $$work/write.log; exit 1; },\
+	     cp $(LAYOUT_NETLIST_$*) $$work/layout.v); \
+	 test -s $$work/layout.v || { echo "equivalence: no layout netlist of $*"; exit 1; }
+	@work=$(EQUIV_LAYOUT_DIR)/$*; \
+	 awk '/^ ($(subst $(space),|,$(EQUIV_PHYSICAL)))/ { skip = 1 } !skip { print } skip && /;[ \t]*$$/ { skip = 0 }' \
+	     $$work/layout.v \
+	 | sed -e '/^    \($(subst $(space),\|,$(EQUIV_SCAN_OUTPUTS))\),$$/d' \
+	       -e 's/^ output \(\[[0-9]*:[0-9]*\] \)\{0,1\}\($(subst $(space),\|,$(EQUIV_SCAN_OUTPUTS))\);/ wire \1\2;/' \
+	 > $$work/inputs/netlist.v; \
+	 if grep -Eq '^ output .*($(subst $(space),|,$(EQUIV_SCAN_OUTPUTS)));' $$work/inputs/netlist.v; then \
+	     echo "equivalence: the scan outputs of $* were not taken off its netlist"; exit 1; fi; \
+	 echo "equivalence: $* layout netlist from $(or $(LAYOUT_DEF_$*),$(LAYOUT_NETLIST_$*)),\
+	 $$(grep -Ec '^ ($(subst $(space),|,$(EQUIV_PHYSICAL)))' $$work/layout.v) fill cells and diodes removed"
+	@cp -r $(SYNTH_DIR)/$*/stages $(EQUIV_LAYOUT_DIR)/$*/inputs/stages
+	@for lib in $(LIBS_$*); do cp $$lib $(EQUIV_LAYOUT_DIR)/$*/inputs/; done
+	@$(SYNTH_REF) --top $* $(foreach lib,$(LIBS_$*),--lib $(lib)) \
+	 $(foreach box,$(BLACKBOXES_$*),--blackbox $(box)) \
+	 $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) \
+	 -o $(EQUIV_LAYOUT_DIR)/$*/inputs/reference.v --findings $(EQUIV_LAYOUT_DIR)/$*/findings.txt $(RTL_$*) \
+	 > $(EQUIV_LAYOUT_DIR)/$*/reference.log 2>&1 || { tail -n 20 $(EQUIV_LAYOUT_DIR)/$*/reference.log; exit 1; }
+	@{ echo "input_paths:"; \
+	   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	   echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	   echo "verilog_design1_top: '$*'"; \
+	   echo "verilog_design2_top: '$*'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBS_$*),'inputs/$(notdir $(lib))'))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: dont_care"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(subst $(space),$(comma)$(space),$(CLOCKS_$*))]"; \
+	   $(if $(word 2,$(CLOCKS_$*)),echo "control_rule: off";) \
+	   echo "constants: {scan_en: 0, test_mode: 0}"; \
+	   echo "hints: ['inputs/stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_WALL)"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: equiv.log"; } > $(EQUIV_LAYOUT_DIR)/$*/job.yaml
+	@echo "equivalence: $* layout ($(EQUIV_LAYOUT_DIR)/$*/equiv.log)"
+	@folder=$$(realpath $(EQUIV_LAYOUT_DIR)/$*); start=$$(date +%s); \
+	 cd $$folder && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	 status=$$?; tail -n 1 $$folder/run.log; echo "equivalence: $* layout exit $$status in $$(( $$(date +%s) - start )) s"; \
+	 if [ $$status -ne 0 ]; then echo "equivalence: $* layout failed (exit $$status)"; exit 1; fi
+	@touch $@
