@@ -129,6 +129,21 @@ equiv-top: $(EQUIV_DIR)/lokrum_ssc.pass
 $(EQUIV_DIR)/%.stamp: $(SYNTH_DIR)/%.v FORCE
 	$(call stamp,$(SYNTH_DIR)/$*.v $(RTL_$*) tools/tools.mk,$(subst $(space),_,$(EQUIV_VERSION)))
 
+# The last netlists of the layout: the partition's routed view, and the top's
+# netlist written from the DEF of the last stage that its flow reached
+.PHONY: equiv-layout equiv-layout-chan equiv-layout-top
+equiv-layout: equiv-layout-chan equiv-layout-top
+equiv-layout-chan: $(EQUIV_LAYOUT_DIR)/ssc_chan.pass
+equiv-layout-top: $(EQUIV_LAYOUT_DIR)/lokrum_ssc.pass
+
+LAYOUT_NETLIST_ssc_chan = $(ssc_chan_VIEWS)/ssc_chan.v
+LAYOUT_DEF_lokrum_ssc   = $(lastword $(sort $(wildcard $(lokrum_ssc_DIR)/[1-9]_*.def)))
+
+$(EQUIV_LAYOUT_DIR)/%.stamp: FORCE
+	$(call need,$(or $(LAYOUT_DEF_$*),$(LAYOUT_NETLIST_$*)) $(SYNTH_DIR)/$*/stages)
+	$(call stamp,$(LAYOUT_DEF_$*) $(LAYOUT_NETLIST_$*) $($*_MACRO_LEFS) $(RTL_$*) tools/tools.mk,\
+	    $(subst $(space),_,$(EQUIV_VERSION)))
+
 # ----------------------------------------------------------------------------
 # Early sign-off
 # ----------------------------------------------------------------------------

@@ -217,3 +217,45 @@ check-flat:
 	    $(PYTHON) checks/flat/flat.py time $(flat_options) --mode $(mode) --corner $(corner) \
 	        --sdc $(FLAT_SDC_$(mode)) || exit 1;))
 	@$(PYTHON) checks/flat/flat.py judge --out $(FLAT_DIR) --modes $(FLAT_MODES)
+
+# ----------------------------------------------------------------------------
+# Results of the last layout stage
+# ----------------------------------------------------------------------------
+
+STAGES_DIR            := $(CHECKS_DIR)/stages
+STAGE_LEVELS          := ssc_chan lokrum_ssc
+STAGE_LEFS_ssc_chan    = $(TECH_LEF) $(CELL_LEF) $(ssc_chan_MACRO_LEFS)
+STAGE_LEFS_lokrum_ssc  = $(TECH_LEF) $(CELL_LEF) $(lokrum_ssc_MACRO_LEFS)
+
+# $(call stage_options,LEVELS): views and the pending list for the check
+stage_options = --pending signoff/pending --pnr '$(PNR)' \
+                $(foreach level,$(1),$(foreach lef,$(STAGE_LEFS_$(level)),--lef $(level) $(lef)))
+
+.PHONY: check-stages check-stages-fault
+
+# Each level at the last stage that its flow reached
+check-stages:
+	@$(PYTHON) checks/flow_stages.py check $(foreach level,$(STAGE_LEVELS),--level $(level) $($(level)_DIR)) \
+	    $(call stage_options,$(STAGE_LEVELS)) --work $(STAGES_DIR)
+
+# A copy of the partition's stages with negative slack, global route
+# overflow, a router DRC marker, an antenna violation, an unplaced cell, one
+# SRAM moved onto the other, the SRAMs' array supply on no net and a net
+# without its wires. Each must fail, and so must a pending row under which
+# nothing fails.
+STAGE_FAULTS := $(STAGES_DIR)/faults
+
+check-stages-fault:
+	@$(PYTHON) checks/flow_stages.py plant --source $(ssc_chan_DIR) --out $(STAGE_FAULTS)/ssc_chan
+	$(call expect_failure,$(PYTHON) checks/flow_stages.py check --level ssc_chan $(STAGE_FAULTS)/ssc_chan \
+	    $(call stage_options,ssc_chan) --work $(STAGE_FAULTS)/work > $(STAGE_FAULTS)/check.log,flow stage check of the planted copy)
+	@missed=0; \
+	 for item in $$(cat $(STAGE_FAULTS)/ssc_chan/planted.txt); do \
+	     grep -E "^ssc_chan .* $$item +FAIL " $(STAGE_FAULTS)/check.log \
+	     || { echo "checks: FAULT MISSED: $$item"; missed=1; }; \
+	 done; exit $$missed
+	@{ cat signoff/pending; echo "flow_ssc_chan_hold                planted row"; } > $(STAGE_FAULTS)/pending
+	$(call expect_failure,$(PYTHON) checks/flow_stages.py check --level ssc_chan $(ssc_chan_DIR) \
+	    $(call stage_options,ssc_chan) --pending $(STAGE_FAULTS)/pending --work $(STAGE_FAULTS)/work \
+	    > $(STAGE_FAULTS)/pending.log,flow stage check with a pending row under which nothing fails)
+	@grep "^pending flow_ssc_chan_hold: FAIL" $(STAGE_FAULTS)/pending.log
