@@ -54,12 +54,12 @@ findings are listed in Table 1.
      - Toggle handshakes fail when one domain is reset alone. An APB reset after an even number of writes leaves the channel running with ENABLE read as 0, a core reset after an odd number replays the last write, and a write during reset is reported failed and applied later.
      - medium
      - Configuration on ``pclk``, ENABLE crossing as a synchronized level, capture on its rise and after a core reset, writes to an enabled channel failed (spec 6.1, interface 3.9).
-     - ``lokrum_ssc`` bench run test=resets (each reset alone, in each cycle of the crossing, access in the first cycle after), test=apb
+     - ``lokrum_ssc`` bench runs test=core_reset, test=apb_reset, test=both_resets (each reset alone and together, access in the first cycle after), test=enable_sweep (a core reset in each cycle of the crossing), test=apb
    * - DR-7
      - With a 127-chip code and T = 1,024 each path peaks four times, so three paths give two distinct modes, and a window placed at an alias near tap 1,018 runs past tap 1,023.
      - medium
      - Modes searched and the window placed over taps 0 to min(T, 2L)-1 only (interface 3.3).
-     - ``lokrum_ssc`` bench run test=window (both ends of the range), test=workload (three paths, three modes)
+     - ``lokrum_ssc`` bench run test=backpressure (window at both ends of the range), test=reenable (windows moved and kept), test=workload (three paths, three modes)
    * - DR-8
      - The ``smp*`` budget gave the partition 4.0 ns of the 7.8125 - 3.5 - 0.25 = 4.06 ns, leaving the top 62 ps for a port buffer and strip wire that need 0.3 to 0.5 ns.
      - medium
@@ -114,4 +114,4 @@ because it held for the plan as written.
    * - R2-5
      - Gray-coded counts could change several bits at once, after a core reset or where one counter served several sources.
      - Fixed. Each count crossing to ``pclk`` steps by at most one per cycle: drops of all sources are first collected in a pending count on ``clk`` that feeds one Gray counter, and the APB copy is updated only when two successive samples agree (interface 3.8).
-     - ``lokrum_ssc`` bench run test=counts
+     - ``lokrum_ssc`` bench run test=core_reset (a core reset with drop counts non-zero, every APB read a value the count held)
