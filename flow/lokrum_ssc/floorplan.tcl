@@ -155,7 +155,10 @@ create_blockage -region [list [lindex $corners end 1] $partition_top $core_urx $
 # ----------------------------------------------------------------------------
 
 # Each channel's sample ports lie on the south edge under its partition's pin
-# corner, everything else on the north edge over the top region.
+# corner, everything else on the north edge over the east half of the logic
+# between the macro columns. The report logic follows the stream ports. With
+# the ports over the west half it spilled over the west column, and its own
+# wires filled the strip through which channels 0 and 1 reach the centre.
 set sample_ports {}
 foreach corner $corners channel {0 1 2 3} {
     set begin [expr {[lindex $corner 0] + $pin_edge_space}]
@@ -165,8 +168,8 @@ foreach corner $corners channel {0 1 2 3} {
     lappend sample_ports {*}$ports
 }
 
-set region_begin [expr {[lindex $partition_x 1] + $partition_width + $pin_edge_space}]
-set region_end   [expr {[lindex $partition_x 2] - $pin_edge_space}]
+set region_begin [expr {([lindex $macro_pairs 0 0] + $macro_width + [lindex $macro_pairs 2 0]) / 2.0}]
+set region_end   [expr {[lindex $macro_pairs 2 0] - $pin_edge_space}]
 set north_ports [lmap port [get_ports *] {
     expr {[lsearch -exact $sample_ports $port] >= 0 ? [continue] : $port}
 }]

@@ -156,7 +156,10 @@ set hold_margin         0.10
 # Global route
 # ----------------------------------------------------------------------------
 
-set route_adjustments   {Metal2 0.30 Metal3 0.20 Metal4 0.10 Metal5 0.10}
+# Metal2 to Metal4 keep a share for pin access. No pin of a cell, SRAM,
+# partition or port lies on Metal5, so all of it is offered to the
+# horizontal wires that leave the macro pair gaps.
+set route_adjustments   {Metal2 0.30 Metal3 0.20 Metal4 0.10 Metal5 0.00}
 set route_timed_share   0
 set clock_layers        Metal3-Metal5
 set antenna_cell        sg13g2_antennanp
