@@ -484,3 +484,12 @@ top at 55,805 (14,032 flip-flops, 1.288 mm2 with scan flops), as the FFT's
 added pipeline took what the other units saved. The
 outlines of section 8 are re-derived from these areas by the floorplan
 scripts, which state the derivation.
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit ebfc67e. Both benches pass on it with 100% of
+lines covered at both levels, 100% and 99.3% of branches, and 90% and 93% of
+mutants caught, and every surviving mutant has a test or a written reason
+(run record R03). From this commit on, an RTL change needs a reason from a
+report, a review or a failing test, and is recorded with it.
