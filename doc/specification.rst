@@ -327,31 +327,36 @@ of 64 x 32 x 32 bits is the 65,536 bits of two macros.
 8.1 Strip
 ---------
 
-The die is a strip about four times as long as it is tall, between the
-channelizer on the south edge and the host on the north. From west to east it
-holds P0, P1, the top region, P2 and P3, with 30 um channels between P0 and
-P1 and between P2 and P3. P2 and P3 are mirrored about the Y axis so that
-each pin corner faces the top region. The regions are given in Table 6.
+The die is a strip between the channelizer on the south edge and the host
+on the north. From west to east it holds P0, P1, the top region, P2 and P3,
+with channels of 30.24 um between P0 and P1 and between P2 and P3. P2 and P3
+are mirrored about the Y axis so that each pin corner faces the top region.
+The regions as laid out at 63% utilization (run records R04 and R05) are
+given in Table 6.
 
-Table 6. Planned regions.
+Table 6. Regions of the layout.
 
-================  =========  ========  ========  ==========================
-Region            West edge  Width     Height    Notes
-================  =========  ========  ========  ==========================
-P0                0          880 um    1,140 um  pin corner east
-P1                910 um     880 um    1,140 um  pin corner east
-top region        1,790 um   1,700 um  1,255 um  reaches the north edge
-P2                3,490 um   880 um    1,140 um  mirrored, pin corner west
-P3                4,400 um   880 um    1,140 um  mirrored, pin corner west
-south port strip  0          5,280 um  25 um     sample port buffers
-north corridor    0, 3,490   1,790 um  115 um    above the partitions
-================  =========  ========  ========  ==========================
+================  ===========  ===========  ===========  =========================
+Region            West edge    Width        Height       Notes
+================  ===========  ===========  ===========  =========================
+P0                2.40 um      879.36 um    903.42 um    pin corner east
+P1                912.00 um    879.36 um    903.42 um    pin corner east
+top region        1,791.36 um  2,974.56 um  1,054.62 um  reaches the north edge
+P2                4,765.92 um  879.36 um    903.42 um    mirrored, pin corner west
+P3                5,675.52 um  879.36 um    903.42 um    mirrored, pin corner west
+south port strip  0            6,557.28 um  30.24 um     sample port buffers
+north corridor    0            6,557.28 um  120.96 um    above the partitions
+================  ===========  ===========  ===========  =========================
 
-The widths add up to 4 x 880 + 2 x 30 + 1,700 = 5,280 um and the heights to
-25 + 1,140 + 115 = 1,280 um, which gives 6.76 mm2. The partition width is
-rounded to a multiple of the 0.48 um Metal2 pitch (879.84 um for 880 um) so
-that mirrored copies keep their pins on track. The outlines are re-derived
-from the measured area and will be updated after the first synthesis.
+The heights add up to 30.24 + 903.42 + 120.96 = 1,054.62 um, and the die is
+6,557.28 x 1,054.62 um, 6.92 mm2 under the 7 mm2 cap. The plan's strip of
+5,280 x 1,280 um (about four to one) assumed a partition of 24,000 cells and
+a top of 30,000. The partition's width is fixed by a bank (784.48 um) and the
+90 um pin strip, so at 15,000 cells and 63% its height is 903 um, and the
+top's 56,000 cells make the top region 2,975 um wide. The strip is therefore
+about 6.2 times as long as it is tall, an open item of the floorplan. The
+partition width is a multiple of the 0.48 um Metal2 pitch, so that mirrored
+copies keep their pins on track.
 
 8.2 Partition
 -------------
@@ -371,18 +376,20 @@ the north edge and open into the corridor. At the 0.48 um pitch they need
 8.3 Top region and corridor
 ---------------------------
 
-The corner-turn macros form two columns, channels 0 and 1 on the west and 2
-and 3 on the east. Each channel's two macros face each other with about 70 um
-between their pin edges for the interface logic. A column is 784.48 um wide
-and about 4 x 191.34 + 2 x 70 = 905 um tall, which leaves about 131 um of the
-width and 350 um of the height. The FFT, power, mode, report and APB logic
-lie north of the columns, next to the north-edge ports.
+The corner-turn macros form two columns on the south edge of the top region,
+channels 0 and 1 on the west (x = 1,851.84 um) and 2 and 3 on the east
+(x = 3,920.64 um), each channel's two macros facing each other with 70 um
+between their pin edges for the interface logic. Each column is 913 um tall.
+The 1,284 um between the columns holds the FFT (west half), the report logic
+and the APB registers (east half), next to the north-edge ports, which sit
+over the east half of that logic. Cell-free channels of 60 um lie beside the
+columns, where no vertical signal layer crosses a macro.
 
 Samples enter on the south edge below each pin corner, through the port strip
 that holds their buffers. The corridor carries the buses of P0 past P1 and of
 P3 past P2, about 130 nets each, which take about 30 um of Metal3 and Metal5
-tracks (0.42 um pitch). The rest holds repeaters, the reset pipeline and the
-clock trunk.
+tracks (0.42 um pitch). Beyond the pin corners of P0 and P3 it is blocked for
+cells, so that no cell of the top is placed far from its drivers.
 
 9. Power grid
 =============
