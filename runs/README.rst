@@ -21,6 +21,7 @@ R02    ssc_chan    global route    +0.568    0         +0.075    0          n/a 
 R02    lokrum_ssc  placement       +0.127    0         n/a       n/a        n/a    6.950
 R04    ssc_chan    sign-off        +0.514    0         +0.046    0          0      0.794
 R04    lokrum_ssc  global route    -0.239    -4.273    -1.242    2,763      n/a    6.915
+R05    lokrum_ssc  global route    -0.026    -0.055    +0.100    39         n/a    6.915
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
 
 The top's row in R04 is the global route of commit dc17de2 at 63%
