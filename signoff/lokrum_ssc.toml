@@ -104,6 +104,15 @@ gds = "build/ssc_chan/views/ssc_chan.gds"
 lib = { slow = "build/ssc_chan/views/ssc_chan_slow.lib", typical = "build/ssc_chan/views/ssc_chan_typ.lib", fast = "build/ssc_chan/views/ssc_chan_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field above bit 27, and the interface datasheet ignores bits outside the fields on write"
+
+# ----------------------------------------------------------------------------
 # Test
 # ----------------------------------------------------------------------------
 

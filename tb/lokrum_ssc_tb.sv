@@ -1501,19 +1501,17 @@ module lokrum_ssc_tb;
             default:        max_cycles = 120000;
         endcase
 
-        // The resets are pulsed twice. A two-state simulator starts them at
-        // zero and sees no falling edge, so the second pulse is the one that
-        // clears the registers behind the reset synchronizers there.
-        rst_n = 1'b0;
-        presetn = 1'b0;
-        #60.0;
+        // The resets start high and fall before the first clock edge, so that
+        // a simulator that starts them at zero still sees the falling edge,
+        // and a design that starts from a random state never runs before its
+        // reset has acted.
         rst_n = 1'b1;
         presetn = 1'b1;
-        #60.0;
+        #1.0;
         rst_n = 1'b0;
         presetn = 1'b0;
         reset_seen = 1'b1;
-        #100.0;
+        #219.0;
         presetn = 1'b1;
         #13.0;
         rst_n = 1'b1;
