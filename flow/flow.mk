@@ -79,6 +79,12 @@ FORCE:
 # Stages from the clock tree on also load the fast corner, for hold.
 FAST_VIEWS = CELL_LIB_FAST=$(CELL_LIB_FAST) MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)"
 
+# The top's routed stages time their wires on the open extractor's
+# parasitics, which sign-off also uses.
+EXTRACTOR       ?= openroad
+EXTRACT_SCRIPTS := flow/lokrum_ssc/parasitics.tcl flow/lokrum_ssc/extract.tcl
+export EXTRACTOR
+
 # Options that only the layout tool knows, such as the bound on the skew of
 # the clock tree, come with the tool settings.
 export CTS_OPTIONS
@@ -124,7 +130,8 @@ $(eval $(call stage,lokrum_ssc,3_place,place,2_pdn))
 $(eval $(call stage,lokrum_ssc,4_cts,cts,3_place,,fast))
 $(eval $(call stage,lokrum_ssc,5_route,route,4_cts,,fast))
 $(eval $(call stage,lokrum_ssc,6_detail,detail,5_route,,fast))
-$(eval $(call stage,lokrum_ssc,7_final,final,6_detail,,fast))
+$(eval $(call stage,lokrum_ssc,6_1_eco,eco,6_detail,$(EXTRACT_SCRIPTS),fast))
+$(eval $(call stage,lokrum_ssc,7_final,final,6_1_eco,$(EXTRACT_SCRIPTS),fast))
 
 # ----------------------------------------------------------------------------
 # Final layout
@@ -214,6 +221,6 @@ check-floorplan-faults-%: $$($$*_DIR)/3_place.def $$($$*_DIR)/2_pdn.def $(ssc_ch
 	        --work $($*_DIR)/faults || exit 1; \
 	done
 
-LAYOUT_GOALS ?= ssc_chan-final ssc_chan-views \
+LAYOUT_GOALS ?= ssc_chan-final ssc_chan-views lokrum_ssc-final \
                 check-floorplan-ssc_chan check-floorplan-faults-ssc_chan \
                 check-floorplan-lokrum_ssc check-floorplan-faults-lokrum_ssc

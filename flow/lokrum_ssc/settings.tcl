@@ -159,6 +159,10 @@ set hold_margin         0.10
 # Metal2 to Metal4 keep a share for pin access. No pin of a cell, SRAM,
 # partition or port lies on Metal5, so all of it is offered to the
 # horizontal wires that leave the macro pair gaps.
+#
+# Metal3 stays at 0.20. At 0.15, 0.10, 0.05 and 0 on this placement the
+# incremental reroute still left 31, 54, 17 and 5 gcell edges over capacity
+# (39 at 0.20). None reached 0, so Metal3 keeps its share for pin access.
 set route_adjustments   {Metal2 0.30 Metal3 0.20 Metal4 0.10 Metal5 0.00}
 set route_timed_share   0
 set clock_layers        Metal3-Metal5
@@ -166,9 +170,29 @@ set antenna_cell        sg13g2_antennanp
 set antenna_margin      30
 
 # ----------------------------------------------------------------------------
-# Detailed route and fill
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set route_seed          0
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+# Each round is timed as sign-off times the routed top: parasitics from the
+# open extractor with the kit's rules, and the wire capacitance scaled by
+# 1.12 at the slow corner and 0.88 at the fast one. The layout tool's own
+# extraction, unscaled, read setup 0.17 ns better than sign-off did.
+set wire_cap_scales     {slow 1.12 fast 0.88}
+set eco_setup_margin    0.03
+set eco_hold_margin     0.03
+set eco_rounds          4
+set skew_buffer         sg13g2_buf_2
+set skew_spare          0.50
+
+# ----------------------------------------------------------------------------
+# Fill
 # ----------------------------------------------------------------------------
 
 # Plain fill cells alone, because the decap cells break M1.b.
-set route_seed          0
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
