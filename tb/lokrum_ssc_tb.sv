@@ -1510,7 +1510,15 @@ module lokrum_ssc_tb;
         #1.0;
         rst_n = 1'b0;
         presetn = 1'b0;
-        reset_seen = 1'b1;
+
+        // Outputs are judged from the second clock edge of the reset on, once
+        // it has acted on registers that start from a random state.
+        fork
+            begin
+                repeat (2) @(posedge clk);
+                reset_seen = 1'b1;
+            end
+        join_none
         #219.0;
         presetn = 1'b1;
         #13.0;
