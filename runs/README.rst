@@ -22,7 +22,11 @@ R02    lokrum_ssc  placement       +0.127    0         n/a       n/a        n/a 
 R04    ssc_chan    sign-off        +0.514    0         +0.046    0          0      0.794
 R04    lokrum_ssc  global route    -0.239    -4.273    -1.242    2,763      n/a    6.915
 R05    lokrum_ssc  global route    -0.026    -0.055    +0.100    39         n/a    6.915
+R06    lokrum_ssc  sign-off        -0.020    -0.020    +0.020    39         0      6.915
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
+
+In R06 the DRC column gives the router's violations; the kit's DRC deck had
+not finished on the top.
 
 The top's row in R04 is the global route of commit dc17de2 at 63%
 utilization, before its detailed route; its hold figure comes from clock nets
