@@ -43,6 +43,64 @@ proc net_record {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# Sign-off holds clock pins to 150 ps at the typical corner, which the layout
+# does not load. The kit's buffers switch about 1.55 times slower at the slow
+# corner, so 150 ps there reads as 230 ps. The ECO holds clock nets to 200 ps
+# at the slow corner to leave room for the wires.
+set clock_slew_limit 0.200
+
+# Tree buffers, found by their output nets' signal type, whose net has a pin
+# over the limit at any loaded corner. Those already at the largest tree
+# buffer are only counted, since they would need their load split.
+proc slow_clock_drivers {limit} {
+    set drivers {}
+    set largest 0
+    foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
+        set master [get_property $cell ref_name]
+        if {[lsearch -exact $::clock_buffers $master] < 0} continue
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set net [[[sta::sta_to_db_inst $cell] findITerm [get_property $output lib_pin_name]] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[worst_net_slew $output] <= $limit} continue
+        if {$master eq [lindex $::clock_buffers end]} {
+            incr largest
+        } else {
+            lappend drivers $cell
+        }
+    }
+    puts "eco: [llength $drivers] clock nets over the slew limit, $largest more at the largest buffer"
+    return $drivers
+}
+
+proc worst_net_slew {output} {
+    set worst 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Each driver takes the smallest larger tree buffer that brings its net
+# under the limit, or the largest one.
+proc upsize_clock_drivers {drivers limit} {
+    foreach cell $drivers {
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set before [worst_net_slew $output]
+        foreach larger [lrange $::clock_buffers [expr {[lsearch -exact $::clock_buffers $master] + 1}] end] {
+            replace_cell $cell $larger
+            if {[worst_net_slew $output] <= $limit} break
+        }
+        puts [format "eco: clock driver %s %s to %s, slew %.0f to %.0f ps" $name $master \
+            [get_property $cell ref_name] [expr {$before * 1e3}] [expr {[worst_net_slew $output] * 1e3}]]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
 
@@ -51,13 +109,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract_routes 6_1_eco.round
     set setup [sta::worst_slack -max]
     set hold  [sta::worst_slack -min]
+    set slow_clocks [slow_clock_drivers $clock_slew_limit]
     puts [format "eco: round %d starts at setup %+.3f ns, hold %+.3f ns" $round $setup $hold]
-    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} break
+    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && [llength $slow_clocks] == 0} break
 
     set cells_before [cell_record]
     set nets_before  [net_record]
 
     global_route -start_incremental
+    upsize_clock_drivers $slow_clocks $clock_slew_limit
     repair_timing -setup -setup_margin $eco_setup_margin
 
     # A register that still takes an SRAM's read data late gets its clock one
