@@ -1501,25 +1501,41 @@ module lokrum_ssc_tb;
             default:        max_cycles = 120000;
         endcase
 
-        // The resets start high and fall before the first clock edge, so that
-        // a simulator that starts them at zero still sees the falling edge,
-        // and a design that starts from a random state never runs before its
-        // reset has acted.
+        // Power-up reset in two pulses. The first falls before the first clock
+        // edge. A register behind a reset synchronizer that starts at zero sees
+        // no falling edge there, so each synchronized reset is released and
+        // asserted again half a nanosecond after the edge at which it rises
+        // (three clk edges, two pclk edges), before any register can run on
+        // a random start.
         rst_n = 1'b1;
         presetn = 1'b1;
         #1.0;
         rst_n = 1'b0;
         presetn = 1'b0;
+        #40.0;
+        fork
+            begin
+                rst_n = 1'b1;
+                repeat (3) @(posedge clk);
+                #0.5;
+                rst_n = 1'b0;
+            end
+            begin
+                presetn = 1'b1;
+                repeat (2) @(posedge pclk);
+                #0.5;
+                presetn = 1'b0;
+            end
+        join
 
-        // Outputs are judged from the second clock edge of the reset on, once
-        // it has acted on registers that start from a random state.
+        // Outputs are judged from the second clock edge of the second pulse on
         fork
             begin
                 repeat (2) @(posedge clk);
                 reset_seen = 1'b1;
             end
         join_none
-        #219.0;
+        #(220.0 - $realtime);
         presetn = 1'b1;
         #13.0;
         rst_n = 1'b1;
