@@ -23,10 +23,13 @@ R04    ssc_chan    sign-off        +0.514    0         +0.046    0          0   
 R04    lokrum_ssc  global route    -0.239    -4.273    -1.242    2,763      n/a    6.915
 R05    lokrum_ssc  global route    -0.026    -0.055    +0.100    39         n/a    6.915
 R06    lokrum_ssc  sign-off        -0.020    -0.020    +0.020    39         0      6.915
+R07    lokrum_ssc  sign-off        -0.014    -0.014    +0.020    39         0      6.915
+R08    lokrum_ssc  sign-off        +0.014    0         +0.020    39         0      6.915
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
 
-In R06 the DRC column gives the router's violations; the kit's DRC deck had
-not finished on the top.
+For the top the DRC column gives the router's violations. The kit's DRC deck
+found no marker in R07 (the layout before the ECO stage) and was not run to
+its end on the final layout of R08.
 
 The top's row in R04 is the global route of commit dc17de2 at 63%
 utilization, before its detailed route; its hold figure comes from clock nets
