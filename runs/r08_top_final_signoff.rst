@@ -58,7 +58,17 @@ sample rate per channel         4,000 kS/s
 input stalls                    0
 ==============================  ======================
 
-3. Not checked
+3. A failed first attempt
+=========================
+
+The same run at commit a027ebb failed its bench: ``test=apb`` read TAPS as 0
+instead of 1024 right after reset. The two-state simulator starts every
+register at zero, so a synchronized reset that starts low never falls, and
+the APB configuration registers, on gated clocks, were never cleared. The
+bench's power-up reset became two pulses, the second half a nanosecond after
+each synchronizer rises (commit bb5c030), and the run above passed.
+
+4. Not checked
 ==============
 
 The DRC deck has not been run on this layout to its end: the run started on
