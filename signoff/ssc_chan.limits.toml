@@ -22,6 +22,11 @@ ir_drop_pct = 1.5
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# Outline at 63% starting utilization, with room for the banks' halos
+[[goal]]
+figure = "die_area_um2"
+max = 830000
+
 [[goal]]
 figure = "bench_dump_latency_cycles"
 max = 7
