@@ -202,6 +202,7 @@ signoff: kit synth
 	 signoff run signoff/ssc_chan.toml -j $(THREADS) || status=1; \
 	 signoff run signoff/lokrum_ssc.toml -j $(THREADS) || status=1; \
 	 $(MAKE) --no-print-directory check-xprop check-scan check-tm2 check-tm2-gds || status=1; \
+	 $(MAKE) --no-print-directory -k check-flat-final check-floorplan-final check-ir-sum || status=1; \
 	 exit $$status
 
 -include flow/flow.mk
@@ -220,10 +221,11 @@ handoff-chan: ssc_chan-views
 	   $(BUILD)/ssc_chan/views/ssc_chan_*.lib $(BUILD)/ssc_chan/views/ssc_chan_*.spef \
 	   constraints/ssc_chan_func.sdc constraints/ssc_chan_shift.sdc $(HANDOFF)/ssc_chan/
 
-handoff-top: lokrum_ssc-final
+handoff-top: lokrum_ssc-final lokrum_ssc-views
 	@mkdir -p $(HANDOFF)/lokrum_ssc
-	cp $(BUILD)/lokrum_ssc/final.gds $(BUILD)/lokrum_ssc/final.def \
-	   constraints/lokrum_ssc_func.sdc constraints/lokrum_ssc_shift.sdc $(HANDOFF)/lokrum_ssc/
+	cp $(LOKRUM_SSC_VIEWS) constraints/lokrum_ssc_func.sdc constraints/lokrum_ssc_shift.sdc \
+	   $(HANDOFF)/lokrum_ssc/
+	cp $(lokrum_ssc_DIR)/final.def $(HANDOFF)/lokrum_ssc/lokrum_ssc.def
 
 # Committed pictures: the flow's pictures of a stage, scaled down
 doc/pictures/ssc_chan_%.png: $(LAYOUT_ROOT)/ssc_chan/%.png

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : reset, scan shift and TopMetal2 checks
+# checks.mk : design checks that sign-off does not make
 # ============================================================================
 
 CHECKS_DIR    := $(BUILD)/checks
@@ -202,9 +202,10 @@ FLAT_MODES     := func shift
 FLAT_SDC_func  ?= constraints/lokrum_ssc_func.sdc
 FLAT_SDC_shift ?= constraints/lokrum_ssc_shift.sdc
 
-flat_options = --pnr '$(PNR)' --out $(FLAT_DIR) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+flat_views   = --pnr '$(PNR)' --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
                --macro-lefs $(SRAM_LEF) --libs-slow $(CELL_LIB) $(SRAM_LIB) \
                --libs-fast $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
+flat_options = --out $(FLAT_DIR) $(flat_views)
 
 .PHONY: check-flat
 check-flat:
@@ -217,6 +218,52 @@ check-flat:
 	    $(PYTHON) checks/flat/flat.py time $(flat_options) --mode $(mode) --corner $(corner) \
 	        --sdc $(FLAT_SDC_$(mode)) || exit 1;))
 	@$(PYTHON) checks/flat/flat.py judge --out $(FLAT_DIR) --modes $(FLAT_MODES)
+
+# ----------------------------------------------------------------------------
+# Flat timing of the final layouts
+# ----------------------------------------------------------------------------
+
+# The top's final database with the partition's final netlist and parasitics
+# at each instance, and the top's own extraction of each corner. Setup and
+# hold are judged at both corners in both modes.
+FLAT_FINAL_DIR       ?= $(CHECKS_DIR)/flat_final
+FLAT_TOP_SPEF_slow   ?= $(lokrum_ssc_DIR)/7_final.slow.spef
+FLAT_TOP_SPEF_fast   ?= $(lokrum_ssc_DIR)/7_final.fast.spef
+FLAT_FAULT_LESS_NS   := 0.5
+
+flat_final_inputs = $(PYTHON) checks/flat/flat.py inputs --final --out $(1) $(flat_views) \
+    --top-dir $(lokrum_ssc_DIR) --block-dir $(ssc_chan_DIR) --block-views $(ssc_chan_VIEWS) \
+    --top-spef-slow $(FLAT_TOP_SPEF_slow) --top-spef-fast $(FLAT_TOP_SPEF_fast) \
+    --rc-settings $(RC_SETTINGS) --rc-rules $(RC_RULES) \
+    --top-sdc $(lokrum_ssc_SDC) --block-sdc $(ssc_chan_SDC)
+
+# $(call flat_final_time,FOLDER,MODE,SDC): both corners of one mode
+flat_final_time = $(foreach corner,slow fast,$(PYTHON) checks/flat/flat.py time --out $(1) $(flat_views) \
+    --mode $(2) --corner $(corner) --sdc $(3) &&) true
+
+.PHONY: check-flat-final check-flat-final-fault
+check-flat-final:
+	@mkdir -p $(FLAT_FINAL_DIR)
+	@$(call flat_final_inputs,$(FLAT_FINAL_DIR))
+	@$(foreach mode,$(FLAT_MODES),$(call flat_final_time,$(FLAT_FINAL_DIR),$(mode),$(FLAT_SDC_$(mode))) || exit 1;)
+	@$(PYTHON) checks/flat/flat.py judge --final --out $(FLAT_FINAL_DIR) --modes $(FLAT_MODES) \
+	    --pending signoff/pending
+
+# The functional constraints with clk 0.5 ns faster, on the inputs of the
+# last run and with no pending list, must fail setup at the slow corner.
+FLAT_FAULTS := $(FLAT_FINAL_DIR)/faults
+
+check-flat-final-fault:
+	@test -s $(FLAT_FINAL_DIR)/inputs/manifest.txt || { echo "checks: run check-flat-final first"; exit 1; }
+	@rm -rf $(FLAT_FAULTS)
+	@mkdir -p $(FLAT_FAULTS)
+	@ln -s ../inputs $(FLAT_FAULTS)/inputs
+	@$(PYTHON) checks/plant.py clock-period --sdc $(FLAT_SDC_func) --clock clk --less $(FLAT_FAULT_LESS_NS) \
+	    --out $(FLAT_FAULTS)/lokrum_ssc_func.sdc
+	@$(call flat_final_time,$(FLAT_FAULTS),func,$(FLAT_FAULTS)/lokrum_ssc_func.sdc)
+	$(call expect_failure,$(PYTHON) checks/flat/flat.py judge --final --out $(FLAT_FAULTS) --modes func \
+	    > $(FLAT_FAULTS)/judge.log,flat timing with clk $(FLAT_FAULT_LESS_NS) ns faster)
+	@grep -E "^func +slow +setup +-[0-9.]+ +FAIL" $(FLAT_FAULTS)/judge.log
 
 # ----------------------------------------------------------------------------
 # Results of the last layout stage
@@ -259,3 +306,40 @@ check-stages-fault:
 	    $(call stage_options,ssc_chan) --pending $(STAGE_FAULTS)/pending --work $(STAGE_FAULTS)/work \
 	    > $(STAGE_FAULTS)/pending.log,flow stage check with a pending row under which nothing fails)
 	@grep "^pending flow_ssc_chan_hold: FAIL" $(STAGE_FAULTS)/pending.log
+
+# ----------------------------------------------------------------------------
+# Static IR drop of both levels added
+# ----------------------------------------------------------------------------
+
+# The top's drop at each partition's supply pins and the partition's own
+# worst drop add up at the partition's cells. Both come from the last
+# sign-off run of each level, and their sum per rail is held to 3 % of the
+# supply.
+IR_SUM_DIR        := $(CHECKS_DIR)/ir_sum
+IR_SUM_LIMIT_PCT  := 3
+IR_SUM_TOP_RUN    ?= $(SIGNOFF_DIR)/lokrum_ssc
+IR_SUM_BLOCK_RUN  ?= $(SIGNOFF_DIR)/ssc_chan
+IR_SUM_INSTANCES  := u_chan0 u_chan1 u_chan2 u_chan3
+
+# $(call ir_sum,TOP_RUN,LOG[,OPTIONS]): the sum from a top's run, printed and logged
+ir_sum = { $(PYTHON) checks/ir/ir_sum.py --top-run $(1) --block-run $(IR_SUM_BLOCK_RUN) \
+               --instances $(IR_SUM_INSTANCES) --limit-pct $(IR_SUM_LIMIT_PCT) $(3) > $(2) 2>&1; \
+           status=$$?; cat $(2); test $$status -eq 0; }
+
+.PHONY: check-ir-sum check-ir-sum-fault
+check-ir-sum:
+	@mkdir -p $(IR_SUM_DIR)
+	@$(call ir_sum,$(IR_SUM_TOP_RUN),$(IR_SUM_DIR)/sum.log,--pending signoff/pending)
+
+# A copy of the top's results with VDD 40 mV lower at u_chan1 must fail
+# there, with no pending list, and so must a top's run that is missing.
+IR_SUM_FAULTS := $(IR_SUM_DIR)/faults
+
+check-ir-sum-fault:
+	@rm -rf $(IR_SUM_FAULTS)
+	@mkdir -p $(IR_SUM_FAULTS)
+	@$(PYTHON) checks/plant.py ir-drop --source $(IR_SUM_TOP_RUN) --rail VDD --instance u_chan1 --millivolts 40 \
+	    --out $(IR_SUM_FAULTS)/lokrum_ssc
+	$(call expect_failure,$(call ir_sum,$(IR_SUM_FAULTS)/lokrum_ssc,$(IR_SUM_FAULTS)/drop.log),IR sum with VDD 40 mV lower at u_chan1)
+	@grep -E "^VDD +u_chan1 .* FAIL$$" $(IR_SUM_FAULTS)/drop.log
+	$(call expect_failure,$(call ir_sum,$(IR_SUM_FAULTS)/missing,$(IR_SUM_FAULTS)/missing.log),IR sum without the top's run)

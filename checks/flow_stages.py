@@ -12,6 +12,10 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from pending import read as own_rows  # noqa: E402
+
 STAGE_NAMES = ["floorplan", "pdn", "place", "cts", "route", "detail", "final"]
 
 # Item, first stage judged, what fails it
@@ -392,24 +396,12 @@ def judge_level(level, folder, lefs, pnr, work):
     return last, failed, rows, details
 
 
-def read_pending(path):
-    rows = {}
-    for line in Path(path).read_text().splitlines():
-        line = line.strip()
-        if not line or line.startswith("#"):
-            continue
-        key, _, reason = line.partition(" ")
-        if ":" not in key:
-            rows[key] = reason.strip()
-    return rows
-
-
 def check(args):
     levels = [level for level, _ in args.level]
     lefs = {}
     for level, lef in args.lef:
         lefs.setdefault(level, []).append(lef)
-    pending = read_pending(args.pending)
+    pending = own_rows(args.pending)
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 

@@ -122,6 +122,48 @@ def tm2_pair(args):
     print(f"plant: {args.out}: two {width:g} um TopMetal2 lines, {space:g} um apart over {length:g} um")
 
 
+# ----------------------------------------------------------------------------
+# Tighter clock in a copy of the constraints
+# ----------------------------------------------------------------------------
+
+def clock_period(args):
+    text = Path(args.sdc).read_text()
+    pattern = re.compile(r"^(create_clock -name " + re.escape(args.clock) + r" +-period )([\d.]+)", re.MULTILINE)
+    match = pattern.search(text)
+    if not match:
+        raise SystemExit(f"plant: no create_clock of {args.clock} in {args.sdc}")
+    period = float(match.group(2)) - args.less
+    text = text[:match.start(2)] + f"{period:g}" + text[match.end(2):]
+    Path(args.out).write_text(text)
+    print(f"plant: {args.out}: {args.clock} at {period:g} ns instead of {match.group(2)} ns")
+
+
+# ----------------------------------------------------------------------------
+# Deeper drop at one partition in a copy of the top's IR results
+# ----------------------------------------------------------------------------
+
+def ir_drop(args):
+    source, target = Path(args.source), Path(args.out)
+    (target / "ir").mkdir(parents=True, exist_ok=True)
+    if (source / "report.json").is_file():
+        (target / "report.json").write_text((source / "report.json").read_text())
+    for path in (source / "ir").glob("*.log"):
+        (target / "ir" / path.name).write_text(path.read_text())
+    for path in (source / "ir").glob("*.voltage.csv"):
+        lines = path.read_text().splitlines(keepends=True)
+        if path.name == f"{args.rail}.voltage.csv":
+            for index, line in enumerate(lines):
+                fields = line.rstrip("\n").split(",")
+                if fields[0] == args.instance:
+                    fields[-1] = f"{float(fields[-1]) - args.millivolts / 1000:.6f}"
+                    lines[index] = ",".join(fields) + "\n"
+                    break
+            else:
+                raise SystemExit(f"plant: no row of {args.instance} in {path}")
+        (target / "ir" / path.name).write_text("".join(lines))
+    print(f"plant: {target}: {args.rail} at {args.instance} {args.millivolts:g} mV lower")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -151,6 +193,21 @@ def main():
     command.add_argument("--gds", action="store_true")
     command.add_argument("--out", required=True)
     command.set_defaults(run=tm2_pair)
+
+    command = commands.add_parser("clock-period")
+    command.add_argument("--sdc", required=True)
+    command.add_argument("--clock", required=True)
+    command.add_argument("--less", type=float, required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=clock_period)
+
+    command = commands.add_parser("ir-drop")
+    command.add_argument("--source", required=True)
+    command.add_argument("--rail", required=True)
+    command.add_argument("--instance", required=True)
+    command.add_argument("--millivolts", type=float, required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=ir_drop)
 
     args = parser.parse_args()
     args.run(args)

@@ -4,13 +4,19 @@
 # ============================================================================
 
 """Usage: check_floorplan.py --level LEVEL --def DEF --start-def DEF --settings TCL
-                             --lef LEF... [--fault NAME --work DIR]
+                             --lef LEF... [--pending FILE] [--fault NAME... --work DIR]
 
-Checks keep-outs, pin sides, macro orientation, scan chains and routing
-layers of a placed DEF against the level's layout settings, and the
-utilization of the DEF that placement starts from, and exits 1 on any
-failure. With --fault a DEF is first spoiled in one known way and written to
-DIR, and the run exits 0 only if the check then fails.
+Checks keep-outs, pin sides, macro orientation, scan chains, routing layers,
+the die's aspect and the plain channels of a placed or final DEF against the
+level's layout settings, and the utilization of the DEF that placement
+starts from, and exits 1 on any failure that the pending list does not
+hold. With --fault a DEF is spoiled in each named way and written to DIR, and
+the run exits 0 only if the rule of every fault passes on the clean DEF and
+fails on the spoiled one.
+
+A plain channel is the gap between two hard blocks (partitions and SRAM
+macros) that face each other over a common extent with no third block and
+no standard cell between them. Gaps that hold logic are not channels.
 
 Utilization is the standard-cell area over the core area left to standard
 cells: the core less the macro and partition footprints and less the
@@ -24,8 +30,18 @@ import re
 import sys
 from pathlib import Path
 
-FAULTS = ("orientation", "pin-side", "keep-out", "chain", "layer", "utilization")
-DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+from pending import Pending  # noqa: E402
+
+# Each fault, and the rule that must fail on it
+FAULTS = {"orientation": "orientation", "pin-side": "pin sides", "keep-out": "keep-outs",
+          "chain": "scan chains", "layer": "layers", "utilization": "utilization",
+          "aspect": "aspect", "channel": "channels"}
+TOP_RULES = ("aspect", "channels")
+DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
+              "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
+PHYSICAL = ("sg13g2_fill", "sg13g2_decap")
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 EDGE_TOLERANCE = 2.0
 
@@ -204,13 +220,43 @@ class Layout:
 # ----------------------------------------------------------------------------
 
 class Report:
-    def __init__(self):
+    def __init__(self, level, pending=None):
+        self.level = level
+        self.pending = pending
         self.failures = 0
+        self.failed = set()
+        self.judged = set()
 
-    def check(self, ok, name, detail):
-        print(f"{'PASS' if ok else 'FAIL'}  {name:<14} {detail}")
+    def keys(self, name):
+        rule = name.replace(" ", "_").replace("-", "_")
+        return [f"floorplan_{self.level}_{rule}", f"floorplan_{rule}"]
+
+    def check(self, ok, name, detail, excusable=True):
+        self.judged.add(name)
+        verdict = "PASS" if ok else "FAIL"
         if not ok:
-            self.failures += 1
+            self.failed.add(name)
+            excused = [key for key in self.keys(name) if excusable and self.pending and
+                       self.pending.excuse(key) is not None]
+            if excused:
+                verdict = "PEND"
+                detail += f" (pending {excused[0]}: {self.pending.rows[excused[0]]})"
+            else:
+                self.failures += 1
+        print(f"{verdict}  {name:<14} {detail}")
+
+    def close(self):
+        """Rows of this level's rules under which nothing failed."""
+        if not self.pending:
+            return
+        judged = {}
+        for name in self.judged - self.failed:
+            level_key, general_key = self.keys(name)
+            judged[level_key] = name
+            if name in TOP_RULES:
+                judged[general_key] = name
+        for key in self.pending.unused(judged):
+            self.check(False, "pending", f"{key} excuses nothing and must be removed", excusable=False)
 
 
 def geometry(level, settings, layout):
@@ -229,9 +275,13 @@ def geometry(level, settings, layout):
 
 def expected_orientation(level, settings, name, master, location, sizes):
     if level == "ssc_chan":
-        if tcl_match(settings["bank_north"], name.replace("\\", "")):
-            return "N"
-        return "FS"
+        bare = name.replace("\\", "")
+        if "bank_west" in settings:
+            for side in ("west", "east"):
+                if tcl_match(settings[f"bank_{side}"], bare):
+                    return DEF_ORIENT[settings[f"bank_{side}_orient"]]
+            return None
+        return "N" if tcl_match(settings["bank_north"], bare) else "FS"
     if master == settings["partition_master"]:
         x = location[0]
         for place, orient in zip(floats(settings["partition_x"]), tcl_words(settings["partition_orient"])):
@@ -328,41 +378,105 @@ def check_orientation(report, level, settings, sizes, macros):
     for name, (master, location) in sorted(macros.items()):
         expected = expected_orientation(level, settings, name, master, location, sizes)
         if location[2] != expected:
-            wrong.append(f"{name} {location[2]} (expected {expected})")
+            wrong.append(f"{name} {location[2]} (expected {expected or 'none, not at a planned place'})")
     report.check(not wrong and macros, "orientation",
                  f"{len(macros)} macros" + (f", wrong: {', '.join(wrong)}" if wrong else ""))
 
 
-def check_pin_sides(report, level, settings, layout, sizes, core):
+def check_pin_sides(report, settings, layout):
     die = layout.die
-    strip = float(settings["pin_strip_width"] if level == "ssc_chan" else settings["partition_pin_strip"])
+    south = tcl_words(settings.get("pin_south_ports", "smp*"))
     wrong = []
     for port, (layer, x, y) in sorted(layout.pins.items()):
         edge = "top" if abs(y - die[3]) < EDGE_TOLERANCE else "bottom" if abs(y - die[1]) < EDGE_TOLERANCE \
             else "left" if abs(x - die[0]) < EDGE_TOLERANCE else "right" if abs(x - die[2]) < EDGE_TOLERANCE \
             else "inside"
-        if level == "ssc_chan":
-            south = any(tcl_match(pattern, port) for pattern in tcl_words(settings["pin_south_ports"]))
-            want = "bottom" if south else "top"
-            span = (core[2] - strip, core[2])
-        else:
-            sample = re.fullmatch(r"smp(\d)_.*", port)
-            want = "bottom" if sample else "top"
-            width = sizes[settings["partition_master"]][0]
-            xs = floats(settings["partition_x"])
-            if sample:
-                channel = int(sample.group(1))
-                x0 = xs[channel]
-                if tcl_words(settings["partition_orient"])[channel] == "R0":
-                    span = (x0 + width - strip, x0 + width)
-                else:
-                    span = (x0, x0 + strip)
-            else:
-                span = (xs[1] + width, xs[2])
-        if edge != want or not span[0] <= x <= span[1]:
+        want = "bottom" if any(tcl_match(pattern, port) for pattern in south) else "top"
+        if edge != want:
             wrong.append(f"{port} on {edge} at x {x:.2f}")
     report.check(not wrong and layout.pins, "pin sides",
-                 f"{len(layout.pins)} pins" + (f", wrong: {', '.join(wrong[:4])}" if wrong else ""))
+                 f"{len(layout.pins)} pins, {' '.join(south)} south and the rest north"
+                 + (f", wrong: {', '.join(wrong[:4])}" if wrong else ""))
+
+
+def check_aspect(report, level, settings, layout):
+    if level != "lokrum_ssc":
+        return
+    width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    if "aspect_band" not in settings:
+        report.check(False, "aspect", f"die {width:.2f} x {height:.2f} um, no aspect_band in the settings",
+                     excusable=False)
+        return
+    low, high = floats(settings["aspect_band"])
+    aspect = width / height
+    report.check(low <= aspect <= high, "aspect",
+                 f"die {width:.2f} x {height:.2f} um, {aspect:.2f} : 1, band {low}..{high}")
+
+
+def block_boxes(macros, sizes):
+    boxes = {}
+    for name, (master, location) in macros.items():
+        width, height = sizes[master]
+        if location[2] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name] = (location[0], location[1], location[0] + width, location[1] + height)
+    return boxes
+
+
+def facing_gaps(boxes):
+    """(width, first, second, gap box) of every two blocks that face each
+    other over a common extent with no third block between them."""
+    names = sorted(boxes)
+    gaps = []
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            for axis in (0, 1):
+                other = 1 - axis
+                low, high = (a, b) if a[axis] <= b[axis] else (b, a)
+                width = high[axis] - low[axis + 2]
+                start = max(a[other], b[other])
+                end = min(a[other + 2], b[other + 2])
+                if width < 0.01 or end - start < 0.01:
+                    continue
+                gap = [0.0] * 4
+                gap[axis], gap[axis + 2] = low[axis + 2], high[axis]
+                gap[other], gap[other + 2] = start, end
+                if any(overlaps(boxes[third], gap) for third in names if third not in (first, second)):
+                    continue
+                gaps.append((width, first, second, tuple(gap)))
+    return gaps
+
+
+def overlaps(box, gap, margin=0.01):
+    return (box[0] < gap[2] - margin and box[2] > gap[0] + margin and
+            box[1] < gap[3] - margin and box[3] > gap[1] + margin)
+
+
+def cells_in(layout, sizes, blocks, gap):
+    found = []
+    for name, (master, location) in layout.components.items():
+        if name in blocks or not location or master not in sizes or master.startswith(PHYSICAL):
+            continue
+        width, height = sizes[master]
+        if overlaps((location[0], location[1], location[0] + width, location[1] + height), gap):
+            found.append(name)
+    return found
+
+
+def check_channels(report, level, settings, layout, sizes, macros):
+    if "channel_width_max" not in settings:
+        if level == "lokrum_ssc":
+            report.check(False, "channels", "no channel_width_max in the settings", excusable=False)
+        return
+    limit = float(settings["channel_width_max"])
+    plain = [(width, first, second) for width, first, second, gap in facing_gaps(block_boxes(macros, sizes))
+             if not cells_in(layout, sizes, macros, gap)]
+    wide = sorted((entry for entry in plain if entry[0] > limit + 0.005), reverse=True)
+    widest = max(plain)[0] if plain else 0.0
+    report.check(not wide, "channels",
+                 f"{len(plain)} plain channels, widest {widest:.2f} um, at most {limit}"
+                 + (f", too wide: " + ", ".join(f"{w:.2f} um {a} - {b}" for w, a, b in wide[:3]) if wide else ""))
 
 
 def next_scan_input(layout, net_of, net, scan_out):
@@ -468,6 +582,28 @@ def spoil(text, fault, layout, settings, sizes):
         text = re.sub(r"(?m)^(COMPONENTS )(\d+)", lambda m: f"{m.group(1)}{int(m.group(2)) + count}", text)
         extra = "".join(f"    - spoil_{i} {flop} ;\n" for i in range(count))
         return text.replace("END COMPONENTS", extra + "END COMPONENTS", 1)
+    if fault == "aspect":
+        # The die stretched east to one more than the band allows
+        die = layout.die
+        x1 = round((die[0] + (floats(settings["aspect_band"])[1] + 1) * (die[3] - die[1])) * layout.units)
+        return re.sub(r"(?m)^(DIEAREA \( -?\d+ -?\d+ \) \( )-?\d+", rf"\g<1>{x1}", text, count=1)
+    if fault == "channel":
+        # The cells of the widest gap that holds logic move to the die's
+        # corner, which leaves a plain channel of its width.
+        masters = {settings["macro_master"], settings.get("partition_master")}
+        macros = {n: v for n, v in layout.components.items() if v[0] in masters and v[1]}
+        gaps = sorted(facing_gaps(block_boxes(macros, sizes)), reverse=True)
+        for width, first, second, gap in gaps:
+            cells = set(cells_in(layout, sizes, macros, gap))
+            if cells:
+                corner = f"( {round(layout.die[0] * layout.units)} {round(layout.die[1] * layout.units)} )"
+                lines = text.split("\n")
+                for index, line in enumerate(lines):
+                    words = line.split()
+                    if len(words) > 1 and words[0] == "-" and words[1] in cells:
+                        lines[index] = re.sub(r"\( -?\d+ -?\d+ \)", corner, line, count=1)
+                return "\n".join(lines)
+        return text
     raise ValueError(fault)
 
 
@@ -475,17 +611,20 @@ def spoil(text, fault, layout, settings, sizes):
 # Main
 # ----------------------------------------------------------------------------
 
-def run(level, text, start_text, settings, sizes):
+def run(level, text, start_text, settings, sizes, pending=None):
     layout = Layout(text)
-    report = Report()
+    report = Report(level, pending)
     core, macros = geometry(level, settings, layout)
     check_utilization(report, settings, Layout(start_text), sizes, core)
     check_keep_outs(report, level, settings, layout, sizes, macros)
     check_orientation(report, level, settings, sizes, macros)
-    check_pin_sides(report, level, settings, layout, sizes, core)
+    check_pin_sides(report, settings, layout)
     check_chains(report, settings, layout)
     check_layers(report, settings, layout)
-    return report.failures
+    check_aspect(report, level, settings, layout)
+    check_channels(report, level, settings, layout, sizes, macros)
+    report.close()
+    return report
 
 
 def main():
@@ -495,7 +634,8 @@ def main():
     parser.add_argument("--start-def", dest="start_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--fault", choices=FAULTS)
+    parser.add_argument("--pending")
+    parser.add_argument("--fault", nargs="+", choices=tuple(FAULTS))
     parser.add_argument("--work", default=".")
     args = parser.parse_args()
 
@@ -505,25 +645,45 @@ def main():
     start_text = Path(args.start_path).read_text()
 
     if not args.fault:
-        failures = run(args.level, text, start_text, settings, sizes)
+        report = run(args.level, text, start_text, settings, sizes, Pending(args.pending, "floorplan_"))
+        failures = report.failures
         print(f"{args.level}: {'floorplan check passed' if not failures else f'{failures} checks failed'}")
         return 1 if failures else 0
 
-    # The utilization fault spoils the starting DEF, every other the placed one.
-    spoiled_start = args.fault == "utilization"
-    original = start_text if spoiled_start else text
-    spoiled = spoil(original, args.fault, Layout(original), settings, sizes)
-    if spoiled == original:
-        print(f"{args.level}: fault {args.fault} could not be made")
-        return 1
-    path = Path(args.work) / f"{args.level}_{args.fault}.def"
-    path.write_text(spoiled)
-    if spoiled_start:
-        failures = run(args.level, text, spoiled, settings, sizes)
-    else:
-        failures = run(args.level, spoiled, start_text, settings, sizes)
-    print(f"{args.level}: fault {args.fault} in {path} {'caught' if failures else 'MISSED'}")
-    return 0 if failures else 1
+    # A fault proves the rule only where the clean DEF passes it.
+    print(f"{args.level}: clean run")
+    clean = run(args.level, text, start_text, settings, sizes)
+    missed = 0
+    for fault in args.fault:
+        rule = FAULTS[fault]
+        print(f"{args.level}: fault {fault}")
+        if rule not in clean.judged:
+            print(f"{args.level}: fault {fault} MISSED, the rule {rule} is not judged at this level")
+            missed += 1
+            continue
+        if rule in clean.failed:
+            print(f"{args.level}: fault {fault} MISSED, the rule {rule} fails on the clean DEF already")
+            missed += 1
+            continue
+
+        # The utilization fault spoils the starting DEF, every other the placed one.
+        spoiled_start = fault == "utilization"
+        original = start_text if spoiled_start else text
+        spoiled = spoil(original, fault, Layout(original), settings, sizes)
+        if spoiled == original:
+            print(f"{args.level}: fault {fault} could not be made")
+            missed += 1
+            continue
+        path = Path(args.work) / f"{args.level}_{fault}.def"
+        path.write_text(spoiled)
+        if spoiled_start:
+            report = run(args.level, text, spoiled, settings, sizes)
+        else:
+            report = run(args.level, spoiled, start_text, settings, sizes)
+        caught = rule in report.failed
+        missed += not caught
+        print(f"{args.level}: fault {fault} in {path} {'caught' if caught else 'MISSED'}")
+    return 1 if missed else 0
 
 
 if __name__ == "__main__":

@@ -204,23 +204,105 @@ $(LAYOUT_ROOT)/%.png: $$(wildcard $$(dir $$@)[0-9]_$$(notdir $$*).def) flow/pict
 	$(PICTURE_TOOL) -exit -no_init flow/picture.tcl
 
 # Utilization is judged on the DEF that placement starts from, the rest on
-# the placed one.
-FLOORPLAN_FAULTS := orientation pin-side keep-out chain layer utilization
-CHECK_LEFS        = $(CELL_LEF) $(SRAM_LEF) $(ssc_chan_VIEWS)/ssc_chan.lef
+# the placed one. The aspect and the plain channels are judged at the top.
+FLOORPLAN_FAULTS            := orientation pin-side keep-out chain layer utilization
+FLOORPLAN_FAULTS_lokrum_ssc := aspect channel
+CHECK_LEFS                   = $(CELL_LEF) $(SRAM_LEF) $(ssc_chan_VIEWS)/ssc_chan.lef
 
 check-floorplan-%: $$($$*_DIR)/3_place.def $$($$*_DIR)/2_pdn.def $(ssc_chan_VIEWS)/ssc_chan.lef
 	python3 flow/check_floorplan.py --level $* --def $< --start-def $(word 2,$^) \
-	    --settings flow/$*/settings.tcl --lef $(CHECK_LEFS)
+	    --settings flow/$*/settings.tcl --lef $(CHECK_LEFS) --pending signoff/pending
 
-# Each fault spoils a copy of a DEF, and the check must fail on it.
+# Each fault spoils a copy of a DEF, and its rule must fail on it.
 check-floorplan-faults-%: $$($$*_DIR)/3_place.def $$($$*_DIR)/2_pdn.def $(ssc_chan_VIEWS)/ssc_chan.lef
 	mkdir -p $($*_DIR)/faults
-	for fault in $(FLOORPLAN_FAULTS); do \
-	    python3 flow/check_floorplan.py --level $* --def $< --start-def $(word 2,$^) \
-	        --settings flow/$*/settings.tcl --lef $(CHECK_LEFS) --fault $$fault \
-	        --work $($*_DIR)/faults || exit 1; \
-	done
+	python3 flow/check_floorplan.py --level $* --def $< --start-def $(word 2,$^) \
+	    --settings flow/$*/settings.tcl --lef $(CHECK_LEFS) \
+	    --fault $(FLOORPLAN_FAULTS) $(FLOORPLAN_FAULTS_$*) --work $($*_DIR)/faults
+
+# The same rules on the final layouts. These judge what is built and start
+# no layout stage, so a missing DEF fails.
+floorplan_final_need = @for file in $($*_DIR)/final.def $($*_DIR)/2_pdn.def $(ssc_chan_VIEWS)/ssc_chan.lef; do \
+                           test -s $$file || { echo "check-floorplan: $$file is missing"; exit 1; }; done
+
+check-floorplan-final-%:
+	$(floorplan_final_need)
+	python3 flow/check_floorplan.py --level $* --def $($*_DIR)/final.def --start-def $($*_DIR)/2_pdn.def \
+	    --settings flow/$*/settings.tcl --lef $(CHECK_LEFS) --pending signoff/pending
+
+check-floorplan-final-faults-%:
+	$(floorplan_final_need)
+	mkdir -p $($*_DIR)/faults/final
+	python3 flow/check_floorplan.py --level $* --def $($*_DIR)/final.def --start-def $($*_DIR)/2_pdn.def \
+	    --settings flow/$*/settings.tcl --lef $(CHECK_LEFS) \
+	    --fault $(FLOORPLAN_FAULTS) $(FLOORPLAN_FAULTS_$*) --work $($*_DIR)/faults/final
+
+.PHONY: check-floorplan-final check-floorplan-final-faults
+check-floorplan-final: check-floorplan-final-ssc_chan check-floorplan-final-lokrum_ssc
+check-floorplan-final-faults: check-floorplan-final-faults-ssc_chan check-floorplan-final-faults-lokrum_ssc
 
 LAYOUT_GOALS ?= ssc_chan-final ssc_chan-views lokrum_ssc-final \
                 check-floorplan-ssc_chan check-floorplan-faults-ssc_chan \
                 check-floorplan-lokrum_ssc check-floorplan-faults-lokrum_ssc
+
+# ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+
+# As for the partition, with each partition instance timed on its own view
+# of the same corner.
+lokrum_ssc_VIEWS := $(lokrum_ssc_DIR)/views
+TOP_VIEW_SCRIPTS := flow/lokrum_ssc/settings.tcl $(EXTRACT_SCRIPTS) $(COMMON_SCRIPTS)
+
+$(lokrum_ssc_VIEWS)/lokrum_ssc.lef: $(lokrum_ssc_DIR)/7_final.odb flow/lokrum_ssc/abstract.tcl \
+                                    $(COMMON_SCRIPTS) $(lokrum_ssc_MACRO_LEFS)
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(lokrum_ssc_DIR) VIEWS_DIR=$(@D) FROM_STAGE=7_final \
+	MACRO_LEFS="$(lokrum_ssc_MACRO_LEFS)" MACRO_LIBS="$(lokrum_ssc_MACRO_LIBS)" \
+	$(PNR) -log $(@D)/abstract.log flow/lokrum_ssc/abstract.tcl < /dev/null
+
+$(lokrum_ssc_VIEWS)/lokrum_ssc.v: $(lokrum_ssc_VIEWS)/lokrum_ssc.lef
+	@test -f $@
+
+$(lokrum_ssc_VIEWS)/lokrum_ssc_%.lib: $(lokrum_ssc_DIR)/7_final.odb $(lokrum_ssc_DIR)/final.def \
+                                      flow/lokrum_ssc/timing_view.tcl $(TOP_VIEW_SCRIPTS) \
+                                      $(lokrum_ssc_SDC) $(lokrum_ssc_MACRO_LEFS) \
+                                      $(ssc_chan_VIEWS)/ssc_chan_%.lib
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(lokrum_ssc_DIR) VIEWS_DIR=$(@D) FROM_STAGE=7_final SDC=$(lokrum_ssc_SDC) \
+	MACRO_LEFS="$(lokrum_ssc_MACRO_LEFS)" \
+	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*) $(ssc_chan_VIEWS)/ssc_chan_$*.lib" \
+	$(PNR) -log $(@D)/timing_$*.log flow/lokrum_ssc/timing_view.tcl < /dev/null
+
+$(lokrum_ssc_VIEWS)/lokrum_ssc_%.spef: $(lokrum_ssc_VIEWS)/lokrum_ssc_%.lib
+	@test -f $@
+
+$(lokrum_ssc_VIEWS)/lokrum_ssc.gds: $(lokrum_ssc_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+LOKRUM_SSC_VIEWS := $(addprefix $(lokrum_ssc_VIEWS)/,lokrum_ssc.lef lokrum_ssc.v lokrum_ssc.gds \
+                    $(foreach corner,$(VIEW_CORNERS),lokrum_ssc_$(corner).lib lokrum_ssc_$(corner).spef))
+lokrum_ssc-views: $(LOKRUM_SSC_VIEWS)
+.PHONY: lokrum_ssc-views
+
+# The layout tables of the integration datasheet, read from the final
+# layouts and views of both levels. INTEGRATION_RUN names the run in each
+# table and must be set to the run that made the layouts.
+INTEGRATION_RUN    ?= the final layouts and views of commit 631b175
+INTEGRATION_INPUTS := $(ssc_chan_DIR)/final.def $(lokrum_ssc_DIR)/final.def \
+                      $(ssc_chan_VIEWS)/ssc_chan.lef $(lokrum_ssc_VIEWS)/lokrum_ssc.lef \
+                      $(foreach corner,$(VIEW_CORNERS),$(ssc_chan_VIEWS)/ssc_chan_$(corner).lib \
+                                                     $(lokrum_ssc_VIEWS)/lokrum_ssc_$(corner).lib)
+INTEGRATION_TABLES  = python3 flow/integration_tables.py --root $(LAYOUT_ROOT) --run "$(INTEGRATION_RUN)"
+
+$(LAYOUT_ROOT)/integration_tables.rst: $(INTEGRATION_INPUTS) flow/integration_tables.py
+	$(INTEGRATION_TABLES) --out $@
+
+integration-tables: $(LAYOUT_ROOT)/integration_tables.rst
+
+check-integration-tables: $(INTEGRATION_INPUTS) flow/integration_tables.py
+	$(INTEGRATION_TABLES) --check doc/integration.rst
+	$(INTEGRATION_TABLES) --check doc/integration.rst --plant $(LAYOUT_ROOT)/faults
+
+.PHONY: integration-tables check-integration-tables

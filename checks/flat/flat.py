@@ -6,12 +6,17 @@
 import argparse
 import hashlib
 import os
+import re
 import shlex
 import shutil
 import subprocess
 import sys
 import time
 from pathlib import Path
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from pending import Pending  # noqa: E402
 
 SCRIPT = Path(__file__).resolve().parent / "flat_timing.tcl"
 
@@ -29,6 +34,9 @@ ROUTED = ("final", "7_final", "6_detail")
 
 # A file younger than this may still be written by the layout.
 SETTLE_SECONDS = 10
+
+# A session that runs longer has not finished.
+SESSION_SECONDS = 1800
 
 GROUPS = ("all", "sample", "dump")
 JUDGED = {"slow": "max", "fast": "min"}
@@ -88,8 +96,12 @@ def run_session(pnr, log, variables):
     environment = dict(os.environ, **variables)
     command = shlex.split(pnr) + ["-log", str(log), str(SCRIPT)]
     started = time.time()
-    result = subprocess.run(command, env=environment, stdin=subprocess.DEVNULL,
-                            stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    try:
+        result = subprocess.run(command, env=environment, stdin=subprocess.DEVNULL,
+                                stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT,
+                                timeout=SESSION_SECONDS)
+    except subprocess.TimeoutExpired:
+        fail(f"session did not finish in {SESSION_SECONDS} s, see {log}")
     seconds = time.time() - started
     if result.returncode != 0:
         tail = log.read_text(errors="replace").splitlines()[-20:] if log.is_file() else []
@@ -119,7 +131,7 @@ def prepare(args):
     # Partition: its latest routed database, with the views written from it
     block_dir = Path(args.block_dir)
     views = Path(args.block_views)
-    block_stage = latest_stage(block_dir, ROUTED + ("5_route",))
+    block_stage = latest_stage(block_dir, ("final",) if args.final else ROUTED + ("5_route",))
     block_source = block_dir / f"{block_stage}.odb"
     block_time = block_source.stat().st_mtime
     snapshot(block_source, inputs / "block.odb", manifest)
@@ -138,6 +150,8 @@ def prepare(args):
         for corner in JUDGED:
             snapshot(views / f"{args.block}_{corner}.spef", inputs / f"block_{corner}.spef", manifest)
         notes.append(f"partition netlist and parasitics: the views in {views}")
+    elif args.final:
+        fail(f"the views in {views} are missing or older than {block_source}")
     else:
         parasitics = STAGES[block_stage]
         seconds = run_session(args.pnr, inputs / "block.log", {
@@ -155,19 +169,35 @@ def prepare(args):
 
     # Top: its latest stage, parasitics as the stage allows
     top_dir = Path(args.top_dir)
-    top_stage = latest_stage(top_dir, tuple(STAGES))
+    top_stage = latest_stage(top_dir, ("final",) if args.final else tuple(STAGES))
     top_source = top_dir / f"{top_stage}.odb"
     snapshot(top_source, inputs / "top.odb", manifest)
     parasitics = STAGES[top_stage]
+
+    # The final layout is timed on the layout's own extraction of each
+    # corner, which must be no older than its database.
+    if args.final:
+        for corner, spef in zip(JUDGED, (args.top_spef_slow, args.top_spef_fast)):
+            spef = Path(spef or "")
+            if not spef.is_file():
+                fail(f"the top's {corner} parasitics {spef} are missing")
+            if spef.stat().st_mtime < top_source.stat().st_mtime:
+                fail(f"{spef} is older than {top_source}")
+            snapshot(spef, inputs / f"top_{corner}.spef", manifest)
+        parasitics = "none"
     seconds = run_session(args.pnr, inputs / "top.log", {
         **kit, "FLAT_STEP": "level",
         "MACRO_LEFS": " ".join(args.macro_lefs + [str(inputs / f"{args.block}.lef")]),
         "LIBS": " ".join(args.libs_slow), "DATABASE": str(inputs / "top.odb"),
         "NETLIST": str(inputs / "top.v"), "SDC": args.top_sdc,
         "PARASITICS": parasitics, "SPEF": str(inputs / "top.spef")})
-    how = "extracted" if parasitics == "extract" else f"estimated ({parasitics})"
-    notes.append(f"top {args.top}: {top_source}, netlist written and parasitics {how} here, {seconds:.1f} s")
-    if parasitics != "extract":
+    if parasitics == "none":
+        notes.append(f"top {args.top}: {top_source}, netlist written here, {seconds:.1f} s")
+        notes.append(f"top parasitics: {args.top_spef_slow} (slow), {args.top_spef_fast} (fast)")
+    else:
+        how = "extracted" if parasitics == "extract" else f"estimated ({parasitics})"
+        notes.append(f"top {args.top}: {top_source}, netlist written and parasitics {how} here, {seconds:.1f} s")
+    if parasitics not in ("extract", "none"):
         notes.append("the top is not routed, its wires are estimated")
 
     (inputs / "manifest.txt").write_text("\n".join(notes + [""] + manifest) + "\n")
@@ -181,9 +211,12 @@ def prepare(args):
 def time_flat(args):
     out = Path(args.out)
     inputs = out / "inputs"
-    for name in ("top.v", "block.v", "top.spef", f"block_{args.corner}.spef"):
-        if not (inputs / name).is_file():
-            fail(f"{inputs / name} is missing, the inputs step did not finish")
+    top_spef = inputs / f"top_{args.corner}.spef"
+    if not top_spef.is_file():
+        top_spef = inputs / "top.spef"
+    for path in (inputs / "top.v", inputs / "block.v", top_spef, inputs / f"block_{args.corner}.spef"):
+        if not path.is_file():
+            fail(f"{path} is missing, the inputs step did not finish")
     if not Path(args.sdc).is_file():
         fail(f"{args.sdc} is missing")
     run = f"{args.mode}_{args.corner}"
@@ -195,7 +228,7 @@ def time_flat(args):
         "FLAT_STEP": "timing", "MODE": args.mode, "TECH_LEF": args.tech_lef,
         "CELL_LEF": args.cell_lef, "MACRO_LEFS": " ".join(args.macro_lefs), "LIBS": " ".join(libs),
         "NETLISTS": f"{inputs / 'block.v'} {inputs / 'top.v'}", "TOP": args.top,
-        "INSTANCES": " ".join(args.instances), "TOP_SPEF": str(inputs / "top.spef"),
+        "INSTANCES": " ".join(args.instances), "TOP_SPEF": str(top_spef),
         "BLOCK_SPEF": str(inputs / f"block_{args.corner}.spef"), "SDC": args.sdc,
         "REPORTS": str(reports)})
     (reports / "seconds.txt").write_text(f"{seconds:.1f}\n")
@@ -225,18 +258,36 @@ def read_summary(path):
     return rows
 
 
+def unannotated(path, run):
+    """Cell pins that drive a net without parasitics. A port without them
+    has no wire, such as an input that nothing reads."""
+    if not path.is_file():
+        fail(f"{path} is missing, the run did not finish")
+    text = path.read_text()
+    if not re.search(r"^Found \d+ unannotated drivers", text, re.MULTILINE):
+        fail(f"{path}: no count of unannotated drivers")
+    pins = [line.strip() for line in text.splitlines() if line.startswith(" ") and "/" in line]
+    if pins:
+        return [f"{run}: {len(pins)} cell pins drive nets without parasitics, first {pins[0]}"]
+    return []
+
+
 def judge(args):
     out = Path(args.out)
     lines = ["Mode   Corner  Check  Group    Slack ns  Start point -> end point"]
     failures = []
+    worst = []
     for mode in args.modes:
         for corner in JUDGED:
             summary = out / f"{mode}_{corner}" / "summary.txt"
             if not summary.is_file():
                 fail(f"{summary} is missing, the run did not finish")
             rows = read_summary(summary)
+            if args.final:
+                failures += unannotated(out / f"{mode}_{corner}" / "annotation.rpt", f"{mode} {corner}")
             for side in ("max", "min"):
-                judged = JUDGED[corner] == side
+                judged = args.final or JUDGED[corner] == side
+                worst.append((mode, corner, side, rows[(side, "all")]))
                 for group in GROUPS:
                     slack, start, end = rows[(side, group)]
                     text = "no path" if slack == "none" else f"{slack:8.3f}"
@@ -251,14 +302,45 @@ def judge(args):
                     if slack == "none":
                         if mode == "func":
                             failures.append(f"{mode} {corner} {SIDE_NAMES[side]} {group}: no path")
-                    elif slack < 0:
+                    elif slack < 0 and not args.final:
                         failures.append(f"{mode} {corner} {SIDE_NAMES[side]} {group}: {slack:.3f} ns")
     table = "\n".join(lines) + "\n"
     (out / "summary.txt").write_text(table)
-    print(table, end="")
+    if not args.final:
+        print(table, end="")
+        if failures:
+            fail("negative or missing slack: " + "; ".join(failures))
+        print("flat: every judged slack is met")
+        return
+
+    # Final layouts: one line per mode, corner and check, each negative
+    # slack excused only by its own row of the pending list.
+    print(f"flat: groups in {out / 'summary.txt'}")
+    pending = Pending(args.pending, "flat_")
+    judged = set()
+    print(f"{'mode':<7}{'corner':<8}{'check':<7}{'slack ns':>9}  {'verdict':<9}endpoint")
+    for mode, corner, side, (slack, start, end) in worst:
+        key = f"flat_{mode}_{corner}_{SIDE_NAMES[side]}"
+        judged.add(key)
+        if slack == "none":
+            verdict, text, end = ("FAIL", "no path", "-") if mode == "func" else ("pass", "no path", "-")
+        else:
+            text = f"{slack:.3f}"
+            verdict = "pass"
+            if slack < 0:
+                verdict = "pending" if pending.excuse(key) is not None else "FAIL"
+        if verdict == "FAIL":
+            failures.append(f"{key} {text}")
+        print(f"{mode:<7}{corner:<8}{SIDE_NAMES[side]:<7}{text:>9}  {verdict:<9}{end}")
+    for key in pending.used:
+        print(f"pending {key}: {pending.rows[key]}")
+    for key in pending.unused(judged):
+        failures.append(f"pending row {key} excuses nothing and must be removed")
+    for key in pending.unknown(judged):
+        failures.append(f"pending row {key} names no mode, corner and check")
     if failures:
-        fail("negative or missing slack: " + "; ".join(failures))
-    print("flat: every judged slack is met")
+        fail("FAIL: " + "; ".join(failures))
+    print("flat: PASS" + (f", {len(pending.used)} pending" if pending.used else ""))
 
 
 def main():
@@ -285,6 +367,11 @@ def main():
     parser.add_argument("--mode", choices=("func", "shift"))
     parser.add_argument("--corner", choices=tuple(JUDGED))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--final", action="store_true",
+                        help="final layouts only, every side judged at both corners")
+    parser.add_argument("--top-spef-slow")
+    parser.add_argument("--top-spef-fast")
+    parser.add_argument("--pending")
     args = parser.parse_args()
     if args.step in ("inputs", "time") and not args.pnr:
         fail("--pnr is needed")

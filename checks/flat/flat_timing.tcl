@@ -44,6 +44,8 @@ if {$step eq "level"} {
         placement {
             estimate_parasitics -placement -spef_file $::env(SPEF)
         }
+        none {
+        }
         default {
             error "flat: unknown parasitics source $::env(PARASITICS)"
         }
