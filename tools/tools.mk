@@ -92,108 +92,152 @@ $(foreach level,ssc_chan lokrum_ssc,$(eval $(call bench_run,$(level))))
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# The synthesized netlist of NAME against the RTL. The checker refuses paths
-# through links and inputs in its own folder, so it runs in the real folder
-# with copies of its inputs one level below. Some RTL reads can pass the end
-# of an array, so an x of the reference may take any value (golden_x).
+# One recipe proves a netlist of NAME against a reference written from the
+# RTL. The checker refuses paths through links and inputs in its own folder,
+# so it runs in the real folder with copies of its inputs one level below.
+# Some RTL reads can pass the end of an array, so an x of the reference may
+# take any value (golden_x). With several clocks the control rule is off.
 EQUIV_WALL ?= 1800
 
+# $(call equiv_job,FOLDER,LABEL,NETLIST_STEP,REFERENCE_OPTIONS) in the recipe
+# of FOLDER/NAME.pass, where NETLIST_STEP leaves FOLDER/NAME/inputs/netlist.v
+define equiv_job
+@rm -rf $(1)/$*
+@mkdir -p $(1)/$*/inputs
+$(3)
+@cp -r $(SYNTH_DIR)/$*/stages $(1)/$*/inputs/stages
+@for lib in $(LIBS_$*); do cp $$lib $(1)/$*/inputs/; done
+@$(SYNTH_REF) --top $* $(foreach lib,$(LIBS_$*),--lib $(lib)) \
+ $(foreach box,$(BLACKBOXES_$*),--blackbox $(box)) $(4) \
+ -o $(1)/$*/inputs/reference.v --findings $(1)/$*/findings.txt $(RTL_$*) \
+ > $(1)/$*/reference.log 2>&1 || { tail -n 20 $(1)/$*/reference.log; exit 1; }
+@{ echo "input_paths:"; \
+   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+   echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+   echo "verilog_design1_top: '$*'"; \
+   echo "verilog_design2_top: '$*'"; \
+   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBS_$*),'inputs/$(notdir $(lib))'))]"; \
+   echo "mode: replace"; \
+   echo "golden_x: dont_care"; \
+   echo "coarse_cells: true"; \
+   echo "clock: [$(subst $(space),$(comma)$(space),$(CLOCKS_$*))]"; \
+   $(if $(word 2,$(CLOCKS_$*)),echo "control_rule: off";) \
+   echo "constants: {scan_en: 0, test_mode: 0}"; \
+   echo "hints: ['inputs/stages']"; \
+   echo "threads: $(THREADS)"; \
+   echo "budget_wall_s: $(EQUIV_WALL)"; \
+   echo "report_json: report.json"; \
+   echo "log_file: equiv.log"; } > $(1)/$*/job.yaml
+@echo "equivalence: $*$(2) ($(1)/$*/equiv.log)"
+@folder=$$(realpath $(1)/$*); start=$$(date +%s); \
+ cd $$folder && $(EQUIV) --config job.yaml > run.log 2>&1; \
+ status=$$?; tail -n 3 $$folder/run.log; echo "equivalence: $*$(2) exit $$status in $$(( $$(date +%s) - start )) s"; \
+ if [ $$status -ne 0 ]; then echo "equivalence: $*$(2) failed (exit $$status)"; exit 1; fi
+@touch $@
+endef
+
+# Synthesized netlist
 $(EQUIV_DIR)/%.pass: $(EQUIV_DIR)/%.stamp
-	@rm -rf $(EQUIV_DIR)/$*
-	@mkdir -p $(EQUIV_DIR)/$*/inputs
-	@cp $(SYNTH_DIR)/$*/netlist.v $(EQUIV_DIR)/$*/inputs/netlist.v
-	@cp -r $(SYNTH_DIR)/$*/stages $(EQUIV_DIR)/$*/inputs/stages
-	@for lib in $(LIBS_$*); do cp $$lib $(EQUIV_DIR)/$*/inputs/; done
-	@$(SYNTH_REF) --top $* $(foreach lib,$(LIBS_$*),--lib $(lib)) \
-	 $(foreach box,$(BLACKBOXES_$*),--blackbox $(box)) \
-	 -o $(EQUIV_DIR)/$*/inputs/reference.v --findings $(EQUIV_DIR)/$*/findings.txt $(RTL_$*) \
-	 > $(EQUIV_DIR)/$*/reference.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/$*/reference.log; exit 1; }
-	@{ echo "input_paths:"; \
-	   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
-	   echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
-	   echo "verilog_design1_top: '$*'"; \
-	   echo "verilog_design2_top: '$*'"; \
-	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBS_$*),'inputs/$(notdir $(lib))'))]"; \
-	   echo "mode: replace"; \
-	   echo "golden_x: dont_care"; \
-	   echo "coarse_cells: true"; \
-	   echo "clock: [$(subst $(space),$(comma)$(space),$(CLOCKS_$*))]"; \
-	   $(if $(word 2,$(CLOCKS_$*)),echo "control_rule: off";) \
-	   echo "constants: {scan_en: 0, test_mode: 0}"; \
-	   echo "hints: ['inputs/stages']"; \
-	   echo "threads: $(THREADS)"; \
-	   echo "budget_wall_s: $(EQUIV_WALL)"; \
-	   echo "report_json: report.json"; \
-	   echo "log_file: equiv.log"; } > $(EQUIV_DIR)/$*/job.yaml
-	@echo "equivalence: $* ($(EQUIV_DIR)/$*/equiv.log)"
-	@folder=$$(realpath $(EQUIV_DIR)/$*); cd $$folder && $(EQUIV) --config job.yaml > run.log 2>&1; \
-	 status=$$?; tail -n 3 $$folder/run.log; \
-	 if [ $$status -ne 0 ]; then echo "equivalence: $* failed (exit $$status)"; exit 1; fi
-	@touch $@
+	$(call equiv_job,$(EQUIV_DIR),,@cp $(SYNTH_DIR)/$*/netlist.v $(EQUIV_DIR)/$*/inputs/netlist.v)
 
-# ----------------------------------------------------------------------------
-# Equivalence of the layout netlists
-# ----------------------------------------------------------------------------
-
-# The last netlist of each level's layout against the RTL. A level names its
-# routed netlist (LAYOUT_NETLIST_NAME) or the DEF of its last stage
-# (LAYOUT_DEF_NAME), from which the netlist is written. Fill cells and antenna
-# diodes drive nothing and are removed, while clock-tree buffers and clock
-# gates stay as the checker reads them. Scan is stitched in the layout, so the
-# scan outputs are taken off both sides, and scan_en and test_mode are held
-# at 0.
+# Layout netlist. A level names its routed netlist (LAYOUT_NETLIST_NAME) or
+# the DEF of its last stage (LAYOUT_DEF_NAME), from which the netlist is
+# written. Fill cells and antenna diodes drive nothing and are removed, while
+# clock-tree buffers and clock gates stay as the checker reads them. Scan is
+# stitched in the layout, so the scan outputs are taken off both sides, and
+# scan_en and test_mode are held at 0.
 EQUIV_LAYOUT_DIR   ?= $(EQUIV_DIR)/layout
 EQUIV_PHYSICAL     := sg13g2_fill_ sg13g2_decap_ sg13g2_antennanp
 EQUIV_SCAN_OUTPUTS := scan_out
 
+define equiv_layout_netlist
+@work=$(EQUIV_LAYOUT_DIR)/$*; \
+ $(if $(LAYOUT_DEF_$*),\
+     TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$($*_MACRO_LEFS)" \
+     DEF=$(LAYOUT_DEF_$*) NETLIST=$$work/layout.v \
+     $(PNR) -log $$work/write.log checks/scan/write_netlist.tcl < /dev/null > /dev/null 2>&1 \
+     || { tail -n 20 $$work/write.log; exit 1; },\
+     cp $(LAYOUT_NETLIST_$*) $$work/layout.v); \
+ test -s $$work/layout.v || { echo "equivalence: no layout netlist of $*"; exit 1; }
+@work=$(EQUIV_LAYOUT_DIR)/$*; \
+ awk '/^ ($(subst $(space),|,$(EQUIV_PHYSICAL)))/ { skip = 1 } !skip { print } skip && /;[ \t]*$$/ { skip = 0 }' \
+     $$work/layout.v \
+ | sed -e '/^    \($(subst $(space),\|,$(EQUIV_SCAN_OUTPUTS))\),$$/d' \
+       -e 's/^ output \(\[[0-9]*:[0-9]*\] \)\{0,1\}\($(subst $(space),\|,$(EQUIV_SCAN_OUTPUTS))\);/ wire \1\2;/' \
+ > $$work/inputs/netlist.v; \
+ if grep -Eq '^ output .*($(subst $(space),|,$(EQUIV_SCAN_OUTPUTS)));' $$work/inputs/netlist.v; then \
+     echo "equivalence: the scan outputs of $* were not taken off its netlist"; exit 1; fi; \
+ echo "equivalence: $* layout netlist from $(or $(LAYOUT_DEF_$*),$(LAYOUT_NETLIST_$*)),\
+ $$(grep -Ec '^ ($(subst $(space),|,$(EQUIV_PHYSICAL)))' $$work/layout.v) fill cells and diodes removed"
+endef
+
 $(EQUIV_LAYOUT_DIR)/%.pass: $(EQUIV_LAYOUT_DIR)/%.stamp
-	@rm -rf $(EQUIV_LAYOUT_DIR)/$*
-	@mkdir -p $(EQUIV_LAYOUT_DIR)/$*/inputs
-	@work=$(EQUIV_LAYOUT_DIR)/$*; \
-	 $(if $(LAYOUT_DEF_$*),\
-	     TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$($*_MACRO_LEFS)" \
-	     DEF=$(LAYOUT_DEF_$*) NETLIST=$$work/layout.v \
-	     $(PNR) -log $$work/write.log checks/scan/write_netlist.tcl < /dev/null > /dev/null 2>&1 \
-	     || { tail -n 20 $$work/write.log; exit 1; },\
-	     cp $(LAYOUT_NETLIST_$*) $$work/layout.v); \
-	 test -s $$work/layout.v || { echo "equivalence: no layout netlist of $*"; exit 1; }
-	@work=$(EQUIV_LAYOUT_DIR)/$*; \
-	 awk '/^ ($(subst $(space),|,$(EQUIV_PHYSICAL)))/ { skip = 1 } !skip { print } skip && /;[ \t]*$$/ { skip = 0 }' \
-	     $$work/layout.v \
-	 | sed -e '/^    \($(subst $(space),\|,$(EQUIV_SCAN_OUTPUTS))\),$$/d' \
-	       -e 's/^ output \(\[[0-9]*:[0-9]*\] \)\{0,1\}\($(subst $(space),\|,$(EQUIV_SCAN_OUTPUTS))\);/ wire \1\2;/' \
-	 > $$work/inputs/netlist.v; \
-	 if grep -Eq '^ output .*($(subst $(space),|,$(EQUIV_SCAN_OUTPUTS)));' $$work/inputs/netlist.v; then \
-	     echo "equivalence: the scan outputs of $* were not taken off its netlist"; exit 1; fi; \
-	 echo "equivalence: $* layout netlist from $(or $(LAYOUT_DEF_$*),$(LAYOUT_NETLIST_$*)),\
-	 $$(grep -Ec '^ ($(subst $(space),|,$(EQUIV_PHYSICAL)))' $$work/layout.v) fill cells and diodes removed"
-	@cp -r $(SYNTH_DIR)/$*/stages $(EQUIV_LAYOUT_DIR)/$*/inputs/stages
-	@for lib in $(LIBS_$*); do cp $$lib $(EQUIV_LAYOUT_DIR)/$*/inputs/; done
-	@$(SYNTH_REF) --top $* $(foreach lib,$(LIBS_$*),--lib $(lib)) \
-	 $(foreach box,$(BLACKBOXES_$*),--blackbox $(box)) \
-	 $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) \
-	 -o $(EQUIV_LAYOUT_DIR)/$*/inputs/reference.v --findings $(EQUIV_LAYOUT_DIR)/$*/findings.txt $(RTL_$*) \
-	 > $(EQUIV_LAYOUT_DIR)/$*/reference.log 2>&1 || { tail -n 20 $(EQUIV_LAYOUT_DIR)/$*/reference.log; exit 1; }
-	@{ echo "input_paths:"; \
+	$(call equiv_job,$(EQUIV_LAYOUT_DIR), layout,$(equiv_layout_netlist),\
+	    $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)))
+
+# ----------------------------------------------------------------------------
+# Equivalence of surviving mutants
+# ----------------------------------------------------------------------------
+
+# A mutant judged to have no effect is proved against the RTL. Its file is
+# sign-off's mutated design of NAME with the mutant select fixed to its
+# number, synthesized as the level is, and compared after both resets are
+# held for the specified two cycles. The reference is the same file with no
+# mutant on, so that registers keep their names on both sides.
+# Target: EQUIV_MUTANT_DIR/NAME-NUMBER.pass
+MUTANT_SOURCE      ?= $(SIGNOFF_DIR)/$(1)/mutants/mutated.v
+EQUIV_MUTANT_DIR   ?= $(EQUIV_DIR)/mutants
+MUTANT_RESET_TICKS ?= 2
+mutant_level        = $(firstword $(subst -, ,$*))
+mutant_number       = $(lastword $(subst -, ,$*))
+
+$(EQUIV_MUTANT_DIR)/%.pass: FORCE
+	@work=$(EQUIV_MUTANT_DIR)/$*; source=$(call MUTANT_SOURCE,$(mutant_level)); \
+	 test -s $$source || { echo "equivalence: no mutated design $$source"; exit 1; }; \
+	 rm -rf $$work; mkdir -p $$work/inputs; \
+	 width=$$(sed -n 's/^module signoff_select(output \[\([0-9]*\):0\] on);/\1/p' $$source); \
+	 test -n "$$width" || { echo "equivalence: no mutant select in $$source"; exit 1; }; \
+	 for number in $(mutant_number) none; do \
+	     select=$$([ $$number = none ] && echo "$$((width + 1))'d0" || echo "$$((width + 1))'d1 << $$number"); \
+	     sed "/^module signoff_select/,/^endmodule/c\\module signoff_select(output [$$width:0] on);\n  assign on = $$select;\nendmodule" \
+	         $$source > $$work/mutant_$$number.v; \
+	 done
+	@echo "synthesis: mutant $* ($(EQUIV_MUTANT_DIR)/$*/synth.log)"
+	@work=$(EQUIV_MUTANT_DIR)/$*; \
+	 SYNTH_TOP=$(mutant_level) SYNTH_FILES=$$work/mutant_$(mutant_number).v SYNTH_BLACKBOXES= SYNTH_RESETS='$(RESETS_$(mutant_level))' \
+	 SYNTH_LIBS='$(LIBS_$(mutant_level))' SYNTH_LEFS='$(LEFS_$(mutant_level))' \
+	 SYNTH_SDC='$(SDC_$(mutant_level))' SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
+	 SYNTH_NETLIST=$$work/inputs/netlist.v SYNTH_REPORTS=$$work/synth SYNTH_THREADS=$(THREADS) \
+	 $(SYNTH) > $$work/synth.log 2>&1 || { tail -n 20 $$work/synth.log; exit 1; }; \
+	 cp -r $$work/synth/stages $$work/inputs/stages
+	@work=$(EQUIV_MUTANT_DIR)/$*; \
+	 for lib in $(LIBS_$(mutant_level)); do cp $$lib $$work/inputs/; done; \
+	 $(SYNTH_REF) --top $(mutant_level) $(foreach lib,$(LIBS_$(mutant_level)),--lib $(lib)) \
+	     -o $$work/inputs/reference.v --findings $$work/findings.txt $$work/mutant_none.v \
+	     > $$work/reference.log 2>&1 || { tail -n 20 $$work/reference.log; exit 1; }; \
+	 { echo "input_paths:"; \
 	   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	   echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
-	   echo "verilog_design1_top: '$*'"; \
-	   echo "verilog_design2_top: '$*'"; \
-	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBS_$*),'inputs/$(notdir $(lib))'))]"; \
-	   echo "mode: replace"; \
+	   echo "verilog_design1_top: '$(mutant_level)'"; \
+	   echo "verilog_design2_top: '$(mutant_level)'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBS_$(mutant_level)),'inputs/$(notdir $(lib))'))]"; \
+	   echo "mode: reset"; \
+	   echo "reset: {$(subst @, ,$(subst $(space),$(comma)$(space),$(foreach port,$(RESETS_$(mutant_level)),$(port):@0)))}"; \
+	   echo "reset_cycles: $(MUTANT_RESET_TICKS)"; \
 	   echo "golden_x: dont_care"; \
 	   echo "coarse_cells: true"; \
-	   echo "clock: [$(subst $(space),$(comma)$(space),$(CLOCKS_$*))]"; \
-	   $(if $(word 2,$(CLOCKS_$*)),echo "control_rule: off";) \
+	   echo "clock: [$(subst $(space),$(comma)$(space),$(CLOCKS_$(mutant_level)))]"; \
+	   $(if $(word 2,$(CLOCKS_$(mutant_level))),echo "control_rule: off";) \
 	   echo "constants: {scan_en: 0, test_mode: 0}"; \
 	   echo "hints: ['inputs/stages']"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: $(EQUIV_WALL)"; \
+	   echo "trace_vcd: difference.vcd"; \
 	   echo "report_json: report.json"; \
-	   echo "log_file: equiv.log"; } > $(EQUIV_LAYOUT_DIR)/$*/job.yaml
-	@echo "equivalence: $* layout ($(EQUIV_LAYOUT_DIR)/$*/equiv.log)"
-	@folder=$$(realpath $(EQUIV_LAYOUT_DIR)/$*); start=$$(date +%s); \
+	   echo "log_file: equiv.log"; } > $$work/job.yaml
+	@echo "equivalence: mutant $* ($(EQUIV_MUTANT_DIR)/$*/equiv.log)"
+	@folder=$$(realpath $(EQUIV_MUTANT_DIR)/$*); start=$$(date +%s); \
 	 cd $$folder && $(EQUIV) --config job.yaml > run.log 2>&1; \
-	 status=$$?; tail -n 1 $$folder/run.log; echo "equivalence: $* layout exit $$status in $$(( $$(date +%s) - start )) s"; \
-	 if [ $$status -ne 0 ]; then echo "equivalence: $* layout failed (exit $$status)"; exit 1; fi
+	 status=$$?; tail -n 1 $$folder/run.log; echo "equivalence: mutant $* exit $$status in $$(( $$(date +%s) - start )) s"; \
+	 if [ $$status -ne 0 ]; then echo "equivalence: mutant $* failed (exit $$status)"; exit 1; fi
 	@touch $@
