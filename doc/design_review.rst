@@ -115,3 +115,99 @@ because it held for the plan as written.
      - Gray-coded counts could change several bits at once, after a core reset or where one counter served several sources.
      - Fixed. Each count crossing to ``pclk`` steps by at most one per cycle: drops of all sources are first collected in a pending count on ``clk`` that feeds one Gray counter, and the APB copy is updated only when two successive samples agree (interface 3.8).
      - ``lokrum_ssc`` bench run test=core_reset (a core reset with drop counts non-zero, every APB read a value the count held)
+
+3. Reset cases
+==============
+
+Each reset of the design (``rst_n`` and ``presetn``) is exercised in the
+cases of Table 3. A case is covered by the bench run named in the table, at
+the partition (``ssc_chan``) or the top (``lokrum_ssc``). Minimum lengths and
+the effect of each reset alone are those of the interface datasheet, sections
+2.10 and 3.9. The partition has one clock, so the crossing cases exist at the
+top only. A sweep places the reset once in each ``clk`` cycle of the window,
+which also places it at least once in each ``pclk`` cycle, and each offset is
+judged on its own: no sample is accepted and no APB transfer completes while
+its reset is low, no report or count is lost or invented, and the registers,
+counts and enables read as specified afterwards.
+
+The results are those of the last run of every listed run in the simulator
+(``make check``) and in Verilator, both on the RTL.
+
+.. list-table:: Table 3. Reset cases and the runs that cover them.
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - Case
+     - Reset
+     - Run and what it checks
+     - Result
+   * - alone, in mid-traffic
+     - ``rst_n``
+     - ``lokrum_ssc`` test=core_reset (four channels streaming, drop counts non-zero, reads of the counts throughout); ``ssc_chan`` test=resets (between dumps, during a dump, while a dump drains)
+     - pass
+   * - alone, in mid-traffic
+     - ``presetn``
+     - ``lokrum_ssc`` test=apb_reset (four channels streaming, every channel disabled within four ``clk`` cycles, registers at reset values)
+     - pass
+   * - access in the first cycle after
+     - ``rst_n``
+     - ``ssc_chan`` test=resets (capture at edge 0 and a sample accepted at edge 1, the first at which ``smp_ready`` is high); ``lokrum_ssc`` test=core_reset (samples offered through the reset and in the first cycle after it, ``smp_ready`` low at the first two edges, capture by edge 7)
+     - pass
+   * - access in the first cycle after
+     - ``presetn``
+     - ``lokrum_ssc`` test=apb_reset and test=both_resets (a write started in the first ``pclk`` cycle after the release, carried out and read back)
+     - pass
+   * - minimum length, alone
+     - ``rst_n``
+     - ``lokrum_ssc`` test=core_reset and test=enable_sweep (two ``clk`` cycles); ``ssc_chan`` test=resets and test=xstart (two cycles)
+     - pass
+   * - minimum length, alone
+     - ``presetn``
+     - ``lokrum_ssc`` test=apb_reset and test=presetn_sweep (40 ns, two ``pclk`` cycles)
+     - pass
+   * - minimum length, together
+     - both
+     - ``lokrum_ssc`` test=both_resets (two cycles of each clock, in mid-traffic)
+     - pass
+   * - from a random start state
+     - ``rst_n``
+     - ``ssc_chan`` test=random (resets of two to five cycles at random points of random traffic) and test=xstart (reset from power-up). At the top only the power-up reset of every run, with both resets together
+     - pass; not covered at the top for ``rst_n`` alone
+   * - from a random start state
+     - ``presetn``
+     - the power-up reset of every ``lokrum_ssc`` run, together with ``rst_n``
+     - not covered for ``presetn`` alone
+   * - in each cycle of the ENABLE crossing
+     - ``rst_n``
+     - ``lokrum_ssc`` test=enable_sweep (offsets 0 to 13 ``clk`` cycles from the setup phase of the ENABLE write, a whole segment checked after each)
+     - pass
+   * - in each cycle of the ENABLE crossing
+     - ``presetn``
+     - ``lokrum_ssc`` test=presetn_sweep (offsets 0 to 15 ``clk`` cycles from the setup phase of the ENABLE write; the write is carried out after the reset when it had not completed, else ENABLE reads 0 and the channels are disabled; a whole segment checked after each)
+     - pass
+   * - in each cycle of the configuration capture
+     - ``rst_n``
+     - ``lokrum_ssc`` test=enable_sweep (the offsets run past the capture, about 10 cycles after the setup phase)
+     - pass
+   * - in each cycle of the configuration capture
+     - ``presetn``
+     - ``lokrum_ssc`` test=presetn_sweep (as above, past the capture; the configuration reads its reset values after each)
+     - pass
+   * - in each cycle of the status counts
+     - ``rst_n``
+     - ``lokrum_ssc`` test=count_sweep (offsets 0 to 15 ``clk`` cycles after refused sample 21 of channel 0, whose Gray code has five ones; every read of EVENTS at most the count, 0 once settled, capture again by edge 7)
+     - pass
+   * - in each cycle of the status counts
+     - ``presetn``
+     - ``lokrum_ssc`` test=count_sweep (the same offsets; every read at most the count, the count itself once settled, ENABLE and the configuration at reset values)
+     - pass
+
+Note that a zero-delay simulation moves every bit of a Gray count at the
+same instant. The count sweep therefore checks what each reset does to the
+counts, but cannot show a sample taken while several bits move. The agreement
+of two ``pclk`` samples guards that case, and it is judged by the structure
+of the crossing, not by the bench. Each new check was seen to fail on a planted
+fault, in a copy of the RTL outside the repository: test=presetn_sweep on a
+register file that takes no setup phase from a transfer held through the
+reset, and test=count_sweep on a refused count that the APB reset also
+clears.

@@ -74,3 +74,77 @@ top's bench runs core_reset and reenable, and each new test was seen to fail
 on a copy of the RTL that carries its mutant. The no-effect dispositions rest
 on reading the RTL and the specification; they were not proved, and the
 synchronizer mutant was not simulated.
+
+3. Equivalence of the no-effect mutants
+=======================================
+
+Each survivor judged to have no effect was given to the equivalence checker
+on the frozen RTL. Sign-off writes all mutants of a level into one mutated
+design, read from the RTL by Yosys, in which a mutant is switched on by its
+number. Its RTL reading was repeated and found identical to the one from
+which the mutants of the partition's last run and of the top's last run were
+drawn, and every no-effect survivor of Table 2 was drawn there with the same
+change.
+For each mutant the select was fixed to its number, that design was
+synthesized as the level is, and the netlist was compared with a reference
+of the same design with no mutant on, so that the registers keep their
+names on both sides. The comparison starts after ``rst_n`` (at the top also
+``presetn``) has been held low for two cycles, the specified minimum, with
+the scan inputs held at 0. The budget was 900 s of wall time a mutant, on two
+threads. Each verdict below is that of one run of the mutant target described
+in Flow tools, section 5.
+
+The recipe was first judged on two mutants whose answer is known. Mutant 0
+of the partition, which the benches catch, was found to differ at
+``sts_epoch_skip`` in 7 s. Mutant 29, which sign-off had proved to have no
+effect, was proved equivalent in 140 s.
+
+Table 3 gives the verdicts. No no-effect claim was proved.
+
+Table 3. Verdicts of the equivalence checker on the no-effect survivors.
+
+=====  ======  ===============================================  ================  =============================
+Level  Mutant  Change                                           Verdict           Standing of the claim
+=====  ======  ===============================================  ================  =============================
+chan   2       read load of a bank also in opening blocks       no answer, 719 s  argued
+chan   11      ``tag3_valid`` without reset                     not equivalent    argued, difference explained
+chan   24      ``block_dump`` without reset                     no answer, 729 s  argued
+chan   94      bit 1 of the open-dump count's decrement         no answer, 717 s  argued
+               stuck at 0
+chan   101     clock gate of the code window always open        no answer, 622 s  argued
+top    13      synchronizer first stage of a count copy         no answer, 825 s  argued, difference expected
+               without reset
+top    98      SRAM read enable held during corner-turn writes  no answer, 763 s  argued, difference expected
+top    100     read load of partition 0 in every cycle          no answer, 753 s  argued
+=====  ======  ===============================================  ================  =============================
+
+The difference found for mutant 11 lies at the data pins of an idle SRAM,
+not at a port. In the counterexample ``tag3_valid`` powers up high. The first
+clock edge of the reset then opens the write clock gate of bank 0 and loads
+its write-data register, which has no reset. After the reset the two designs
+show different values on ``A_DIN`` of bank 0 while its write enable is low.
+A write needs ``tag4_valid``, which is reset, and every write reloads the
+write-data register one edge before it, so the loaded value never reaches
+the memory or a port. The checker compares the macro's pins as outputs, so
+it cannot accept this.
+
+Mutants 2, 24, 94, 100 and 101 change only when a register is loaded, or
+which value it holds in states that the claims call unreachable. The checker found
+no relation between the registers within its budget, and a first attempt
+against a reference of the original RTL, with no names in common, gave no
+answer within 600 s (900 s at the top) either. Mutant 13 cannot be
+equivalent in the strict sense: after an APB reset alone, with the refused
+count of channel 2 at 1, the mutant's copy shows the 1 one ``pclk`` cycle
+early, which is a value the count held and so no specified effect (interface
+datasheet, section 3.8). Mutant 98 raises ``A_REN`` of one corner-turn macro
+at each write, a difference at a macro pin that the checker would report if
+its search reached a corner-turn write. Its claim rests on the corner turn
+capturing read data only in the cycle after a read, as before.
+
+The partition's claim for mutant 100 was taken from mutant 2, but the two
+differ. Mutant 2 lets ``read_load`` rise in opening blocks, while mutant 100
+holds the product ``tag2_valid & ~tag2_opening`` high, so in partition 0 the
+read-data register of the bank that the parity of ``tag2_tap`` selects is
+loaded in every cycle, with or without a tap in flight. The
+claim still rests on the macro holding its read data until the next read of
+that bank, which the benches exercise but which was not proved.

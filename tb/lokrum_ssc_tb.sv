@@ -203,7 +203,11 @@ module lokrum_ssc_tb;
         int    reports;
         int    kind;
 
-        path = {"tests/cases/top_", test_name, ".hex"};
+        // the sweeps replay the enable sweep's segment
+        if (test_name inside {"presetn_sweep", "count_sweep"})
+            path = "tests/cases/top_enable_sweep.hex";
+        else
+            path = {"tests/cases/top_", test_name, ".hex"};
         for (int word = 0; word < CASE_WORDS; word++)
             case_mem[word] = '0;
         for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -321,6 +325,10 @@ module lokrum_ssc_tb;
     real timeline_time      [CHANNELS][MAX_TIMELINE];
     int  timeline_value     [CHANNELS][MAX_TIMELINE];
     int  timeline_count     [CHANNELS] = '{default: 0};
+
+    // A source stops offering at once after this many refused samples
+    int  freeze_after       [CHANNELS] = '{default: 0};
+    real freeze_time        [CHANNELS] = '{default: -1.0};
 
     logic        valid_reg [CHANNELS] = '{default: 1'b0};
     logic [11:0] i_reg     [CHANNELS] = '{default: 12'd0};
@@ -451,6 +459,11 @@ module lokrum_ssc_tb;
                     refused[channel]++;
                     if (refused[channel] <= 255)
                         timeline_add(channel, refused[channel]);
+                    if (freeze_after[channel] > 0 && refused[channel] >= freeze_after[channel]) begin
+                        freeze_after[channel] = 0;
+                        freeze_time[channel] = $realtime;
+                        source_on[channel] = 1'b0;
+                    end
                 end
             end
             if (smp_ready[channel] === 1'b1 && source_on[channel])
@@ -838,6 +851,10 @@ module lokrum_ssc_tb;
         if (reset_seen && presetn && apb_presetn_edges >= 4 && apb_pready !== 1'b1) begin
             errors_apb <= errors_apb + 1;
             $display("ERROR: %0t ns: apb_pready low out of reset", $realtime);
+        end
+        if (reset_seen && !presetn && apb_pready !== 1'b0) begin
+            errors_apb <= errors_apb + 1;
+            $display("ERROR: %0t ns: apb_pready not low during the APB reset", $realtime);
         end
     end
 
@@ -1483,6 +1500,181 @@ module lokrum_ssc_tb;
         expect_drops(0);
     endtask
 
+    // Register values after an APB reset, apart from ENABLE
+    task automatic expect_reset_configuration();
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            apb_expect(channel_address(channel, OFFSET_TAPS), 32'd1024);
+            apb_expect(channel_address(channel, OFFSET_PERIODS), 32'd1);
+            apb_expect(channel_address(channel, OFFSET_CODE), 32'h7001003);
+            apb_expect(channel_address(channel, OFFSET_SCALE), 32'h0);
+            apb_expect(channel_address(channel, OFFSET_THRESHOLD), 32'h0);
+        end
+    endtask
+
+    // One whole segment on every channel, as a check that nothing of an
+    // earlier reset is left behind
+    task automatic clean_segment();
+        for (int channel = 0; channel < CHANNELS; channel++)
+            configure(channel, 0);
+        start_segments(4'hF, 0, SWITCH_NOW);
+        change_enable(4'h0, 4'hF);
+        wait_segments(4'hF, 20000);
+        wait_quiet(100);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            finish_segment(channel, 0);
+        change_enable(4'hF, 4'h0);
+        repeat (50) @(posedge clk);
+        apb_expect(ADDRESS_RUNNING, 32'h0);
+    endtask
+
+    // APB reset in each clk cycle from the setup phase of the ENABLE write
+    // to past the capture. A write that has not completed when the reset
+    // falls waits through it and is carried out after, with the reset
+    // configuration.
+    task automatic run_presetn_sweep();
+        real         fall_time;
+        real         done_time;
+        logic [31:0] expected;
+
+        for (int offset = 0; offset < 16; offset++) begin
+            for (int channel = 0; channel < CHANNELS; channel++)
+                configure(channel, 0);
+            fork
+                begin
+                    apb_write(ADDRESS_ENABLE, 32'hF);
+                    done_time = $realtime - DRIVE_NS;
+                end
+                begin
+                    @(posedge apb_psel);
+                    repeat (offset) @(posedge clk);
+                    #(period_ns * 0.3);
+                    presetn = 1'b0;
+                    fall_time = $realtime;
+                    #40.0;
+                    presetn = 1'b1;
+                end
+            join
+            expected = done_time < fall_time ? 32'h0 : 32'hF;
+            enable_mask = expected[3:0];
+
+            if (expected == 32'h0) begin
+                expect_disabled(60, $sformatf("after the APB reset at offset %0d", offset));
+            end else begin
+                repeat (30) @(posedge clk);
+                apb_expect(ADDRESS_RUNNING, 32'hF);
+            end
+            apb_expect(ADDRESS_ENABLE, expected);
+            expect_reset_configuration();
+            change_enable(4'hF, 4'h0);
+            repeat (50) @(posedge clk);
+            apb_expect(ADDRESS_RUNNING, 32'h0);
+            note($sformatf("APB reset at offset %0d: ENABLE %0h after it", offset, expected));
+
+            clean_segment();
+        end
+    endtask
+
+    // Reads of the refused count of channel 0 while a reset crosses it
+    bit  sweep_reading = 1'b0;
+    int  sweep_reads = 0;
+    int  sweep_highest = 0;
+    int  sweep_settled = 0;
+    real sweep_settle_time = -1.0;
+
+    task automatic read_refused_sweep();
+        logic [31:0] data;
+        real         start;
+        while (sweep_reading) begin
+            start = $realtime;
+            apb_read(channel_address(0, OFFSET_EVENTS), data);
+            sweep_reads++;
+            if (int'(data[7:0]) > sweep_highest)
+                fail($sformatf("EVENTS of channel 0 read %0d refused samples, never more than %0d were counted",
+                               data[7:0], sweep_highest));
+            else if (sweep_settle_time > 0.0 && start >= sweep_settle_time
+                     && int'(data[7:0]) != sweep_settled)
+                fail($sformatf("EVENTS of channel 0 read %0d refused samples, settled at %0d",
+                               data[7:0], sweep_settled));
+        end
+    endtask
+
+    // A core or APB reset in each clk cycle after the last step of the
+    // refused count of channel 0, through its Gray crossing to pclk. The
+    // count steps at the second edge after the refused sample, and 21 is
+    // a Gray code of five ones, so a clear moves five bits at once.
+    task automatic run_count_sweep();
+        int  expected_refused;
+        real release_time;
+
+        for (int kind = 0; kind < 2; kind++)
+            for (int offset = 0; offset < 16; offset++) begin
+                configure(0, 0);
+                freeze_after[0] = 21;
+                freeze_time[0] = -1.0;
+                start_segments(4'h1, 0, SWITCH_NOW);
+                change_enable(4'h0, 4'h1);
+                while (freeze_time[0] < 0.0)
+                    @(negedge clk);
+                expected_refused = refused[0];
+                sweep_highest = expected_refused;
+                sweep_settle_time = -1.0;
+                sweep_reading = 1'b1;
+
+                fork
+                    read_refused_sweep();
+                    begin
+                        repeat (offset) @(posedge clk);
+                        #(period_ns * 0.3);
+                        if (kind == 0) begin
+                            rst_n = 1'b0;
+                            core_reset_time = $realtime;
+                            #(period_ns * 2.0);
+                            rst_n = 1'b1;
+                        end else begin
+                            presetn = 1'b0;
+                            #40.0;
+                            presetn = 1'b1;
+                        end
+                        release_time = $realtime;
+                        sweep_settled = kind == 0 ? 0 : expected_refused;
+                        sweep_settle_time = release_time + COUNT_LAG_NS;
+                        if (kind == 1) begin
+                            repeat (4) @(posedge clk);
+                            expect_disabled(40, "after the APB reset");
+                        end
+                        while ($realtime < sweep_settle_time + 400.0)
+                            @(posedge clk);
+                        sweep_reading = 1'b0;
+                    end
+                join
+
+                if (kind == 0) begin
+                    expect_ready(4'h1, 8);
+                    apb_expect(ADDRESS_ENABLE, 32'h1);
+                    apb_expect(channel_address(0, OFFSET_TAPS), seg_word(0, 0, 0));
+                    apb_expect(ADDRESS_RUNNING, 32'h1);
+                    change_enable(4'h1, 4'h0);
+                end else begin
+                    enable_mask = '0;
+                    apb_expect(ADDRESS_ENABLE, 32'h0);
+                    apb_expect(channel_address(0, OFFSET_TAPS), 32'd1024);
+                end
+                repeat (50) @(posedge clk);
+                apb_expect(ADDRESS_RUNNING, 32'h0);
+                if (kind == 0)
+                    note($sformatf("core reset %0d cycles after refused sample %0d", offset,
+                                   expected_refused));
+                else
+                    note($sformatf("APB reset %0d cycles after refused sample %0d", offset,
+                                   expected_refused));
+            end
+        if (beats_taken != 0)
+            fail($sformatf("%0d beats sent, where no dump was due", beats_taken));
+        if (sweep_reads < 200)
+            fail($sformatf("only %0d count reads", sweep_reads));
+        clean_segment();
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -1544,15 +1736,17 @@ module lokrum_ssc_tb;
         if (case_ok) begin
             apb_expect(ADDRESS_ID, ID_VALUE);
             case (test_name)
-                "workload":     run_workload();
-                "backpressure": run_backpressure();
-                "apb":          run_apb();
-                "core_reset":   run_core_reset();
-                "apb_reset":    run_apb_reset();
-                "both_resets":  run_both_resets();
-                "enable_sweep": run_enable_sweep();
-                "reenable":     run_reenable();
-                default:        fail({"unknown test ", test_name});
+                "workload":      run_workload();
+                "backpressure":  run_backpressure();
+                "apb":           run_apb();
+                "core_reset":    run_core_reset();
+                "apb_reset":     run_apb_reset();
+                "both_resets":   run_both_resets();
+                "enable_sweep":  run_enable_sweep();
+                "reenable":      run_reenable();
+                "presetn_sweep": run_presetn_sweep();
+                "count_sweep":   run_count_sweep();
+                default:         fail({"unknown test ", test_name});
             endcase
         end else begin
             fail("no case file");
