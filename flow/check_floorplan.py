@@ -288,9 +288,20 @@ def expected_orientation(level, settings, name, master, location, sizes):
             if abs(place - x) < 0.01:
                 return DEF_ORIENT[orient]
         return None
-    height = sizes[master][1]
+    width, height = sizes[master]
     for pair in tcl_words(settings["macro_pairs"]):
         x, y = floats(pair)
+        if "macro_orient" in settings:
+            # Upright pairs: the west macro at the pair's corner, the east one
+            # a macro's height (its width once turned) and the gap further on
+            west, east = tcl_words(settings["macro_orient"])
+            east_x = x + height + float(settings["macro_pair_gap"])
+            if abs(location[1] - y) < 0.01:
+                if abs(location[0] - x) < 0.01:
+                    return DEF_ORIENT[west]
+                if abs(location[0] - east_x) < 0.01:
+                    return DEF_ORIENT[east]
+            continue
         if abs(location[0] - x) < 0.01 and abs(location[1] - y) < 0.01:
             return "FS"
         upper = y + height + float(settings["macro_pair_gap"])

@@ -124,7 +124,7 @@ $(eval $(call stage,ssc_chan,5_route,route,4_cts,,fast))
 $(eval $(call stage,ssc_chan,6_detail,detail,5_route,,fast))
 $(eval $(call stage,ssc_chan,7_final,final,6_detail,,fast))
 
-$(eval $(call stage,lokrum_ssc,1_floorplan,floorplan,,$(lokrum_ssc_NETLIST)))
+$(eval $(call stage,lokrum_ssc,1_floorplan,floorplan,,$(lokrum_ssc_NETLIST) flow/lokrum_ssc/channel_logic.py))
 $(eval $(call stage,lokrum_ssc,2_pdn,pdn,1_floorplan))
 $(eval $(call stage,lokrum_ssc,3_place,place,2_pdn))
 $(eval $(call stage,lokrum_ssc,4_cts,cts,3_place,,fast))

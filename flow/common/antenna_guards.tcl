@@ -54,6 +54,6 @@ proc guard_partition_pins {partition_master diode_master} {
     puts "antenna: $count diodes at the pins of $partition_master"
 
     global_connect
-    detailed_placement
+    legalize
     check_placement
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# detail.tcl : detailed route
+# detail.tcl : detailed route and antenna repair
 # ============================================================================
 
 set level_dir [file normalize $::env(LEVEL_DIR)]
@@ -12,6 +12,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_route -output_drc $layout_dir/6_detail.drc.rpt -or_seed $route_seed -verbose 1
 
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+set antennas [check_antennas]
+if {$antennas > 0} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $layout_dir/6_detail.drc.rpt -or_seed $route_seed -verbose 1
+}
 set antennas [check_antennas -report_file $layout_dir/6_detail.antenna.rpt]
 puts "route: $antennas nets break the antenna rules"
 

@@ -56,3 +56,57 @@ proc save_stage {name} {
     write_db  $::layout_dir/$name.odb
     write_def $::layout_dir/$name.def
 }
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+# The legalizer pulls each member of a group into its region and pushes
+# every other cell out, and the repairs put a new buffer into its driver's
+# group wherever it stands. Either can move a cell across the die, so each
+# cell first joins the group of the region that it stands in, or none.
+proc legalize {args} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$boxes eq {}} {
+        detailed_placement {*}$args
+        return
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set home "NULL"
+        foreach entry $boxes {
+            lassign $entry group xmin ymin xmax ymax
+            if {$x >= $xmin && $x < $xmax && $y >= $ymin && $y < $ymax} {
+                set home $group
+                break
+            }
+        }
+        set current [$inst getGroup]
+        if {$current eq $home} {
+            continue
+        }
+        if {$current ne "NULL"} {
+            $current removeInst $inst
+        }
+        if {$home ne "NULL"} {
+            $home addInst $inst
+        }
+        incr moved
+    }
+    puts "legalize: $moved cells took the group of the region where they stand"
+    detailed_placement {*}$args
+}

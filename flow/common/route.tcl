@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global route and antenna repair
+# route.tcl : global route, timing repair and antennas
 # ============================================================================
 
 set level_dir [file normalize $::env(LEVEL_DIR)]
@@ -34,7 +34,28 @@ if {[info exists partition_master]} {
 set congestion_report $layout_dir/5_route.congestion.rpt
 file delete $congestion_report
 global_route -critical_nets_percentage $route_timed_share -verbose \
-    -congestion_report_file $congestion_report
+    -congestion_iterations $route_iterations -congestion_report_file $congestion_report
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Routed wires cost the top about 0.7 ns of setup and 0.4 ns of hold into the
+# macros against the placement's estimate, so both are repaired here. All
+# nets are then routed again: routing only the changed ones around the rest
+# left about ten gcell edges over where the first route had none.
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+legalize
+check_placement
+file delete $congestion_report
+global_route -critical_nets_percentage $route_timed_share -verbose \
+    -congestion_iterations $route_iterations -congestion_report_file $congestion_report
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
 
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_antennas -report_file $layout_dir/5_route.antenna.rpt

@@ -152,7 +152,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
-    detailed_placement
+    legalize
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

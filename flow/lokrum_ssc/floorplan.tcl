@@ -41,8 +41,7 @@ proc instances_of {master_name} {
 # Partitions
 # ----------------------------------------------------------------------------
 
-# Channels 0 to 3 from west to east, the eastern two mirrored so that every
-# pin strip faces the top region.
+# Channels 0 to 3 from west to east
 set partitions [instances_of $partition_master]
 if {[llength $partitions] != [llength $partition_x]} {
     error "floorplan: [llength $partitions] partitions for [llength $partition_x] places"
@@ -53,43 +52,85 @@ set master [[ord::get_db] findMaster $partition_master]
 set partition_width  [expr {[$master getWidth] / double($units)}]
 set partition_height [expr {[$master getHeight] / double($units)}]
 
-set corridor [expr {$core_ury - $partition_y - $partition_height}]
-if {$corridor < $corridor_min} {
-    error "floorplan: corridor of [format %.2f $corridor] um, under $corridor_min um"
+set band [expr {$core_ury - $partition_y - $partition_height}]
+if {$band < $corridor_min} {
+    error "floorplan: band of [format %.2f $band] um above the partitions, under $corridor_min um"
 }
-puts "floorplan: partition $partition_width x $partition_height um, corridor [format %.2f $corridor] um"
+puts "floorplan: partition $partition_width x $partition_height um, band [format %.2f $band] um"
 
 set east_end [expr {[lindex $partition_x end] + $partition_width}]
 if {$east_end > $core_urx} {
     error "floorplan: partitions end at $east_end um, past the core at $core_urx um"
 }
 
+set aspect [expr {$die_width / $die_height}]
+if {$aspect < [lindex $aspect_band 0] || $aspect > [lindex $aspect_band 1]} {
+    error "floorplan: die [format %.2f $aspect] times as long as tall, outside $aspect_band"
+}
+puts "floorplan: die $die_width x $die_height um, [format %.3f $aspect] to 1"
+
 foreach name $partitions x $partition_x orient $partition_orient {
     place_macro -macro_name $name -location [list $x $partition_y] -orientation $orient -exact
     [$block findInst $name] setPlacementStatus FIRM
 }
 
+# The spans of the partition's own pins along its edges, from its abstract:
+# all of them, and those on the south edge alone
+set pin_xs {}
+set south_xs {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set xs [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]
+            lappend pin_xs {*}$xs
+            if {[$box yMin] == 0} {
+                lappend south_xs {*}$xs
+            }
+        }
+    }
+}
+set pin_span [list [tcl::mathfunc::min {*}$pin_xs] [tcl::mathfunc::max {*}$pin_xs]]
+set south_span [list [tcl::mathfunc::min {*}$south_xs] [tcl::mathfunc::max {*}$south_xs]]
+puts "floorplan: partition pins from [format %.2f [lindex $pin_span 0]] to [format %.2f [lindex $pin_span 1]] um,\
+    south pins from [format %.2f [lindex $south_span 0]] to [format %.2f [lindex $south_span 1]] um"
+
 # ----------------------------------------------------------------------------
 # Corner-turn macros
 # ----------------------------------------------------------------------------
 
-# Each pair faces its pin edges across macro_pair_gap: the lower one mirrored
-# with its pins north, the upper one upright with its pins south.
+# The macros stand upright in pairs along the south edge. In each pair the
+# west macro has its pins east and the east one its pins west, across
+# macro_pair_gap, which opens north into the logic above them.
 set macros [instances_of $macro_master]
 if {[llength $macros] != 2 * [llength $macro_pairs]} {
     error "floorplan: [llength $macros] macros for [llength $macro_pairs] pairs"
 }
 
 set master [[ord::get_db] findMaster $macro_master]
-set macro_width  [expr {[$master getWidth] / double($units)}]
-set macro_height [expr {[$master getHeight] / double($units)}]
-foreach {lower upper} $macros pair $macro_pairs {
+set macro_width  [expr {[$master getHeight] / double($units)}]
+set macro_height [expr {[$master getWidth] / double($units)}]
+set pair_width   [expr {2 * $macro_width + $macro_pair_gap}]
+lassign $macro_orient west_orient east_orient
+foreach {west east} $macros pair $macro_pairs {
     lassign $pair x y
-    place_macro -macro_name $lower -location [list $x $y] -orientation MX -exact
-    place_macro -macro_name $upper -orientation R0 -exact \
-        -location [list $x [expr {$y + $macro_height + $macro_pair_gap}]]
-    [$block findInst $lower] setPlacementStatus FIRM
-    [$block findInst $upper] setPlacementStatus FIRM
+    place_macro -macro_name $west -location [list $x $y] -orientation $west_orient -exact
+    place_macro -macro_name $east -orientation $east_orient -exact \
+        -location [list [expr {$x + $macro_width + $macro_pair_gap}] $y]
+    [$block findInst $west] setPlacementStatus FIRM
+    [$block findInst $east] setPlacementStatus FIRM
+}
+
+# Each gap carries both macros' data, address and control up to its mouth,
+# beside the interface registers along the pin edges. Filled with logic from
+# edge to edge, its Metal2 and Metal4 ran out at the height of the address
+# pins, so a strip down its middle is kept for wires.
+foreach pair $macro_pairs {
+    lassign $pair x y
+    set strip_llx [expr {$x + $macro_width + ($macro_pair_gap - $pair_gap_route) / 2.0}]
+    create_blockage -region [list $strip_llx $y [expr {$strip_llx + $pair_gap_route}] [expr {$y + $macro_height}]]
 }
 
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
@@ -98,77 +139,126 @@ cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 
 # Keep-outs
 # ----------------------------------------------------------------------------
 
-# Pin corners of the partitions
-set corners {}
-foreach x $partition_x orient $partition_orient {
-    if {$orient eq "R0"} {
-        lappend corners [list [expr {$x + $partition_width - $partition_pin_strip}] [expr {$x + $partition_width}]]
-    } else {
-        lappend corners [list $x [expr {$x + $partition_pin_strip}]]
-    }
-}
-
-# Under a partition the south strip keeps cells only below its pin corner.
-# No vertical signal layer crosses a partition, so logic placed elsewhere
-# under it waited on detours of over 800 um, and its wires crowded the strip.
-# The macro columns stand on the core's edge, and the strip under the logic
-# between them is open.
-foreach x $partition_x orient $partition_orient corner $corners {
-    if {$orient eq "R0"} {
-        create_blockage -region [list $x $core_lly [lindex $corner 0] $partition_y]
-    } else {
-        create_blockage -region [list [lindex $corner 1] $core_lly [expr {$x + $partition_width}] $partition_y]
-    }
-}
-
-# The channels between partitions and macro columns carry the wires between
-# the south strip, the region and the corridor, and keep no cells: with
-# cells in them 7 % of the die was over capacity at global route.
-set spans {}
+# Each partition's pin span, in the top's coordinates
+set spans_of_pins {}
 foreach x $partition_x {
-    lappend spans [list $x [expr {$x + $partition_width}]]
+    lappend spans_of_pins [list [expr {$x + [lindex $pin_span 0]}] [expr {$x + [lindex $pin_span 1]}]]
+}
+
+# Under a partition the south strip keeps cells only below its sample pins,
+# for the port buffers. No vertical signal layer crosses a partition, so
+# logic placed elsewhere under it waits on long detours, and any other logic
+# placed in the opening crowded the strip's Metal3.
+foreach x $partition_x {
+    set begin [expr {$x + [lindex $south_span 0] - $pin_edge_space}]
+    set end   [expr {$x + [lindex $south_span 1] + $pin_edge_space}]
+    create_blockage -region [list $x $core_lly $begin $partition_y]
+    create_blockage -region [list $end $core_lly [expr {$x + $partition_width}] $partition_y]
+}
+
+# Plain channels between partitions and macros carry wires and keep no
+# cells, up to the higher of the two blocks that they separate. Beside P1
+# and P2 the channel then reaches the corridor, where its buses turn down
+# into the centre. Kept only up to the macros, that corner overflowed.
+set blocks {}
+foreach x $partition_x {
+    lappend blocks [list $x [expr {$x + $partition_width}] [expr {$partition_y + $partition_height}]]
 }
 foreach pair $macro_pairs {
     set x [lindex $pair 0]
-    lappend spans [list $x [expr {$x + $macro_width}]]
+    lappend blocks [list $x [expr {$x + $pair_width}] [expr {[lindex $pair 1] + $macro_height}]]
 }
-set spans [lsort -unique -real -index 0 $spans]
-set partition_top [expr {$partition_y + $partition_height}]
-foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
-    set gap_llx [lindex $left 1]
-    set gap_urx [lindex $right 0]
-    if {$gap_urx - $gap_llx <= $channel_width_max} {
-        create_blockage -region [list $gap_llx $core_lly $gap_urx $partition_top]
+set blocks [lsort -unique -real -index 0 $blocks]
+foreach left [lrange $blocks 0 end-1] right [lrange $blocks 1 end] {
+    lassign $left  left_llx  left_urx  left_top
+    lassign $right right_llx right_urx right_top
+    set width [expr {$right_llx - $left_urx}]
+    if {$width > 0 && $width <= $channel_width_max} {
+        create_blockage -region [list $left_urx $core_lly $right_llx [expr {max($left_top, $right_top)}]]
+        puts "floorplan: plain channel [format %.2f $width] um at x = [format %.2f $left_urx]"
+    } elseif {$width > 0 && $width < $logic_width_min} {
+        error "floorplan: channel of [format %.2f $width] um at x = $left_urx, neither plain nor room for logic"
     }
 }
 
-# The corridor over P0 and over P3, beyond their pin corners, is far from
-# all that the top's logic talks to. Logic placed there sent its wires
-# through the corridor over P1 and P2, which overflowed, so it keeps no
-# cells. A partial blockage served worse: the placer filled it, and
-# legalizing then moved cells by up to 800 um.
-create_blockage -region [list $core_llx $partition_top [lindex $corners 0 0] $core_ury]
-create_blockage -region [list [lindex $corners end 1] $partition_top $core_urx $core_ury]
+# Above the partitions the band is a routing corridor, open for cells only
+# in its lower half over each partition's pins, where the dump receiver
+# takes the partition's outputs. The upper half carries the outer channels'
+# buses past it; with the receivers spread over the whole height, they met
+# there and overflowed. The partitions stand in two pairs, and the corridor
+# over each pair is closed from its outer edge to its inner one but for
+# those openings.
+set band_bottom [expr {$partition_y + $partition_height}]
+set opening_begin [expr {([lindex $pin_span 0] + [lindex $pin_span 1] - $receiver_width) / 2.0}]
+set opening_end   [expr {$opening_begin + $receiver_width}]
+set opening_top   [expr {$band_bottom + $receiver_height}]
+foreach {first second} {0 1 2 3} {
+    set west [lindex $partition_x $first]
+    set east [lindex $partition_x $second]
+    create_blockage -region [list $west $opening_top [expr {$east + $partition_width}] $core_ury]
+    foreach {left right} [list $west [expr {$west + $opening_begin}] \
+                               [expr {$west + $opening_end}] [expr {$east + $opening_begin}] \
+                               [expr {$east + $opening_end}] [expr {$east + $partition_width}]] {
+        create_blockage -region [list $left $band_bottom $right $opening_top]
+    }
+}
+
+# No cell stands in a hard blockage, so its rows go too. Each row carries a
+# Metal1 rail, and every TopMetal1 strap that crosses a rail drops a via
+# stack to it, which closes tracks on every layer beneath. In the corridor,
+# the channels and the gaps' routing strips those stacks served no cell and
+# took the tracks that the buses there need.
+set rows_cut 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        continue
+    }
+    set box [$blockage getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < [$box yMin] || [$row_box yMax] > [$box yMax] ||
+            [$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set y [$row_box yMin]
+        set origin [$row_box xMin]
+        set cut_begin [expr {$origin + ([$box xMin] - $origin) / $site_width * $site_width}]
+        set cut_end   [expr {$origin + (([$box xMax] - $origin + $site_width - 1) / $site_width) * $site_width}]
+        set pieces [list [list $origin $cut_begin] [list $cut_end [$row_box xMax]]]
+        odb::dbRow_destroy $row
+        foreach piece $pieces {
+            lassign $piece begin end
+            set sites [expr {($end - $begin) / $site_width}]
+            if {$sites > 0} {
+                odb::dbRow_create $block ${name}_$begin $site $begin $y $orient HORIZONTAL $sites $site_width
+            }
+        }
+        incr rows_cut
+    }
+}
+puts "floorplan: $rows_cut row pieces cut under hard blockages"
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
-# Each channel's sample ports lie on the south edge under its partition's pin
-# corner, everything else on the north edge over the east half of the logic
-# between the macro columns. The report logic follows the stream ports. With
-# the ports over the west half it spilled over the west column, and its own
-# wires filled the strip through which channels 0 and 1 reach the centre.
+# Each channel's sample ports lie on the south edge under its partition's
+# sample pins, everything else on the north edge over the logic between the
+# macro columns, which the report and APB logic follow.
 set sample_ports {}
-foreach corner $corners channel {0 1 2 3} {
-    set begin [expr {[lindex $corner 0] + $pin_edge_space}]
-    set end   [expr {[lindex $corner 1] - $pin_edge_space}]
+foreach x $partition_x channel {0 1 2 3} {
+    set begin [expr {$x + [lindex $south_span 0]}]
+    set end   [expr {$x + [lindex $south_span 1]}]
     set ports [get_ports smp${channel}_*]
     set_io_pin_constraint -pin_names $ports -region bottom:$begin-$end
     lappend sample_ports {*}$ports
 }
 
-set region_begin [expr {([lindex $macro_pairs 0 0] + $macro_width + [lindex $macro_pairs 2 0]) / 2.0}]
+set region_begin [expr {[lindex $macro_pairs 1 0] + $pair_width + $pin_edge_space}]
 set region_end   [expr {[lindex $macro_pairs 2 0] - $pin_edge_space}]
 set north_ports [lmap port [get_ports *] {
     expr {[lsearch -exact $sample_ports $port] >= 0 ? [continue] : $port}
@@ -182,5 +272,37 @@ place_pins -hor_layers $pin_layer_along -ver_layers $pin_layers_across
 
 set scan_step swap
 source $level_dir/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Channel logic
+# ----------------------------------------------------------------------------
+
+# Each channel's receiver, power and modes in the band above its partition.
+# The groups are made after the scan swap, which replaces the flops.
+set logic_file $::env(LAYOUT_DIR)/1_floorplan.bands.txt
+exec python3 $level_dir/channel_logic.py --netlist $::env(NETLIST) --top lokrum_ssc \
+    --liberty $::env(CELL_LIB) --units {*}$band_units --out $logic_file >@ stdout
+set band_bottom [expr {$partition_y + $partition_height}]
+set file [open $logic_file]
+foreach line [split [string trim [read $file]] "\n"] {
+    set channel [lindex $line 0]
+    set x [lindex $partition_x $channel]
+    set region [odb::dbRegion_create $block band$channel]
+    $region setRegionType EXCLUSIVE
+    set middle [expr {$x + ([lindex $pin_span 0] + [lindex $pin_span 1]) / 2.0}]
+    odb::dbBox_create $region [expr {int(($middle - $receiver_width / 2.0) * $units)}] \
+        [expr {int($band_bottom * $units)}] \
+        [expr {int(($middle + $receiver_width / 2.0) * $units)}] \
+        [expr {int(($band_bottom + $receiver_height) * $units)}]
+    set group [odb::dbGroup_create $region band$channel]
+    foreach name [lrange $line 2 end] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "floorplan: no cell $name for the band of channel $channel"
+        }
+        $group addInst $inst
+    }
+}
+close $file
 
 save_stage 1_floorplan

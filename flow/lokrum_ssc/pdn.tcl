@@ -34,13 +34,11 @@ add_pdn_connect -grid core -layers [list $strap_layer $top_strap_layer]
 # Corner-turn macros
 # ----------------------------------------------------------------------------
 
-# Metal5 straps cross the macros' upright Metal4 supply pins, as in the
-# partition.
+# The macros stand upright, so their Metal4 supply pins run east to west
+# under the TopMetal1 straps, which reach them by stacked vias. At a 25 um
+# pitch every macro's 38.8 um of periphery supply pins meets a VDD strap.
 define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE
-add_pdn_stripe -grid macros -layer $macro_strap_layer -width $macro_strap_width \
-    -spacing $macro_strap_spacing -pitch $macro_strap_pitch -offset $macro_strap_offset
-add_pdn_connect -grid macros -layers [list Metal4 $macro_strap_layer]
-add_pdn_connect -grid macros -layers [list $macro_strap_layer $strap_layer]
+add_pdn_connect -grid macros -layers [list Metal4 $strap_layer]
 
 # ----------------------------------------------------------------------------
 # Partitions

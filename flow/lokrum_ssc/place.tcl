@@ -26,7 +26,8 @@ buffer_ports
 
 # The timed placement also reads congestion from trial routes and gives
 # room where the channels around the macro columns crowd.
-global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
+global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density \
+    -routability_target_rc_metric $place_route_target
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
@@ -40,7 +41,7 @@ repair_design
 # Legal placement
 # ----------------------------------------------------------------------------
 
-detailed_placement
+legalize
 optimize_mirroring
 check_placement
 

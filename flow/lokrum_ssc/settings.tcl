@@ -8,83 +8,88 @@
 
 # Utilization is the standard-cell area after the scan swap over the core
 # left to standard cells: the core less the partitions and macros, less the
-# placement blockages (the south strip under the partitions, the channels
-# and the corridor beyond the outer pin corners). At 63 % from the
-# synthesized netlist:
+# placement blockages (the south strip under the partitions, the corridor
+# outside the receivers' regions, the plain channels and the routing strips
+# of the macro gaps). At 63 % from the synthesized netlist:
 #
 #   standard cells after the swap, 55,830                 1,288,349 um2
 #   room at 63 %, 1,288,349 / 0.63                        2,044,998 um2
-#   partitions, 4 x 879.36 x 903.42                       3,177,726 um2
-#   corner-turn macros, 8 x 784.48 x 191.34               1,200,819 um2
-#   south strip under the partitions and channels           252,552 um2
-#   corridor over P0 and P3 beyond their pin corners       184,976 um2
-#   core = 2,044,767 + 4,816,073 (at the width below)     6,860,840 um2
+#   partitions, 4 x 699.84 x 1099.98                      3,079,240 um2
+#   corner-turn macros, 8 x 191.34 x 784.48               1,200,819 um2
 #
-# The height is fixed by the partitions, so the room comes from the width of
-# the logic between the macro columns. Heights from south to north, in rows
-# of 3.78 um:
+# The height is the partition's, a south strip for the sample port buffers
+# and a corridor for the buses of the outer channels. Heights from south to
+# north, in rows of 3.78 um:
 #
 #   margin                                      3.78
 #   south strip, sample port buffers           26.46     y =   30.24, under the partitions
-#   partitions                                903.42
-#   corridor                                  117.18     (at least 115)
+#   partitions                               1099.98
+#   corridor above the partitions             139.86
 #   margin                                      3.78
-#   die height                               1054.62 um  (277 rows in the core)
+#   die height                               1273.86 um  (335 rows in the core)
 #
-# The macro columns stand on the core's south edge, each two pairs of a
-# mirrored macro (pins north), 70 um and an upright one (pins south):
-#
-#   pair 0                                    452.68     y =    3.78
-#   back to back                                7.56
-#   pair 1                                    452.68     y =  464.02
-#   logic above the columns                   134.14     to the core top at 1050.84
-#
-# Widths from west to east, partitions and columns on the 0.48 um site grid:
+# The macros stand upright in four pairs on the south edge of the top
+# region, 784.48 um tall, their tops at y = 792.80 um, 0.8 um above a
+# boundary of the router's 7.2 um gcells. Widths from west to east:
 #
 #   margin                                      2.40
-#   P0                                        879.36     x =    2.40
-#   channel                                    30.24
-#   P1                                        879.36     x =  912.00
-#   top region                               2974.56     x = 1791.36 to 4765.92
-#     channel                                 60.48
-#     west column (channels 0 and 1)         784.48      x = 1851.84
-#     logic between the columns             1284.32
-#     east column (channels 3 and 2)         784.48      x = 3920.64
-#     channel                                 60.80
-#   P2, mirrored                              879.36     x = 4765.92
-#   channel                                    30.24
-#   P3, mirrored                              879.36     x = 5675.52
+#   P0                                        699.84     x =    2.40
+#   plain channel                               9.60
+#   P1                                        699.84     x =  711.84
+#   plain channel                              29.76
+#   pair, channel 0 (191.34 + 100 + 191.34)   482.68     x = 1441.44
+#   plain channel                              19.20
+#   pair, channel 1                           482.68     x = 1943.32
+#   logic between the pairs                   587.36
+#   pair, channel 2                           482.68     x = 3013.36
+#   plain channel                              19.20
+#   pair, channel 3                           482.68     x = 3515.24
+#   plain channel                              29.76
+#   P2                                        699.84     x = 4027.68
+#   plain channel                               9.60
+#   P3                                        699.84     x = 4737.12
 #   margin                                      2.40
-#   die width                                6557.28 um
+#   die width                                5439.36 um
 #
-# The room is then 2,044,767 um2, 63.0 %, and the die 6557.28 x 1054.62 um,
-# 6,915,439 um2, 6.2 times as long as tall. The height is that of a
-# partition, whose banks fix its width, and the top's cells, over twice the
-# plan's, set the length. The halos take another 96,551 um2 of rows, so the
-# rows themselves are 66.1 % full.
-set die_width           6557.28
-set die_height          1054.62
+# The width of the logic between the pairs sets the room: 2,045,100 um2, and
+# 63.0 % utilization. The die is 5439.36 x 1273.86 um, 6,928,983 um2 under
+# the 7 mm2 cap, 4.27 times as long as it is tall.
+set die_width           5439.36
+set die_height          1273.86
 set margin_x            2.40
 set margin_y            3.78
 set south_strip         26.46
-set corridor_min        115.0
+set corridor_min        135.0
+set aspect_band         {3.6 4.4}
 
 set partition_master    ssc_chan
-set partition_x         {2.40 912.00 4765.92 5675.52}
-set partition_orient    {R0 R0 MY MY}
-set partition_pin_strip 90.08
+set partition_x         {2.40 711.84 4027.68 4737.12}
+set partition_orient    {R0 R0 R0 R0}
+
+# Each channel's dump receiver is held in a region of the corridor over its
+# partition's pins, 420 um wide and 70 um high, and no other cell goes
+# there. Placed freely, the corridor took the FFT's last stage and the APB
+# registers, and the buses of the outer channels then overflowed it. The
+# profile power and mode trackers stay in the centre: each mode tracker hands
+# its eight entries to the report logic in parallel (over 400 nets a
+# channel), and with the profile power in the corridor too, the corridor
+# overflowed at its ends.
+set band_units          {g_channel[N].u_receiver}
+set receiver_width      420.0
+set receiver_height     70.0
 
 set macro_master        RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # The pairs take the channels in the order of their instance names. On the
 # east the upper pair comes first, so that in each column the upper pair,
-# nearest the corridor, serves the partition next to it, whose bus then
-# stays short. The wide channels beside the columns carry both partitions'
-# buses down to the pairs and keep no cells.
-set macro_pairs         {{1851.84 3.78} {1851.84 464.02} {3920.64 464.02} {3920.64 3.78}}
-set macro_pair_gap      70.0
+# nearest the band, serves the partition next to it.
+set macro_pairs         {{1441.44 8.32} {1943.32 8.32} {3013.36 8.32} {3515.24 8.32}}
+set macro_orient        {R90 MXR90}
+set macro_pair_gap      100.0
+set pair_gap_route      30.0
 set macro_halo          {4.80 7.56}
-set channel_width_max   70.0
+set channel_width_max   30.0
+set logic_width_min     100.0
 
 set pin_edge_space      3.84
 set pin_layers_across   {Metal2 Metal4}
@@ -126,11 +131,6 @@ set top_strap_width     8.00
 set top_strap_spacing   6.00
 set top_strap_pitch     60.00
 set top_strap_offset    1.00
-set macro_strap_layer   Metal5
-set macro_strap_width   3.00
-set macro_strap_spacing 12.00
-set macro_strap_pitch   30.00
-set macro_strap_offset  6.00
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -138,6 +138,11 @@ set macro_strap_offset  6.00
 
 set signal_layers       Metal2-Metal5
 set place_density       0.60
+
+# The placer swells cells where its trial routes ask for more than this share
+# of the tracks. At the default of all of them, global routing was left with
+# about ten gcell edges over in the macro gaps and at the corridor's corners.
+set place_route_target  0.90
 set utilization_band    {0.62 0.64}
 
 # ----------------------------------------------------------------------------
@@ -165,6 +170,10 @@ set hold_margin         0.10
 # (39 at 0.20). None reached 0, so Metal3 keeps its share for pin access.
 set route_adjustments   {Metal2 0.30 Metal3 0.20 Metal4 0.10 Metal5 0.00}
 set route_timed_share   0
+
+# The router's rounds against overflow run to their limit rather than stop
+# once two rounds gain little, which left the last few edges over.
+set route_iterations    100
 set clock_layers        Metal3-Metal5
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      30

@@ -33,7 +33,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 check_placement
 
 estimate_parasitics -placement

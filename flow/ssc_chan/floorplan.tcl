@@ -30,8 +30,10 @@ source $level_dir/../common/tracks.tcl
 # Banks
 # ----------------------------------------------------------------------------
 
-# Bank 0 lies along the north edge with its pins facing south, bank 1 along
-# the south edge mirrored, so that both pin edges face the logic between them.
+# Both banks stand upright against the north edge of the core, bank 0 on the
+# west with its pins facing east and bank 1 on the east with its pins facing
+# west, so that both pin edges face the column between them and a data bit
+# sits at the same height in both.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set banks {}
@@ -44,54 +46,53 @@ if {[llength $banks] != 2} {
     error "floorplan: [llength $banks] instances of $macro_master, expected 2"
 }
 
+set master [[ord::get_db] findMaster $macro_master]
+set bank_width  [expr {[$master getHeight] / double($units)}]
+set bank_height [expr {[$master getWidth] / double($units)}]
+set bank_y      [expr {$core_ury - $bank_height}]
+
 foreach inst $banks {
     set name [$inst getName]
     set plain [string map {\\ ""} $name]
-    set height [expr {[[$inst getMaster] getHeight] / double($units)}]
-    if {[string match $bank_north $plain]} {
-        place_macro -macro_name $name -orientation R0 -exact \
-            -location [list $core_llx [expr {$core_ury - $height}]]
-    } elseif {[string match $bank_south $plain]} {
-        place_macro -macro_name $name -orientation MX -exact \
-            -location [list $core_llx $core_lly]
+    if {[string match $bank_west $plain]} {
+        place_macro -macro_name $name -orientation $bank_west_orient -exact \
+            -location [list $core_llx $bank_y]
+    } elseif {[string match $bank_east $plain]} {
+        place_macro -macro_name $name -orientation $bank_east_orient -exact \
+            -location [list [expr {$core_urx - $bank_width}] $bank_y]
     } else {
         error "floorplan: $name matches neither bank pattern"
     }
     $inst setPlacementStatus FIRM
 }
 
-set logic_height [expr {$core_height - 2 * $height}]
-if {$logic_height < 2 * $bank_halo_y} {
-    error "floorplan: no room between the banks ($logic_height um)"
+set column_begin [expr {$core_llx + $bank_width}]
+set column_end   [expr {$core_urx - $bank_width}]
+if {$column_end - $column_begin < 4 * $bank_halo_x} {
+    error "floorplan: no room between the banks"
 }
-puts "floorplan: logic [format %.2f $logic_height] um between the banks"
+puts "floorplan: column [format %.2f [expr {$column_end - $column_begin}]] um between the banks,\
+    band [format %.2f [expr {$bank_y - $core_lly}]] um under them"
 
 cut_rows -halo_width_x $bank_halo_x -halo_width_y $bank_halo_y
 
 # ----------------------------------------------------------------------------
-# Pin strip
+# Pins
 # ----------------------------------------------------------------------------
 
-# Beside the banks the strip carries every pin's wire, so cells fill it only
-# partly there.
-foreach inst $banks {
-    set box [$inst getBBox]
-    create_blockage -max_density $pin_strip_density -region [list \
-        [expr {[$box xMax] / double($units)}] [expr {[$box yMin] / double($units)}] \
-        $core_urx [expr {[$box yMax] / double($units)}]]
-}
-
-# Pins stand only on the north and south edges of the pin strip at the east
-# side, none on the edges that face a neighbouring partition.
-set strip_begin [expr {$core_urx - $pin_strip_width + $pin_edge_space}]
-set strip_end   [expr {$core_urx - $pin_edge_space}]
+# Samples on the south edge, everything else on the north edge, both over the
+# column between the banks. No pin faces a neighbouring partition.
+set pins_begin [expr {$column_begin + $bank_halo_x + $pin_edge_space}]
+set pins_end   [expr {$column_end - $bank_halo_x - $pin_edge_space}]
 
 set south_ports [get_ports $pin_south_ports]
 set north_ports [lmap port [get_ports *] {
     expr {[lsearch -exact $south_ports $port] >= 0 ? [continue] : $port}
 }]
-set_io_pin_constraint -pin_names $south_ports -region bottom:$strip_begin-$strip_end
-set_io_pin_constraint -pin_names $north_ports -region top:$strip_begin-$strip_end
+set south_begin [expr {($column_begin + $column_end - $pin_south_width) / 2.0}]
+set south_end   [expr {$south_begin + $pin_south_width}]
+set_io_pin_constraint -pin_names $south_ports -region bottom:$south_begin-$south_end
+set_io_pin_constraint -pin_names $north_ports -region top:$pins_begin-$pins_end
 place_pins -hor_layers $pin_layer_along -ver_layers $pin_layers_across
 
 # ----------------------------------------------------------------------------

@@ -31,13 +31,10 @@ add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
 # Bank grid
 # ----------------------------------------------------------------------------
 
-# The banks' supply pins run upright on Metal4, so Metal5 straps cross them
-# and carry the supply up to the TopMetal1 straps.
+# The banks' Metal4 supply pins run across the TopMetal1 straps, which reach
+# them by stacked vias.
 define_pdn_grid -name banks -macro -cells $macro_master -voltage_domains CORE
-add_pdn_stripe -grid banks -layer $macro_strap_layer -width $macro_strap_width \
-    -spacing $macro_strap_spacing -pitch $macro_strap_pitch -offset $macro_strap_offset
-add_pdn_connect -grid banks -layers [list Metal4 $macro_strap_layer]
-add_pdn_connect -grid banks -layers [list $macro_strap_layer $strap_layer]
+add_pdn_connect -grid banks -layers [list $bank_pin_layer $strap_layer]
 
 pdngen
 

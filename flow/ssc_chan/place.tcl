@@ -34,7 +34,7 @@ repair_timing -setup
 # Legal placement
 # ----------------------------------------------------------------------------
 
-detailed_placement
+legalize
 optimize_mirroring
 check_placement
 

@@ -7,42 +7,51 @@
 # ----------------------------------------------------------------------------
 
 # Utilization is the standard-cell area after the scan swap over the core
-# left to standard cells: the core less the banks, less the share of the pin
-# strip's partial blockages that they bar. At 63 % from the synthesized
-# netlist:
+# left to standard cells, the core less the banks. At 63 % from the
+# synthesized netlist:
 #
 #   standard cells after the swap, 15,116                  289,890 um2
 #   room at 63 %, 289,890 / 0.63                           460,143 um2
-#   banks, 2 x 784.48 x 191.34                             300,205 um2
-#   pin strip beside the banks, 2 x 90.08 x 191.34 x 0.70   24,130 um2
-#   core = 460,143 + 300,205 + 24,130                      784,478 um2
-#   core width  = 784.48 bank + 90.08 pin strip             874.56 um (1822 sites)
-#   core height = 784,478 / 874.56 = 897.0 um     -> 895.86 um (237 rows)
+#   banks, 2 x 191.34 x 784.48 (turned upright)            300,205 um2
+#   core = 460,143 + 300,205                               760,348 um2
 #
-# The 237 rows give 459,139 um2 of room, 63.1 % (238 rows would give 62.7 %).
-# The halos take another 12,485 um2 of rows, so the rows themselves are
-# 64.9 % full. Heights from south to north:
+# The banks stand upright along the west and east edges, pins facing each
+# other across the logic between them, so the width is two banks and that
+# logic, and the height follows from the area:
 #
-#   bank 1 + logic + bank 0 = 191.34 + 513.18 + 191.34 = 895.86 um
+#   core width  = 191.34 + 312.36 + 191.34                 695.04 um (1448 sites)
+#   core height = 760,348 / 695.04 = 1094.0 um     -> 1092.42 um (289 rows)
+#
+# The 289 rows give 459,072 um2 of room, 63.1 % (290 rows would give
+# 62.8 %). The banks meet the north edge of the core. Below them lies a band
+# of 307.94 um across the whole width for the input, block register and
+# tree, and the accumulators follow the banks' pin edges up the column
+# between them to the dump register under the north pins.
 #
 # The die adds one row at the north and south and 2.40 um at the sides, so
-# its width (879.36 um) stays a multiple of the 0.48 um site for mirroring.
-# Die 879.36 x 903.42 um.
-set core_width          874.56
-set core_height         895.86
+# its width (699.84 um) stays a multiple of the 0.48 um site. Die 699.84 x
+# 1099.98 um, 769,810 um2.
+set core_width          695.04
+set core_height         1092.42
 set margin_x            2.40
 set margin_y            3.78
 
 set macro_master        RM_IHPSG13_1P_512x64_c2_bm_bist
-set bank_north          {*g_bank\[0\]*}
-set bank_south          {*g_bank\[1\]*}
-set bank_halo_x         4.80
-set bank_halo_y         7.56
+set bank_west           {*g_bank\[0\]*}
+set bank_east           {*g_bank\[1\]*}
+set bank_west_orient    R90
+set bank_east_orient    MXR90
 
-set pin_strip_width     90.08
-set pin_strip_density   30
+# The halo is widest along the pin edges, which now face east and west.
+set bank_halo_x         7.68
+set bank_halo_y         3.78
+
+# Pins stand on the north and south edges over the column between the banks.
+# The sample pins keep to the middle of the south edge, where the top opens
+# its south strip for their port buffers and nothing else.
 set pin_edge_space      3.84
 set pin_south_ports     {smp_*}
+set pin_south_width     60.0
 set pin_layers_across   {Metal2 Metal4}
 set pin_layer_along     Metal3
 
@@ -63,21 +72,20 @@ set scan_strip          20.0
 # Power grid
 # ----------------------------------------------------------------------------
 
-# The via stacks under each TopMetal1 strap close the Metal2 and Metal4
-# tracks beneath it, which the pin strip's wires need, so the straps are
-# kept narrow. The grid then drops 0.19 % (6 mW, default activity, kit
-# resistances).
+# Turned upright, the banks' Metal4 supply pins run east to west, along the
+# Metal5 direction, so the TopMetal1 straps cross them and reach them by
+# stacked vias. The VDD straps then lie 50 um apart, so the offset puts one
+# over each bank's periphery supply, the 38.8 um of VDD pins along its pin
+# edge (x = 154.9 to 193.7 um in the west bank, 506.1 to 544.9 um in the
+# east one). The straps stay narrow, since each via stack down to Metal1
+# closes tracks on every layer beneath.
 set rail_width          0.44
 set strap_layer         TopMetal1
 set strap_width         2.40
 set strap_spacing       22.60
 set strap_pitch         50.00
 set strap_offset        10.00
-set macro_strap_layer   Metal5
-set macro_strap_width   3.00
-set macro_strap_spacing 12.00
-set macro_strap_pitch   30.00
-set macro_strap_offset  6.00
+set bank_pin_layer      Metal4
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -103,8 +111,16 @@ set hold_margin         0.10
 # Global route
 # ----------------------------------------------------------------------------
 
-set route_adjustments   {Metal2 0.60 Metal3 0.40 Metal4 0.15 Metal5 0.15}
+# Turned upright, the partition carries most of its wiring north and south,
+# from the input band up the column to the accumulators and the dump pins.
+# At 0.60 on Metal2 and 0.15 on Metal4 the vertical layers were half full
+# and a few gcell edges overflowed, while Metal5 was a tenth full.
+set route_adjustments   {Metal2 0.45 Metal3 0.40 Metal4 0.10 Metal5 0.15}
 set route_timed_share   0
+
+# The router's rounds against overflow run to their limit rather than stop
+# once two rounds gain little, which left the last few edges over.
+set route_iterations    100
 set clock_layers        Metal3-Metal5
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      30
