@@ -211,3 +211,52 @@ fault, in a copy of the RTL outside the repository: test=presetn_sweep on a
 register file that takes no setup phase from a transfer held through the
 reset, and test=count_sweep on a refused count that the APB reset also
 clears.
+
+4. Review of the floorplan redesign
+===================================
+
+The floorplan was redesigned to bring the strip to about four to one
+(specification, section 8). The new section 8 was reviewed before the layout
+that it describes was signed off, by a reader who had no part in it and got
+only the requirements and that section. The findings are listed in Table 4,
+with the disposition and the run that covers each.
+
+.. list-table:: Table 4. Findings of the floorplan review.
+   :header-rows: 1
+   :widths: 7 8 37 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Disposition
+     - Covered by
+   * - F-1
+     - high
+     - The die met the 7 mm2 cap with 0.4% to spare (6.973 mm2), so a partition that grew by one row or a top that grew by 0.5% would break the cap or the 63% utilization.
+     - Accepted in part. The RTL is frozen, so the cells placed are the ones counted. The logic between the macro pairs was narrowed by 34.56 um to bring the top's utilization back into its band once the receivers' regions were widened, which also leaves 1.0% under the cap (6.929 mm2).
+     - sign-off goal on die area at both levels; own floorplan check (utilization band) on the placed and final layouts
+   * - F-2
+     - medium
+     - The top's utilization is averaged over fenced areas (the receivers' regions and the macro gaps), so the logic outside them starts denser than the stated figure.
+     - Accepted. Section 8.1 now also gives the utilization of the top's logic outside the receivers' regions.
+     - own floorplan check; global route without overflow
+   * - F-3
+     - medium
+     - The corridor and plain channels hold no cells, so nets from P0 and P3 to the top region cross up to 1.3 mm without a legal site for a repeater or clock buffer.
+     - Accepted as a risk, no change. The receivers' regions take any repair or clock buffer that the tools place in them, and the nets that cross the corridor start and end in registers.
+     - sign-off electrical (slew, capacitance, fanout) and clocks at the top; flat timing across the hierarchy
+   * - F-4
+     - medium
+     - The 30 um routing strip in each macro gap gives 124 vertical tracks against about 250 nets that leave the gap at its mouth.
+     - No change. The register bands on both sides of the strip also carry vertical wires, and the strip holds no rails or via stacks (section 9). The global route ends without overflow in the gaps.
+     - global route of the top without overflow (flow stage 5_route)
+   * - F-5
+     - low
+     - The section said that the macro pairs lie on the 0.48 um site grid. A pair is 482.68 um wide (1,005.58 sites), so only the partitions do.
+     - Fixed in section 8.1. The macros need no site alignment, and their pins are reached by the router.
+     - detailed route with no violation; DRC in sign-off
+   * - F-6
+     - low
+     - Turned upright, the macros' Metal2 pins face a vertical edge and are reached on Metal3 at 0.42 um, and their Metal4 supply stripes run along Metal5, so only TopMetal1 straps with stacked vias can reach them.
+     - Accepted. Section 9 gives the strap pitch over the macros and the via stacks, which join VDD, VDDARRAY and VSS.
+     - detailed route with no violation; sign-off grid, IR drop, DRC and LVS at both levels

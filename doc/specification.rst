@@ -20,9 +20,10 @@ The design has two levels. The partition ``ssc_chan`` correlates one channel
 and holds its accumulators in two macros. It is hardened once and placed four
 times. The top ``lokrum_ssc`` receives the four dump streams, holds the
 corner-turn buffer in eight more macros, runs the Doppler FFT, tracks modes,
-sends reports and holds the APB registers. About 126,000 cells are planned,
-24,000 in each partition and 30,000 in the top, in a strip of 6.76 mm2 under a
-7 mm2 cap. All 16 macros are the single-port RM_IHPSG13_1P_512x64_c2_bm_bist.
+sends reports and holds the APB registers. About 126,000 cells were planned,
+24,000 in each partition and 30,000 in the top. The first synthesis gave about
+15,000 and 56,000 (section 11), which fill a strip of 5.47 x 1.27 mm, 6.97 mm2
+under the 7 mm2 cap and about four times as long as it is tall (section 8). All 16 macros are the single-port RM_IHPSG13_1P_512x64_c2_bm_bist.
 The two-port RM_IHPSG13_2P_1024x32_c2_bm_bist, on which the accumulators were
 first planned, has been withdrawn and is used at no level.
 
@@ -327,78 +328,151 @@ of 64 x 32 x 32 bits is the 65,536 bits of two macros.
 8.1 Strip
 ---------
 
-The die is a strip between the channelizer on the south edge and the host
-on the north. From west to east it holds P0, P1, the top region, P2 and P3,
-with channels of 30.24 um between P0 and P1 and between P2 and P3. P2 and P3
-are mirrored about the Y axis so that each pin corner faces the top region.
-The regions as laid out at 63% utilization (run records R04 and R05) are
-given in Table 6.
+The die is a strip between the channelizer on the south edge and the host on
+the north, about four times as long as it is tall. From west to east it holds
+P0, P1, the top region, P2 and P3. Samples enter on the south edge below each
+partition, and results, APB, clocks, resets and test ports leave on the north
+edge over the top region. Plain channels, which carry wires and hold no cells,
+are at most 30 um wide. The outline is derived here from the areas measured
+after the first synthesis (section 11), at 63% utilization at both levels.
+Utilization is the standard-cell area, with every flip-flop counted as the
+scan flop that replaces it, over the core area left to standard cells.
 
-Table 6. Regions of the layout.
+A partition has 15,116 cells of 289,890 um2. At 63% they need 460,143 um2 of
+core, and with the two banks (2 x 150,103 um2) the core is 760,348 um2. A bank
+turned upright is 191.34 um wide and 784.48 um tall, and the partition is two
+banks and the column of logic between them wide. Its height then follows from
+the area, as given in Table 6.
 
-================  ===========  ===========  ===========  =========================
-Region            West edge    Width        Height       Notes
-================  ===========  ===========  ===========  =========================
-P0                2.40 um      879.36 um    903.42 um    pin corner east
-P1                912.00 um    879.36 um    903.42 um    pin corner east
-top region        1,791.36 um  2,974.56 um  1,054.62 um  reaches the north edge
-P2                4,765.92 um  879.36 um    903.42 um    mirrored, pin corner west
-P3                5,675.52 um  879.36 um    903.42 um    mirrored, pin corner west
-south port strip  0            6,557.28 um  30.24 um     sample port buffers
-north corridor    0            6,557.28 um  120.96 um    above the partitions
-================  ===========  ===========  ===========  =========================
+Table 6. Partition outline.
 
-The heights add up to 30.24 + 903.42 + 120.96 = 1,054.62 um, and the die is
-6,557.28 x 1,054.62 um, 6.92 mm2 under the 7 mm2 cap. The plan's strip of
-5,280 x 1,280 um (about four to one) assumed a partition of 24,000 cells and
-a top of 30,000. The partition's width is fixed by a bank (784.48 um) and the
-90 um pin strip, so at 15,000 cells and 63% its height is 903 um, and the
-top's 56,000 cells make the top region 2,975 um wide. The strip is therefore
-about 6.2 times as long as it is tall, an open item of the floorplan. The
-partition width is a multiple of the 0.48 um Metal2 pitch, so that mirrored
-copies keep their pins on track.
+================================  ============  ================================
+Quantity                          Value         Derivation
+================================  ============  ================================
+core width                        695.04 um     191.34 + 312.36 + 191.34, 1,448 sites
+core height                       1,092.42 um   760,348 / 695.04 = 1,094.0, 289 rows
+room for cells                    459,072 um2   core less the banks
+utilization                       63.1%         289,890 / 459,072
+die                               699.84 x      one row north and south, 2.40 um
+                                  1,099.98 um   at the sides
+die area                          769,810 um2   under the 830,000 um2 goal
+================================  ============  ================================
+
+The top has 55,830 cells of 1,288,349 um2, which at 63% need 2,044,998 um2 of
+room. Its die is the four partitions (3,079,240 um2), the eight corner-turn
+macros (1,200,819 um2), that room, and the strips and channels that hold no
+cells. The height is the partition's with a south strip of 26.46 um for the
+sample port buffers and a corridor of 139.86 um above the partitions for the
+buses of P0 and P3, given in Table 7.
+
+Table 7. Heights from south to north.
+
+=========================  ===========  ==========================================
+Region                     Height       Note
+=========================  ===========  ==========================================
+margin                     3.78 um      one row
+south strip                26.46 um     sample port buffers below each partition
+partitions                 1,099.98 um  y = 30.24 um
+corridor                   139.86 um    at least 135 um, 37 rows
+margin                     3.78 um      one row
+die height                 1,273.86 um  335 rows in the core
+=========================  ===========  ==========================================
+
+The corridor carries, over P1 and over P2, the configuration, dump-side and
+scan buses of two channels, about 300 nets, which need about 65 um of Metal3
+and Metal5 tracks at the 0.42 um pitch. Over the middle 420 um of each
+partition, next to its pins, the lower 70 um of the corridor holds that
+channel's dump receiver and no other cell. The rest is kept for wires. The
+width then follows from the room, as given in Table 8.
+
+Table 8. Widths from west to east.
+
+=============================  ==========  ===========  =========================
+Region                         Width       West edge    Note
+=============================  ==========  ===========  =========================
+margin                         2.40 um     0
+P0                             699.84 um   2.40 um
+plain channel                  9.60 um     702.24 um    no pin faces it
+P1                             699.84 um   711.84 um
+plain channel                  29.76 um    1,411.68 um  up to the corridor
+macro pair, channel 0          482.68 um   1,441.44 um  100 um gap
+plain channel                  19.20 um    1,924.12 um  backs of two macros
+macro pair, channel 1          482.68 um   1,943.32 um
+logic between the pairs        587.36 um   2,426.00 um  FFT, report, APB
+macro pair, channel 2          482.68 um   3,013.36 um
+plain channel                  19.20 um    3,496.04 um
+macro pair, channel 3          482.68 um   3,515.24 um
+plain channel                  29.76 um    3,997.92 um  up to the corridor
+P2                             699.84 um   4,027.68 um
+plain channel                  9.60 um     4,727.52 um
+P3                             699.84 um   4,737.12 um
+margin                         2.40 um     5,436.96 um
+die width                      5,439.36 um
+=============================  ==========  ===========  =========================
+
+The core less the partitions, the macros, the blocked parts of the south strip
+and corridor, the plain channels and the routing strips of the macro gaps
+(section 8.3) leaves 2,045,100 um2 of room, which the cells fill to 63.0%. The
+receivers' regions are filled to 41%, and the rest of the room to 63.8%. The
+die is 5,439.36 x 1,273.86 um, 6.929 mm2 under the 7 mm2 cap, and 4.27 times as
+long as it is tall. The partitions' edges lie on the 0.48 um site grid, so the
+four are placed without mirroring and keep their pins on track. The macros
+need no site alignment.
 
 8.2 Partition
 -------------
 
-Bank 0 lies along the north edge with its pins facing south, and bank 1 along
-the south edge, mirrored, with its pins facing north. The logic lies between
-them in data-flow order, from the input and block register on the south side
-to the tree in the middle. Each bank's read registers, adder and write
-registers sit along its pin edge, bit by bit.
+The banks stand upright against the north edge of the core, bank 0 on the west
+with its pins facing east (R90) and bank 1 on the east with its pins facing
+west (MXR90). Both pin edges face the column of 312 um between them, and a
+data bit sits at the same height in both banks. Below the banks a band of
+308 um across the whole width holds the input, block register, code window and
+tree. The accumulators follow the two pin edges up the column, each bank's
+read registers, adder and write registers beside its own pins, and the dump
+register sits at the top of the column, under the north pins. Data thus flows
+from south to north without turning back.
 
-The macros leave 880 - 784.48 = 95.5 um free on the side that faces the top
-region, and all pins sit in this corner. The 27 sample pins are on the south
-edge. The 127 dump, configuration, status, clock, reset and scan pins are on
-the north edge and open into the corridor. At the 0.48 um pitch they need
-61 um. No pin faces a 30 um channel.
+The 127 dump, configuration, status, clock, reset and scan pins are on the
+north edge over the column, and the 27 sample pins are on the south edge in
+its middle 60 um. No pin faces a neighbouring partition. Because the flow runs
+up the column, the partition routes mostly on its vertical layers, and global
+routing offers 55% of Metal2 and 90% of Metal4 to the router.
 
 8.3 Top region and corridor
 ---------------------------
 
-The corner-turn macros form two columns on the south edge of the top region,
-channels 0 and 1 on the west (x = 1,851.84 um) and 2 and 3 on the east
-(x = 3,920.64 um), each channel's two macros facing each other with 70 um
-between their pin edges for the interface logic. Each column is 913 um tall.
-The 1,284 um between the columns holds the FFT (west half), the report logic
-and the APB registers (east half), next to the north-edge ports, which sit
-over the east half of that logic. Cell-free channels of 60 um lie beside the
-columns, where no vertical signal layer crosses a macro.
+The eight corner-turn macros stand upright on the south edge of the top
+region, in four pairs from west to east for channels 0, 1, 2 and 3. In each
+pair the west macro faces east (R90) and the east one west (MXR90), 100 um
+apart. The gap holds the pair's read and write registers along the pin edges,
+and it carries both macros' data, address and control to its mouth at the top,
+which opens into the logic above the macros. A strip of 30 um down the middle
+of each gap is kept free of cells for these wires. Above the macros a band of
+477 um across the top region, and the 587 um between the pairs of channels 1
+and 2, hold the FFT, bin power, mode trackers, profile power, report logic and
+APB registers. The north-edge ports sit over the logic between the pairs.
 
-Samples enter on the south edge below each pin corner, through the port strip
-that holds their buffers. The corridor carries the buses of P0 past P1 and of
-P3 past P2, about 130 nets each, which take about 30 um of Metal3 and Metal5
-tracks (0.42 um pitch). Beyond the pin corners of P0 and P3 it is blocked for
-cells, so that no cell of the top is placed far from its drivers.
+Samples enter on the south edge below each partition's sample pins, through
+an opening of the south strip that holds their port buffers and nothing else.
+The corridor over the partitions is closed to cells except for the
+receivers' regions (section 8.1). The channels beside P1 and P2 reach up to the corridor, where the buses of
+the outer channels turn down into the top region.
 
 9. Power grid
 =============
 
-Partitions route signals on Metal1 to Metal5. Their grid has Metal5 straps
-that cross the macros' Metal4 supply pins and TopMetal1 straps that form the
-partition's supply pins. The top routes signals on Metal1 to Metal5, repeats
-that grid in the top region and adds horizontal TopMetal2 straps over the
-whole strip, which land on the partitions' TopMetal1 pins.
+Partitions route signals on Metal1 to Metal5. Their grid has Metal1 rails and
+vertical TopMetal1 straps, which are the partition's supply pins. The banks
+stand upright, so their Metal4 supply pins run east to west, along Metal5, and
+the TopMetal1 straps cross them and reach them by stacked vias. The straps lie
+50 um apart with their offset chosen so that a VDD strap crosses each bank's
+38.8 um of periphery supply pins along its pin edge (272 via stacks a rail and
+a bank). The top routes signals on Metal1 to Metal5, repeats that grid in the
+top region at twice the strap rate, where its upright macros are joined in the
+same way, and adds horizontal TopMetal2 straps over the whole strip, which land
+on the partitions' TopMetal1 pins. Rows, and with them rails and via stacks,
+are kept only where cells may stand, so that the corridor, the channels and
+the gaps' routing strips keep all their tracks for wires.
 
 TopMetal2 lines that run side by side for more than 50 um, one of them wider
 than 5 um, are kept at least 5 um apart (TM2.bR). This sets the pitch of the
@@ -417,9 +491,9 @@ The budgets are derived at the slow corner (1.08 V, 125 C) with the
 7.8125 ns period, 0.25 ns setup uncertainty and 5% derate. A scan flop there
 takes about 0.5 ns from clock to output and 0.4 ns of setup, which leaves
 (7.8125 - 0.25 - 0.9) / 1.05 = 6.3 ns of logic per cycle. The first budgets
-are given in Table 7. Hold is also checked at the fast corner.
+are given in Table 9. Hold is also checked at the fast corner.
 
-Table 7. First timing budgets at the slow corner.
+Table 9. First timing budgets at the slow corner.
 
 ==============  ==================================  =========================
 Path            Derivation                          Budget
@@ -453,20 +527,16 @@ synthesis, and M is then set within its range to come nearest to 24,000
 cells per partition and 30,000 at the top. Note that M below 32 misses the
 4,000 kS/s workload rate.
 
-The outlines of section 8 follow from the planned counts. A partition of
-880 x 1,140 um holds 1.003 mm2, of which the macros take 0.300 mm2. At 63%
-utilization the other 0.703 mm2 holds 0.443 mm2 of cells, 18.5 um2 per cell
-for 24,000 cells. The top region of 1,700 x 1,255 um holds 2.134 mm2, of
-which the macros take 1.201 mm2, and 63% of the other 0.933 mm2 is 0.588 mm2,
-19.6 um2 per cell for 30,000 cells. The port strip, corridor and channels take
-0.61 mm2. The cell area in all is 2.36 mm2, and the 0.24 mm2 left under the
-cap allows about 6% more cell area at 63% utilization.
+The plan's outline followed from the planned counts: a partition of 880 x
+1,140 um and a top region of 1,700 x 1,255 um at 63% utilization, 18.5 um2 and
+19.6 um2 a cell. Section 8 derives the outline from the measured areas
+instead.
 
-The first synthesis (run record R01) gave the figures of Table 8. The
+The first synthesis (run record R01) gave the figures of Table 10. The
 ``lokrum_ssc`` rows count the top logic without the partitions, and the cell
 areas count every flip-flop as the scan flop that replaces it.
 
-Table 8. Sizing after the first synthesis.
+Table 10. Sizing after the first synthesis.
 
 ==============================  ================  ===================
 Quantity                        Plan              Measured (R01)
@@ -489,8 +559,8 @@ are corrected to about 15,000 cells per partition and 54,000 at the top. The
 second RTL pass (commit ebfc67e) left the partition at 15,118 cells and the
 top at 55,805 (14,032 flip-flops, 1.288 mm2 with scan flops), as the FFT's
 added pipeline took what the other units saved. The
-outlines of section 8 are re-derived from these areas by the floorplan
-scripts, which state the derivation.
+outlines of section 8 are derived from these areas, and the floorplan
+scripts repeat the derivation in their settings.
 
 12. RTL freeze
 ==============
