@@ -380,9 +380,12 @@ die height                 1,273.86 um  335 rows in the core
 
 The corridor carries, over P1 and over P2, the configuration, dump-side and
 scan buses of two channels, about 300 nets, which need about 65 um of Metal3
-and Metal5 tracks at the 0.42 um pitch. Over the middle 420 um of each
-partition, next to its pins, the lower 70 um of the corridor holds that
-channel's dump receiver and no other cell. The rest is kept for wires. The
+and Metal5 tracks at the 0.42 um pitch. A lane of two rows along the bottom
+of the corridor holds the buffers of the clock tree and of the repairs, which
+have no other site between the top region and the outer partitions. Above
+the lane, over the middle 420 um of each partition and next to its pins, a
+region up to 70 um above the partitions holds that channel's dump receiver
+and no other cell. The lane lies above the partitions' halo of 7.56 um. The rest of the corridor is kept for wires. The
 width then follows from the room, as given in Table 8.
 
 Table 8. Widths from west to east.
@@ -412,8 +415,8 @@ die width                      5,439.36 um
 
 The core less the partitions, the macros, the blocked parts of the south strip
 and corridor, the plain channels and the routing strips of the macro gaps
-(section 8.3) leaves 2,045,100 um2 of room, which the cells fill to 63.0%. The
-receivers' regions are filled to 41%, and the rest of the room to 63.8%. The
+(section 8.3) leaves 2,062,300 um2 of room, which the cells fill to 62.5%. The
+receivers' regions are filled to 53%, and the rest of the room to 62.5%. The
 die is 5,439.36 x 1,273.86 um, 6.929 mm2 under the 7 mm2 cap, and 4.27 times as
 long as it is tall. The partitions' edges lie on the 0.48 um site grid, so the
 four are placed without mirroring and keep their pins on track. The macros

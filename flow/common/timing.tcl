@@ -19,6 +19,17 @@ set_input_delay 0 -clock clk [get_ports scan_en]
 set_multicycle_path 4 -setup -from [get_ports scan_en]
 set_multicycle_path 3 -hold  -from [get_ports scan_en]
 
+# In shift the test bypass takes each reset past its synchronizer to the
+# flops of its own clock, where sign-off checks its removal as that of an
+# input. The functional constraints leave the hold side of the resets out, so
+# a level that lists its resets here has it timed as in shift.
+if {[info exists shift_reset_ports]} {
+    foreach {port clock} $shift_reset_ports {
+        unset_path_exceptions -hold -from [get_ports $port]
+        set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $port]
+    }
+}
+
 proc report_stage {name} {
     set report $::layout_dir/$name.rpt
     close [open $report w]

@@ -183,12 +183,18 @@ foreach left [lrange $blocks 0 end-1] right [lrange $blocks 1 end] {
 
 # Above the partitions the band is a routing corridor, open for cells only
 # in its lower half over each partition's pins, where the dump receiver
-# takes the partition's outputs. The upper half carries the outer channels'
-# buses past it; with the receivers spread over the whole height, they met
-# there and overflowed. The partitions stand in two pairs, and the corridor
-# over each pair is closed from its outer edge to its inner one but for
-# those openings.
+# takes the partition's outputs, and in a lane of two rows along its bottom.
+# The upper half carries the outer channels' buses past it; with the
+# receivers spread over the whole height, they met there and overflowed.
+# The lane gives the clock tree and the repairs sites along the corridor.
+# Without it the tree's buffers for the receivers and the partitions' clock
+# pins were legalized up to 2.5 mm from their loads. The partitions stand in
+# two pairs, and the corridor over each pair is closed from its outer edge to
+# its inner one but for those openings.
 set band_bottom [expr {$partition_y + $partition_height}]
+# The partitions' halo takes the rows right above them, so the lane starts
+# above it.
+set lane_top    [expr {$band_bottom + [lindex $macro_halo 1] + $lane_height}]
 set opening_begin [expr {([lindex $pin_span 0] + [lindex $pin_span 1] - $receiver_width) / 2.0}]
 set opening_end   [expr {$opening_begin + $receiver_width}]
 set opening_top   [expr {$band_bottom + $receiver_height}]
@@ -199,7 +205,7 @@ foreach {first second} {0 1 2 3} {
     foreach {left right} [list $west [expr {$west + $opening_begin}] \
                                [expr {$west + $opening_end}] [expr {$east + $opening_begin}] \
                                [expr {$east + $opening_end}] [expr {$east + $partition_width}]] {
-        create_blockage -region [list $left $band_bottom $right $opening_top]
+        create_blockage -region [list $left $lane_top $right $opening_top]
     }
 }
 
@@ -291,7 +297,7 @@ foreach line [split [string trim [read $file]] "\n"] {
     $region setRegionType EXCLUSIVE
     set middle [expr {$x + ([lindex $pin_span 0] + [lindex $pin_span 1]) / 2.0}]
     odb::dbBox_create $region [expr {int(($middle - $receiver_width / 2.0) * $units)}] \
-        [expr {int($band_bottom * $units)}] \
+        [expr {int(($band_bottom + [lindex $macro_halo 1] + $lane_height) * $units)}] \
         [expr {int(($middle + $receiver_width / 2.0) * $units)}] \
         [expr {int(($band_bottom + $receiver_height) * $units)}]
     set group [odb::dbGroup_create $region band$channel]

@@ -51,8 +51,8 @@
 #   margin                                      2.40
 #   die width                                5439.36 um
 #
-# The width of the logic between the pairs sets the room: 2,045,100 um2, and
-# 63.0 % utilization. The die is 5439.36 x 1273.86 um, 6,928,983 um2 under
+# The width of the logic between the pairs sets the room: 2,062,300 um2, and
+# 62.5 % utilization. The die is 5439.36 x 1273.86 um, 6,928,983 um2 under
 # the 7 mm2 cap, 4.27 times as long as it is tall.
 set die_width           5439.36
 set die_height          1273.86
@@ -67,8 +67,9 @@ set partition_x         {2.40 711.84 4027.68 4737.12}
 set partition_orient    {R0 R0 R0 R0}
 
 # Each channel's dump receiver is held in a region of the corridor over its
-# partition's pins, 420 um wide and 70 um high, and no other cell goes
-# there. Placed freely, the corridor took the FFT's last stage and the APB
+# partition's pins, 420 um wide, above a lane of two rows that runs along the
+# corridor for the clock tree's and the repairs' buffers, and up to 70 um
+# above the partitions. No other cell goes into the region. Placed freely, the corridor took the FFT's last stage and the APB
 # registers, and the buses of the outer channels then overflowed it. The
 # profile power and mode trackers stay in the centre: each mode tracker hands
 # its eight entries to the report logic in parallel (over 400 nets a
@@ -77,6 +78,7 @@ set partition_orient    {R0 R0 R0 R0}
 set band_units          {g_channel[N].u_receiver}
 set receiver_width      420.0
 set receiver_height     70.0
+set lane_height         7.56
 
 set macro_master        RM_IHPSG13_1P_512x64_c2_bm_bist
 
@@ -156,6 +158,9 @@ set clock_leaf_buffer   sg13g2_buf_4
 set clock_leaf_size     8
 set clock_leaf_span     60
 set hold_margin         0.10
+
+# Resets timed for removal as in shift, each with its clock
+set shift_reset_ports   {rst_n clk presetn pclk}
 
 # ----------------------------------------------------------------------------
 # Global route
