@@ -390,28 +390,28 @@ width then follows from the room, as given in Table 8.
 
 Table 8. Widths from west to east.
 
-=============================  ==========  ===========  =========================
-Region                         Width       West edge    Note
-=============================  ==========  ===========  =========================
-margin                         2.40 um     0
-P0                             699.84 um   2.40 um
-plain channel                  9.60 um     702.24 um    no pin faces it
-P1                             699.84 um   711.84 um
-plain channel                  29.76 um    1,411.68 um  up to the corridor
-macro pair, channel 0          482.68 um   1,441.44 um  100 um gap
-plain channel                  19.20 um    1,924.12 um  backs of two macros
-macro pair, channel 1          482.68 um   1,943.32 um
-logic between the pairs        587.36 um   2,426.00 um  FFT, report, APB
-macro pair, channel 2          482.68 um   3,013.36 um
-plain channel                  19.20 um    3,496.04 um
-macro pair, channel 3          482.68 um   3,515.24 um
-plain channel                  29.76 um    3,997.92 um  up to the corridor
-P2                             699.84 um   4,027.68 um
-plain channel                  9.60 um     4,727.52 um
-P3                             699.84 um   4,737.12 um
-margin                         2.40 um     5,436.96 um
+=============================  ===========  ===========  =========================
+Region                         Width        West edge    Note
+=============================  ===========  ===========  =========================
+margin                         2.40 um      0
+P0                             699.84 um    2.40 um
+plain channel                  9.60 um      702.24 um    no pin faces it
+P1                             699.84 um    711.84 um
+plain channel                  29.76 um     1,411.68 um  up to the corridor
+macro pair, channel 0          482.68 um    1,441.44 um  100 um gap
+plain channel                  19.20 um     1,924.12 um  backs of two macros
+macro pair, channel 1          482.68 um    1,943.32 um
+logic between the pairs        587.36 um    2,426.00 um  FFT, report, APB
+macro pair, channel 2          482.68 um    3,013.36 um
+plain channel                  19.20 um     3,496.04 um
+macro pair, channel 3          482.68 um    3,515.24 um
+plain channel                  29.76 um     3,997.92 um  up to the corridor
+P2                             699.84 um    4,027.68 um
+plain channel                  9.60 um      4,727.52 um
+P3                             699.84 um    4,737.12 um
+margin                         2.40 um      5,436.96 um
 die width                      5,439.36 um
-=============================  ==========  ===========  =========================
+=============================  ===========  ===========  =========================
 
 The core less the partitions, the macros, the blocked parts of the south strip
 and corridor, the plain channels and the routing strips of the macro gaps

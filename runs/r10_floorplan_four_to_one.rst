@@ -36,34 +36,50 @@ Every attempt of Table 1 kept the partition above and 63% utilization.
 Overflow is counted in gcell edges over capacity at the end of the top's
 global route (flow stage 5_route).
 
-Table 1. Attempts at the top, in order.
+.. list-table:: Table 1. Attempts at the top, in order.
+   :header-rows: 1
+   :widths: 5 40 13 42
 
-====  ==============================================  ============  =========================================
-No.   Floorplan                                       Overflow      Cause found in the congestion map
-====  ==============================================  ============  =========================================
-1     macros lying flat in two columns of face-to-     967 edges     the pair gaps open only towards the
-      face pairs, 600 um between them, logic free                    centre, the 30 um channel beside each
-      to fill the band above the partitions                          column, and the FFT's last stage and the
-                                                                     APB registers placed over P2/P3 and P0/P1
-2     receiver, profile power and modes held in       83,586 edges  1,650 nets cross from the bands into the
-      the band above each partition                                  centre: each mode tracker hands its eight
-                                                                     entries to the report logic in parallel
-3     receiver and profile power in the bands         2,170 edges   the profile datapath crowds the bands'
-                                                                     inner ends
-4     logic strips of 130 um beside the columns       2,400 edges   the strips fill with logic and carry the
-                                                                     vertical flow as well
-5     corridor closed to cells but over each          170 edges     the pair gaps' mouths towards the centre
-      partition's pins, all other logic in the centre
-6     as 5, gaps of 90 um                             439 edges     the same mouths and the channel beside P1
-7     macros upright in four pairs whose gaps open    8 edges       in the gaps, at the height of the
-      north, 100 um gaps                                             macros' address pins
-8     as 7, a 30 um strip for wires down each gap,    1 to 12       edges that the incremental reroute after
-      no other cells in the sample openings, the      edges         the repair at global route leaves; the
-      channels beside P1 and P2 up to the corridor,                  first route of the same placement had none
-      receivers in the corridor's lower 70 um, rows
-      cut under hard blockages
-9     as 8, all nets routed again after the repair    0 edges
-====  ==============================================  ============  =========================================
+   * - No.
+     - Floorplan
+     - Overflow
+     - Cause found in the congestion map
+   * - 1
+     - macros lying flat in two columns of face-to-face pairs, 600 um between them, logic free to fill the band above the partitions
+     - 967 edges
+     - the pair gaps open only towards the centre, the 30 um channel beside each column, and the FFT's last stage and the APB registers placed over P2/P3 and P0/P1
+   * - 2
+     - receiver, profile power and modes held in the band above each partition
+     - 83,586 edges
+     - 1,650 nets cross from the bands into the centre: each mode tracker hands its eight entries to the report logic in parallel
+   * - 3
+     - receiver and profile power in the bands
+     - 2,170 edges
+     - the profile datapath crowds the bands' inner ends
+   * - 4
+     - logic strips of 130 um beside the columns
+     - 2,400 edges
+     - the strips fill with logic and carry the vertical flow as well
+   * - 5
+     - corridor closed to cells but over each partition's pins, all other logic in the centre
+     - 170 edges
+     - the pair gaps' mouths towards the centre
+   * - 6
+     - as 5, gaps of 90 um
+     - 439 edges
+     - the same mouths and the channel beside P1
+   * - 7
+     - macros upright in four pairs whose gaps open north, 100 um gaps
+     - 8 edges
+     - in the gaps, at the height of the macros' address pins
+   * - 8
+     - as 7, a 30 um strip for wires down each gap, no other cells in the sample openings, the channels beside P1 and P2 up to the corridor, receivers in the corridor's lower 70 um, rows cut under hard blockages
+     - 1 to 12 edges
+     - edges that the incremental reroute after the repair at global route leaves; the first route of the same placement had none
+   * - 9
+     - as 8, all nets routed again after the repair
+     - 0 edges
+     - none
 
 Attempt 9 is the floorplan of section 8 of the specification. Its die is
 5,439.36 x 1,273.86 um, 4.27 : 1 and 6.929 mm2, at 63.0% (the logic between
