@@ -9,7 +9,7 @@ lokrum_ssc,exceptions,17
 lokrum_ssc,hold_slack_ns,0.085877
 lokrum_ssc,max_delays_ns,43.4375
 lokrum_ssc,period_ns,7.8125
-lokrum_ssc,power_mw,22.089
+lokrum_ssc,power_mw,131.337
 lokrum_ssc,setup_slack_ns,0.004267
 lokrum_ssc,synth_cells,55830
 lokrum_ssc,timed_endpoints,63046
