@@ -84,7 +84,12 @@ foreach inst $macros {
         [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
         lappend faults "off the die"
     }
-    if {[$inst getOrient] ni {R0 R180 MX MY}} {
+    # Turned orientations are legal only where the LEF gives R90 symmetry
+    set legal {R0 R180 MX MY}
+    if {[[$inst getMaster] getSymmetryR90]} {
+        lappend legal R90 R270 MXR90 MYR90
+    }
+    if {[$inst getOrient] ni $legal} {
         lappend faults "orientation [$inst getOrient]"
     }
     if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
