@@ -26,7 +26,7 @@ ITEMS = [
     ("drc",       "detail",    "router DRC markers in N_detail.drc.rpt or in its log"),
     ("antenna",   "route",     "antenna violations of the last routing stage"),
     ("placement", "place",     "unplaced instances, or faults of check_placement"),
-    ("macros",    "floorplan", "macros unplaced, not fixed, off the die, overlapping, rotated or off grid"),
+    ("macros",    "floorplan", "macros unplaced, not fixed, off the die, overlapping, turned against their symmetry or off grid"),
     ("supply",    "place",     "supply pins on no net, or supply shapes apart from the grid"),
     ("unrouted",  "route",     "nets of two or more pins without a global or detailed route"),
 ]
