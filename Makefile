@@ -115,7 +115,7 @@ BENCH_LIST_lokrum_ssc := tb/lokrum_ssc.f
 BENCH_TOP_lokrum_ssc  := lokrum_ssc_tb
 
 $(SIM_DIR)/%.stamp: $(KIT_STAMP) FORCE
-	$(call stamp,--list $(BENCH_LIST_$*) $(wildcard tests/cases/* model/*.py),\
+	$(call stamp,--list $(BENCH_LIST_$*) $(filter-out %/__pycache__,$(wildcard tests/cases/* model/*.py)),\
 	    $(subst $(space),_,$(SIM_VERSION)) top=$(BENCH_TOP_$*) $(SIM_PLUSARGS) seed=$(SIM_SEED))
 
 # ----------------------------------------------------------------------------
