@@ -29,12 +29,15 @@ R09    ssc_chan    sign-off        +0.514    0         +0.046    0          0   
 R09    lokrum_ssc  sign-off        +0.014    0         +0.020    39         0      6.915
 R10    ssc_chan    final layout    +0.537    0         +0.052    0          0      0.770
 R10    lokrum_ssc  final layout    +0.004    0         +0.086    0          0      6.929
+R11    ssc_chan    sign-off        +0.495    0         +0.040    0          0      0.770
+R11    lokrum_ssc  sign-off        +0.004    0         +0.086    0          0      6.929
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
 
 For the top the DRC column gives the router's violations up to R08. The kit's
 DRC deck found no marker in R07 (the layout before the ECO stage) and in R09
 (the final layout of R08). R10 is the floorplan at four to one, with the
-flow's own final timing; its sign-off is R11.
+flow's own final timing; R11 is its whole sign-off, in which the kit's deck
+found no marker at either level.
 
 The top's row in R04 is the global route of commit dc17de2 at 63%
 utilization, before its detailed route; its hold figure comes from clock nets
