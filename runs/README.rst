@@ -31,6 +31,8 @@ R10    ssc_chan    final layout    +0.537    0         +0.052    0          0   
 R10    lokrum_ssc  final layout    +0.004    0         +0.086    0          0      6.929
 R11    ssc_chan    sign-off        +0.495    0         +0.040    0          0      0.770
 R11    lokrum_ssc  sign-off        +0.004    0         +0.086    0          0      6.929
+R12    ssc_chan    sign-off        +0.495    0         +0.040    0          0      0.770
+R12    lokrum_ssc  sign-off        +0.004    0         +0.086    0          0      6.929
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
 
 For the top the DRC column gives the router's violations up to R08. The kit's
