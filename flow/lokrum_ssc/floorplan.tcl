@@ -139,12 +139,6 @@ cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 
 # Keep-outs
 # ----------------------------------------------------------------------------
 
-# Each partition's pin span, in the top's coordinates
-set spans_of_pins {}
-foreach x $partition_x {
-    lappend spans_of_pins [list [expr {$x + [lindex $pin_span 0]}] [expr {$x + [lindex $pin_span 1]}]]
-}
-
 # Under a partition the south strip keeps cells only below its sample pins,
 # for the port buffers. No vertical signal layer crosses a partition, so
 # logic placed elsewhere under it waits on long detours, and any other logic
@@ -283,12 +277,12 @@ source $level_dir/scan.tcl
 # Channel logic
 # ----------------------------------------------------------------------------
 
-# Each channel's receiver, power and modes in the band above its partition.
-# The groups are made after the scan swap, which replaces the flops.
+# Each channel's dump receiver in its region of the corridor (see the
+# keep-outs). The groups are made after the scan swap, which replaces the
+# flops.
 set logic_file $::env(LAYOUT_DIR)/1_floorplan.bands.txt
 exec python3 $level_dir/channel_logic.py --netlist $::env(NETLIST) --top lokrum_ssc \
     --liberty $::env(CELL_LIB) --units {*}$band_units --out $logic_file >@ stdout
-set band_bottom [expr {$partition_y + $partition_height}]
 set file [open $logic_file]
 foreach line [split [string trim [read $file]] "\n"] {
     set channel [lindex $line 0]
@@ -297,9 +291,9 @@ foreach line [split [string trim [read $file]] "\n"] {
     $region setRegionType EXCLUSIVE
     set middle [expr {$x + ([lindex $pin_span 0] + [lindex $pin_span 1]) / 2.0}]
     odb::dbBox_create $region [expr {int(($middle - $receiver_width / 2.0) * $units)}] \
-        [expr {int(($band_bottom + [lindex $macro_halo 1] + $lane_height) * $units)}] \
+        [expr {int($lane_top * $units)}] \
         [expr {int(($middle + $receiver_width / 2.0) * $units)}] \
-        [expr {int(($band_bottom + $receiver_height) * $units)}]
+        [expr {int($opening_top * $units)}]
     set group [odb::dbGroup_create $region band$channel]
     foreach name [lrange $line 2 end] {
         set inst [$block findInst $name]
