@@ -1098,6 +1098,21 @@ module lokrum_ssc_tb;
             fail($sformatf("channel %0d: EVENTS bits 31:24 set", channel));
     endtask
 
+    // Every channel of the mask sends its whole segment, is checked and is
+    // then disabled.
+    task automatic end_segments(logic [3:0] mask, int limit);
+        wait_segments(mask, limit);
+        wait_quiet(100);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            if (mask[channel])
+                finish_segment(channel, newest_seg[channel]);
+
+        change_enable(mask, 4'h0);
+        repeat (50) @(posedge clk);
+        apb_expect(ADDRESS_RUNNING, 32'h0);
+        expect_disabled(1, "after disable");
+    endtask
+
     task automatic expect_drops(int expected);
         apb_expect(ADDRESS_DROPS, 32'(expected & 16'hFFFF));
     endtask
@@ -1445,15 +1460,7 @@ module lokrum_ssc_tb;
 
             // restart the stream in case a sample went in before the reset
             start_segments(4'hF, 0, SWITCH_NOW);
-            wait_segments(4'hF, 20000);
-            wait_quiet(100);
-            for (int channel = 0; channel < CHANNELS; channel++)
-                finish_segment(channel, 0);
-
-            change_enable(4'hF, 4'h0);
-            repeat (50) @(posedge clk);
-            apb_expect(ADDRESS_RUNNING, 32'h0);
-            expect_disabled(1, "after disable");
+            end_segments(4'hF, 20000);
         end
     endtask
 
@@ -1518,13 +1525,7 @@ module lokrum_ssc_tb;
             configure(channel, 0);
         start_segments(4'hF, 0, SWITCH_NOW);
         change_enable(4'h0, 4'hF);
-        wait_segments(4'hF, 20000);
-        wait_quiet(100);
-        for (int channel = 0; channel < CHANNELS; channel++)
-            finish_segment(channel, 0);
-        change_enable(4'hF, 4'h0);
-        repeat (50) @(posedge clk);
-        apb_expect(ADDRESS_RUNNING, 32'h0);
+        end_segments(4'hF, 20000);
     endtask
 
     // APB reset in each clk cycle from the setup phase of the ENABLE write
