@@ -1505,6 +1505,15 @@ module lokrum_ssc_tb;
             finish_segment(channel, newest_seg[channel]);
         apb_expect(ADDRESS_RUNNING, 32'hF);
         expect_drops(0);
+
+        // Every channel captures again once its maps have left. Channels 1
+        // and 3 are enabled here for the first time after a map.
+        change_enable(4'hF, 4'h0);
+        repeat (50) @(posedge clk);
+        apb_expect(ADDRESS_RUNNING, 32'h0);
+        change_enable(4'h0, 4'hF);
+        repeat (50) @(posedge clk);
+        apb_expect(ADDRESS_RUNNING, 32'hF);
     endtask
 
     // Register values after an APB reset, apart from ENABLE
