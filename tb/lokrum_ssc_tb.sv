@@ -13,7 +13,7 @@ module lokrum_ssc_tb;
     localparam int CHANNELS      = 4;
     localparam int SOURCES       = 3;
     localparam int CASE_WORDS    = 1 << 17;
-    localparam int MAX_SEGMENTS  = 4;
+    localparam int MAX_SEGMENTS  = 8;
     localparam int MAX_REPORTS   = 4096;
     localparam int MAX_CHIPS     = 4096;
     localparam int MAX_TIMELINE  = 1024;
@@ -1686,21 +1686,379 @@ module lokrum_ssc_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Each reset alone from a random state
+    // ------------------------------------------------------------------------
+
+    // Two xorshift streams seeded from the run name, one for the sequence
+    // and one for the APB reader, so that the sequence does not depend on
+    // how a simulator orders the two processes.
+    logic [31:0] random_state [2];
+
+    function automatic int random_below(int stream, int limit);
+        logic [31:0] value;
+        value = random_state[stream];
+        value ^= value << 13;
+        value ^= value >> 17;
+        value ^= value << 5;
+        random_state[stream] = value;
+        return int'(value % 32'(limit));
+    endfunction
+
+    function automatic int random_between(int stream, int low, int high);
+        return low + random_below(stream, high - low + 1);
+    endfunction
+
+    function automatic int random_channel(logic [3:0] mask);
+        int channel;
+        do channel = random_below(0, CHANNELS);
+        while (!mask[channel]);
+        return channel;
+    endfunction
+
+    // random reads of every register while the traffic runs
+    bit random_reader_stop = 1'b0;
+    int random_reads = 0;
+    int apb_resets = 0;
+
+    task automatic read_random_loop();
+        logic [31:0] data;
+        logic [11:0] address;
+        bit          error;
+        int          channel;
+        while (!random_reader_stop) begin
+            case (random_below(1, 6))
+                0:       address = ADDRESS_ID;
+                1:       address = ADDRESS_ENABLE;
+                2:       address = ADDRESS_RUNNING;
+                3:       address = ADDRESS_DROPS;
+                default: begin
+                    channel = random_below(1, CHANNELS);
+                    address = channel_address(channel, 4 * random_below(1, 7));
+                end
+            endcase
+            apb_transfer(1'b0, address, 32'h0, data, error);
+            random_reads++;
+            if (error)
+                fail($sformatf("APB read of %03h ended with pslverr", address));
+            if (address == ADDRESS_ID && data !== ID_VALUE)
+                fail($sformatf("APB read of ID: %08h", data));
+            repeat (random_below(1, 4)) @(posedge pclk);
+        end
+    endtask
+
+    // Drops while the result stream is held low. The strict checks return
+    // once every channel has sent two more profiles and the mode report of
+    // its latest profile, which moves each list past the reports dropped
+    // whole, and no report is open.
+    task automatic random_burst(logic [3:0] mask);
+        int  mark [CHANNELS];
+        int  start;
+        int  channel;
+        bit  settled;
+
+        // Arguments are drawn one at a time, since simulators evaluate
+        // them in different orders.
+        channel = random_channel(mask);
+        wait_profile(channel, random_between(0, 1, 3));
+        drops_allowed = 1'b1;
+        ready_low = 1'b1;
+        repeat (random_between(0, 600, 1500)) @(posedge clk);
+        ready_low = 1'b0;
+
+        for (int other = 0; other < CHANNELS; other++)
+            mark[other] = profile_latest[other];
+        start = cycle;
+        do begin
+            @(negedge clk);
+            settled = 1'b1;
+            for (channel = 0; channel < CHANNELS; channel++)
+                if (mask[channel] && (profile_latest[channel] < mark[channel] + 2
+                                      || list_pointer[channel][2] <= profile_latest[channel]
+                                      || report_open[channel][0] || report_open[channel][1]
+                                      || report_open[channel][2]))
+                    settled = 1'b0;
+        end while (!settled && cycle - start < 8000);
+        if (!settled)
+            fail("the result stream did not settle after the back-pressure burst");
+        drops_allowed = 1'b0;
+    endtask
+
+    // The reset falls early (captures and opening blocks), after a random
+    // profile, while maps leave, or while the last dumps drain. Each run
+    // deals the four phases to its episodes in a random order.
+    task automatic random_trigger(logic [3:0] mask, int choice, output string phase);
+        int maps_before;
+        int channel;
+        maps_before = map_beats_seen;
+        case (choice)
+            0: begin
+                phase = "early";
+                repeat (random_between(0, 0, 2000)) @(posedge clk);
+            end
+            1: begin
+                phase = "after a profile";
+                random_burst(mask);
+                channel = random_channel(mask);
+                wait_profile(channel, random_between(0, 6, 28));
+                repeat (random_below(0, 400)) @(posedge clk);
+            end
+            2: begin
+                phase = "during a map";
+                random_burst(mask);
+                while (map_beats_seen == maps_before)
+                    @(negedge clk);
+                repeat (random_below(0, 1200)) @(posedge clk);
+            end
+            default: begin
+                phase = "while dumps drain";
+                random_burst(mask);
+                while (!sources_done(mask))
+                    @(negedge clk);
+                repeat (random_below(0, 1500)) @(posedge clk);
+            end
+        endcase
+    endtask
+
+    function automatic bit sources_done(logic [3:0] mask);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            if (mask[channel] && !source_done[channel])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic int saturated(int count);
+        return count > 255 ? 255 : count;
+    endfunction
+
+    // Core reset alone. The registers keep the configuration, so the
+    // recovery segment, offered through the reset and in the first cycle
+    // after it, runs with the same one.
+    task automatic random_core_reset(logic [3:0] mask, int recovery, logic [31:0] drops_before);
+        logic [31:0] data;
+
+        @(posedge clk);
+        #(period_ns * real'(random_between(0, 2, 8)) / 10.0);
+        rst_n = 1'b0;
+        core_reset_time = $realtime;
+        note($sformatf("core reset, channels %b enabled, DROPS %0d", mask, drops_before));
+        fork
+            begin
+                #(period_ns * 2.0);
+                rst_n = 1'b1;
+            end
+            start_sources(mask, recovery, 1'b1);
+        join
+        random_reader_stop = 1'b1;
+        expect_segments(mask, recovery, SWITCH_NOW, 1'b1);
+        repeat (8) @(posedge clk);
+        expect_ready(mask, 8);
+
+        // counts cleared, read before the first dump of the recovery
+        #(COUNT_LAG_NS);
+        apb_expect(ADDRESS_DROPS, 32'h0);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            apb_expect(channel_address(channel, OFFSET_DUMPS), 32'h0);
+            apb_read(channel_address(channel, OFFSET_EVENTS), data);
+            if (!mask[channel] && data !== 32'h0)
+                fail($sformatf("EVENTS of disabled channel %0d read %08h after the core reset",
+                               channel, data));
+            if (mask[channel] && (data[31:8] !== 24'h0 || int'(data[7:0]) > saturated(refused[channel])))
+                fail($sformatf("EVENTS of channel %0d read %08h after the core reset, %0d refused",
+                               channel, data, refused[channel]));
+        end
+
+        // registers kept
+        apb_expect(ADDRESS_ENABLE, 32'(mask));
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (mask[channel])
+                expect_configuration(channel, recovery);
+            else if (ready_rise[channel] >= 0)
+                fail($sformatf("smp%0d_ready rose after the core reset, channel disabled", channel));
+        end
+
+        end_segments(mask, 40000);
+    endtask
+
+    // APB reset alone. The channels are disabled, the core finishes what
+    // it holds and keeps its counts, and the registers return to their
+    // reset values. A transfer held through the reset, or else a write
+    // started at the release, is the access in the first cycle after it.
+    task automatic random_apb_reset(logic [3:0] mask, int traffic, int recovery,
+                                    logic [31:0] drops_before);
+        int          refused_fall [CHANNELS];
+        int          refused_stop [CHANNELS];
+        int          dumps_sent;
+        bit          held;
+        logic [3:0]  next_mask;
+        logic [31:0] data;
+
+        // every second reset meets an idle bus
+        apb_resets++;
+        if (apb_resets % 2 == 0) begin
+            random_reader_stop = 1'b1;
+            while (apb_serving != apb_ticket)
+                @(posedge pclk);
+        end
+
+        @(posedge pclk);
+        #(real'(random_between(0, 2, 17)) + 0.5);
+        presetn = 1'b0;
+        enable_mask = '0;
+        for (int channel = 0; channel < CHANNELS; channel++)
+            refused_fall[channel] = refused[channel];
+        note($sformatf("APB reset, channels %b enabled, DROPS %0d", mask, drops_before));
+        fork
+            begin
+                #40.0;
+                presetn = 1'b1;
+                random_reader_stop = 1'b1;
+                held = apb_serving != apb_ticket;
+                if (!held)
+                    apb_write(channel_address(0, OFFSET_TAPS), seg_word(0, recovery, 0), 1'b0, 1'b1);
+                note(held ? "read held through the APB reset" : "write at the APB reset release");
+            end
+            begin
+                repeat (4) @(posedge clk);
+                expect_disabled(100, "after the APB reset");
+            end
+        join
+        stop_sources(mask);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            refused_stop[channel] = refused[channel];
+        wait_quiet(3000);
+
+        // reports under way ended whole, counts kept
+        apb_expect(ADDRESS_RUNNING, 32'h0);
+        apb_expect(ADDRESS_DROPS, drops_before);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (!mask[channel])
+                continue;
+            dumps_sent = profile_latest[channel] + 1;
+            if (list_seg[channel][0] != traffic || list_seg[channel][2] != traffic
+                || list_pointer[channel][0] != dumps_sent || list_pointer[channel][2] != dumps_sent)
+                fail($sformatf("channel %0d: %0d profiles and %0d mode reports after the APB reset, %0d dumps",
+                               channel, list_pointer[channel][0], list_pointer[channel][2], dumps_sent));
+            if (list_pointer[channel][1] != (dumps_sent == 32 ? 1 : 0))
+                fail($sformatf("channel %0d: %0d maps after %0d dumps", channel,
+                               list_pointer[channel][1], dumps_sent));
+            apb_expect(channel_address(channel, OFFSET_DUMPS), 32'(dumps_sent));
+            apb_read(channel_address(channel, OFFSET_EVENTS), data);
+            if (int'(data[7:0]) < saturated(refused_fall[channel])
+                || int'(data[7:0]) > saturated(refused_stop[channel]))
+                fail($sformatf("EVENTS of channel %0d: %0d refused, counted %0d to %0d", channel,
+                               data[7:0], refused_fall[channel], refused_stop[channel]));
+            if (int'(data[15:8]) > seg_word(channel, traffic, FIELD_IGNORED) || data[31:16] !== 16'h0)
+                fail($sformatf("EVENTS of channel %0d read %08h after the APB reset", channel, data));
+        end
+        expect_segments(mask, recovery, CLOSE_ENDED);
+
+        // registers at reset values
+        apb_expect(ADDRESS_ID, ID_VALUE);
+        apb_expect(ADDRESS_ENABLE, 32'h0);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            apb_expect(channel_address(channel, OFFSET_TAPS),
+                       (channel == 0 && !held) ? seg_word(0, recovery, 0) : 32'd1024);
+            apb_expect(channel_address(channel, OFFSET_PERIODS), 32'd1);
+            apb_expect(channel_address(channel, OFFSET_CODE), 32'h7001003);
+            apb_expect(channel_address(channel, OFFSET_SCALE), 32'h0);
+            apb_expect(channel_address(channel, OFFSET_THRESHOLD), 32'h0);
+        end
+
+        // recovery on a new set of channels
+        next_mask = 4'(random_between(0, 1, 15));
+        for (int channel = 0; channel < CHANNELS; channel++)
+            if (next_mask[channel])
+                configure(channel, recovery);
+        start_segments(next_mask, recovery, SWITCH_NOW);
+        change_enable(4'h0, next_mask);
+        end_segments(next_mask, 40000);
+    endtask
+
+    // Episode e runs segment 2e as traffic on a random set of channels and
+    // segment 2e+1 after the reset. The case gives the kind of reset: the
+    // recovery of a core reset has the traffic's configuration.
+    task automatic run_reset_alone();
+        int          seed;
+        int          traffic;
+        int          recovery;
+        bit          core_kind;
+        logic [3:0]  mask;
+        logic [31:0] drops_before;
+        string       phase;
+        string       kind;
+        int          phases [4];
+        int          other;
+
+        if ($sscanf(test_name, "reset_alone_seed%d", seed) != 1)
+            fail({"no seed in the run name ", test_name});
+        random_state[0] = (32'(seed) * 32'h9E3779B9) | 32'h1;
+        random_state[1] = (32'(seed) * 32'h85EBCA6B) ^ 32'h6A09E667;
+        for (int choice = 0; choice < 4; choice++)
+            phases[choice] = choice;
+        for (int choice = 3; choice > 0; choice--) begin
+            other = random_below(0, choice + 1);
+            {phases[choice], phases[other]} = {phases[other], phases[choice]};
+        end
+
+        for (int episode = 0; episode < segment_count[0] / 2; episode++) begin
+            traffic = 2 * episode;
+            recovery = traffic + 1;
+            core_kind = 1'b1;
+            for (int channel = 0; channel < CHANNELS; channel++)
+                for (int field = 0; field < 5; field++)
+                    if (seg_word(channel, traffic, field) != seg_word(channel, recovery, field))
+                        core_kind = 1'b0;
+
+            mask = 4'(random_between(0, 1, 15));
+            for (int channel = 0; channel < CHANNELS; channel++)
+                if (mask[channel])
+                    configure(channel, traffic);
+            start_segments(mask, traffic, SWITCH_NOW);
+            change_enable(4'h0, mask);
+
+            random_reader_stop = 1'b0;
+            fork
+                read_random_loop();
+                begin
+                    random_trigger(mask, phases[episode % 4], phase);
+                    apb_read(ADDRESS_DROPS, drops_before);
+                    if (core_kind)
+                        kind = "core";
+                    else
+                        kind = "APB";
+                    note($sformatf("seed %0d, episode %0d: %s reset %s", seed, episode, kind, phase));
+                    if (core_kind)
+                        random_core_reset(mask, recovery, drops_before);
+                    else
+                        random_apb_reset(mask, traffic, recovery, drops_before);
+                end
+            join
+        end
+        if (random_reads < 100)
+            fail($sformatf("only %0d random APB reads", random_reads));
+        note($sformatf("%0d random APB reads", random_reads));
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
     int max_cycles = 0;
     bit watchdog = 1'b0;
+    bit reset_alone;
 
     initial begin
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         load_case();
 
+        // runs named reset_alone_seedN
+        reset_alone = test_name.len() > 16 && test_name.substr(0, 15) == "reset_alone_seed";
+
         case (test_name)
             "workload":     max_cycles = 400000;
             "backpressure": max_cycles = 150000;
-            default:        max_cycles = 120000;
+            default:        max_cycles = reset_alone ? 250000 : 120000;
         endcase
 
         // Power-up reset in two pulses. The first falls before the first clock
@@ -1745,7 +2103,9 @@ module lokrum_ssc_tb;
 
         if (case_ok) begin
             apb_expect(ADDRESS_ID, ID_VALUE);
-            case (test_name)
+            if (reset_alone)
+                run_reset_alone();
+            else case (test_name)
                 "workload":      run_workload();
                 "backpressure":  run_backpressure();
                 "apb":           run_apb();

@@ -5,6 +5,7 @@
 
 import argparse
 import math
+import random
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -513,6 +514,54 @@ def reenable():
     return case
 
 
+# Maximal degree-7 codes, so that a frame of 32 periods stays short
+RANDOM_POLYS = (0x003, 0x009, 0x011, 0x01D, 0x027)
+
+
+def random_config(rng):
+    return tm.ChannelConfig(taps=rng.randint(64, 80), periods=1, degree=7,
+                            poly=rng.choice(RANDOM_POLYS), seed=rng.randint(1, 127),
+                            dshift=rng.randint(2, 4), pshift=rng.randint(9, 11),
+                            fshift=rng.randint(9, 11), threshold=rng.randint(150, 400))
+
+
+def random_paths(rng, taps):
+    return [(rng.randrange(taps), rng.randint(150, 550), rng.randrange(32), rng.random())
+            for _ in range(3)]
+
+
+def reset_alone(seed, episodes=4):
+    """Random traffic, each reset alone in mid-traffic, then a recovery.
+
+    Episode e uses segment 2e for traffic, a whole frame of 32 dumps, and
+    segment 2e+1 after the reset. A core reset keeps the registers, so its
+    recovery segment repeats the traffic configuration. An APB reset clears
+    them, so its recovery segment has a new code, which the bench reads as
+    the kind of the episode.
+    """
+    rng = random.Random(seed)
+    case = Case(f"reset_alone_seed{seed}")
+    kinds = ["core", "apb"] * (episodes // 2)
+    rng.shuffle(kinds)
+    for kind in kinds:
+        for channel in range(tm.CHANNELS):
+            config = random_config(rng)
+            periods = stream(config, 32, random_paths(rng, config.taps),
+                             double_every=rng.choice((0, 3, 4)))
+            case.add(channel, Segment(config, periods, gap=rng.choice((0, 1))))
+
+            if kind == "apb":
+                after = random_config(rng)
+                while after.seed == config.seed:
+                    after.seed = rng.randint(1, 127)
+            else:
+                after = config
+            periods = stream(after, rng.randint(2, 4), random_paths(rng, after.taps),
+                             double_every=rng.choice((0, 2)))
+            case.add(channel, Segment(after, periods, gap=rng.choice((0, 1))))
+    return case
+
+
 RUNS = {
     "workload": workload,
     "backpressure": backpressure,
@@ -522,6 +571,8 @@ RUNS = {
     "both_resets": lambda: reset_pair("both_resets", [3, 3, 3, 1]),
     "enable_sweep": enable_sweep,
     "reenable": reenable,
+    "reset_alone_seed5": lambda: reset_alone(5),
+    "reset_alone_seed23": lambda: reset_alone(23),
 }
 
 
