@@ -246,7 +246,8 @@ class PartitionAgreementTest(unittest.TestCase):
     def test_dump_words(self):
         sys.path.insert(0, str(ROOT / "tests" / "cases"))
         import gen_top
-        for name in ("backpressure", "core_reset", "apb_reset", "reenable", "enable_sweep"):
+        for name in ("backpressure", "core_reset", "apb_reset", "reenable", "enable_sweep",
+                     "reset_alone_seed5", "reset_alone_seed23"):
             case = gen_top.RUNS[name]()
             for channel, segments in enumerate(case.segments):
                 for segment in segments:
