@@ -72,20 +72,32 @@ set scan_strip          20.0
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Turned upright, the banks' Metal4 supply pins run east to west, along the
-# Metal5 direction, so the TopMetal1 straps cross them and reach them by
-# stacked vias. The VDD straps then lie 50 um apart, so the offset puts one
-# over each bank's periphery supply, the 38.8 um of VDD pins along its pin
-# edge (x = 154.9 to 193.7 um in the west bank, 506.1 to 544.9 um in the
-# east one). The straps stay narrow, since each via stack down to Metal1
-# closes tracks on every layer beneath.
+# TopMetal1 straps are the partition's supply pins and reach the rails by
+# stacked vias. They stay narrow, since each via stack down to Metal1 closes
+# tracks on every layer beneath.
 set rail_width          0.44
 set strap_layer         TopMetal1
 set strap_width         2.40
 set strap_spacing       22.60
 set strap_pitch         50.00
 set strap_offset        10.00
+
+# Metal5 straps join the TopMetal1 straps into a mesh over the logic. A pair
+# repeats every 14 rows, so that the VSS strap lies centred on a VSS rail and
+# the VDD strap seven rows above on a VDD rail, and no TopMetal1 via stack
+# down to a rail passes through a strap of the other net. Offsets are to the
+# strap's centre.
+set mesh_layer          Metal5
+set mesh_width          1.80
+set mesh_pitch          52.92
+set mesh_offset         7.56
+
+# Turned upright, the banks' Metal4 supply pins run east to west, so Metal5
+# straps lie on every second pair of them, as wide as the pins, and join them
+# by vias along the whole overlap. The runs are read from the bank's own pins.
 set bank_pin_layer      Metal4
+set bank_pin_distance   5.62
+set bank_strap_pitch    22.48
 
 # ----------------------------------------------------------------------------
 # Placement
