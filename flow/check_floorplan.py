@@ -7,10 +7,10 @@
                              --lef LEF... [--pending FILE] [--fault NAME... --work DIR]
 
 Checks keep-outs, pin sides, macro orientation, scan chains, routing layers,
-the die's aspect and the plain channels of a placed or final DEF against the
-level's layout settings, and the utilization of the DEF that placement
-starts from, and exits 1 on any failure that the pending list does not
-hold. With --fault a DEF is spoiled in each named way and written to DIR, and
+the die's aspect, the plain channels and the grid's strap layers of a placed
+or final DEF against the level's layout settings, and the utilization of the
+DEF that placement starts from, and exits 1 on any failure that the pending
+list does not hold. With --fault a DEF is spoiled in each named way and written to DIR, and
 the run exits 0 only if the rule of every fault passes on the clean DEF and
 fails on the spoiled one.
 
@@ -37,12 +37,16 @@ from pending import Pending  # noqa: E402
 # Each fault, and the rule that must fail on it
 FAULTS = {"orientation": "orientation", "pin-side": "pin sides", "keep-out": "keep-outs",
           "chain": "scan chains", "layer": "layers", "utilization": "utilization",
-          "aspect": "aspect", "channel": "channels"}
+          "aspect": "aspect", "channel": "channels", "grid": "grid layers"}
 TOP_RULES = ("aspect", "channels")
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
               "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
 PHYSICAL = ("sg13g2_fill", "sg13g2_decap")
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+SUPPLIES = ("VDD", "VSS")
+# Straps that each level's grid must have, for both supplies
+GRID_LAYERS = {"ssc_chan": ("Metal5", "TopMetal1"),
+               "lokrum_ssc": ("Metal5", "TopMetal1", "TopMetal2")}
 EDGE_TOLERANCE = 2.0
 
 
@@ -201,6 +205,22 @@ class Layout:
                 self.pins[match.group(1)] = (layer.group(1) if layer else None,
                                              int(place.group(2)) / self.units,
                                              int(place.group(3)) / self.units)
+
+        # supply net: [(layer, x0, y0, x1, y1)] of its straps, centre lines
+        self.straps = {}
+        for statement in parts.get("SPECIALNETS", []):
+            match = re.match(r"- (\S+)", statement)
+            if not match:
+                continue
+            straps = self.straps.setdefault(match.group(1), [])
+            pattern = (r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE STRIPE "
+                       r"\( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
+            for layer, width, x0, y0, x1, y1 in re.findall(pattern, statement):
+                if int(width) == 0:
+                    continue
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                straps.append((layer,) + tuple(int(n) / self.units for n in (x0, y0, x1, y1)))
 
         # net: ([(component, pin)], [port], [routed layer])
         self.nets = {}
@@ -557,6 +577,30 @@ def check_layers(report, settings, layout):
                  f"signal layers {settings['signal_layers']}" + (f", above {top}: {sorted(set(high))}" if high else ""))
 
 
+def check_grid(report, level, settings, layout, sizes, macros):
+    """Straps of both supplies on each of the level's grid layers, and Metal5
+    straps of both over every SRAM macro."""
+    missing = []
+    for net in SUPPLIES:
+        layers = {strap[0] for strap in layout.straps.get(net, [])}
+        missing += [f"{net} {layer}" for layer in GRID_LAYERS[level] if layer not in layers]
+    bare = []
+    for name, (master, location) in macros.items():
+        if master != settings["macro_master"]:
+            continue
+        x0, y0, x1, y1 = block_boxes({name: (master, location)}, sizes)[name]
+        for net in SUPPLIES:
+            over = [strap for strap in layout.straps.get(net, []) if strap[0] == "Metal5"
+                    and min(strap[1], strap[3]) < x1 and max(strap[1], strap[3]) > x0
+                    and y0 < strap[2] < y1]
+            if not over:
+                bare.append(f"{name} {net}")
+    report.check(not missing and not bare, "grid layers",
+                 f"straps on {', '.join(GRID_LAYERS[level])} for {' and '.join(SUPPLIES)}"
+                 + (f", missing: {', '.join(missing)}" if missing else "")
+                 + (f", SRAM macros without Metal5 straps: {', '.join(bare)}" if bare else ""))
+
+
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
@@ -576,7 +620,8 @@ def spoil(text, fault, layout, settings, sizes):
         macro, (master, location) = next((n, v) for n, v in layout.components.items() if v[0].startswith("RM_"))
         cell = next(n for n, (m, l) in layout.components.items() if m.startswith("sg13g2_") and l)
         x, y = int((location[0] + 10) * layout.units), int((location[1] + 10) * layout.units)
-        return re.sub(rf"(- {re.escape(cell)} \S+ \+ \S+ \( )-?\d+ -?\d+", rf"\g<1>{x} {y}", text, count=1)
+        return re.sub(rf"(- {re.escape(cell)} \S+ (?:\+ SOURCE \S+ )?\+ \S+ \( )-?\d+ -?\d+", rf"\g<1>{x} {y}",
+                      text, count=1)
     if fault == "chain":
         return re.sub(r" \( (\S+) SCD \)", "", text, count=1)
     if fault == "layer":
@@ -615,6 +660,11 @@ def spoil(text, fault, layout, settings, sizes):
                         lines[index] = re.sub(r"\( -?\d+ -?\d+ \)", corner, line, count=1)
                 return "\n".join(lines)
         return text
+    if fault == "grid":
+        # The level's Metal5 straps drawn on Metal4 instead
+        head, tail = text.split("SPECIALNETS", 1)
+        return head + "SPECIALNETS" + re.sub(r"(ROUTED|NEW) Metal5 (\d+) \+ SHAPE STRIPE",
+                                             r"\1 Metal4 \2 + SHAPE STRIPE", tail)
     raise ValueError(fault)
 
 
@@ -634,6 +684,7 @@ def run(level, text, start_text, settings, sizes, pending=None):
     check_layers(report, settings, layout)
     check_aspect(report, level, settings, layout)
     check_channels(report, level, settings, layout, sizes, macros)
+    check_grid(report, level, settings, layout, sizes, macros)
     report.close()
     return report
 

@@ -205,7 +205,7 @@ $(LAYOUT_ROOT)/%.png: $$(wildcard $$(dir $$@)[0-9]_$$(notdir $$*).def) flow/pict
 
 # Utilization is judged on the DEF that placement starts from, the rest on
 # the placed one. The aspect and the plain channels are judged at the top.
-FLOORPLAN_FAULTS            := orientation pin-side keep-out chain layer utilization
+FLOORPLAN_FAULTS            := orientation pin-side keep-out chain layer utilization grid
 FLOORPLAN_FAULTS_lokrum_ssc := aspect channel
 CHECK_LEFS                   = $(CELL_LEF) $(SRAM_LEF) $(ssc_chan_VIEWS)/ssc_chan.lef
 
