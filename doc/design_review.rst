@@ -143,27 +143,27 @@ The results are those of the last run of every listed run in the simulator
      - Result
    * - alone, in mid-traffic
      - ``rst_n``
-     - ``lokrum_ssc`` test=core_reset (four channels streaming, drop counts non-zero, reads of the counts throughout); ``ssc_chan`` test=resets (between dumps, during a dump, while a dump drains)
+     - ``lokrum_ssc`` test=core_reset (four channels streaming, drop counts non-zero, reads of the counts throughout) and the random runs below; ``ssc_chan`` test=resets (between dumps, during a dump, while a dump drains)
      - pass
    * - alone, in mid-traffic
      - ``presetn``
-     - ``lokrum_ssc`` test=apb_reset (four channels streaming, every channel disabled within four ``clk`` cycles, registers at reset values)
+     - ``lokrum_ssc`` test=apb_reset (four channels streaming, every channel disabled within four ``clk`` cycles, registers at reset values) and the random runs below
      - pass
    * - access in the first cycle after
      - ``rst_n``
-     - ``ssc_chan`` test=resets (capture at edge 0 and a sample accepted at edge 1, the first at which ``smp_ready`` is high); ``lokrum_ssc`` test=core_reset (samples offered through the reset and in the first cycle after it, ``smp_ready`` low at the first two edges, capture by edge 7)
+     - ``ssc_chan`` test=resets (capture at edge 0 and a sample accepted at edge 1, the first at which ``smp_ready`` is high); ``lokrum_ssc`` test=core_reset and the random runs below (samples offered through the reset and in the first cycle after it, ``smp_ready`` low at the first two edges, capture by edge 7)
      - pass
    * - access in the first cycle after
      - ``presetn``
-     - ``lokrum_ssc`` test=apb_reset and test=both_resets (a write started in the first ``pclk`` cycle after the release, carried out and read back)
+     - ``lokrum_ssc`` test=apb_reset and test=both_resets (a write started in the first ``pclk`` cycle after the release, carried out and read back); the random runs below (that write, or a read held through the reset and carried out after it)
      - pass
    * - minimum length, alone
      - ``rst_n``
-     - ``lokrum_ssc`` test=core_reset and test=enable_sweep (two ``clk`` cycles); ``ssc_chan`` test=resets and test=xstart (two cycles)
+     - ``lokrum_ssc`` test=core_reset, test=enable_sweep and the random runs below (two ``clk`` cycles); ``ssc_chan`` test=resets and test=xstart (two cycles)
      - pass
    * - minimum length, alone
      - ``presetn``
-     - ``lokrum_ssc`` test=apb_reset and test=presetn_sweep (40 ns, two ``pclk`` cycles)
+     - ``lokrum_ssc`` test=apb_reset, test=presetn_sweep and the random runs below (40 ns, two ``pclk`` cycles)
      - pass
    * - minimum length, together
      - both
@@ -171,12 +171,12 @@ The results are those of the last run of every listed run in the simulator
      - pass
    * - from a random start state
      - ``rst_n``
-     - ``ssc_chan`` test=random (resets of two to five cycles at random points of random traffic) and test=xstart (reset from power-up). At the top only the power-up reset of every run, with both resets together
-     - pass; not covered at the top for ``rst_n`` alone
+     - ``lokrum_ssc`` test=reset_alone_seed5 and test=reset_alone_seed23, two core resets in each (random traffic on a random set of channels with random configurations, reset of two ``clk`` cycles early, after a random profile, during a map or while the last dumps drain; every count 0 afterwards, ENABLE and the configuration kept, capture by edge 7, the next segment offered from the first cycle after the reset and received whole); ``ssc_chan`` test=random (resets of two to five cycles at random points of random traffic) and test=xstart (reset from power-up)
+     - pass
    * - from a random start state
      - ``presetn``
-     - the power-up reset of every ``lokrum_ssc`` run, together with ``rst_n``
-     - not covered for ``presetn`` alone
+     - ``lokrum_ssc`` test=reset_alone_seed5 and test=reset_alone_seed23, two APB resets in each (the same traffic and phases, reset of two ``pclk`` cycles; every channel disabled within four ``clk`` cycles, reports under way ended whole, DUMPS, EVENTS and DROPS kept, registers at reset values, a read held through the reset or a write started at its release carried out, then a segment on a new set of channels received whole)
+     - pass
    * - in each cycle of the ENABLE crossing
      - ``rst_n``
      - ``lokrum_ssc`` test=enable_sweep (offsets 0 to 13 ``clk`` cycles from the setup phase of the ENABLE write, a whole segment checked after each)
@@ -211,6 +211,20 @@ fault, in a copy of the RTL outside the repository: test=presetn_sweep on a
 register file that takes no setup phase from a transfer held through the
 reset, and test=count_sweep on a refused count that the APB reset also
 clears.
+
+The runs test=reset_alone_seed5 and test=reset_alone_seed23 take their seed
+from the run name. The case generator draws the configurations and the
+traffic from it, and the bench draws the channels, the phase and the cycle
+of each reset. Each run holds four resets, two of each kind, and meets each
+phase once. Random APB reads run throughout, and a back-pressure burst
+before the reset leaves the drop count non-zero. Both runs were seen to fail
+on four planted faults in a copy of the RTL: a dump count that the APB
+reset also clears, a drop count cleared by the APB reset instead of the core
+reset, ENABLE cleared by the core reset, and a result stream reset by the
+APB reset. A release of ``apb_pready`` one ``pclk`` cycle early, together
+with the APB logic, was not caught, since the bench checks ``apb_pready``
+only while ``presetn`` is low and from the fourth ``pclk`` edge after it
+rises.
 
 4. Review of the floorplan redesign
 ===================================
