@@ -212,20 +212,45 @@ all: kit synth sim equiv check-withdrawn early $(LAYOUT_GOALS)
 
 # Hand-off views of both levels under build/handoff/LEVEL
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff handoff-chan handoff-top
+.PHONY: handoff handoff-chan handoff-top handoff-sdc
 handoff: handoff-chan handoff-top
 
-handoff-chan: ssc_chan-views
+handoff-chan: ssc_chan-views $(HANDOFF)/ssc_chan/ssc_chan_func.sdc $(HANDOFF)/ssc_chan/ssc_chan_shift.sdc
 	@mkdir -p $(HANDOFF)/ssc_chan
 	cp $(BUILD)/ssc_chan/views/ssc_chan.gds $(BUILD)/ssc_chan/views/ssc_chan.lef $(BUILD)/ssc_chan/views/ssc_chan.v \
-	   $(BUILD)/ssc_chan/views/ssc_chan_*.lib $(BUILD)/ssc_chan/views/ssc_chan_*.spef \
-	   constraints/ssc_chan_func.sdc constraints/ssc_chan_shift.sdc $(HANDOFF)/ssc_chan/
+	   $(BUILD)/ssc_chan/views/ssc_chan_*.lib $(BUILD)/ssc_chan/views/ssc_chan_*.spef $(HANDOFF)/ssc_chan/
 
-handoff-top: lokrum_ssc-final lokrum_ssc-views
+handoff-top: lokrum_ssc-final lokrum_ssc-views $(HANDOFF)/lokrum_ssc/lokrum_ssc_func.sdc \
+             $(HANDOFF)/lokrum_ssc/lokrum_ssc_shift.sdc
 	@mkdir -p $(HANDOFF)/lokrum_ssc
-	cp $(LOKRUM_SSC_VIEWS) constraints/lokrum_ssc_func.sdc constraints/lokrum_ssc_shift.sdc \
-	   $(HANDOFF)/lokrum_ssc/
+	cp $(LOKRUM_SSC_VIEWS) $(HANDOFF)/lokrum_ssc/
 	cp $(lokrum_ssc_DIR)/final.def $(HANDOFF)/lokrum_ssc/lokrum_ssc.def
+
+# Hand-off constraints: each mode's file from constraints/, read on the final
+# layout with its parasitics at both corners and written out whole, so that
+# it needs none of the sign-off installation.
+HANDOFF_MODES      := func shift
+HANDOFF_SDC_SCRIPT := flow/handoff_sdc.tcl
+
+FINAL_SPEF_ssc_chan_slow   = $(ssc_chan_DIR)/7_final.spef
+FINAL_SPEF_ssc_chan_fast   = $(ssc_chan_DIR)/7_final.spef
+FINAL_SPEF_lokrum_ssc_slow = $(lokrum_ssc_DIR)/7_final.slow.spef
+FINAL_SPEF_lokrum_ssc_fast = $(lokrum_ssc_DIR)/7_final.fast.spef
+
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $($(1)_DIR)/7_final.odb $(FINAL_SPEF_$(1)_slow) \
+                            $(FINAL_SPEF_$(1)_fast) $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS) \
+                            $($(1)_MACRO_LIBS_FAST) $(HANDOFF_SDC_SCRIPT)
+	@mkdir -p $$(@D)
+	LAYOUT_DIR=$($(1)_DIR) FROM_STAGE=7_final SDC=$$< HANDOFF_SDC=$$@ \
+	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" $(call FAST_VIEWS,$(1)) \
+	SPEF_SLOW=$(FINAL_SPEF_$(1)_slow) SPEF_FAST=$(FINAL_SPEF_$(1)_fast) \
+	$(PNR) -log $($(1)_DIR)/handoff_$$*.log $(HANDOFF_SDC_SCRIPT) < /dev/null
+endef
+
+$(foreach level,ssc_chan lokrum_ssc,$(eval $(call handoff_sdc,$(level))))
+
+handoff-sdc: $(foreach level,ssc_chan lokrum_ssc,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
 
 # Committed pictures: the flow's pictures of a stage, scaled down
 doc/pictures/ssc_chan_%.png: $(LAYOUT_ROOT)/ssc_chan/%.png
