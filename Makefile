@@ -203,6 +203,7 @@ signoff: kit synth
 	 signoff run signoff/lokrum_ssc.toml -j $(THREADS) || status=1; \
 	 $(MAKE) --no-print-directory check-xprop check-scan check-tm2 check-tm2-gds || status=1; \
 	 $(MAKE) --no-print-directory -k check-flat-final check-floorplan-final check-ir-sum || status=1; \
+	 $(MAKE) --no-print-directory handoff-sdc check-handoff-sdc || status=1; \
 	 exit $$status
 
 -include flow/flow.mk

@@ -266,6 +266,57 @@ check-flat-final-fault:
 	@grep -E "^func +slow +setup +-[0-9.]+ +FAIL" $(FLAT_FAULTS)/judge.log
 
 # ----------------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------------
+
+# Each hand-off SDC must read on its own and time the final layout as the
+# mode's file in constraints/ does. Both are read in sessions of their own on
+# the final database and parasitics at both corners, and the worst setup and
+# hold slack, overall and at every port, must agree to 1 ps. The hand-off
+# files are written by make handoff-sdc, which the check does not start.
+HANDOFF_CHECK_DIR := $(CHECKS_DIR)/handoff
+HANDOFF_LEVELS    := ssc_chan lokrum_ssc
+
+# $(call handoff_check,LEVEL,MODE,HANDOFF_SDC,FOLDER): one level and mode
+handoff_check = $(PYTHON) checks/handoff/handoff_sdc.py --level $(1) --mode $(2) \
+    --source constraints/$(1)_$(2).sdc --handoff $(3) --out $(4) --pnr '$(PNR)' \
+    --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lefs $($(1)_MACRO_LEFS) \
+    --libs-slow $(CELL_LIB) $($(1)_MACRO_LIBS) --libs-fast $(CELL_LIB_FAST) $($(1)_MACRO_LIBS_FAST) \
+    --database $($(1)_DIR)/7_final.odb --spef-slow $(FINAL_SPEF_$(1)_slow) --spef-fast $(FINAL_SPEF_$(1)_fast)
+
+.PHONY: check-handoff-sdc check-handoff-sdc-fault
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@failed=0; \
+	 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	     $(call handoff_check,$(level),$(mode),$(HANDOFF)/$(level)/$(level)_$(mode).sdc,\
+	         $(HANDOFF_CHECK_DIR)/$(level)) || failed=$$((failed + 1));)) \
+	 runs=$(words $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_MODES))); \
+	 if [ $$failed -ne 0 ]; then echo "checks: hand-off constraints failed in $$failed of $$runs runs"; exit 1; fi
+
+# Copies of the partition's functional hand-off file, one with the late
+# input delay of smp_i[0] 0.5 ns longer and one with the source line of
+# the sign-off arrival procs put back. Both must fail, the first on that port's setup slack.
+HANDOFF_FAULTS     := $(HANDOFF_CHECK_DIR)/faults
+HANDOFF_FAULT_PORT := smp_i[0]
+HANDOFF_FAULT_NS   := 0.5
+
+check-handoff-sdc-fault:
+	$(call need,$(HANDOFF)/ssc_chan/ssc_chan_func.sdc)
+	@rm -rf $(HANDOFF_FAULTS)
+	@mkdir -p $(HANDOFF_FAULTS)
+	@$(PYTHON) checks/plant.py input-delay --sdc $(HANDOFF)/ssc_chan/ssc_chan_func.sdc \
+	    --port '$(HANDOFF_FAULT_PORT)' --more $(HANDOFF_FAULT_NS) --out $(HANDOFF_FAULTS)/delay/ssc_chan_func.sdc
+	$(call expect_failure,$(call handoff_check,ssc_chan,func,$(HANDOFF_FAULTS)/delay/ssc_chan_func.sdc,\
+	    $(HANDOFF_FAULTS)/delay) > $(HANDOFF_FAULTS)/delay.log,hand-off SDC with smp_i[0] $(HANDOFF_FAULT_NS) ns later)
+	@grep -E "slow +setup +port smp_i\[0\]: .* FAIL$$" $(HANDOFF_FAULTS)/delay.log
+	@$(PYTHON) checks/plant.py source-line --sdc $(HANDOFF)/ssc_chan/ssc_chan_func.sdc \
+	    --out $(HANDOFF_FAULTS)/source/ssc_chan_func.sdc
+	$(call expect_failure,$(call handoff_check,ssc_chan,func,$(HANDOFF_FAULTS)/source/ssc_chan_func.sdc,\
+	    $(HANDOFF_FAULTS)/source) > $(HANDOFF_FAULTS)/source.log,hand-off SDC that sources the sign-off arrival procs)
+	@grep -E "sources a file" $(HANDOFF_FAULTS)/source.log
+
+# ----------------------------------------------------------------------------
 # Results of the last layout stage
 # ----------------------------------------------------------------------------
 

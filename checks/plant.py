@@ -14,6 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist  # noqa: E402
 
 DRIVERS = {"Q": "flop", "X": "buffer", "Y": "inverter"}
+SIGNOFF_SDC_TCL = "/opt/signoff/sdc.tcl"
 
 
 def statement_span(text, name):
@@ -139,6 +140,37 @@ def clock_period(args):
 
 
 # ----------------------------------------------------------------------------
+# Hand-off constraints with one port delay later or sign-off's Tcl sourced
+# ----------------------------------------------------------------------------
+
+def input_delay(args):
+    text = Path(args.sdc).read_text()
+    pattern = re.compile(r"^(set_input_delay )([\d.]+)( .*-max .*\[get_ports \{" + re.escape(args.port) + r"\}\])$",
+                         re.MULTILINE)
+    match = pattern.search(text)
+    if not match:
+        raise SystemExit(f"plant: no late input delay of {args.port} in {args.sdc}")
+    delay = float(match.group(2)) + args.more
+    text = text[:match.start(2)] + f"{delay:.6f}" + text[match.end(2):]
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text)
+    print(f"plant: {args.out}: late input delay of {args.port} {delay:g} ns instead of {match.group(2)} ns")
+
+
+def source_line(args):
+    lines = Path(args.sdc).read_text().splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        if line.startswith("current_design "):
+            break
+    else:
+        raise SystemExit(f"plant: no current_design in {args.sdc}")
+    lines.insert(index + 1, f"source {SIGNOFF_SDC_TCL}\n")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text("".join(lines))
+    print(f"plant: {args.out}: source {SIGNOFF_SDC_TCL} after line {index + 1}")
+
+
+# ----------------------------------------------------------------------------
 # Deeper drop at one partition in a copy of the top's IR results
 # ----------------------------------------------------------------------------
 
@@ -200,6 +232,18 @@ def main():
     command.add_argument("--less", type=float, required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=clock_period)
+
+    command = commands.add_parser("input-delay")
+    command.add_argument("--sdc", required=True)
+    command.add_argument("--port", required=True)
+    command.add_argument("--more", type=float, required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=input_delay)
+
+    command = commands.add_parser("source-line")
+    command.add_argument("--sdc", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=source_line)
 
     command = commands.add_parser("ir-drop")
     command.add_argument("--source", required=True)
