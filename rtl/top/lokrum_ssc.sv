@@ -54,19 +54,21 @@ module lokrum_ssc (
 
     logic       core_rst_n;
     logic [3:0] chan_rst_n;
+    logic [3:0] receiver_rst_n;
     logic       apb_rst_n;
     logic       test_enable;
     logic       unused_scan_in;
 
     reset_control u_reset (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .pclk       (pclk),
-        .presetn    (presetn),
-        .test_mode  (test_mode),
-        .core_rst_n (core_rst_n),
-        .chan_rst_n (chan_rst_n),
-        .apb_rst_n  (apb_rst_n)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .pclk           (pclk),
+        .presetn        (presetn),
+        .test_mode      (test_mode),
+        .core_rst_n     (core_rst_n),
+        .chan_rst_n     (chan_rst_n),
+        .receiver_rst_n (receiver_rst_n),
+        .apb_rst_n      (apb_rst_n)
     );
 
     assign test_enable = scan_en || test_mode;
@@ -286,7 +288,7 @@ module lokrum_ssc (
 
         dump_receiver u_receiver (
             .clk         (clk),
-            .rst_n       (core_rst_n),
+            .rst_n       (receiver_rst_n[c]),
             .test_enable (test_enable),
             .capture     (capture[c]),
             .cfg_dshift  (cfg_dshift[c]),

@@ -10,6 +10,7 @@ module reset_control (
     input  logic       test_mode,
     output logic       core_rst_n,
     output logic [3:0] chan_rst_n,
+    output logic [3:0] receiver_rst_n,
     output logic       apb_rst_n
 );
 
@@ -17,6 +18,7 @@ module reset_control (
     logic       core_sync;
     logic       core_stage;
     logic [3:0] chan_stage;
+    logic [3:0] receiver_stage;
     logic       apb_meta;
     logic       apb_sync;
 
@@ -31,15 +33,19 @@ module reset_control (
         end
     end
 
-    // The top and the four partitions leave reset at the same edge, one flop
-    // each so that every reset tree starts from its own driver.
+    // The top, the four partitions and the four dump receivers leave reset at
+    // the same edge. Each has a release flop of its own, placed beside its
+    // logic, so that every reset tree starts near its loads and the long wires
+    // carry only the synchronized level from core_sync.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            core_stage <= 1'b0;
-            chan_stage <= 4'b0;
+            core_stage     <= 1'b0;
+            chan_stage     <= 4'b0;
+            receiver_stage <= 4'b0;
         end else begin
-            core_stage <= core_sync;
-            chan_stage <= {4{core_sync}};
+            core_stage     <= core_sync;
+            chan_stage     <= {4{core_sync}};
+            receiver_stage <= {4{core_sync}};
         end
     end
 
@@ -56,8 +62,9 @@ module reset_control (
 
     // Test bypass. Written as an OR with the release stage, which the reset
     // itself clears, so each reset pin sees one gate and never a choice.
-    assign core_rst_n = core_stage | (test_mode & rst_n);
-    assign chan_rst_n = chan_stage | {4{test_mode & rst_n}};
-    assign apb_rst_n  = apb_sync | (test_mode & presetn);
+    assign core_rst_n     = core_stage | (test_mode & rst_n);
+    assign chan_rst_n     = chan_stage | {4{test_mode & rst_n}};
+    assign receiver_rst_n = receiver_stage | {4{test_mode & rst_n}};
+    assign apb_rst_n      = apb_sync | (test_mode & presetn);
 
 endmodule
