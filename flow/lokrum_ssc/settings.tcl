@@ -134,6 +134,19 @@ set top_strap_spacing   6.00
 set top_strap_pitch     60.00
 set top_strap_offset    1.00
 
+# Metal5 straps as in the partition, in the top region between P1 and P2,
+# from the partitions' south edge to their north edge. The corridors and the
+# south strip hold almost no cells, and their Metal5 tracks carry the outer
+# channels' buses along the strip. The macros' pins take straps as the banks'
+# do.
+set mesh_layer          Metal5
+set mesh_width          1.80
+set mesh_pitch          52.92
+set mesh_offset         7.56
+set macro_pin_layer     Metal4
+set macro_pin_distance  5.62
+set macro_strap_pitch   22.48
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
