@@ -16,18 +16,119 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The partitions' timing models state their own insertion delay, against
 # which the builder balances the clk trunk to their pins, so a partition's
 # pin is clocked about its insertion earlier than the top's registers. The
-# SRAM clock pins hang on the register tree.
+# macros' clock pins are hung on the tree afterwards.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+        set pin [$inst findITerm A_CLK]
+        lappend macro_clocks [list $inst [$pin getNet]]
+        $pin disconnect
+    }
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_span \
     {*}$::env(CTS_OPTIONS)
-
-source $level_dir/../common/clock_nets.tcl
-buffer_bare_clock_nets $clock_leaf_buffer
 
 # The port budgets count from the mean arrival at the registers, which the
 # constraints can give only once the tree stands, so they are read again.
 set ::clock_tree_built 1
 source $level_dir/../common/timing.tcl
+
+# ----------------------------------------------------------------------------
+# Macro clocks
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set units [$block getDefUnits]
+
+# Taps are the buffers of the ungated tree, found from the clock port through
+# buffers alone, since a gated branch would drop the macro's writes. A tap
+# takes a buffer only while its net drives fewer than a leaf's registers.
+set tree_outputs {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {![$load isInputSignal] ||
+                [lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} {
+                continue
+            }
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            lappend tree_outputs [list $inst $output \
+                [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
+            lappend next $output
+        }
+    }
+    set nets $next
+}
+
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set index 0
+foreach macro $macro_clocks {
+    lassign $macro inst source_net
+    set name [$inst getName]
+    set group [string range $name 0 [string last ".u_sram" $name]-1]
+
+    set arrivals {}
+    foreach register [$block getInsts] {
+        if {[string first "$group.$macro_capture\\\[" [$register getName]] == 0} {
+            lappend arrivals [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "cts: no $macro_capture registers found for $name"
+    }
+    set capture [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target  [expr {$capture - $macro_clock_lead}]
+
+    set pin [$inst findITerm A_CLK]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best {}
+    foreach output $tree_outputs {
+        lassign $output driver net arrival
+        lassign [$driver getLocation] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+        if {$distance > $macro_clock_radius || [$net getName] eq [$source_net getName] ||
+            [llength [$net getITerms]] > $clock_leaf_size} {
+            continue
+        }
+        set error [expr {abs($arrival + $macro_clock_delay - $target)}]
+        if {$best eq {} || $error < [lindex $best 1]} {
+            set best [list $net $error $arrival]
+        }
+    }
+    if {$best eq {}} {
+        error "cts: no tree net within $macro_clock_radius um of $name/A_CLK"
+    }
+    lassign $best tap_net error tap_arrival
+
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+    set clock_net [odb::dbNet_create $block macro_clock_$index]
+    incr index
+    $clock_net setSigType CLOCK
+    [$buffer findITerm X] connect $clock_net
+    [$buffer findITerm A] connect $tap_net
+    $pin connect $clock_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clocked from %s (%.3f ns), capture at %.3f ns" \
+        $name [$tap_net getName] $tap_arrival $capture]
+}
+global_connect
+legalize
+
+source $level_dir/../common/clock_nets.tcl
+buffer_bare_clock_nets $clock_leaf_buffer
 
 # ----------------------------------------------------------------------------
 # Repair

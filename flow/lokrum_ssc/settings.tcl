@@ -172,6 +172,18 @@ set clock_leaf_size     8
 set clock_leaf_span     60
 set hold_margin         0.10
 
+# Each corner-turn macro is clocked ahead of its capture registers, since
+# its read takes most of the cycle and has no logic to trade. Its clock pin
+# is left out of the tree and then driven by a buffer of its own from the
+# ungated tree net, within the search radius, whose arrival best meets that
+# of its capture registers less the lead. The lead covers the derates on the
+# clock paths below their common point and leaves the rest to the read.
+set macro_clock_buffer  sg13g2_buf_8
+set macro_clock_delay   0.15
+set macro_clock_lead    0.25
+set macro_clock_radius  250.0
+set macro_capture       captured
+
 # Resets timed for removal as in shift, each with its clock
 set shift_reset_ports   {rst_n clk presetn pclk}
 
