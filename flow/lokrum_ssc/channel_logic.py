@@ -46,10 +46,10 @@ def main():
     parser.add_argument("--units", required=True, nargs="+")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    # Each unit is a path with N for the channel number, such as
-    # g_channel[N].u_receiver.
+    # Each unit is a module path with N for the channel number, such as
+    # g_channel[N].u_receiver, or a register such as u_reset.receiver_stage[N].
     paths = [re.escape(unit).replace(r"\[N\]", r"\[(\d)\]") for unit in args.units]
-    unit = re.compile(r"^(?:" + "|".join(paths) + r")\.")
+    unit = re.compile(r"^(?:" + "|".join(paths) + r")[.$]")
 
     outputs = liberty_outputs(args.liberty)
     cells = read_netlist(args.netlist, args.top)

@@ -66,16 +66,17 @@ set partition_master    ssc_chan
 set partition_x         {2.40 711.84 4027.68 4737.12}
 set partition_orient    {R0 R0 R0 R0}
 
-# Each channel's dump receiver is held in a region of the corridor over its
-# partition's pins, 420 um wide, above a lane of two rows that runs along the
-# corridor for the clock tree's and the repairs' buffers, and up to 70 um
-# above the partitions. No other cell goes into the region. Placed freely, the corridor took the FFT's last stage and the APB
-# registers, and the buses of the outer channels then overflowed it. The
+# Each channel's dump receiver, with its reset release flop, is held in a
+# region of the corridor over its partition's pins, 420 um wide, above a lane
+# of two rows that runs along the corridor for the clock tree's and the
+# repairs' buffers, and up to 70 um above the partitions. No other cell goes
+# into the region. Placed freely, the corridor took the FFT's last stage and
+# the APB registers, and the buses of the outer channels then overflowed it. The
 # profile power and mode trackers stay in the centre: each mode tracker hands
 # its eight entries to the report logic in parallel (over 400 nets a
 # channel), and with the profile power in the corridor too, the corridor
 # overflowed at its ends.
-set band_units          {g_channel[N].u_receiver}
+set band_units          {g_channel[N].u_receiver u_reset.receiver_stage[N]}
 set receiver_width      420.0
 set receiver_height     70.0
 set lane_height         7.56
