@@ -26,7 +26,7 @@ SIDE_NAMES = {"max": "setup", "min": "hold"}
 
 # Files of this machine that a stand-alone file must not name. Pin names
 # hold slashes too, but always behind a word character or a bracket.
-MACHINE_PATH = re.compile(r"(?<![\w\]\}.$])/(opt|work|var|tmp|home|root|usr)/")
+MACHINE_PATH = re.compile(r"(?<![\w\]\}.$])/[A-Za-z_]+/")
 SOURCE_COMMAND = re.compile(r"(^|[;\[{])\s*source\b")
 ARRIVAL_PROCS = re.compile(r"\b(at_mean_arrival|mean_clock_arrival|clock_arrival)\b")
 
