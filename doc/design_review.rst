@@ -260,3 +260,63 @@ with the disposition and the run that covers each.
      - Turned upright, the macros' Metal2 pins face a vertical edge and are reached on Metal3 at 0.42 um, and their Metal4 supply stripes run along Metal5, so only TopMetal1 straps with stacked vias can reach them.
      - Accepted. Section 9 gives the strap pitch over the macros and the via stacks, which join VDD, VDDARRAY and VSS.
      - detailed route with no violation; sign-off grid, IR drop, DRC and LVS at both levels
+
+5. Review of the power grid
+===========================
+
+The grids of both levels gained Metal5 straps, which changed the power grid
+section of the specification (section 9). The new section 9 was reviewed
+before the layouts on it were signed off, by a reader who had no part in it
+and got only the requirements and that section, with the kit's technology
+and SRAM views to check figures against. The findings are listed in
+Table 5, with the disposition and the run or check that covers each.
+
+.. list-table:: Table 5. Findings of the power grid review.
+   :header-rows: 1
+   :widths: 7 8 37 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Disposition
+     - Covered by
+   * - G-1
+     - medium
+     - The top's TopMetal2 straps are its top metal, so the chip can feed them only at their ends. An 8 um strap of 5,440 um (9.9 ohm) carrying 5.2 mA drops 6.4 mV (0.53%) fed from both ends and 25.6 mV (2.1%) from one, while the top's analysis takes the straps as ideal sources.
+     - Accepted. Section 9.3 gives the end-fed drop, and the integration notes ask for a feed at both ends of every strap, which keeps the top within its 1.5%. The sign-off analysis still takes the pins as ideal sources.
+     - argued from the strap's resistance only; no analysis with sources at the strap ends was run
+   * - G-2
+     - medium
+     - The top's TopMetal1 straps recur every 25 um a net, so a channel narrower than 27.4 um with rows could hold a VSS strap and no VDD strap, and its VDD rails would float.
+     - No change. The plain channels are hard blockages and have no rows, so no rail lies in them. Section 9.2 now says which parts of the corridor and strip have rows.
+     - sign-off grid check (every supply shape connected) at both levels; own floorplan check (channels)
+   * - G-3
+     - medium
+     - Metal5, TopMetal1 and TopMetal2 lie below the kit's minimum densities (35%, 25% and 25%) without fill.
+     - No change. Metal fill is left to the chip, as is usual for a hardened block, and the blocks' DRC runs leave the kit's density rules out. The integration notes say so.
+     - not checked at block level
+   * - G-4
+     - medium
+     - A bank's VDD column is two pins, ``VDD!`` and ``VDDARRAY!``, with a gap between them. If only ``VDD!`` were joined, the array supply would float.
+     - Accepted. Both pins are tied to VDD and each takes its own via array along its overlap, with none over the gap (1,824 cuts on ``VDDARRAY!``). Section 9.1 now names both.
+     - sign-off grid and LVS checks at both levels
+   * - G-5
+     - low
+     - The mesh has no vias down to the rails, so the cells' current never flows through it, and its load in Table 10 was not a load.
+     - Accepted. Section 9.1 says that the mesh only shares current between TopMetal1 straps, and Table 10 gives its load only where a stack is lost.
+     - IR drop before and after the straps (run record R13)
+   * - G-6
+     - low
+     - The kit's via current limits are per um2 of cut, 0.014 mA per Via4 cut and 0.25 mA per TopVia1 cut, not 0.4 and 1.4 mA.
+     - Accepted. Section 9.3 uses the per-area reading. A bank strap's cuts carry under 1 uA each.
+     - argued from Table 10
+   * - G-7
+     - low
+     - The TM2.bR spacing allows a 13 um pitch of 8 um straps, so it does not set the 60 um pitch.
+     - Accepted. Section 9.2 now says that TM2.bR sets the space within a pair and the end-fed drop the pitch.
+     - own TopMetal2 spacing check on the final layout
+   * - G-8
+     - low
+     - 13.0 mW at 1.2 V is 10.8 mA, 5.9 mA over 32 straps is 0.18 mA, and eight irregular pins plus one regular ``VSS!`` pin are left without a strap.
+     - Accepted. The figures are corrected.
+     - none needed

@@ -123,7 +123,8 @@ Unit                   Function
 ``apb_registers``      APB3 slave on ``pclk``, configuration and status,
                        enable and count crossings
 ``reset_control``      reset synchronizers, test-mode bypass, a reset
-                       pipeline that releases the partitions together
+                       pipeline that releases the partitions and the dump
+                       receivers together
 =====================  ======================================================
 
 The mode search stops at tap 2L-1 because the profile of an L-chip code
@@ -250,6 +251,17 @@ dropped while ``axis_tready`` is high.
 partition clock pins and the top's leaf trees, balanced against the insertion
 delay of each partition's timing view. ``pclk`` clocks only the APB registers.
 
+The corner-turn macros' clock pins are left out of the tree while it is
+built. Each is then driven by a buffer of its own from the net of the
+ungated tree, within 250 um of the pin, whose arrival best meets the mean
+arrival at the macro's capture registers. The macro's read is a single-cycle
+path with no logic, so its margin is the period less the access time, the
+capture register's setup and the uncertainty, 7.8125 - 6.78 - 0.33 - 0.25 =
+0.45 ns at the slow corner, and the skew that the tap leaves is at most a
+tree level either way. Because the macro is clocked no later than the
+registers that launch its address and write data, those paths keep the
+whole cycle and the macro's inputs gain hold margin.
+
 The configuration registers live on ``pclk``. Each channel's ENABLE bit
 crosses to ``clk`` as a level through a two-flop synchronizer behind a
 wrapper, and the top drives ``cfg_enable`` high only when it holds no work of
@@ -277,7 +289,13 @@ handshake, so a reset of one domain can neither lose nor invent a transfer.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a
 two-flop synchronizer in their domain, and the reset pipeline releases the
-partitions in the same cycle. Every flop is cleared at assertion, so the
+partitions in the same cycle. The pipeline has one release flop for the top's
+own logic, one for each partition and one for each dump receiver, all loaded
+from the synchronizer's output at the same edge. A receiver's flop is placed
+in the receiver's region over its partition's pins, up to 2.4 mm from the
+synchronizer, so that the long wire carries one signal to one flop in a whole
+cycle and each reset tree starts beside its loads. The release reaches no
+port a cycle later than before. Every flop is cleared at assertion, so the
 minimum length only has to cover the synchronizer. The lengths and the effect
 of each reset alone are given in the interface datasheet, sections 2.10 and
 3.9. The macros are not reset (section 2.2).
@@ -464,28 +482,132 @@ the outer channels turn down into the top region.
 9. Power grid
 =============
 
-Partitions route signals on Metal1 to Metal5. Their grid has Metal1 rails and
-vertical TopMetal1 straps, which are the partition's supply pins. The banks
-stand upright, so their Metal4 supply pins run east to west, along Metal5, and
-the TopMetal1 straps cross them and reach them by stacked vias. The straps lie
-50 um apart with their offset chosen so that a VDD strap crosses each bank's
-38.8 um of periphery supply pins along its pin edge (272 via stacks a rail and
-a bank). The top routes signals on Metal1 to Metal5, repeats that grid in the
-top region at twice the strap rate, where its upright macros are joined in the
-same way, and adds horizontal TopMetal2 straps over the whole strip, which land
-on the partitions' TopMetal1 pins. Rows, and with them rails and via stacks,
-are kept only where cells may stand, so that the corridor, the channels and
-the gaps' routing strips keep all their tracks for wires.
+9.1 Partition
+-------------
+
+The partition's grid has Metal1 rails along the rows, horizontal Metal5
+straps and vertical TopMetal1 straps. The TopMetal1 straps are the
+partition's supply pins and reach the rails by stacked vias. The Metal5
+straps cross them and are joined to them by vias at every crossing, so the
+two layers form one mesh over the logic. Metal5 runs along the rails and has
+no vias of its own down to them, so the cells' current still comes down the
+TopMetal1 via stacks, and the mesh only shares it between TopMetal1 straps. A Metal5 pair repeats every 14 rows, with
+the VSS strap centred on a VSS rail and the VDD strap seven rows above it on
+a VDD rail, so that no TopMetal1 via stack down to a rail passes through a
+strap of the other net.
+
+The banks stand upright, so their Metal4 supply pins run east to west. They
+are 2.81 um wide, and VDD and VSS alternate every 5.62 um. A VDD column is
+two pins, the periphery's ``VDD!`` (38.8 um) and the array's ``VDDARRAY!``
+(145.9 um), both tied to VDD, and a VSS column is one pin ``VSS!`` of
+191.3 um. Metal5 straps as wide as the pins lie on every second pair and are
+joined to them by vias along each pin's whole overlap (486 cuts on a
+``VDD!`` pin and 1,824 on a ``VDDARRAY!`` pin), with none over the gap
+between the two. The grid script reads the runs from the bank's own pins: 16
+pairs from the bank's south edge and 16 from 430.4 um above it. The eight
+irregular pins in the middle of the bank, and the regular ``VSS!`` pin at
+423.4 um next to them, take no strap. The TopMetal1 straps cross the bank straps
+as they cross the mesh.
+
+The grid of both levels is given in Table 9. Offsets are to a strap's centre,
+from the core's west or south edge.
+
+Table 9. Power grid.
+
+==============  ==========  =========  =======  ========  =====================================
+Level           Layer       Direction  Width    Pitch     Placement
+==============  ==========  =========  =======  ========  =====================================
+both            Metal1      east-west  0.44 um  3.78 um   rails on the rows
+``ssc_chan``    Metal5      east-west  1.80 um  52.92 um  VSS at 7.56 um, VDD 26.46 um above
+``ssc_chan``    Metal5      east-west  2.81 um  22.48 um  on the banks' supply pins
+``ssc_chan``    TopMetal1   north      2.40 um  50 um     VSS at 10 um, VDD 25 um east, pins
+``lokrum_ssc``  Metal5      east-west  1.80 um  52.92 um  as in the partition, top region only
+``lokrum_ssc``  Metal5      east-west  2.81 um  22.48 um  on the corner-turn macros' pins
+``lokrum_ssc``  TopMetal1   north      2.40 um  25 um     VSS at 10 um, VDD 12.5 um east
+``lokrum_ssc``  TopMetal2   east-west  8.00 um  60 um     over the whole strip, pins
+==============  ==========  =========  =======  ========  =====================================
+
+9.2 Top
+-------
+
+The top repeats the partition's rails, mesh and macro straps in the top
+region, the room between P1 and P2 that holds its logic and its macros, at
+twice the partition's TopMetal1 rate. The mesh there runs from the
+partitions' south edge to their north edge. Horizontal TopMetal2 straps run over
+the whole strip, land on the partitions' TopMetal1 pins and are the top's
+supply pins. The corridors over P0 and P1 and over P2 and P3, the channels
+beside them and the south strip get no Metal5 straps. Of these, only the
+receivers' regions, the lane and the south strip's openings have rows, for
+the dump receivers, the lane's buffers and the sample port buffers, and the
+TopMetal1 via stacks reach them every 12.5 um. The plain channels have no
+rows. The corridors' Metal5 tracks carry the
+outer channels' buses along the strip, where global routing is tightest. A
+pair there would take about a tenth of those tracks. Above the partitions'
+north edge the same buses turn down into the top region and meet its north
+ports, and a mesh strap there left the global route three gcell edges over
+capacity. The grid script builds
+the mesh over the whole core and then cuts it back to the top region.
+
+Rows, and with them rails and via stacks, are kept only where cells may
+stand, so that the rest of the corridor, the plain channels and the gaps'
+routing strips keep all their tracks for wires.
 
 TopMetal2 lines that run side by side for more than 50 um, one of them wider
-than 5 um, are kept at least 5 um apart (TM2.bR). This sets the pitch of the
-wide straps along the strip. A script of the project measures the spacing on
+than 5 um, are kept at least 5 um apart (TM2.bR). This sets the 6 um space
+within a VDD and VSS pair of 8 um straps. The pairs repeat every 60 um,
+which gives 21 straps a net and, fed at both ends, keeps the drop along them
+within the top's share (9.3). A script of the project measures the spacing on
 the final layout, straps and rings included.
+
+9.3 Currents and tracks
+-----------------------
+
+The straps are sized from the workload power of run R11 at 1.2 V. A
+partition draws 27.3 mW (22.8 mA), of which each bank takes 7.1 mW (5.9 mA)
+and the logic 13.0 mW (10.8 mA). The whole design draws 131.3 mW (109 mA).
+The kit allows 2 mA per um of width on Metal5, 15 on TopMetal1 and 16 on
+TopMetal2. Its via limits, read per um2 of cut, give 0.014 mA per Via4 cut
+and 0.25 mA per TopVia1 cut. The loads of the
+busiest straps are given in Table 10.
+
+Table 10. Strap loads at the workload power of R11.
+
+=========================  ===============  ===============
+Strap                      Load             Limit
+=========================  ===============  ===============
+partition TopMetal1        22.8 / 14 VDD    36 mA
+                           straps = 1.6 mA
+bank Metal5                5.9 / 32 VDD     5.6 mA, and
+                           straps = 0.18    486 or more
+                           mA               Via4 cuts
+mesh Metal5, one           none in normal   3.6 mA
+TopMetal1 pitch            use, a 50 x
+                           52.92 um tile
+                           (0.06 mA) where
+                           a stack is lost
+top TopMetal2              109 / 21 VDD     128 mA
+                           straps = 5.2 mA
+=========================  ===============  ===============
+
+No strap is near its current limit, and a bank strap's cuts carry under
+1 uA each, so the widths are set by the vias and the tracks. A 1.80 um mesh strap holds a row of two TopVia1 cuts at each
+crossing with room for the enclosure, and a wider one would close more
+tracks for current that it does not carry. A 1.80 um strap and its spacing close 6 of the
+0.42 um Metal5 tracks, so a pair takes 12 of the 126 tracks of its pitch,
+9.5% of the Metal5 over the logic. The bank straps take 16 of every 53.5
+tracks, 30% of the Metal5 over the banks, which no signal needs to cross. In
+run R11 the partition's signals used 74 mm of Metal5, 4% of its tracks, and
+the global router's Metal5 adjustment of 0.15 is kept.
 
 The drops of the two levels add at a partition's cells, so the 3% static IR
 limit per rail is split 1.5% to each level. The top is analysed with the
-partitions as loads, and each partition with its TopMetal1 pins as ideal
-sources.
+partitions as loads and its TopMetal2 pins as ideal sources, and each
+partition with its TopMetal1 pins as ideal sources. The chip feeds the top's
+TopMetal2 straps at their ends, since they are its top metal. An 8 um strap
+of 5,440 um has 9.9 ohm, so 5.2 mA spread along it drops 6.4 mV (0.53%) fed
+from both ends and 25.6 mV (2.1%) fed from one. The integration notes therefore
+ask for a feed at both ends, which keeps the top within its 1.5%. Before the Metal5 straps (run R11) the partition dropped 0.045% and
+the top 0.056%.
 
 10. Timing budgets
 ==================
@@ -494,17 +616,21 @@ The budgets are derived at the slow corner (1.08 V, 125 C) with the
 7.8125 ns period, 0.25 ns setup uncertainty and 5% derate. A scan flop there
 takes about 0.5 ns from clock to output and 0.4 ns of setup, which leaves
 (7.8125 - 0.25 - 0.9) / 1.05 = 6.3 ns of logic per cycle. The first budgets
-are given in Table 9. Hold is also checked at the fast corner.
+are given in Table 11. Hold is also checked at the fast corner.
 
-Table 9. First timing budgets at the slow corner.
+Table 11. First timing budgets at the slow corner.
 
 ==============  ==================================  =========================
 Path            Derivation                          Budget
 ==============  ==================================  =========================
-macro read      ``A_CLK`` to ``A_DOUT`` 6.42 to     multicycle path of two
+bank read       ``A_CLK`` to ``A_DOUT`` 6.42 to     multicycle path of two
                 6.73 ns, 7.07 ns derated, leaves    cycles (4.2), about
                 7.5625 - 7.07 - 0.4 = 0.1 ns in     7.9 ns of slack
                 one cycle
+corner-turn     6.78 ns derated at the macro        one cycle, macro
+read            clocked with its capture            clocked with its
+                registers, 7.5625 - 6.78 - 0.33     capture registers
+                = 0.45 ns                           (6.1)
 16x16 multiply  6.8 ns, 7.1 ns derated, over the    three stages of about
                 6.3 ns of one cycle                 2.4 ns each
 dump crossing   partition output register to top    one cycle, registered
@@ -535,11 +661,11 @@ The plan's outline followed from the planned counts: a partition of 880 x
 19.6 um2 a cell. Section 8 derives the outline from the measured areas
 instead.
 
-The first synthesis (run record R01) gave the figures of Table 10. The
+The first synthesis (run record R01) gave the figures of Table 12. The
 ``lokrum_ssc`` rows count the top logic without the partitions, and the cell
 areas count every flip-flop as the scan flop that replaces it.
 
-Table 10. Sizing after the first synthesis.
+Table 12. Sizing after the first synthesis.
 
 ==============================  ================  ===================
 Quantity                        Plan              Measured (R01)
@@ -573,3 +699,9 @@ lines covered at both levels, 100% and 99.3% of branches, and 90% and 93% of
 mutants caught, and every surviving mutant has a test or a written reason
 (run record R03). From this commit on, an RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it.
+
+One change has been made since. At commit 629d1ae each dump receiver got a
+release flop of its own in the reset pipeline (section 6.2), because the
+top's sign-off report showed the core reset's release reaching a receiver
+through about forty repair buffers, 6.6 ns of the 7.8 ns period. The
+release reaches every port at the same edge as before.
