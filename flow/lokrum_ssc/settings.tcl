@@ -66,16 +66,17 @@ set partition_master    ssc_chan
 set partition_x         {2.40 711.84 4027.68 4737.12}
 set partition_orient    {R0 R0 R0 R0}
 
-# Each channel's dump receiver is held in a region of the corridor over its
-# partition's pins, 420 um wide, above a lane of two rows that runs along the
-# corridor for the clock tree's and the repairs' buffers, and up to 70 um
-# above the partitions. No other cell goes into the region. Placed freely, the corridor took the FFT's last stage and the APB
-# registers, and the buses of the outer channels then overflowed it. The
+# Each channel's dump receiver, with its reset release flop, is held in a
+# region of the corridor over its partition's pins, 420 um wide, above a lane
+# of two rows that runs along the corridor for the clock tree's and the
+# repairs' buffers, and up to 70 um above the partitions. No other cell goes
+# into the region. Placed freely, the corridor took the FFT's last stage and
+# the APB registers, and the buses of the outer channels then overflowed it. The
 # profile power and mode trackers stay in the centre: each mode tracker hands
 # its eight entries to the report logic in parallel (over 400 nets a
 # channel), and with the profile power in the corridor too, the corridor
 # overflowed at its ends.
-set band_units          {g_channel[N].u_receiver}
+set band_units          {g_channel[N].u_receiver u_reset.receiver_stage[N]}
 set receiver_width      420.0
 set receiver_height     70.0
 set lane_height         7.56
@@ -134,6 +135,19 @@ set top_strap_spacing   6.00
 set top_strap_pitch     60.00
 set top_strap_offset    1.00
 
+# Metal5 straps as in the partition, in the top region between P1 and P2,
+# from the partitions' south edge to their north edge. The corridors and the
+# south strip hold almost no cells, and their Metal5 tracks carry the outer
+# channels' buses along the strip. The macros' pins take straps as the banks'
+# do.
+set mesh_layer          Metal5
+set mesh_width          1.80
+set mesh_pitch          52.92
+set mesh_offset         7.56
+set macro_pin_layer     Metal4
+set macro_pin_distance  5.62
+set macro_strap_pitch   22.48
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -158,6 +172,18 @@ set clock_leaf_buffer   sg13g2_buf_4
 set clock_leaf_size     8
 set clock_leaf_span     60
 set hold_margin         0.10
+
+# Each corner-turn macro is clocked ahead of its capture registers, since
+# its read takes most of the cycle and has no logic to trade. Its clock pin
+# is left out of the tree and then driven by a buffer of its own from the
+# ungated tree net, within the search radius, whose arrival best meets that
+# of its capture registers less the lead. The lead covers the derates on the
+# clock paths below their common point and leaves the rest to the read.
+set macro_clock_buffer  sg13g2_buf_8
+set macro_clock_delay   0.15
+set macro_clock_lead    0.25
+set macro_clock_radius  250.0
+set macro_capture       captured
 
 # Resets timed for removal as in shift, each with its clock
 set shift_reset_ports   {rst_n clk presetn pclk}
