@@ -71,7 +71,9 @@ top    channel 3's block start half stuck at 0          test gap: no top run put
 
 The three test gaps were answered in commit 06e2d44 by new stimulus in the
 top's bench runs core_reset and reenable, and each new test was seen to fail
-on a copy of the RTL that carries its mutant. The no-effect dispositions rest
+on a copy of the RTL that carries its mutant. The answer to the first gap
+re-enabled only channel 2, while the mutant lies in channel 3's copy of the
+flag, so the mutant survived until the change of section 4. The no-effect dispositions rest
 on reading the RTL and the specification; they were not proved, and the
 synchronizer mutant was not simulated.
 
@@ -148,3 +150,84 @@ read-data register of the bank that the parity of ``tag2_tap`` selects is
 loaded in every cycle, with or without a tap in flight. The
 claim still rests on the macro holding its read data until the next read of
 that bank, which the benches exercise but which was not proved.
+
+4. Resets alone and survivor 0
+==============================
+
+The top's bench gained the runs reset_alone_seed5 and reset_alone_seed23, in
+which ``rst_n`` alone or ``presetn`` alone is held low for two cycles of its
+clock at a random point of random traffic (design review, section 3). Its
+end-of-segment steps were folded into one task, and the re-enable run now
+enables every channel again at its end. Main was merged into the working
+branch first, which brought the RTL change that gives each dump receiver a
+reset release flop of its own. The sign-off command then ran bench,
+coverage and mutants on the top at commit 7c84028 with four cores, and
+``make check`` ran every run of both benches in the simulator with the
+models' unit tests and the withdrawn-macro check. Both passed. The same
+sign-off checks ran on commit b95b70d, before the change, for the first
+column of Table 4.
+
+Mutant 0 holds ``second_channel == c`` at 0 where the open-frame flag of
+channel 3 is cleared (``u_bin_power.open_frame``). The flag then stays set
+after channel 3's first map, so the top holds work of the old run for that
+channel and never drives its ``cfg_enable`` again. Only a core reset clears
+the flag. No run enabled channel 3 again after a map without a core reset
+in between, because the re-enable run of 06e2d44 did so for channel 2 only.
+The re-enable run now disables all four channels after its last report and
+expects RUNNING to read 0xF once they are enabled again. On a copy of the
+RTL with the mutant, RUNNING reads 0x7 there, while the previous bench
+passes on the same copy. reset_alone_seed5 also fails on that copy, where a
+later segment of channel 3 never starts. The sign-off command now lists the
+mutant as caught by test=reenable::
+
+    PASS  mutants      2 of 2 items passed, 396 s
+    all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Table 4 gives the figures of the sign-off reports before and after.
+
+Table 4. Function sign-off of the top before and after the reset runs.
+
+=========================  ====================  ====================
+Figure                     b95b70d               7c84028
+=========================  ====================  ====================
+bench runs passed          10 of 10              12 of 12
+RTL simulation time        13.3 s                18.0 s
+lines covered              100% (1,006)          100% (1,008)
+branches covered           100% (404)            100% (404)
+mutants caught, all        93.3% (28 of 30)      96.7% (29 of 30)
+mutants caught, control    90.0% (18 of 20)      90.0% (18 of 20)
+survivors                  0, 13, 98, 100        13, 98, 100
+=========================  ====================  ====================
+
+The recorded scores are those of Table 1 (93.3% and 80.0%), so neither
+fell. The control score of 90.0% before the change is that of the answers
+of 06e2d44, which Table 1 predates. The merged RTL change moved no mutant
+of the draw. Survivors 13, 98 and 100 are the top's mutants of Table 3 and
+keep their argued dispositions.
+
+Table 5 lists the resets of the two runs, with the cycle at which each
+fell in the simulator and the drop count just before it.
+
+Table 5. Resets of the random reset runs.
+
+==================  =======  =====  ==================  ========  =====  =====
+Run                 Episode  Reset  Phase               Channels  Cycle  DROPS
+==================  =======  =====  ==================  ========  =====  =====
+reset_alone_seed5   0        core   early               0, 2, 3   609    0
+reset_alone_seed5   1        APB    after a profile     1, 2      10565  31
+reset_alone_seed5   2        APB    while dumps drain   0, 3      37416  41
+reset_alone_seed5   3        core   during a map        1, 2      61759  61
+reset_alone_seed23  0        APB    during a map        0         20121  25
+reset_alone_seed23  1        APB    after a profile     0, 3      30966  72
+reset_alone_seed23  2        core   early               0, 2, 3   37478  72
+reset_alone_seed23  3        core   while dumps drain   2, 3      59383  21
+==================  =======  =====  ==================  ========  =====  =====
+
+The gate-level runs of the sign-off command (gatesim) were not run, because
+they need the final netlist of a new layout, and the partition's checks
+were not rerun, since its bench did not change. The reset runs cover two
+seeds of four resets each, and the first core reset of reset_alone_seed5
+meets a drop count of 0. They were not seen to fail on an ``apb_pready``
+that rises one ``pclk`` cycle early together with the APB logic (design
+review, section 3).
