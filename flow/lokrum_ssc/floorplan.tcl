@@ -247,8 +247,10 @@ puts "floorplan: $rows_cut row pieces cut under hard blockages"
 # ----------------------------------------------------------------------------
 
 # Each channel's sample ports lie on the south edge under its partition's
-# sample pins, everything else on the north edge over the logic between the
-# macro columns, which the report and APB logic follow.
+# sample pins, everything else on the north edge over the top region, from
+# the first macro pair to the last. Held to the logic between the middle
+# pairs, the pins that serve the logic above pair 1 crowded its west end,
+# and their wires left a gcell edge over along the north edge.
 set sample_ports {}
 foreach x $partition_x channel {0 1 2 3} {
     set begin [expr {$x + [lindex $south_span 0]}]
@@ -258,13 +260,20 @@ foreach x $partition_x channel {0 1 2 3} {
     lappend sample_ports {*}$ports
 }
 
-set region_begin [expr {[lindex $macro_pairs 1 0] + $pair_width + $pin_edge_space}]
-set region_end   [expr {[lindex $macro_pairs 2 0] - $pin_edge_space}]
+# The reset ports come in over the middle of the logic between pairs 1 and
+# 2, right above their synchronizers (see below).
+set reset_middle [expr {([lindex $macro_pairs 1 0] + $pair_width + [lindex $macro_pairs 2 0]) / 2.0}]
+set reset_pins [get_ports $reset_ports]
+set_io_pin_constraint -pin_names $reset_pins \
+    -region top:[expr {$reset_middle - $reset_width / 2.0}]-[expr {$reset_middle + $reset_width / 2.0}]
+
+set region_begin [expr {[lindex $macro_pairs 0 0] + $pin_edge_space}]
+set region_end   [expr {[lindex $macro_pairs end 0] + $pair_width - $pin_edge_space}]
 set north_ports [lmap port [get_ports *] {
-    expr {[lsearch -exact $sample_ports $port] >= 0 ? [continue] : $port}
+    expr {[lsearch -exact [concat $sample_ports $reset_pins] $port] >= 0 ? [continue] : $port}
 }]
 set_io_pin_constraint -pin_names $north_ports -region top:$region_begin-$region_end
-place_pins -hor_layers $pin_layer_along -ver_layers $pin_layers_across
+place_pins -hor_layers $pin_layer_along -ver_layers $pin_layers_across -min_distance $pin_min_distance
 
 # ----------------------------------------------------------------------------
 # Scan flops
@@ -304,5 +313,34 @@ foreach line [split [string trim [read $file]] "\n"] {
     }
 }
 close $file
+
+# ----------------------------------------------------------------------------
+# Reset synchronizers
+# ----------------------------------------------------------------------------
+
+# The synchronizers and the top's own release flop stand in a region under
+# the reset ports. Placed freely, they followed the release flops of P2 and
+# P3 to the east end of the strip, and each reset reached the far release
+# flops through 2.5 mm of repair buffers.
+set region [odb::dbRegion_create $block reset]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {int(($reset_middle - $reset_width / 2.0) * $units)}] \
+    [expr {int(($core_ury - $reset_height) * $units)}] \
+    [expr {int(($reset_middle + $reset_width / 2.0) * $units)}] \
+    [expr {int($core_ury * $units)}]
+set group [odb::dbGroup_create $region reset]
+set members 0
+foreach inst [$block getInsts] {
+    foreach pattern $reset_cells {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr members
+            break
+        }
+    }
+}
+if {$members != [llength $reset_cells]} {
+    error "floorplan: $members cells for the reset region"
+}
 
 save_stage 1_floorplan

@@ -22,12 +22,26 @@ source $level_dir/scan.tcl
 # Timed placement
 # ----------------------------------------------------------------------------
 
+source $level_dir/../common/reset_trees.tcl
+set planned_resets [reset_nets $reset_fanout]
+foreach net $planned_resets {
+    set_dont_touch [get_nets [$net getName]]
+}
+
 buffer_ports
 
 # The timed placement also reads congestion from trial routes and gives
 # room where the channels around the macro columns crowd.
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density \
     -routability_target_rc_metric $place_route_target
+
+# The reset trees are planned on the timed placement, which leaves their nets
+# alone.
+foreach net $planned_resets {
+    unset_dont_touch [get_nets [$net getName]]
+}
+plan_reset_trees $planned_resets $reset_buffers $reset_fanout
+
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO

@@ -95,6 +95,17 @@ set channel_width_max   30.0
 set logic_width_min     100.0
 
 set pin_edge_space      3.84
+
+# Reset ports and synchronizers: the region under the ports, and the cells
+# that it holds
+set reset_ports         {rst_n presetn}
+set reset_width         60.0
+set reset_height        30.24
+set reset_cells         {u_reset.core_meta* u_reset.core_sync* u_reset.core_stage* u_reset.apb_meta* u_reset.apb_sync*}
+
+# Placed for wire length alone, 108 of the 302 north pins crowded into
+# 100 um. At 1.5 um apart they take at least 453 um.
+set pin_min_distance    1.50
 set pin_layers_across   {Metal2 Metal4}
 set pin_layer_along     Metal3
 
@@ -161,6 +172,13 @@ set place_density       0.60
 set place_route_target  0.90
 set utilization_band    {0.62 0.64}
 
+# Reset nets get buffer trees planned by place before any repair, each
+# buffer driving at most the kit's fanout limit of 8. The leaves drive eight
+# reset pins within a few tens of um and take the small buffer, the levels
+# above span more and take larger ones.
+set reset_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set reset_fanout        8
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -182,7 +200,7 @@ set hold_margin         0.10
 set macro_clock_buffer  sg13g2_buf_8
 set macro_clock_delay   0.15
 set macro_clock_lead    0.25
-set macro_clock_radius  250.0
+set macro_clock_radius  400.0
 set macro_capture       captured
 
 # Resets timed for removal as in shift, each with its clock

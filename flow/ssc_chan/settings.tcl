@@ -107,6 +107,13 @@ set signal_layers       Metal2-Metal5
 set place_density       0.60
 set utilization_band    {0.62 0.64}
 
+# Reset nets get buffer trees planned by place before any repair, each
+# buffer driving at most the kit's fanout limit of 8. The leaves drive eight
+# reset pins within a few tens of um and take the small buffer, the levels
+# above span more and take larger ones.
+set reset_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set reset_fanout        8
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
