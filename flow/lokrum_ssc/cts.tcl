@@ -46,7 +46,8 @@ set units [$block getDefUnits]
 
 # Taps are the buffers of the ungated tree, found from the clock port through
 # buffers alone, since a gated branch would drop the macro's writes. A tap
-# takes a buffer only while its net drives fewer than a leaf's registers.
+# takes a buffer only while its net drives fewer than a leaf's registers, and
+# never one that comes more than half a buffer late.
 set tree_outputs {}
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets]} {
@@ -102,27 +103,37 @@ foreach macro $macro_clocks {
             [llength [$net getITerms]] > $clock_leaf_size} {
             continue
         }
-        set error [expr {abs($arrival + $macro_clock_delay - $target)}]
-        if {$best eq {} || $error < [lindex $best 1]} {
-            set best [list $net $error $arrival]
+        set early [expr {$target - $arrival - $macro_clock_delay}]
+        if {$early < -$macro_clock_delay / 2.0} {
+            continue
+        }
+        if {$best eq {} || abs($early) < abs([lindex $best 1])} {
+            set best [list $net $early $arrival]
         }
     }
     if {$best eq {}} {
         error "cts: no tree net within $macro_clock_radius um of $name/A_CLK"
     }
-    lassign $best tap_net error tap_arrival
+    lassign $best tap_net early tap_arrival
 
-    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-    set clock_net [odb::dbNet_create $block macro_clock_$index]
+    # A tap that comes early by more than half a buffer takes as many
+    # buffers in series as make up the time.
+    set stages [expr {1 + max(0, round($early / $macro_clock_delay))}]
+    set input_net $tap_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_${index}_$stage]
+        set clock_net [odb::dbNet_create $block macro_clock_${index}_$stage]
+        $clock_net setSigType CLOCK
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm X] connect $clock_net
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        set input_net $clock_net
+    }
+    $pin connect $input_net
     incr index
-    $clock_net setSigType CLOCK
-    [$buffer findITerm X] connect $clock_net
-    [$buffer findITerm A] connect $tap_net
-    $pin connect $clock_net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked from %s (%.3f ns), capture at %.3f ns" \
-        $name [$tap_net getName] $tap_arrival $capture]
+    puts [format "cts: %s clocked from %s (%.3f ns) through %d buffers, capture at %.3f ns" \
+        $name [$tap_net getName] $tap_arrival $stages $capture]
 }
 global_connect
 legalize
