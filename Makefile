@@ -194,13 +194,15 @@ bench-runs: $(foreach run,$(RUNS_ssc_chan),$(SIM_DIR)/ssc_chan/$(run).log) \
 
 # Whole sign-off: both levels rebuilt to GDS, the partition's run first since
 # the top's run reads its verdict, then the own checks. Every part runs, and
-# the target fails if any part failed.
+# the target fails if any part failed. SIGNOFF_FLAGS=--release applies the
+# release bars.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: kit synth
 	@status=0; \
 	 $(MAKE) --no-print-directory ssc_chan-final ssc_chan-views lokrum_ssc-final || status=1; \
-	 signoff run signoff/ssc_chan.toml -j $(THREADS) || status=1; \
-	 signoff run signoff/lokrum_ssc.toml -j $(THREADS) || status=1; \
+	 signoff run signoff/ssc_chan.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	 signoff run signoff/lokrum_ssc.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory check-xprop check-scan check-tm2 check-tm2-gds || status=1; \
 	 $(MAKE) --no-print-directory -k check-flat-final check-floorplan-final check-ir-sum || status=1; \
 	 $(MAKE) --no-print-directory handoff-sdc check-handoff-sdc || status=1; \

@@ -253,14 +253,19 @@ delay of each partition's timing view. ``pclk`` clocks only the APB registers.
 
 The corner-turn macros' clock pins are left out of the tree while it is
 built. Each is then driven by a buffer of its own from the net of the
-ungated tree, within 250 um of the pin, whose arrival best meets the mean
-arrival at the macro's capture registers. The macro's read is a single-cycle
-path with no logic, so its margin is the period less the access time, the
-capture register's setup and the uncertainty, 7.8125 - 6.78 - 0.33 - 0.25 =
-0.45 ns at the slow corner, and the skew that the tap leaves is at most a
-tree level either way. Because the macro is clocked no later than the
-registers that launch its address and write data, those paths keep the
-whole cycle and the macro's inputs gain hold margin.
+ungated tree, within 250 um of the pin and with room in its fanout, whose
+arrival best meets the mean arrival at the macro's capture registers less a
+lead of 0.25 ns. The macro's read is a single-cycle path with no logic. With
+the macro clocked with its capture registers it would keep the period less
+the access time, the capture register's setup and the uncertainty,
+7.8125 - 6.78 - 0.33 - 0.25 = 0.45 ns at the slow corner, less about 0.2 ns
+for the derates on the 2 ns of clock path below the two pins' common point.
+The lead gives that back, so the read keeps about 0.45 ns, and the macro's
+address, data and enable paths, which carry logic and can be repaired, give
+up 0.25 ns of their cycle. The macro's inputs gain the same in hold margin.
+A tap comes in steps of a tree level (0.1 to 0.2 ns), and the routed tree
+moves arrivals by up to 0.2 ns, so the measured margins (run record R13)
+spread around these figures.
 
 The configuration registers live on ``pclk``. Each channel's ENABLE bit
 crosses to ``clk`` as a level through a two-flop synchronizer behind a
@@ -295,7 +300,24 @@ from the synchronizer's output at the same edge. A receiver's flop is placed
 in the receiver's region over its partition's pins, up to 2.4 mm from the
 synchronizer, so that the long wire carries one signal to one flop in a whole
 cycle and each reset tree starts beside its loads. The release reaches no
-port a cycle later than before. Every flop is cleared at assertion, so the
+port a cycle later than before.
+
+Each reset net that drives more than 64 reset pins is kept from the timed
+placement's repair and is then given a buffer tree on the cells' places.
+Its sinks are split across their wider spread into groups of eight, a
+buffer is put at the centre of each group, and the buffers are grouped again
+until the driver's own load fits, so a tree of N sinks has log8 N levels of
+one buffer each. The partition's reset of 293 sinks takes two levels, and
+the top's core and APB resets, about 1,050 sinks each, take three. The
+tree's buffers are kept from later repair, which only adds repeaters on long
+wires. The core reset's recovery thus keeps about 2 ns of its cycle at the
+slow corner, against 0.85 ns through a chain of about forty repair buffers
+before. The tie nets of flops without a reset are not trees, since each of
+their pins gets a tie cell of its own.
+
+The synchronizers and the top's own release flop stand in a region 60 um
+wide under the reset ports, which enter over the middle of the logic between
+pairs 1 and 2. Every flop is cleared at assertion, so the
 minimum length only has to cover the synchronizer. The lengths and the effect
 of each reset alone are given in the interface datasheet, sections 2.10 and
 3.9. The macros are not reset (section 2.2).
@@ -471,7 +493,8 @@ which opens into the logic above the macros. A strip of 30 um down the middle
 of each gap is kept free of cells for these wires. Above the macros a band of
 477 um across the top region, and the 587 um between the pairs of channels 1
 and 2, hold the FFT, bin power, mode trackers, profile power, report logic and
-APB registers. The north-edge ports sit over the logic between the pairs.
+APB registers. The north-edge ports sit over the top region, from the first
+pair to the last, each near the logic that it serves.
 
 Samples enter on the south edge below each partition's sample pins, through
 an opening of the south strip that holds their port buffers and nothing else.
@@ -627,10 +650,10 @@ bank read       ``A_CLK`` to ``A_DOUT`` 6.42 to     multicycle path of two
                 6.73 ns, 7.07 ns derated, leaves    cycles (4.2), about
                 7.5625 - 7.07 - 0.4 = 0.1 ns in     7.9 ns of slack
                 one cycle
-corner-turn     6.78 ns derated at the macro        one cycle, macro
-read            clocked with its capture            clocked with its
-                registers, 7.5625 - 6.78 - 0.33     capture registers
-                = 0.45 ns                           (6.1)
+corner-turn     6.78 ns derated, 7.5625 - 6.78 -     one cycle, macro
+read            0.33 = 0.45 ns, less 0.2 ns of      clocked 0.25 ns ahead
+                clock derates, plus the 0.25 ns     of its capture
+                lead                                registers (6.1)
 16x16 multiply  6.8 ns, 7.1 ns derated, over the    three stages of about
                 6.3 ns of one cycle                 2.4 ns each
 dump crossing   partition output register to top    one cycle, registered

@@ -128,6 +128,7 @@ At global route the worst setup path ran from
 (``square_re[29]``, -0.426 ns), and the worst hold path was the removal of
 ``presetn`` at ``u_reset.apb_sync`` (-0.062 ns). After the ECO the worst
 setup path is a macro read into its capture register
-(``u_corner_turn.g_channel[0].g_macro[0].captured[35]``, +0.004 ns, a path of
-two cycles) and hold is +0.086 ns. Sign-off read the same +0.004 ns and
+(``u_corner_turn.g_channel[0].g_macro[0].captured[35]``, +0.004 ns, a
+single-cycle path, first written here as a path of two cycles, see R13) and
+hold is +0.086 ns. Sign-off read the same +0.004 ns and
 +0.086 ns (R11).

@@ -89,5 +89,12 @@ partition's own, was 0.777 mV on VDD and 0.794 mV on VSS against 36 mV (3% of
 
 The release bars (``signoff run --release``) and a second whole run on the
 release commit were not run, so release 1.0 is not marked. The top's setup
-slack of +0.004 ns is on a macro's read path of two cycles; the layout rests
+slack of +0.004 ns is on a corner-turn macro's read path; the layout rests
 on placer seed 1, and no other seed was run.
+
+Correction (run record R13): that read path, from ``A_CLK`` of
+``u_corner_turn.g_channel[0].g_macro[0]`` to ``captured[35]``, is checked
+against the next edge, so it is a single-cycle path and not a path of two
+cycles as first written here. The multicycle path of two cycles is the
+partition's bank read. The macro's clock pin was reached at 2.84 ns and the
+capture register's gated clock at 2.35 ns.
