@@ -33,6 +33,11 @@ R11    ssc_chan    sign-off        +0.495    0         +0.040    0          0   
 R11    lokrum_ssc  sign-off        +0.004    0         +0.086    0          0      6.929
 R12    ssc_chan    sign-off        +0.495    0         +0.040    0          0      0.770
 R12    lokrum_ssc  sign-off        +0.004    0         +0.086    0          0      6.929
+R13    ssc_chan    sign-off        +0.528    0         +0.068    0          0      0.770
+R13    lokrum_ssc  sign-off, DRC   +0.249    0         +0.042    0          n/a    6.929
+                   cut off
+R14    ssc_chan    sign-off        +0.528    0         +0.068    0          0      0.770
+R14    lokrum_ssc  sign-off        +0.249    0         +0.042    0          0      6.929
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
 
 For the top the DRC column gives the router's violations up to R08. The kit's
@@ -44,3 +49,8 @@ found no marker at either level.
 The top's row in R04 is the global route of commit dc17de2 at 63%
 utilization, before its detailed route; its hold figure comes from clock nets
 detoured around the overflow and is not a sign-off figure.
+
+R13 is the Metal5 grid with planned macro clocks and reset release, signed
+off on commit ea850cd; the top's run was cut off in its DRC deck by a stop of
+the machine. R14 is the whole ``make signoff`` of the same layout from a
+clean checkout of commit d787298 and the release bars on it (release 1.1).
