@@ -620,7 +620,9 @@ tracks for current that it does not carry. A 1.80 um strap and its spacing close
 9.5% of the Metal5 over the logic. The bank straps take 16 of every 53.5
 tracks, 30% of the Metal5 over the banks, which no signal needs to cross. In
 run R11 the partition's signals used 74 mm of Metal5, 4% of its tracks, and
-the global router's Metal5 adjustment of 0.15 is kept.
+the global router's Metal5 adjustment of 0.15 is kept. With the straps (run
+R14) they used 76 mm, the top's global route still had no edge over
+capacity, and neither level's detailed route left a violation.
 
 The drops of the two levels add at a partition's cells, so the 3% static IR
 limit per rail is split 1.5% to each level. The top is analysed with the
@@ -630,7 +632,9 @@ TopMetal2 straps at their ends, since they are its top metal. An 8 um strap
 of 5,440 um has 9.9 ohm, so 5.2 mA spread along it drops 6.4 mV (0.53%) fed
 from both ends and 25.6 mV (2.1%) fed from one. The integration notes therefore
 ask for a feed at both ends, which keeps the top within its 1.5%. Before the Metal5 straps (run R11) the partition dropped 0.045% and
-the top 0.056%.
+the top 0.056%; with them (run R14) the partition drops 0.066% and the top
+0.074%, and the sum at a partition's cells is 0.815 mV on VDD and 1.054 mV
+on VSS, against 36 mV.
 
 10. Timing budgets
 ==================

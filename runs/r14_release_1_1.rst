@@ -127,3 +127,12 @@ run on commit ea850cd, whose layout inputs are the same). DRC density was
 not checked by the sign-off command, since the blocks hold no fill. The
 top's drop along its TopMetal2 straps fed from one end is computed, not
 analysed (specification, section 9.3).
+
+The top's global route reached zero edges over capacity only in its last
+extra pass, where the router took the non-default rule that the clock tree
+step gives its nets off four clock leaf nets, ``clknet_leaf_0_clk`` to
+``clknet_leaf_3_clk``; its tightest area, at (4,262, 1,109) um near the
+north edge over the partitions, was 111% of what detailed routing can fill, and the
+detailed route left no violation. The global route before the repair did
+the same on the same nets. The clock slew of 68 ps includes those
+nets.
