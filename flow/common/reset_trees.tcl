@@ -47,6 +47,16 @@ proc reset_nets {size} {
     return $nets
 }
 
+# The reset nets are kept from the timed placement's own buffering, so that
+# their trees are planned on that placement rather than on its buffers.
+proc hold_reset_nets {size} {
+    set nets [reset_nets $size]
+    foreach net $nets {
+        set_dont_touch [get_nets [$net getName]]
+    }
+    return $nets
+}
+
 # Each reset net is given a tree from its driver: the sinks are grouped by
 # place, a buffer is put at the centre of each group, and the buffers are
 # grouped again until the driver's own load fits. Each level takes the next
@@ -58,6 +68,7 @@ proc plan_reset_trees {nets buffers size} {
     set units [[ord::get_db_block] getDefUnits]
     foreach net $nets {
         set name [$net getName]
+        unset_dont_touch [get_nets $name]
         set sinks {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {

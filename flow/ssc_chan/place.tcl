@@ -23,19 +23,13 @@ source $level_dir/scan.tcl
 # ----------------------------------------------------------------------------
 
 source $level_dir/../common/reset_trees.tcl
-set planned_resets [reset_nets $reset_fanout]
-foreach net $planned_resets {
-    set_dont_touch [get_nets [$net getName]]
-}
+set planned_resets [hold_reset_nets $reset_fanout]
 
 buffer_ports
 global_placement -timing_driven -skip_initial_place -density $place_density
 
-# The reset trees are planned on the timed placement, which leaves their nets
+# The reset trees are planned on the timed placement, which left their nets
 # alone.
-foreach net $planned_resets {
-    unset_dont_touch [get_nets [$net getName]]
-}
 plan_reset_trees $planned_resets $reset_buffers $reset_fanout
 
 estimate_parasitics -placement
