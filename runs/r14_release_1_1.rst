@@ -136,3 +136,14 @@ north edge over the partitions, was 111% of what detailed routing can fill, and 
 detailed route left no violation. The global route before the repair did
 the same on the same nets. The clock slew of 68 ps includes those
 nets.
+
+4. Rebuild after the release
+============================
+
+Commit 379f088 moves the holding of the reset nets through the timed
+placement from both levels' ``place.tcl`` into the shared reset tree script.
+Both levels were rebuilt from a clean tree of that change at eight threads
+(synthesis to final GDS, 7 minutes). The placed and final DEF of both levels
+are byte-identical to those of this run, and the GDS differ only in their
+library and structure timestamp records. No sign-off command was run on the
+rebuild.
