@@ -63,3 +63,8 @@ min = 4000
 [[goal]]
 figure = "bench_input_stalls"
 max = 0
+
+# Workload power of the whole design, partitions included, at or below 125 mW
+[[goal]]
+figure = "power_mw"
+max = 125

@@ -34,3 +34,8 @@ max = 7
 [[goal]]
 figure = "bench_tap_stalls"
 max = 0
+
+# Workload power at or below 26.8 mW with clock gating throughout
+[[goal]]
+figure = "power_mw"
+max = 26.8
