@@ -316,14 +316,14 @@ Table 5, with the disposition and the run or check that covers each.
      - sign-off grid and LVS checks at both levels
    * - G-5
      - low
-     - The mesh has no vias down to the rails, so the cells' current never flows through it, and its load in Table 10 was not a load.
-     - Accepted. Section 9.1 says that the mesh only shares current between TopMetal1 straps, and Table 10 gives its load only where a stack is lost.
+     - The mesh has no vias down to the rails, so the cells' current never flows through it, and its load in Table 10 (now Table 14) of the specification was not a load.
+     - Accepted. Section 9.1 says that the mesh only shares current between TopMetal1 straps, and Table 14 gives its load only where a stack is lost.
      - IR drop before and after the straps (run record R13)
    * - G-6
      - low
      - The kit's via current limits are per um2 of cut, 0.014 mA per Via4 cut and 0.25 mA per TopVia1 cut, not 0.4 and 1.4 mA.
      - Accepted. Section 9.3 uses the per-area reading. A bank strap's cuts carry under 1 uA each.
-     - argued from Table 10
+     - argued from Table 14 of the specification
    * - G-7
      - low
      - The TM2.bR spacing allows a 13 um pitch of 8 um straps, so it does not set the 60 um pitch.
@@ -334,3 +334,83 @@ Table 5, with the disposition and the run or check that covers each.
      - 13.0 mW at 1.2 V is 10.8 mA, 5.9 mA over 32 straps is 0.18 mA, and eight irregular pins plus one regular ``VSS!`` pin are left without a strap.
      - Accepted. The figures are corrected.
      - none needed
+
+6. Review of the clock gating plan
+==================================
+
+Release 1.2 gates every enable group of both levels, which changed the
+plan's clocking (specification, section 6.3). A first version of that
+section was reviewed before the RTL was changed, by a reader who got only
+the requirements and that section. The findings are listed in Table 6, with
+the disposition and the run or check that covers each. The section was
+rewritten on them.
+
+.. list-table:: Table 6. Findings of the clock gating review.
+   :header-rows: 1
+   :widths: 7 8 37 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Disposition
+     - Covered by
+   * - C-1
+     - high
+     - The dump receivers' capture registers get a gate whose condition includes ``dump_valid``, a partition output, while the plan says every condition is a registered decode. The latch closes up to 0.45 ns earlier than the flop it replaces.
+     - Accepted in part. The receiver stands over its partition's pins, so ``dump_valid`` comes from the partition's output register through less than 100 um of wire and keeps most of its cycle. Section 6.3 says so.
+     - sign-off gating setup check at each receiver gate (top, slow corner); flat timing of both levels
+   * - C-2
+     - high
+     - Gated on the stream alone, the capture registers would keep power-up or scan contents after a reset until the first dump, where the free registers loaded the partition's idle zero on the first edge. The premise that the partition drives zero when idle is only argued.
+     - Accepted. A settle flop, set by the receiver's reset, opens the gate on the first edge after it. The premise is asserted at the partition's dump output and at the receiver.
+     - assertions in both benches (every run); reset from an unknown state; equivalence of release 1.2's netlist with release 1.1's RTL
+   * - C-3
+     - high
+     - "Code step" or "their own steps" need not be the whole load condition: reloads, clears and registers loaded one cycle after a gated one would be lost behind a closed gate.
+     - Accepted. The condition is the OR of every branch that assigns the group, and a register loaded a cycle later takes the later condition. Section 12 lists each condition as written in the RTL.
+     - equivalence of release 1.2's synthesized netlist with release 1.1's RTL at both levels
+   * - C-4
+     - medium
+     - The break-even arithmetic did not follow from the stated formula, and a size alone is not a rule, since a gate that is open in most cycles never pays.
+     - Accepted. Table 6 of the specification gives the break-even size by duty for both levels, and the rule is at least 4 flops at a duty of at most one half.
+     - per-group duty from the workload's activity (section 12); workload power at sign-off (run record R15)
+   * - C-5
+     - medium
+     - At M = 32 the sweep steps one tap a cycle, so a gate on the tap count would be open on nearly every edge.
+     - Accepted. The tap count (duty 0.94) stays free. The row count (0.47) is gated.
+     - per-group duty (section 12)
+   * - C-6
+     - medium
+     - The plan did not say what drives each gate's test enable.
+     - Clarified. ``scan_en`` or ``test_mode`` holds every gate open in shift and in capture under test, as for the gates of release 1.0. A condition is then observed in capture only through its other loads. No pattern generation is part of the design.
+     - own scan shift check through every chain; sign-off timing in shift mode
+   * - C-7
+     - medium
+     - If the tree balanced a gate's clock pin like a flop, its flops would arrive late, and an x1 gate cannot drive 64 flops.
+     - Clarified. The tree builder balances the gated flops with the free ones by starting the gate early, and buffers every gated net of more than eight flops.
+     - sign-off clock slew and skew at both levels; hold at the fast corner in both modes
+   * - C-8
+     - low
+     - The enable budget left out sign-off's derates, and the gates on ``pclk`` were not budgeted.
+     - Accepted. Section 6.3 names both. Each gate's condition is timed at the gate by sign-off.
+     - sign-off setup and hold at every gate, both modes, both corners
+   * - C-9
+     - medium
+     - Capture groups load settings from ``pclk``. With a gate, the qualifier moves into the clock path.
+     - Clarified. The capture strobe follows the synchronized enable and becomes the gate's condition. Sign-off's crossing check accepts a clock gate behind a listed synchronizer as the qualifier.
+     - sign-off crossing check at the top
+   * - C-10
+     - medium
+     - A synchronous clear behind a closed gate would be lost, and a gate whose condition is unknown after reset would leave its flops unknown.
+     - Accepted. Clears are part of each condition (C-3), and every condition comes from reset registers.
+     - own reset from an unknown state at both levels
+   * - C-11
+     - low
+     - The plan gave no expected saving, and the pipeline stages of the dump path stay free though they idle most of the time.
+     - Accepted in part. Table 8 of the specification gives the expected saving. The data stages stay free, because gating them by their valid would change what they hold.
+     - workload power at sign-off (run record R15)
+   * - C-12
+     - low
+     - The plan named no verification.
+     - Accepted. Section 6.3 ends with the four checks.
+     - as listed there

@@ -327,14 +327,20 @@ of each reset alone are given in the interface datasheet, sections 2.10 and
 
 Every register group that loads under an enable is clocked through a clock
 gate, the cell sg13g2_slgcp_1 behind the wrapper ``clock_gate``, whose
-enable is the group's load condition exactly. A gated register loads its
-next value on every edge that its gate passes, so gating changes when a
-register is clocked and never what it holds. Registers that share one load
-condition in one unit share one gate.
+enable is the group's load condition. That condition is the OR of every
+branch of the RTL that can give a register of the group a new value,
+synchronous clears, reloads and restarts included. A register loaded one
+cycle after another gated register takes that later cycle's condition. A
+gated register therefore loads its next value on every edge on which it
+could have changed before, so gating changes when a register is clocked and
+never what it holds. Registers that share one condition in one unit share
+one gate, and every condition is formed from registers that are reset, so
+no gate is unknown after a reset. The asynchronous resets reach the gated
+flops as before.
 
 The smallest group that pays for a gate follows from the per-instance power
 of release 1.1 (workload, typical corner, both levels). Table 5 gives the
-three figures that decide it.
+figures that decide it.
 
 Table 5. Measured power of flops and gates, release 1.1.
 
@@ -349,27 +355,45 @@ gate, open in most cycles                  8.5 uW         8.5 uW
 
 A flop on the free clock spends nearly all its power on its clock pin and
 its hold multiplexer, whether or not it loads. A group of N flops whose
-enable is high in a share a of the cycles saves about N (1 - a) 4.7 uW and
-costs one gate, between 2 and 8.5 uW as its duty rises. At a = 0.5 the gate
-pays for itself at N = 2, and at a = 0.67 at N = 3.6. The enable's own logic
-and the gated net's wire cost about as much again as a closed gate, so the
-smallest group that is gated is 4 flops. This also keeps the number of gates
-that the tree must balance small.
+enable is high in a share a of the cycles saves about N (1 - a) (P - p),
+with P the free flop and p the gated one, and costs one gate of about
+2 + 6.5 a uW. The enable's own logic and the gated net's wire cost about a
+closed gate again, 2 uW. Table 6 gives the group size at which the gate
+pays for itself.
 
-The gated groups are given in Table 6, by unit and enable. Counts are flops
-per instance of the unit.
+Table 6. Break-even group size.
 
-Table 6. Gated register groups added in release 1.2.
+==========  =============  ==============
+Duty a      ``ssc_chan``   ``lokrum_ssc``
+==========  =============  ==============
+0.25        1.4            1.6
+0.50        2.7            3.2
+0.67        4.8            5.6
+==========  =============  ==============
+
+A group is gated when it has at least 4 flops and its enable is high in at
+most half of the workload's cycles, where every size from 4 pays. The duty
+is read from the workload's activity of release 1.1 (a counter's lowest
+bit toggles on every step). A group above that duty stays on the free
+clock, since a gate there opens on most edges and adds a timing end point
+for little gain. The sequencer's tap count, which steps in 94% of the
+cycles at M = 32, is such a group.
+
+The gated groups, their conditions and their measured duties are listed in
+section 12 with each RTL change. Table 7 gives the candidates by unit, with
+flops per instance.
+
+Table 7. Candidate register groups of release 1.2.
 
 =====================  ==========================================  ======  ===========================
-Unit                   Registers                                   Flops   Enable
+Unit                   Registers                                   Flops   Load condition
 =====================  ==========================================  ======  ===========================
 ``code_generator``     ``seed``, ``code_poly``, ``code_mask``,     48      capture of the run settings
                        ``start_state``
-``code_generator``     ``state``                                   12      code step
-``sweep_sequencer``    ``tap``, ``last_tap``                       20      tap step, capture
-``accumulator``        ``row``                                     18      row step
-``chan_input``         ``periods``, ``epoch_index``, ``index``,    19      their own steps
+``code_generator``     ``state``                                   12      code step, reload
+``sweep_sequencer``    ``last_tap``                                10      capture
+``accumulator``        ``row``                                     18      row step, clear
+``chan_input``         ``periods``, ``epoch_index``, ``index``,    19      their own steps and clears
                        ``epoch_count``
 ``mode_tracker``       ``threshold``, ``search_last``,             62      capture, window step,
                        ``window_limit``, ``window``,                       entry and report steps
@@ -386,54 +410,99 @@ Unit                   Registers                                   Flops   Enabl
 ``apb_registers``      held copies of the counts, per count        8, 16   two equal samples
 =====================  ==========================================  ======  ===========================
 
-The final split of each row into gates follows the RTL's load conditions
-and is listed in section 12 with each change.
-
 The dump receivers' capture registers load on every edge in release 1.1,
 because nothing may stand in front of them, and hold zero between dumps
 since the partition drives zero when idle (interface datasheet, section
-2.8). They are gated on the dump stream, with the enable ``dump_valid`` or
-the receiver's own registered valid, so they load every beat and the zero
-after the last beat, and hold that zero while the stream is idle. What they
-hold is the same on every edge as before, provided the partition's data is
-zero whenever ``dump_valid`` is low. The receiver asserts that premise.
+2.8). They are gated on the dump stream. The condition is ``dump_valid``,
+or the receiver's own registered valid, or a settle flop that is set by the
+receiver's reset and clears on the first edge after it. They thus load
+every beat, the zero after the last beat and the zero on the first edge
+after a reset, as before, and they hold that zero while the stream is idle.
+This is the same content on every edge provided the partition's data is zero
+whenever ``dump_valid`` is low, which both the partition's dump output and
+the receiver assert. The receiver stands over its partition's pins
+(section 8), so ``dump_valid`` reaches its gate through less than 100 um of
+wire, and the gate's setup is timed by sign-off as below.
 
-The Gray counts carrying status to ``pclk`` step by at most one a cycle and
-step rarely in the workload. Each count's register is gated on its step
-condition, so it keeps stepping by one Gray code exactly when it did before.
+The Gray counts that carry status to ``pclk`` step by at most one a cycle
+and step rarely in the workload. Each count's registers are gated on the
+cycles in which they can change, the step itself for the count and the
+following cycle for a Gray register computed from it. The held copies of the
+counts on ``pclk`` are gated on ``pclk`` by their own condition, two equal
+samples that differ from the copy. Their sample and compare registers stay
+free.
 
 Registers that stay on the free clock are:
 
 - pipeline registers loaded on every edge (valid and data stages, the
   sequencer's tap tags, the corner turn's delay line, the report counts),
-  since a gate would open on every edge,
+  since a gate would open on every edge, and gating a data stage by its
+  valid would change what it holds,
 - the synchronizers and the APB copies' sample and compare registers, which
   must sample on every edge,
 - the dump receivers' valid, first and last flops at the port,
-- groups smaller than 4 flops (about 30 flops at the top and 14 in the
-  partition).
+- groups above half duty or under 4 flops.
 
 The gates of release 1.0 stay as they were: the assembly register per
 sample, the block register once per block, the sign tree stages, the
 accumulator's read and write registers, the window and output registers
 and the top's idle logic.
 
-Each gate's clock pin is a sink of the free tree, and its gated net gets
-a subtree of its own from the tree builder. No buffer of the free tree
-drives only gated flops, so the buffers behind a closed gate are still. The
-placer draws each gate to its group, so the gate stands at the root of its
-subtree near its flops. Before the change the clock tree buffers took
-2.66 mW of the partition's 27.34 mW and 8.36 mW of the top's own 22.39 mW
-(37%). The figures after the change are given in run record R15.
+Table 8 gives the expected saving, from Table 5 and the duties. The
+partition's figure leaves no margin to its 26.8 mW goal, so the clock tree's
+own cost is measured again after the change (run record R15).
+
+Table 8. Expected workload power of release 1.2.
+
+========================================  =============  ==============
+Quantity                                  ``ssc_chan``   ``lokrum_ssc``
+========================================  =============  ==============
+release 1.1                               27.34 mW       131.74 mW
+enable groups, top's own                  n/a            -3.8 mW
+dump receivers' capture registers         n/a            -1.0 mW
+Gray counts and held copies               n/a            -1.1 mW
+enable groups, partition                  -0.54 mW       -2.2 mW
+expected                                  26.80 mW       123.6 mW
+========================================  =============  ==============
+
+Each gate's clock pin is a sink of the free tree, and its gated net gets a
+subtree of its own from the tree builder, which balances the gated flops
+against the free ones by starting the gate earlier. A gated net with more
+than eight flops is buffered, since the kit's fanout limit of 8 binds clock
+nets, so the x1 gate drives buffers, and sign-off's clock slew limit covers
+every pin of the subtree. No buffer of the free tree drives only gated
+flops, so the buffers behind a closed gate are still. The placer draws each
+gate to its group. Before the change the clock tree buffers took 2.66 mW of
+the partition's 27.34 mW and 8.36 mW of the top's own 22.39 mW (37%).
 
 The gate's latch closes at the rising edge at its clock pin, which lies a
 gate delay and a subtree earlier than its flops' clock pins, about 0.2 to
 0.45 ns at the slow corner. The enable is launched by flops at the leaves,
 so it has the period less that lead, the latch's setup and the uncertainty,
-about 7.81 - 0.45 - 0.15 - 0.25 = 6.96 ns at the slow corner. Every enable in
-Table 6 is a decode of registered state or a registered strobe, so it stays
-well inside that. Sign-off times each gate's enable as a setup check at the
-gate.
+7.81 - 0.45 - 0.15 - 0.25 = 6.96 ns at the slow corner, less sign-off's
+derates on the two clock paths below their common point. Every condition is
+a decode of registered state or a registered strobe, so it stays well inside
+that. The gates on ``pclk`` have a 20 ns period. Sign-off times each gate's
+enable as a setup and hold check at the gate in both modes and at both
+corners.
+
+Settings from ``pclk`` are captured on ``clk`` only by the capture strobe,
+which follows the synchronized enable (section 6.1). Where a capture group is
+gated, that strobe is the gate's condition, and sign-off's crossing check
+takes a clock gate behind a listed synchronizer as the qualifier.
+
+In scan, ``scan_en`` or ``test_mode`` on each gate's test enable holds
+it open in shift and in capture under test, so every gated flop
+shifts and captures on every edge. In capture, a gate's condition is thus
+observed only through its other loads. No pattern generation is part of
+this design.
+
+Gating is checked in four ways. The synthesized netlist of release 1.2 is
+proved equal to the RTL of release 1.1, with the gates read as enables,
+which shows that every condition is complete. The locked testbenches run
+every case beat for beat against the model. The reset from an unknown state
+shows that no gate and no gated register is unknown after a reset. The scan
+shift runs through every chain with every functional condition low.
 
 6.4 Test
 --------
@@ -459,9 +528,9 @@ both clocks run at 25 MHz (40 ns) with both signals at 1.
 
 Each macro sits behind one wrapper with the BIST port tied off, the bit mask
 tied to ones and ``A_DLY`` tied to 1, as the macro datasheet recommends. A
-macro is 784.48 x 191.34 um (0.150 mm2). The instances are listed in Table 7.
+macro is 784.48 x 191.34 um (0.150 mm2). The instances are listed in Table 9.
 
-Table 7. Macro instances, all RM_IHPSG13_1P_512x64_c2_bm_bist.
+Table 9. Macro instances, all RM_IHPSG13_1P_512x64_c2_bm_bist.
 
 =====================  =====  ===========================================
 Level                  Count  Content
@@ -495,9 +564,9 @@ A partition has 15,116 cells of 289,890 um2. At 63% they need 460,143 um2 of
 core, and with the two banks (2 x 150,103 um2) the core is 760,348 um2. A bank
 turned upright is 191.34 um wide and 784.48 um tall, and the partition is two
 banks and the column of logic between them wide. Its height then follows from
-the area, as given in Table 8.
+the area, as given in Table 10.
 
-Table 8. Partition outline.
+Table 10. Partition outline.
 
 ================================  ============  ================================
 Quantity                          Value         Derivation
@@ -516,9 +585,9 @@ room. Its die is the four partitions (3,079,240 um2), the eight corner-turn
 macros (1,200,819 um2), that room, and the strips and channels that hold no
 cells. The height is the partition's with a south strip of 26.46 um for the
 sample port buffers and a corridor of 139.86 um above the partitions for the
-buses of P0 and P3, given in Table 9.
+buses of P0 and P3, given in Table 11.
 
-Table 9. Heights from south to north.
+Table 11. Heights from south to north.
 
 =========================  ===========  ==========================================
 Region                     Height       Note
@@ -539,9 +608,9 @@ have no other site between the top region and the outer partitions. Above
 the lane, over the middle 420 um of each partition and next to its pins, a
 region up to 70 um above the partitions holds that channel's dump receiver
 and no other cell. The lane lies above the partitions' halo of 7.56 um. The rest of the corridor is kept for wires. The
-width then follows from the room, as given in Table 10.
+width then follows from the room, as given in Table 12.
 
-Table 10. Widths from west to east.
+Table 12. Widths from west to east.
 
 =============================  ===========  ===========  =========================
 Region                         Width        West edge    Note
@@ -645,10 +714,10 @@ irregular pins in the middle of the bank, and the regular ``VSS!`` pin at
 423.4 um next to them, take no strap. The TopMetal1 straps cross the bank straps
 as they cross the mesh.
 
-The grid of both levels is given in Table 11. Offsets are to a strap's centre,
+The grid of both levels is given in Table 13. Offsets are to a strap's centre,
 from the core's west or south edge.
 
-Table 11. Power grid.
+Table 13. Power grid.
 
 ==============  ==========  =========  =======  ========  =====================================
 Level           Layer       Direction  Width    Pitch     Placement
@@ -704,9 +773,9 @@ and the logic 13.0 mW (10.8 mA). The whole design draws 131.3 mW (109 mA).
 The kit allows 2 mA per um of width on Metal5, 15 on TopMetal1 and 16 on
 TopMetal2. Its via limits, read per um2 of cut, give 0.014 mA per Via4 cut
 and 0.25 mA per TopVia1 cut. The loads of the
-busiest straps are given in Table 12.
+busiest straps are given in Table 14.
 
-Table 12. Strap loads at the workload power of R11.
+Table 14. Strap loads at the workload power of R11.
 
 =========================  ===============  ===============
 Strap                      Load             Limit
@@ -756,9 +825,9 @@ The budgets are derived at the slow corner (1.08 V, 125 C) with the
 7.8125 ns period, 0.25 ns setup uncertainty and 5% derate. A scan flop there
 takes about 0.5 ns from clock to output and 0.4 ns of setup, which leaves
 (7.8125 - 0.25 - 0.9) / 1.05 = 6.3 ns of logic per cycle. The first budgets
-are given in Table 13. Hold is also checked at the fast corner.
+are given in Table 15. Hold is also checked at the fast corner.
 
-Table 13. First timing budgets at the slow corner.
+Table 15. First timing budgets at the slow corner.
 
 ==============  ==================================  =========================
 Path            Derivation                          Budget
@@ -801,11 +870,11 @@ The plan's outline followed from the planned counts: a partition of 880 x
 19.6 um2 a cell. Section 8 derives the outline from the measured areas
 instead.
 
-The first synthesis (run record R01) gave the figures of Table 14. The
+The first synthesis (run record R01) gave the figures of Table 16. The
 ``lokrum_ssc`` rows count the top logic without the partitions, and the cell
 areas count every flip-flop as the scan flop that replaces it.
 
-Table 14. Sizing after the first synthesis.
+Table 16. Sizing after the first synthesis.
 
 ==============================  ================  ===================
 Quantity                        Plan              Measured (R01)
