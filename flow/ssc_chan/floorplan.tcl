@@ -86,14 +86,20 @@ set pins_begin [expr {$column_begin + $bank_halo_x + $pin_edge_space}]
 set pins_end   [expr {$column_end - $bank_halo_x - $pin_edge_space}]
 
 set south_ports [get_ports $pin_south_ports]
+set clock_port  [get_ports clk]
 set north_ports [lmap port [get_ports *] {
-    expr {[lsearch -exact $south_ports $port] >= 0 ? [continue] : $port}
+    expr {[lsearch -exact [concat $south_ports $clock_port] $port] >= 0 ? [continue] : $port}
 }]
 set south_begin [expr {($column_begin + $column_end - $pin_south_width) / 2.0}]
 set south_end   [expr {$south_begin + $pin_south_width}]
 set_io_pin_constraint -pin_names $south_ports -region bottom:$south_begin-$south_end
 set_io_pin_constraint -pin_names $north_ports -region top:$pins_begin-$pins_end
-place_pins -hor_layers $pin_layer_along -ver_layers $pin_layers_across
+
+set clock_x [expr {round(($pins_begin + $pins_end) / 2.0 / 0.48) * 0.48}]
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x $die_ury] \
+    -pin_size $clock_pin_size -force_to_die_boundary
+set clock_keepout [expr {$clock_x - $clock_pin_clearance}]-[expr {$clock_x + $clock_pin_clearance}]
+place_pins -hor_layers $pin_layer_along -ver_layers $pin_layers_across -exclude top:$clock_keepout
 
 # ----------------------------------------------------------------------------
 # Scan flops

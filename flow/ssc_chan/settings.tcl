@@ -55,6 +55,13 @@ set pin_south_width     60.0
 set pin_layers_across   {Metal2 Metal4}
 set pin_layer_along     Metal3
 
+# The clock pin stands alone in the middle of the north pins. Packed among
+# them at 0.96 um, it left the top's clock wire no room for the tree's
+# double spacing, and the top's global route took the rule off that net.
+set clock_pin_layer     Metal4
+set clock_pin_size      {0.40 0.80}
+set clock_pin_clearance 4.80
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
