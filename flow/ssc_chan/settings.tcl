@@ -55,11 +55,11 @@ set pin_south_width     60.0
 set pin_layers_across   {Metal2 Metal4}
 set pin_layer_along     Metal3
 
-# The clock pin stands alone in the middle of the north pins. Packed among
-# them at 0.96 um, it left the top's clock wire no room for the tree's
-# double spacing, and the top's global route took the rule off that net.
+# The clock pin stands alone in the middle of the north pins, 4.8 um clear
+# of the others on each side, so that the top's clock wire reaches it with
+# the tree's double width and spacing.
 set clock_pin_layer     Metal4
-set clock_pin_size      {0.40 0.80}
+set clock_pin_size      {0.80 1.20}
 set clock_pin_clearance 4.80
 
 # ----------------------------------------------------------------------------
