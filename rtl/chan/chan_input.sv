@@ -45,6 +45,11 @@ module chan_input #(
     logic                  epoch_ends;
     logic                  counted;
     logic                  interval_end;
+    logic                  index_step;
+    logic                  index_clk;
+    logic                  periods_clk;
+    logic                  count_clk;
+    logic                  epoch_clk;
 
     // Sample classification, with the late inputs last
     assign open_slot    = smp_ready & run_enabled;
@@ -63,7 +68,6 @@ module chan_input #(
         if (!rst_n) begin
             smp_ready   <= 1'b0;
             block_full  <= 1'b0;
-            index       <= '0;
             aligned     <= 1'b0;
             block_epoch <= 1'b0;
         end else if (capture) begin
@@ -71,7 +75,6 @@ module chan_input #(
         end else if (!run_enabled) begin
             smp_ready   <= 1'b0;
             block_full  <= 1'b0;
-            index       <= '0;
             aligned     <= 1'b0;
             block_epoch <= 1'b0;
         end else if (strobe) begin
@@ -80,21 +83,63 @@ module chan_input #(
         end else if (store) begin
             smp_ready   <= ~last_sample;
             block_full  <= last_sample;
-            index       <= last_sample ? '0 : index + 1'b1;
             aligned     <= 1'b1;
             block_epoch <= ~last_sample & (block_epoch | counted);
         end
     end
 
-    // Interval count
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Sample index
+    // The clear loads in every idle cycle as before, so the gate is open
+    // while the channel is idle.
+    assign index_step = (~run_enabled & ~capture) | (store & ~strobe);
+
+    clock_gate u_index_gate (
+        .clk         (clk),
+        .enable      (index_step),
+        .test_enable (test_enable),
+        .gclk        (index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rst_n) begin
         if (!rst_n) begin
-            periods     <= '0;
+            index <= '0;
+        end else if (!run_enabled) begin
+            index <= '0;
+        end else begin
+            index <= last_sample ? '0 : index + 1'b1;
+        end
+    end
+
+    // Interval length
+    clock_gate u_periods_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (test_enable),
+        .gclk        (periods_clk)
+    );
+
+    always_ff @(posedge periods_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            periods <= '0;
+        end else begin
+            periods <= cfg_periods;
+        end
+    end
+
+    // Interval count
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (capture | counted),
+        .test_enable (test_enable),
+        .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
             epoch_count <= '0;
         end else if (capture) begin
-            periods     <= cfg_periods;
             epoch_count <= '0;
-        end else if (counted) begin
+        end else begin
             epoch_count <= (aligned & ~interval_end) ? epoch_count + 1'b1 : '0;
         end
     end
@@ -113,10 +158,17 @@ module chan_input #(
     end
 
     // Epoch position, read only with interval_dump
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_epoch_gate (
+        .clk         (clk),
+        .enable      (interval_end),
+        .test_enable (test_enable),
+        .gclk        (epoch_clk)
+    );
+
+    always_ff @(posedge epoch_clk or negedge rst_n) begin
         if (!rst_n) begin
             epoch_index <= '0;
-        end else if (interval_end) begin
+        end else begin
             epoch_index <= index;
         end
     end

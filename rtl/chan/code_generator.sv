@@ -32,7 +32,9 @@ module code_generator #(
     logic                     feedback;
     logic [11:0]              stepped;
     logic [11:0]              advanced;
+    logic                     capture_clk;
     logic                     chip_clk;
+    logic                     start_clk;
     logic [BLOCK_SAMPLES-1:0] chip_shift;
 
     // Configuration
@@ -42,12 +44,20 @@ module code_generator #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Run settings
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (test_enable),
+        .gclk        (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             code_mask <= '0;
             code_poly <= '0;
             seed      <= '0;
-        end else if (capture) begin
+        end else begin
             code_mask <= degree_mask;
             code_poly <= cfg_poly & degree_mask;
             seed      <= cfg_seed;
@@ -65,28 +75,7 @@ module code_generator #(
     assign stepped  = (state >> 1) | (feedback ? code_msb : 12'd0);
     assign advanced = half ? stepped : state;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            state <= '0;
-            half  <= 1'b0;
-        end else if (store) begin
-            state <= restart ? seed : advanced;
-            half  <= restart | ~half;
-        end
-    end
-
-    // Start position of the block
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            start_state <= '0;
-            start_half  <= 1'b0;
-        end else if (store_first) begin
-            start_state <= sample_state;
-            start_half  <= sample_half;
-        end
-    end
-
-    // Chip register
+    // Store clock, shared with the chip register
     clock_gate u_chip_gate (
         .clk         (clk),
         .enable      (store),
@@ -94,6 +83,35 @@ module code_generator #(
         .gclk        (chip_clk)
     );
 
+    always_ff @(posedge chip_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= '0;
+            half  <= 1'b0;
+        end else begin
+            state <= restart ? seed : advanced;
+            half  <= restart | ~half;
+        end
+    end
+
+    // Start position of the block
+    clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (store_first),
+        .test_enable (test_enable),
+        .gclk        (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_state <= '0;
+            start_half  <= 1'b0;
+        end else begin
+            start_state <= sample_state;
+            start_half  <= sample_half;
+        end
+    end
+
+    // Chip register
     always_ff @(posedge chip_clk) begin
         chip_shift <= {chip_shift[BLOCK_SAMPLES-2:0], sample_state[0]};
     end

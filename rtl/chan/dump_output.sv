@@ -48,4 +48,18 @@ module dump_output (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Properties
+    // ------------------------------------------------------------------------
+
+    // The dump receivers at the top gate their capture registers on the dump
+    // stream and hold the last value, so the words must be zero between
+    // bursts.
+
+    // D1: G(~dump_valid -> (dump_i = 0 & dump_q = 0))
+    dump_idle_zero : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !dump_valid |-> (dump_i == 32'd0 && dump_q == 32'd0)
+    );
+
 endmodule

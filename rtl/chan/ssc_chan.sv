@@ -190,6 +190,7 @@ module ssc_chan #(
     sweep_sequencer u_sequencer (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_enable      (test_enable),
         .cfg_enable       (cfg_enable),
         .cfg_taps         (cfg_taps),
         .capture          (capture),

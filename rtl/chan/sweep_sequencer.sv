@@ -5,6 +5,7 @@
 module sweep_sequencer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        cfg_enable,
     input  logic [10:0] cfg_taps,
     output logic        capture,
@@ -43,6 +44,7 @@ module sweep_sequencer (
     logic       dump_busy;
     logic [1:0] dumps_open;
     logic [9:0] last_tap;
+    logic       capture_clk;
     logic [9:0] tap;
     logic       tap_last;
     logic       more;
@@ -82,15 +84,29 @@ module sweep_sequencer (
         if (!rst_n) begin
             sts_running <= 1'b0;
             stopping    <= 1'b0;
-            last_tap    <= '0;
         end else if (capture) begin
             sts_running <= 1'b1;
-            last_tap    <= 10'(cfg_taps - 11'd1);
         end else if (run_state & ~cfg_enable) begin
             stopping    <= 1'b1;
         end else if (stopping & ~dump_busy) begin
             sts_running <= 1'b0;
             stopping    <= 1'b0;
+        end
+    end
+
+    // Last tap of the run
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (test_enable),
+        .gclk        (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_tap <= '0;
+        end else begin
+            last_tap <= 10'(cfg_taps - 11'd1);
         end
     end
 
