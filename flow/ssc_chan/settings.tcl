@@ -126,8 +126,12 @@ set reset_fanout        8
 # ----------------------------------------------------------------------------
 
 # Leaves of eight at most, as the kit's fanout limit of 8 binds clock nets.
-set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer   sg13g2_buf_16
+# The tree is built of the two smallest buffers, with one buf_8 at the root.
+# With buf_8 and buf_16 offered, most gated subtrees of the sign tree and the
+# accumulators were built of them, and the tree took 2.7 mW against 2.1 mW,
+# for 0.17 ns less insertion delay.
+set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4}
+set clock_root_buffer   sg13g2_buf_8
 set clock_leaf_buffer   sg13g2_buf_4
 set clock_leaf_size     8
 set clock_leaf_span     60
