@@ -807,16 +807,36 @@ R14) they used 76 mm, the top's global route still had no edge over
 capacity, and neither level's detailed route left a violation.
 
 The drops of the two levels add at a partition's cells, so the 3% static IR
-limit per rail is split 1.5% to each level. The top is analysed with the
-partitions as loads and its TopMetal2 pins as ideal sources, and each
-partition with its TopMetal1 pins as ideal sources. The chip feeds the top's
-TopMetal2 straps at their ends, since they are its top metal. An 8 um strap
-of 5,440 um has 9.9 ohm, so 5.2 mA spread along it drops 6.4 mV (0.53%) fed
-from both ends and 25.6 mV (2.1%) fed from one. The integration notes therefore
-ask for a feed at both ends, which keeps the top within its 1.5%. Before the Metal5 straps (run R11) the partition dropped 0.045% and
-the top 0.056%; with them (run R14) the partition drops 0.066% and the top
-0.074%, and the sum at a partition's cells is 0.815 mV on VDD and 1.054 mV
-on VSS, against 36 mV.
+limit per rail is split 1.5% (18 mV) to each level. Each level is analysed at
+the workload power and fed only where its supply enters it. TopMetal2 is the
+top metal, so the chip can reach the top's straps only at their ends, and the
+top is fed at both ends of every strap, on a square of the strap's width at
+the die edge (42 points on VDD, 44 on VSS). The partitions enter the top's
+analysis as loads at the power of their own run. A partition is fed where the
+top's TopMetal2 straps cross its TopMetal1 pins and are joined to them by
+vias. The four partitions stand at the same height without mirroring, so all
+four see the same crossings: 18 straps of each net over its 14 pins, or 252
+points a net. A script of the project derives the points from the final
+layouts of both levels, and fails if a point lies on no wire of its net or a
+crossing holds no via.
+
+In the feed-point analysis of release 1.1's layouts the top drops 3.79 mV
+(0.32%) on VDD and 3.78 mV (0.32%) on VSS. Both worst cells lie in the gaps of
+corner-turn macro pairs near the middle of the strip, on VDD in channel 2's
+pair (x = 3,213 um, y = 378 um) and on VSS in channel 1's (x = 2,220 um, y =
+586 um). The partition drops 0.56 mV (0.047%) on VDD and 0.80 mV (0.067%) on
+VSS, both in the column of logic (x = 352 um, y = 945 um and x = 472 um, y =
+866 um in its own coordinates). This is nearly what it dropped with its whole
+pins as sources, because a TopMetal1 pin carries little current between
+crossings 60 um apart. Added at each partition's pins, the two levels come to
+at most 3.49 mV (0.29%) on VDD and 3.59 mV (0.30%) on VSS, both at P1, against
+36 mV. P0 and P3, nearest the feeds, see at most 2.25 mV.
+
+The top's drop stays well below that of an evenly loaded strap, because the
+partitions draw 83% of the current and stand within 1,412 um of either end, so
+the middle of a strap carries little. Fed from its west ends alone, the top
+drops 20.7 mV (1.72%) on VDD and 19.8 mV (1.65%) on VSS at P3, over its share,
+so the integration notes ask for a feed at both ends of every strap.
 
 10. Timing budgets
 ==================

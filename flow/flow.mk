@@ -306,3 +306,19 @@ check-integration-tables: $(INTEGRATION_INPUTS) flow/integration_tables.py
 	$(INTEGRATION_TABLES) --check doc/integration.rst --plant $(LAYOUT_ROOT)/faults
 
 .PHONY: integration-tables check-integration-tables
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+
+# Sign-off of each level includes its sources file, which is committed with
+# the layout. The files are remade only here, from the final DEFs as built,
+# and no layout stage is started, so a missing DEF fails.
+FEED_POINT_DEFS := $(ssc_chan_DIR)/final.def $(lokrum_ssc_DIR)/final.def
+
+.PHONY: feed-points
+feed-points:
+	@for file in $(FEED_POINT_DEFS); do \
+	     test -s $$file || { echo "feed-points: $$file is missing"; exit 1; }; done
+	python3 flow/feed_points.py --block-def $(ssc_chan_DIR)/final.def --top-def $(lokrum_ssc_DIR)/final.def \
+	    --block-out signoff/ssc_chan.sources.toml --top-out signoff/lokrum_ssc.sources.toml

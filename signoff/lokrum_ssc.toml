@@ -1,7 +1,7 @@
 # ============================================================================
 # lokrum_ssc.toml : sign-off configuration of the correlator top
 # ============================================================================
-include = "signoff/lokrum_ssc.limits.toml"
+include = ["signoff/lokrum_ssc.limits.toml", "signoff/lokrum_ssc.sources.toml"]
 design = "designs/lokrum_ssc.json"
 
 [files]
@@ -162,6 +162,5 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds both 
 # Power
 # ----------------------------------------------------------------------------
 
-# Feed points follow once the top's grid is drawn.
 [power]
 mode = "func"

@@ -1,7 +1,7 @@
 # ============================================================================
 # ssc_chan.toml : sign-off configuration of the channel partition
 # ============================================================================
-include = "signoff/ssc_chan.limits.toml"
+include = ["signoff/ssc_chan.limits.toml", "signoff/ssc_chan.sources.toml"]
 design = "designs/ssc_chan.json"
 
 [files]
@@ -111,6 +111,5 @@ reason = "the scan flops are swapped in and stitched by the layout flow; functio
 # Power
 # ----------------------------------------------------------------------------
 
-# Feed points follow once the partition's grid is drawn.
 [power]
 mode = "func"
