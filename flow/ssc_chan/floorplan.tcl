@@ -101,6 +101,11 @@ place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x $die_ur
 set clock_keepout [expr {$clock_x - $clock_pin_clearance}]-[expr {$clock_x + $clock_pin_clearance}]
 place_pins -hor_layers $pin_layer_along -ver_layers $pin_layers_across -exclude top:$clock_keepout
 
+# No cell under the clock pin either, so that no port buffer and no other
+# pin's wire takes the tracks of the gcell that the top's clock wire ends in.
+create_blockage -region [list [expr {$clock_x - $clock_pin_clearance}] [expr {$core_ury - $clock_keepout_depth}] \
+                              [expr {$clock_x + $clock_pin_clearance}] $core_ury]
+
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------

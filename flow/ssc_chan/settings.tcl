@@ -55,12 +55,13 @@ set pin_south_width     60.0
 set pin_layers_across   {Metal2 Metal4}
 set pin_layer_along     Metal3
 
-# The clock pin stands alone in the middle of the north pins, 4.8 um clear
-# of the others on each side, so that the top's clock wire reaches it with
+# The clock pin stands alone in the middle of the north pins, with no other
+# pin and no cell within 10 um, so that the top's clock wire reaches it with
 # the tree's double width and spacing.
 set clock_pin_layer     Metal4
 set clock_pin_size      {0.80 1.20}
-set clock_pin_clearance 4.80
+set clock_pin_clearance 10.0
+set clock_keepout_depth 12.0
 
 # ----------------------------------------------------------------------------
 # Scan
