@@ -203,6 +203,33 @@ foreach {first second} {0 1 2 3} {
     }
 }
 
+# Where each corridor opens into the top region, the outer channels' buses
+# turn down into the logic and the clock tree's nets from the lane turn with
+# them. Logic packed into those two corners left a gcell edge over once
+# every clock net kept the tree's spacing rule, so the corners take cells at
+# a lower density.
+set mouth_west [expr {[lindex $partition_x 1] + $partition_width}]
+set mouth_east [lindex $partition_x 2]
+foreach {left right} [list $mouth_west [expr {$mouth_west + $mouth_width}] \
+                           [expr {$mouth_east - $mouth_width}] $mouth_east] {
+    create_blockage -region [list $left [expr {$band_bottom - $mouth_depth}] $right [expr {$band_bottom + $mouth_depth}]] \
+        -max_density $mouth_density
+}
+
+# The pairs' data buses leave their gaps northward and turn down into the
+# logic on either side past the pairs' top corners. With the logic there
+# packed, a vertical gcell edge beside a corner stayed over.
+lassign $pair_corner_size corner_width corner_height
+foreach pair $macro_pairs {
+    lassign $pair x y
+    set top [expr {$y + $macro_height}]
+    foreach {left right} [list [expr {$x - $corner_width}] $x \
+                               [expr {$x + $pair_width}] [expr {$x + $pair_width + $corner_width}]] {
+        create_blockage -region [list $left [expr {$top - $corner_height}] $right $top] \
+            -max_density $pair_corner_density
+    }
+}
+
 # No cell stands in a hard blockage, so its rows go too. Each row carries a
 # Metal1 rail, and every TopMetal1 strap that crosses a rail drops a via
 # stack to it, which closes tracks on every layer beneath. In the corridor,

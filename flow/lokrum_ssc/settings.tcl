@@ -81,6 +81,16 @@ set receiver_width      420.0
 set receiver_height     70.0
 set lane_height         7.56
 
+# The corners where the corridors open into the top region, 80 um wide and
+# 40 um each way from the partitions' north edge, are filled to half. The
+# logic beside the top 60 um of each macro pair, 40 um wide, is filled to
+# 60%.
+set mouth_width         80.0
+set mouth_depth         40.0
+set mouth_density       50
+set pair_corner_size    {40.0 60.0}
+set pair_corner_density 60
+
 set macro_master        RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # The pairs take the channels in the order of their instance names. On the
@@ -217,7 +227,9 @@ set shift_reset_ports   {rst_n clk presetn pclk}
 # Metal3 stays at 0.20. At 0.15, 0.10, 0.05 and 0 on this placement the
 # incremental reroute still left 31, 54, 17 and 5 gcell edges over capacity
 # (39 at 0.20). None reached 0, so Metal3 keeps its share for pin access.
-set route_adjustments   {Metal2 0.30 Metal3 0.20 Metal4 0.10 Metal5 0.00}
+# Metal2 gives 0.25. With every clock net on the tree's spacing rule, 0.30
+# left one vertical edge over beside a macro pair after the timing repair.
+set route_adjustments   {Metal2 0.25 Metal3 0.20 Metal4 0.10 Metal5 0.00}
 set route_timed_share   0
 
 # The router's rounds against overflow run to their limit rather than stop
