@@ -127,11 +127,12 @@ module apb_registers (
         .WIDTH    (16),
         .SATURATE (1'b0)
     ) u_drops_count (
-        .clk   (clk),
-        .rst_n (core_rst_n),
-        .clear (1'b0),
-        .step  (drop_step),
-        .gray  (drops_gray)
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .test_enable (test_enable),
+        .clear       (1'b0),
+        .step        (drop_step),
+        .gray        (drops_gray)
     );
 
     for (genvar c = 0; c < 4; c++) begin : g_counts
@@ -139,44 +140,48 @@ module apb_registers (
             .WIDTH    (16),
             .SATURATE (1'b0)
         ) u_dumps_count (
-            .clk   (clk),
-            .rst_n (core_rst_n),
-            .clear (capture[c]),
-            .step  (dump_start[c]),
-            .gray  (dumps_gray[c])
+            .clk         (clk),
+            .rst_n       (core_rst_n),
+            .test_enable (test_enable),
+            .clear       (capture[c]),
+            .step        (dump_start[c]),
+            .gray        (dumps_gray[c])
         );
 
         gray_counter #(
             .WIDTH    (8),
             .SATURATE (1'b1)
         ) u_stalls_count (
-            .clk   (clk),
-            .rst_n (core_rst_n),
-            .clear (capture[c]),
-            .step  (stall_q[c]),
-            .gray  (stalls_gray[c])
+            .clk         (clk),
+            .rst_n       (core_rst_n),
+            .test_enable (test_enable),
+            .clear       (capture[c]),
+            .step        (stall_q[c]),
+            .gray        (stalls_gray[c])
         );
 
         gray_counter #(
             .WIDTH    (8),
             .SATURATE (1'b1)
         ) u_epochs_count (
-            .clk   (clk),
-            .rst_n (core_rst_n),
-            .clear (capture[c]),
-            .step  (epoch_skip_q[c]),
-            .gray  (epochs_gray[c])
+            .clk         (clk),
+            .rst_n       (core_rst_n),
+            .test_enable (test_enable),
+            .clear       (capture[c]),
+            .step        (epoch_skip_q[c]),
+            .gray        (epochs_gray[c])
         );
 
         gray_counter #(
             .WIDTH    (8),
             .SATURATE (1'b1)
         ) u_skips_count (
-            .clk   (clk),
-            .rst_n (core_rst_n),
-            .clear (capture[c]),
-            .step  (frame_skip[c]),
-            .gray  (skips_gray[c])
+            .clk         (clk),
+            .rst_n       (core_rst_n),
+            .test_enable (test_enable),
+            .clear       (capture[c]),
+            .step        (frame_skip[c]),
+            .gray        (skips_gray[c])
         );
     end
 

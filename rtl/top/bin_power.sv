@@ -42,15 +42,22 @@ module bin_power (
     logic [4:0]      power_pair;
     logic [4:0]      power_bin;
 
-    // Run configuration
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fshift <= '0;
-        end else begin
-            for (int c = 0; c < 4; c++) begin
-                if (capture[c]) begin
-                    fshift[c] <= cfg_fshift[c];
-                end
+    // Run configuration, one gate per channel
+    for (genvar c = 0; c < 4; c++) begin : g_config
+        logic config_clk;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (capture[c]),
+            .test_enable (test_enable),
+            .gclk        (config_clk)
+        );
+
+        always_ff @(posedge config_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                fshift[c] <= 5'd0;
+            end else begin
+                fshift[c] <= cfg_fshift[c];
             end
         end
     end
@@ -218,22 +225,35 @@ module bin_power (
     logic [3:0] open_frame;
 
     for (genvar c = 0; c < 4; c++) begin : g_channel
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic frame_done;
+        logic number_clk;
+
+        assign frame_done = beat_last && (second_channel == c);
+
+        clock_gate u_number_gate (
+            .clk         (clk),
+            .enable      (capture[c] || frame_done),
+            .test_enable (test_enable),
+            .gclk        (number_clk)
+        );
+
+        always_ff @(posedge number_clk or negedge rst_n) begin
             if (!rst_n) begin
                 frame_number[c] <= 8'd0;
-                open_frame[c]   <= 1'b0;
+            end else if (capture[c]) begin
+                frame_number[c] <= 8'd0;
             end else begin
-                if (capture[c]) begin
-                    frame_number[c] <= 8'd0;
-                end else if (beat_last && (second_channel == c)) begin
-                    frame_number[c] <= frame_number[c] + 8'd1;
-                end
+                frame_number[c] <= frame_number[c] + 8'd1;
+            end
+        end
 
-                if (in_valid && (in_channel == c)) begin
-                    open_frame[c] <= 1'b1;
-                end else if (beat_last && (second_channel == c)) begin
-                    open_frame[c] <= 1'b0;
-                end
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                open_frame[c] <= 1'b0;
+            end else if (in_valid && (in_channel == c)) begin
+                open_frame[c] <= 1'b1;
+            end else if (frame_done) begin
+                open_frame[c] <= 1'b0;
             end
         end
     end

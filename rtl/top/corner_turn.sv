@@ -112,13 +112,66 @@ module corner_turn (
         assign store_first  = arrive && writing_now && in_window && !offset[0];
         assign store_second = arrive && writing_now && in_window && offset[0];
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic tap_clk;
+        logic start_load;
+        logic start_clk;
+        logic period_step;
+        logic period_clk;
+
+        clock_gate u_tap_gate (
+            .clk         (clk),
+            .enable      (arrive),
+            .test_enable (test_enable),
+            .gclk        (tap_clk)
+        );
+
+        always_ff @(posedge tap_clk or negedge rst_n) begin
             if (!rst_n) begin
                 next_tap <= 10'd0;
                 writing  <= 1'b0;
-            end else if (arrive) begin
+            end else begin
                 next_tap <= tap + 10'd1;
                 writing  <= writing_now;
+            end
+        end
+
+        // Frame start, taken from the window at the first dump of a frame
+        assign start_load = capture[c] || (arrive && arrive_first && !complete && (period == 5'd0));
+
+        clock_gate u_start_gate (
+            .clk         (clk),
+            .enable      (start_load),
+            .test_enable (test_enable),
+            .gclk        (start_clk)
+        );
+
+        always_ff @(posedge start_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                frame_start <= 10'd0;
+            end else if (capture[c]) begin
+                frame_start <= 10'd0;
+            end else begin
+                frame_start <= window[c];
+            end
+        end
+
+        // Period count
+        assign period_step = arrive && arrive_last && writing_now;
+
+        clock_gate u_period_gate (
+            .clk         (clk),
+            .enable      (capture[c] || period_step),
+            .test_enable (test_enable),
+            .gclk        (period_clk)
+        );
+
+        always_ff @(posedge period_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                period <= 5'd0;
+            end else if (capture[c]) begin
+                period <= 5'd0;
+            end else begin
+                period <= period + 5'd1;
             end
         end
 
@@ -126,20 +179,9 @@ module corner_turn (
         // frees the frame with its last read.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                period      <= 5'd0;
-                complete    <= 1'b0;
-                frame_start <= 10'd0;
-            end else if (capture[c]) begin
-                period      <= 5'd0;
-                frame_start <= 10'd0;
-            end else begin
-                if (arrive && arrive_first && !complete && (period == 5'd0)) begin
-                    frame_start <= window[c];
-                end
-                if (arrive && arrive_last && writing_now) begin
-                    period <= period + 5'd1;
-                end
-                if (arrive && arrive_last && writing_now && (period == 5'd31)) begin
+                complete <= 1'b0;
+            end else if (!capture[c]) begin
+                if (period_step && (period == 5'd31)) begin
                     complete <= 1'b1;
                 end else if (read_done && (read_channel == c)) begin
                     complete <= 1'b0;

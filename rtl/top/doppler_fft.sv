@@ -69,20 +69,45 @@ module doppler_fft (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_clk;
+    logic frame_clk;
+
+    // Read count
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (start || read_enable),
+        .test_enable (test_enable),
+        .gclk        (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_enable  <= 1'b0;
-            read_channel <= 2'd0;
-            read_count   <= 10'd0;
-            read_window  <= 10'd0;
+            read_enable <= 1'b0;
+            read_count  <= 10'd0;
         end else if (start) begin
-            read_enable  <= 1'b1;
-            read_channel <= start_channel;
-            read_count   <= 10'd0;
-            read_window  <= frame_window[start_channel];
-        end else if (read_enable) begin
+            read_enable <= 1'b1;
+            read_count  <= 10'd0;
+        end else begin
             read_enable <= !last_read;
             read_count  <= read_count + 10'd1;
+        end
+    end
+
+    // Frame taken at the start
+    clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (test_enable),
+        .gclk        (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_channel <= 2'd0;
+            read_window  <= 10'd0;
+        end else begin
+            read_channel <= start_channel;
+            read_window  <= frame_window[start_channel];
         end
     end
 
@@ -104,26 +129,48 @@ module doppler_fft (
     logic [9:0] out_count;
     logic       run;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic lead_clk;
+    logic a_start;
+    logic a_clk;
+    logic out_start;
+    logic out_count_clk;
+    logic out_frame_clk;
+
+    clock_gate u_lead_gate (
+        .clk         (clk),
+        .enable      (start || (lead != 6'd0)),
+        .test_enable (test_enable),
+        .gclk        (lead_clk)
+    );
+
+    always_ff @(posedge lead_clk or negedge rst_n) begin
         if (!rst_n) begin
             lead <= 6'd0;
         end else if (start) begin
             lead <= LATENCY;
-        end else if (lead != 6'd0) begin
+        end else begin
             lead <= lead - 6'd1;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Stream a
+    assign a_start = (lead == (LATENCY - A_LATENCY + 6'd1));
+
+    clock_gate u_a_gate (
+        .clk         (clk),
+        .enable      (a_start || a_valid),
+        .test_enable (test_enable),
+        .gclk        (a_clk)
+    );
+
+    always_ff @(posedge a_clk or negedge rst_n) begin
         if (!rst_n) begin
-            a_valid   <= 1'b0;
-            a_count   <= 10'd0;
-            a_channel <= 2'd0;
-        end else if (lead == (LATENCY - A_LATENCY + 6'd1)) begin
-            a_valid   <= 1'b1;
-            a_count   <= 10'd0;
-            a_channel <= read_channel;
-        end else if (a_valid) begin
+            a_valid <= 1'b0;
+            a_count <= 10'd0;
+        end else if (a_start) begin
+            a_valid <= 1'b1;
+            a_count <= 10'd0;
+        end else begin
             a_valid <= (a_count != 10'd1023);
             a_count <= a_count + 10'd1;
         end
@@ -131,18 +178,49 @@ module doppler_fft (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid   <= 1'b0;
-            out_count   <= 10'd0;
-            out_channel <= 2'd0;
-            out_window  <= 10'd0;
-        end else if (lead == 6'd1) begin
-            out_valid   <= 1'b1;
-            out_count   <= 10'd0;
-            out_channel <= read_channel;
-            out_window  <= read_window;
-        end else if (out_valid) begin
+            a_channel <= 2'd0;
+        end else if (a_start) begin
+            a_channel <= read_channel;
+        end
+    end
+
+    // Stream b and the bin count
+    assign out_start = (lead == 6'd1);
+
+    clock_gate u_out_count_gate (
+        .clk         (clk),
+        .enable      (out_start || out_valid),
+        .test_enable (test_enable),
+        .gclk        (out_count_clk)
+    );
+
+    always_ff @(posedge out_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            out_count <= 10'd0;
+        end else if (out_start) begin
+            out_valid <= 1'b1;
+            out_count <= 10'd0;
+        end else begin
             out_valid <= (out_count != 10'd1023);
             out_count <= out_count + 10'd1;
+        end
+    end
+
+    clock_gate u_out_frame_gate (
+        .clk         (clk),
+        .enable      (out_start),
+        .test_enable (test_enable),
+        .gclk        (out_frame_clk)
+    );
+
+    always_ff @(posedge out_frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_channel <= 2'd0;
+            out_window  <= 10'd0;
+        end else begin
+            out_channel <= read_channel;
+            out_window  <= read_window;
         end
     end
 

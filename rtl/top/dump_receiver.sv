@@ -28,10 +28,12 @@ module dump_receiver (
     logic [31:0] arrive_i;
     logic [31:0] arrive_q;
     logic [4:0]  dshift;
+    logic        settle;
+    logic        arrive_clk;
+    logic        config_clk;
     logic        scale_clk;
 
-    // Port registers. Nothing may sit in front of them, so the data flops
-    // load every cycle without enable (the partition drives zero when idle).
+    // Port registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arrive_valid <= 1'b0;
@@ -44,17 +46,44 @@ module dump_receiver (
         end
     end
 
+    // Open from reset up to the first edge after its release
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle <= 1'b1;
+        end else begin
+            settle <= 1'b0;
+        end
+    end
+
+    // The gate passes every beat, the idle zero after the last beat and every
+    // edge up to the first one after reset. The data then hold zero between
+    // dumps as they did on the free clock, because the partition drives zero
+    // when idle.
+    clock_gate u_arrive_gate (
+        .clk         (clk),
+        .enable      (dump_valid || arrive_valid || settle),
+        .test_enable (test_enable),
+        .gclk        (arrive_clk)
+    );
+
     // No reset: read only with arrive_valid
-    always_ff @(posedge clk) begin
+    always_ff @(posedge arrive_clk) begin
         arrive_i <= dump_i;
         arrive_q <= dump_q;
     end
 
     // Run configuration
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (test_enable),
+        .gclk        (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             dshift <= 5'd0;
-        end else if (capture) begin
+        end else begin
             dshift <= cfg_dshift;
         end
     end
@@ -99,5 +128,14 @@ module dump_receiver (
 
     assign dump_start = arrive_valid && arrive_first;
     assign busy       = arrive_valid || word_valid;
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    a_idle_dump_zero : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !dump_valid |-> ((dump_i == 32'd0) && (dump_q == 32'd0))
+    );
 
 endmodule

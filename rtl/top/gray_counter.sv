@@ -8,6 +8,7 @@ module gray_counter #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_enable,
     input  logic             clear,
     input  logic             step,
     output logic [WIDTH-1:0] gray
@@ -19,6 +20,7 @@ module gray_counter #(
     logic [WIDTH-1:0] lowest;
     logic [WIDTH-1:0] flip;
     logic             at_limit;
+    logic             count_clk;
 
     // The step works on the Gray code itself, so no chain of XOR gates turns
     // it back into binary. With even parity bit 0 turns, else the bit above
@@ -31,12 +33,19 @@ module gray_counter #(
 
     assign at_limit = SATURATE && (gray == TOP);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (clear || (step && !at_limit)),
+        .test_enable (test_enable),
+        .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             gray <= '0;
         end else if (clear) begin
             gray <= '0;
-        end else if (step && !at_limit) begin
+        end else begin
             gray <= gray ^ flip;
         end
     end

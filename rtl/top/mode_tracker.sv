@@ -42,12 +42,21 @@ module mode_tracker (
     assign code_span   = (14'd2 << cfg_degree) - 14'd2;
     assign search_taps = ({3'd0, cfg_taps} < code_span) ? cfg_taps : code_span[10:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic config_clk;
+
+    clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (test_enable),
+        .gclk        (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             threshold    <= 16'd0;
             search_last  <= 10'd0;
             window_limit <= 10'd0;
-        end else if (capture) begin
+        end else begin
             threshold    <= cfg_threshold;
             search_last  <= 10'(search_taps - 11'd1);
             window_limit <= 10'(search_taps - 11'd64);
@@ -115,14 +124,26 @@ module mode_tracker (
     // The list is cleared after the second report beat has read modes 4 to
     // 7. The next dump's first candidate can arrive in that cycle, and then
     // becomes the only entry.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic list_load;
+    logic list_clk;
+
+    assign list_load = capture || report_next || candidate_valid;
+
+    clock_gate u_list_gate (
+        .clk         (clk),
+        .enable      (list_load),
+        .test_enable (test_enable),
+        .gclk        (list_clk)
+    );
+
+    always_ff @(posedge list_clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_valid <= '0;
         end else if (capture) begin
             entry_valid <= '0;
         end else if (report_next) begin
             entry_valid <= {{(MODES - 1){1'b0}}, candidate_valid};
-        end else if (candidate_valid) begin
+        end else begin
             entry_valid <= {entry_valid[MODES-2:0], 1'b1};
         end
     end
@@ -185,13 +206,25 @@ module mode_tracker (
         end
     end
 
+    logic window_load;
+    logic window_clk;
+
+    assign window_load = capture || (power_valid && power_last && strongest_valid);
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (window_load),
+        .test_enable (test_enable),
+        .gclk        (window_clk)
+    );
+
     // Updated with the last tap, so the next dump sees it at its first word
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             window <= 10'd0;
         end else if (capture) begin
             window <= 10'd0;
-        end else if (power_valid && power_last && strongest_valid) begin
+        end else begin
             window <= window_next;
         end
     end
@@ -219,12 +252,21 @@ module mode_tracker (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic number_clk;
+
+    clock_gate u_number_gate (
+        .clk         (clk),
+        .enable      (capture || report_next),
+        .test_enable (test_enable),
+        .gclk        (number_clk)
+    );
+
+    always_ff @(posedge number_clk or negedge rst_n) begin
         if (!rst_n) begin
             report_number <= 8'd0;
         end else if (capture) begin
             report_number <= 8'd0;
-        end else if (report_next) begin
+        end else begin
             report_number <= report_number + 8'd1;
         end
     end

@@ -36,11 +36,22 @@ module profile_power (
     logic [6:0]        element_load;
     logic [6:0]        element_clk;
 
+    logic config_clk;
+    logic tap_clk;
+    logic number_clk;
+
     // Run configuration
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (test_enable),
+        .gclk        (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             pshift <= 5'd0;
-        end else if (capture) begin
+        end else begin
             pshift <= cfg_pshift;
         end
     end
@@ -71,10 +82,17 @@ module profile_power (
     assign power_tap = power_first ? 10'd0 : next_tap;
     assign element   = power_tap[2:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_tap_gate (
+        .clk         (clk),
+        .enable      (power_valid),
+        .test_enable (test_enable),
+        .gclk        (tap_clk)
+    );
+
+    always_ff @(posedge tap_clk or negedge rst_n) begin
         if (!rst_n) begin
             next_tap <= 10'd0;
-        end else if (power_valid) begin
+        end else begin
             next_tap <= power_tap + 10'd1;
         end
     end
@@ -119,12 +137,19 @@ module profile_power (
     assign beat_payload = {report_number, power_tap[9:3], beat_data};
 
     // Report number counts dumps from capture
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_number_gate (
+        .clk         (clk),
+        .enable      (capture || (power_valid && power_last)),
+        .test_enable (test_enable),
+        .gclk        (number_clk)
+    );
+
+    always_ff @(posedge number_clk or negedge rst_n) begin
         if (!rst_n) begin
             report_number <= 8'd0;
         end else if (capture) begin
             report_number <= 8'd0;
-        end else if (power_valid && power_last) begin
+        end else begin
             report_number <= report_number + 8'd1;
         end
     end

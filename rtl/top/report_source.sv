@@ -81,28 +81,44 @@ module report_source #(
         end
     end
 
-    // Slot pointers
+    // Slot count
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count       <= 2'd0;
-            read_slot   <= 2'd0;
-            write_slot  <= 2'd0;
             third_taken <= 1'b0;
-            held_valid  <= 3'b0;
-            entry_last  <= 3'b0;
-            entry_loss  <= 3'b0;
         end else begin
             count <= count_left + {1'b0, accept};
+            if (to_third) begin
+                third_taken <= 1'b1;
+            end else if (pop && (count == 2'd1)) begin
+                third_taken <= 1'b0;
+            end
+        end
+    end
+
+    // Slot pointers and entry flags, which change only with a write or a read
+    logic slot_clk;
+
+    clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (accept || pop),
+        .test_enable (test_enable),
+        .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_slot  <= 2'd0;
+            write_slot <= 2'd0;
+            held_valid <= 3'b0;
+            entry_last <= 3'b0;
+            entry_loss <= 3'b0;
+        end else begin
             if (pop) begin
                 read_slot <= (read_slot == 2'd2) ? 2'd0 : (read_slot + 2'd1);
             end
             if (accept) begin
                 write_slot <= (write_slot == 2'd2) ? 2'd0 : (write_slot + 2'd1);
-            end
-            if (to_third) begin
-                third_taken <= 1'b1;
-            end else if (pop && (count == 2'd1)) begin
-                third_taken <= 1'b0;
             end
             for (int e = 0; e < 3; e++) begin
                 if (write_entry[e]) begin
