@@ -929,8 +929,87 @@ mutants caught, and every surviving mutant has a test or a written reason
 (run record R03). From this commit on, an RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it.
 
-One change has been made since. At commit 629d1ae each dump receiver got a
+One change was made next. At commit 629d1ae each dump receiver got a
 release flop of its own in the reset pipeline (section 6.2), because the
 top's sign-off report showed the core reset's release reaching a receiver
 through about forty repair buffers, 6.6 ns of the 7.8 ns period. The
 release reaches every port at the same edge as before.
+
+Two more changes were made for release 1.2, at commits 900a49c (partition)
+and 4a21692 (top), for the clock gating of section 6.3. The reason is the
+per-instance power of run record R14, which showed enable flops clocked on
+every edge, and the clock gating review (design review, section 6). Each
+gate's enable is the OR of every branch that loaded its group in release
+1.1, clears included, and each gated block keeps its asynchronous reset.
+Table 17 gives the partition's groups and Table 18 the top's. The duty is the
+share of ``clk`` cycles in which the enable is high in the workload of
+release 1.1, read from that run's activity.
+
+Table 17. Gated groups of ``ssc_chan``, release 1.2.
+
+===================  ====================================  =====  ======================================  ========
+Unit                 Registers                             Flops  Enable                                  Duty
+===================  ====================================  =====  ======================================  ========
+``code_generator``   ``seed``, ``code_mask``,              36     ``capture``                             8.2e-6
+                     ``code_poly``
+``code_generator``   ``state``, ``half``                   13     ``store`` (the chip register's gate)    0.030
+``code_generator``   ``start_state``, ``start_half``       13     ``store_first``                         9.2e-4
+``sweep_sequencer``  ``last_tap``                          10     ``capture``                             8.2e-6
+``chan_input``       ``index``                             5      ``(~run_enabled & ~capture) |           0.030
+                                                                  (store & ~strobe)``
+``chan_input``       ``periods``                           5      ``capture``                             8.2e-6
+``chan_input``       ``epoch_count``                       4      ``capture | counted``                   1.2e-4
+``chan_input``       ``epoch_index``                       5      ``interval_end``                        1.2e-4
+===================  ====================================  =====  ======================================  ========
+
+The partition gains seven gates and moves 91 flops off the free clock. The
+sequencer's ``tap`` (duty 0.94) and the accumulator's ``row`` (0.93, since
+each bank is read on one parity and written on the other) stay free, as do
+the tap tags and the accumulator's ``access`` and ``write``, loaded on every
+edge, and groups under 4 flops. The dump output asserts that ``dump_i`` and
+``dump_q`` are zero while ``dump_valid`` is low. The window's
+``back_state`` (12 flops) loads on every second shift behind the window's
+gate. A gate of its own would narrow its load condition below that of
+release 1.1, so it was left as it is.
+
+Table 18. Gated groups of ``lokrum_ssc``, release 1.2. Counts are per
+instance of the unit, per channel in the corner turn and bin power unit.
+
+=================  ====================================  =====  ==========================================  ========
+Unit               Registers                             Flops  Enable                                      Duty
+=================  ====================================  =====  ==========================================  ========
+``mode_tracker``   ``threshold``, ``search_last``,       36     ``capture``                                 1.9e-6
+                   ``window_limit``
+``mode_tracker``   ``window``                            10     ``capture || (power_valid && power_last     1.2e-4
+                                                                && strongest_valid)``
+``mode_tracker``   ``entry_valid``                       8      ``capture || report_next ||                 2.9e-3
+                                                                candidate_valid``
+``mode_tracker``   ``report_number``                     8      ``capture || report_next``                  1.2e-4
+``profile_power``  ``next_tap``                          10     ``power_valid``                             0.123
+``profile_power``  ``report_number``                     8      ``capture || (power_valid && power_last)``  1.2e-4
+``profile_power``  ``pshift``                            5      ``capture``                                 1.9e-6
+``dump_receiver``  ``arrive_i``, ``arrive_q``            64     ``dump_valid || arrive_valid || settle``    0.123
+``dump_receiver``  ``dshift``                            5      ``capture``                                 1.9e-6
+``corner_turn``    ``next_tap``, ``writing``             11     ``arrive``                                  0.123
+``corner_turn``    ``frame_start``                       10     first word of a frame, ``capture[c]``       1.2e-4
+``corner_turn``    ``period``                            5      last word written, ``capture[c]``           1.2e-4
+``bin_power``      ``fshift[c]``                         5      ``capture[c]``                              1.9e-6
+``bin_power``      ``frame_number[c]``                   8      ``capture[c] || frame_done``                5.6e-6
+``doppler_fft``    ``read_enable``, ``read_count``       11     ``start || read_enable``                    0.015
+``doppler_fft``    ``read_channel``, ``read_window``     12     ``start``                                   1.5e-5
+``doppler_fft``    ``lead``                              6      ``start || (lead != 0)``                    9.6e-4
+``doppler_fft``    ``a_valid``, ``a_count``              11     ``(lead == 17) || a_valid``                 0.015
+``doppler_fft``    ``out_valid``, ``out_count``          11     ``(lead == 1) || out_valid``                0.015
+``doppler_fft``    ``out_channel``, ``out_window``       12     ``lead == 1``                               1.5e-5
+``report_source``  slot pointers, ``held_valid``,        13     ``accept || pop``                           0.031
+                   ``entry_last``, ``entry_loss``
+``gray_counter``   ``gray``                              8, 16  ``clear || (step && !at_limit)``            1.3e-4
+=================  ====================================  =====  ==========================================  ========
+
+The top gains 88 gates and moves 1,128 flops off the free clock. A Gray
+count is computed from its own register in the same cycle, so it needs no
+delayed enable. The APB copies' held registers stay free, because their
+condition (two equal samples) is high in nearly every ``pclk`` cycle, as do
+the pipeline stages, the receivers' valid, first and last flops, the report
+sources' ``count``, and groups under 4 flops. The 4-flop ``enable_reg`` on
+``pclk`` meets the rule but saves about 5 uW and was left free.
