@@ -394,3 +394,55 @@ check-ir-sum-fault:
 	$(call expect_failure,$(call ir_sum,$(IR_SUM_FAULTS)/lokrum_ssc,$(IR_SUM_FAULTS)/drop.log),IR sum with VDD 40 mV lower at u_chan1)
 	@grep -E "^VDD +u_chan1 .* FAIL$$" $(IR_SUM_FAULTS)/drop.log
 	$(call expect_failure,$(call ir_sum,$(IR_SUM_FAULTS)/missing,$(IR_SUM_FAULTS)/missing.log),IR sum without the top's run)
+
+# ----------------------------------------------------------------------------
+# Clock gates of the dump receiver
+# ----------------------------------------------------------------------------
+
+# The gated dump receiver is proved against release 1.1's by k-induction, on
+# the partition's promise that the dump data are zero while dump_valid is
+# low. The release copy is taken from git with its module renamed.
+GATING_DIR     ?= $(CHECKS_DIR)/gating
+GATING_RELEASE := 7794196
+GATING_FILES   := checks/gating/dump_receiver.sby checks/gating/dump_receiver_miter.sv \
+                  checks/gating/sg13g2_slgcp_1.sv rtl/lib/clock_gate.sv
+GATING_ENABLE  := dump_valid || arrive_valid || settle
+SBY            ?= sby
+
+# $(call gating_inputs,FOLDER): the proof's files and the release copy
+gating_inputs = rm -rf $(1) && mkdir -p $(1) && cp $(GATING_FILES) rtl/top/dump_receiver.sv $(1)/ && \
+    git show $(GATING_RELEASE):rtl/top/dump_receiver.sv \
+    | sed 's/^module dump_receiver (/module dump_receiver_release (/' > $(1)/dump_receiver_release.sv && \
+    grep -q '^module dump_receiver_release (' $(1)/dump_receiver_release.sv \
+    || { echo "checks: no release copy of dump_receiver"; exit 1; }
+
+# $(call gating_run,FOLDER,TASK): passes when the task ends in PASS
+gating_run = ( cd $(1) && $(SBY) -f dump_receiver.sby $(2) > $(2).log 2>&1; status=$$?; \
+               grep -E "summary: +(failed|successful|reached)|DONE" $(2).log | sed 's/^SBY .*\] /  /'; \
+               test $$status -eq 0 )
+
+.PHONY: check-gating check-gating-fault
+check-gating:
+	@$(call gating_inputs,$(GATING_DIR))
+	@echo "checks: dump receiver against release 1.1, prove"
+	@$(call gating_run,$(GATING_DIR),prove) || { echo "checks: see $(GATING_DIR)/prove.log"; exit 1; }
+	@echo "checks: dump receiver against release 1.1, cover"
+	@$(call gating_run,$(GATING_DIR),cover) || { echo "checks: see $(GATING_DIR)/cover.log"; exit 1; }
+
+# A copy whose capture gate lacks arrive_valid keeps the last beat where
+# release 1.1 took the idle zero, and the proof without the premise cannot
+# hold the capture registers equal. Both must fail on arrive_i or arrive_q.
+GATING_FAULTS := $(GATING_DIR)/faults
+
+check-gating-fault:
+	@$(call gating_inputs,$(GATING_FAULTS)/enable)
+	@sed -i 's/($(GATING_ENABLE))/(dump_valid || settle)/' $(GATING_FAULTS)/enable/dump_receiver.sv
+	@grep -q '(dump_valid || settle)' $(GATING_FAULTS)/enable/dump_receiver.sv \
+	 || { echo "checks: enable '$(GATING_ENABLE)' not found in rtl/top/dump_receiver.sv"; exit 1; }
+	$(call expect_failure,$(call gating_run,$(GATING_FAULTS)/enable,prove),proof with arrive_valid off the capture gate)
+	@grep -Eq "DONE \(FAIL" $(GATING_FAULTS)/enable/prove.log
+	@grep -Eq "failed assertion dump_receiver_miter.a_arrive_[iq]" $(GATING_FAULTS)/enable/prove.log
+	@$(call gating_inputs,$(GATING_FAULTS)/premise)
+	$(call expect_failure,$(call gating_run,$(GATING_FAULTS)/premise,no_premise),proof without the idle-zero premise)
+	@grep -Eq "DONE \(FAIL" $(GATING_FAULTS)/premise/no_premise.log
+	@grep -Eq "failed assertion dump_receiver_miter.a_arrive_[iq]" $(GATING_FAULTS)/premise/no_premise.log
