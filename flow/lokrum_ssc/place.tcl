@@ -10,6 +10,29 @@ source $level_dir/../common/timing.tcl
 set_routing_layers -signal $signal_layers
 
 # ----------------------------------------------------------------------------
+# Routing keep-outs
+# ----------------------------------------------------------------------------
+
+# Wires along a pair's top edge on Metal5 wove between the vias down to the
+# last macro straps and could not keep the clock tree's double spacing, so
+# the detailed router dropped it there. That band of Metal5 takes no wire.
+# It is drawn after the grid, whose channel repair it would stop.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set band_layer [[ord::get_db_tech] findLayer Metal5]
+set master [[ord::get_db] findMaster $macro_master]
+set macro_width  [expr {[$master getHeight] / double($units)}]
+set macro_height [expr {[$master getWidth] / double($units)}]
+set pair_width   [expr {2 * $macro_width + $macro_pair_gap}]
+foreach pair $macro_pairs {
+    lassign $pair x y
+    set top [expr {$y + $macro_height}]
+    odb::dbObstruction_create $block $band_layer \
+        [expr {round($x * $units)}] [expr {round(($top - $pair_top_band) * $units)}] \
+        [expr {round(($x + $pair_width) * $units)}] [expr {round(($top + [lindex $macro_halo 1]) * $units)}]
+}
+
+# ----------------------------------------------------------------------------
 # Scan order
 # ----------------------------------------------------------------------------
 

@@ -90,6 +90,7 @@ set mouth_depth         40.0
 set mouth_density       50
 set pair_corner_size    {40.0 60.0}
 set pair_corner_density 60
+set pair_top_band       9.0
 
 set macro_master        RM_IHPSG13_1P_512x64_c2_bm_bist
 
