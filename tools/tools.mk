@@ -241,3 +241,61 @@ $(EQUIV_MUTANT_DIR)/%.pass: FORCE
 	 status=$$?; tail -n 1 $$folder/run.log; echo "equivalence: mutant $* exit $$status in $$(( $$(date +%s) - start )) s"; \
 	 if [ $$status -ne 0 ]; then echo "equivalence: mutant $* failed (exit $$status)"; exit 1; fi
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# Equivalence with release 1.1
+# ----------------------------------------------------------------------------
+
+# Clock gating must keep every register's content, so this RTL, synthesized,
+# is proved against release 1.1's RTL from both resets, with each gate read
+# as its registers' enable. The dump receivers hold what they held only on
+# the partition's idle-zero promise, which the checker cannot assume, so
+# they are boxes on both sides here and are proved by check-gating.
+# Target: EQUIV_RELEASE_DIR/NAME.pass
+EQUIV_RELEASE            ?= 7794196
+EQUIV_RELEASE_DIR        ?= $(EQUIV_DIR)/release
+EQUIV_RELEASE_WALL       ?= 2400
+RELEASE_BOXES_ssc_chan   :=
+RELEASE_BOXES_lokrum_ssc := dump_receiver
+
+$(EQUIV_RELEASE_DIR)/%.pass: $(KIT_STAMP) FORCE
+	@rm -rf $(EQUIV_RELEASE_DIR)/$* $(EQUIV_RELEASE_DIR)/synth
+	@mkdir -p $(EQUIV_RELEASE_DIR)/$*/inputs $(EQUIV_RELEASE_DIR)/$*/release
+	@git archive $(EQUIV_RELEASE) rtl | tar -x -C $(EQUIV_RELEASE_DIR)/$*/release
+	@$(MAKE) --no-print-directory SYNTH_DIR=$(EQUIV_RELEASE_DIR)/synth \
+	    BLACKBOXES_$*='$(BLACKBOXES_$*) $(RELEASE_BOXES_$*)' $(EQUIV_RELEASE_DIR)/synth/$*.v
+	@cp $(EQUIV_RELEASE_DIR)/synth/$*/netlist.v $(EQUIV_RELEASE_DIR)/$*/inputs/netlist.v
+	@cp -r $(EQUIV_RELEASE_DIR)/synth/$*/stages $(EQUIV_RELEASE_DIR)/$*/inputs/stages
+	@for lib in $(LIBS_$*); do cp $$lib $(EQUIV_RELEASE_DIR)/$*/inputs/; done
+	@$(SYNTH_REF) --top $* $(foreach lib,$(LIBS_$*),--lib $(lib)) \
+	 $(foreach box,$(BLACKBOXES_$*) $(RELEASE_BOXES_$*),--blackbox $(box)) \
+	 -o $(EQUIV_RELEASE_DIR)/$*/inputs/reference.v --findings $(EQUIV_RELEASE_DIR)/$*/findings.txt \
+	 $(patsubst rtl/%,$(EQUIV_RELEASE_DIR)/$*/release/rtl/%,$(RTL_$*)) \
+	 > $(EQUIV_RELEASE_DIR)/$*/reference.log 2>&1 || { tail -n 20 $(EQUIV_RELEASE_DIR)/$*/reference.log; exit 1; }
+	@{ echo "input_paths:"; \
+	   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	   echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	   echo "verilog_design1_top: '$*'"; \
+	   echo "verilog_design2_top: '$*'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBS_$*),'inputs/$(notdir $(lib))'))]"; \
+	   echo "mode: replace"; \
+	   echo "reset: {$$(printf '%s: 0, ' $(RESETS_$*) | sed 's/, $$//')}"; \
+	   echo "reset_cycles: 2"; \
+	   echo "clock_gates: as_enables"; \
+	   echo "golden_x: dont_care"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(subst $(space),$(comma)$(space),$(CLOCKS_$*))]"; \
+	   $(if $(word 2,$(CLOCKS_$*)),echo "control_rule: off";) \
+	   echo "constants: {scan_en: 0, test_mode: 0}"; \
+	   echo "hints: ['inputs/stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_RELEASE_WALL)"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: equiv.log"; } > $(EQUIV_RELEASE_DIR)/$*/job.yaml
+	@echo "equivalence: $* against release $(EQUIV_RELEASE) ($(EQUIV_RELEASE_DIR)/$*/equiv.log)"
+	@folder=$$(realpath $(EQUIV_RELEASE_DIR)/$*); start=$$(date +%s); \
+	 cd $$folder && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	 status=$$?; tail -n 3 $$folder/run.log; \
+	 echo "equivalence: $* against release $(EQUIV_RELEASE) exit $$status in $$(( $$(date +%s) - start )) s"; \
+	 if [ $$status -ne 0 ]; then echo "equivalence: $* against release $(EQUIV_RELEASE) failed (exit $$status)"; exit 1; fi
+	@touch $@
