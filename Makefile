@@ -131,6 +131,11 @@ $(EQUIV_DIR)/%.stamp: $(SYNTH_DIR)/%.v FORCE
 
 # The last netlists of the layout: the partition's routed view, and the top's
 # netlist written from the DEF of the last stage that its flow reached
+.PHONY: equiv-release equiv-release-chan equiv-release-top
+equiv-release: equiv-release-chan equiv-release-top
+equiv-release-chan: $(EQUIV_RELEASE_DIR)/ssc_chan.pass
+equiv-release-top: $(EQUIV_RELEASE_DIR)/lokrum_ssc.pass
+
 .PHONY: equiv-layout equiv-layout-chan equiv-layout-top
 equiv-layout: equiv-layout-chan equiv-layout-top
 equiv-layout-chan: $(EQUIV_LAYOUT_DIR)/ssc_chan.pass
