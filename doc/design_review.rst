@@ -297,8 +297,8 @@ Table 5, with the disposition and the run or check that covers each.
    * - G-1
      - medium
      - The top's TopMetal2 straps are its top metal, so the chip can feed them only at their ends. An 8 um strap of 5,440 um (9.9 ohm) carrying 5.2 mA drops 6.4 mV (0.53%) fed from both ends and 25.6 mV (2.1%) from one, while the top's analysis takes the straps as ideal sources.
-     - Accepted. Section 9.3 gives the end-fed drop, and the integration notes ask for a feed at both ends of every strap, which keeps the top within its 1.5%. The sign-off analysis still takes the pins as ideal sources.
-     - argued from the strap's resistance only; no analysis with sources at the strap ends was run
+     - Accepted. The integration notes ask for a feed at both ends of every strap. From release 1.2 the sign-off analysis feeds the top only at both ends of every TopMetal2 strap and each partition only where those straps cross its TopMetal1 pins, and section 9.3 gives the analysed drop in place of the hand figure.
+     - sign-off IR analysis with the feed points of each level (run record R15); own IR sum
    * - G-2
      - medium
      - The top's TopMetal1 straps recur every 25 um a net, so a channel narrower than 27.4 um with rows could hold a VSS strap and no VDD strap, and its VDD rails would float.
@@ -363,12 +363,12 @@ rewritten on them.
      - high
      - Gated on the stream alone, the capture registers would keep power-up or scan contents after a reset until the first dump, where the free registers loaded the partition's idle zero on the first edge. The premise that the partition drives zero when idle is only argued.
      - Accepted. A settle flop, set by the receiver's reset, opens the gate on the first edge after it. The premise is asserted at the partition's dump output and at the receiver.
-     - assertions in both benches (every run); reset from an unknown state; equivalence of release 1.2's netlist with release 1.1's RTL
+     - assertions in both benches (every run); own check ``check-gating`` (the receiver proved against release 1.1's on the premise); reset from an unknown state
    * - C-3
      - high
      - "Code step" or "their own steps" need not be the whole load condition: reloads, clears and registers loaded one cycle after a gated one would be lost behind a closed gate.
      - Accepted. The condition is the OR of every branch that assigns the group, and a register loaded a cycle later takes the later condition. Section 12 lists each condition as written in the RTL.
-     - equivalence of release 1.2's synthesized netlist with release 1.1's RTL at both levels
+     - ``make equiv-release``: both levels' synthesized netlists proved equal to release 1.1's RTL from reset, the receivers boxed
    * - C-4
      - medium
      - The break-even arithmetic did not follow from the stated formula, and a size alone is not a rule, since a gate that is open in most cycles never pays.

@@ -498,8 +498,11 @@ observed only through its other loads. No pattern generation is part of
 this design.
 
 Gating is checked in four ways. The synthesized netlist of release 1.2 is
-proved equal to the RTL of release 1.1, with the gates read as enables,
-which shows that every condition is complete. The locked testbenches run
+proved equal to the RTL of release 1.1 from reset, with the gates read as
+enables, which shows that every condition is complete (``make
+equiv-release``). The dump receivers are boxes in that proof and are proved
+on their own against release 1.1's on the partition's idle-zero premise
+(``make check-gating``). The locked testbenches run
 every case beat for beat against the model. The reset from an unknown state
 shows that no gate and no gated register is unknown after a reset. The scan
 shift runs through every chain with every functional condition low.
