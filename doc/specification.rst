@@ -475,6 +475,16 @@ flops, so the buffers behind a closed gate are still. The placer draws each
 gate to its group. Before the change the clock tree buffers took 2.66 mW of
 the partition's 27.34 mW and 8.36 mW of the top's own 22.39 mW (37%).
 
+The partition's tree is built of buf_2 and buf_4 under one buf_8 at the
+root. Offered buf_8 and buf_16 as well, the tree builder built the busy
+gated subtrees of the sign tree and the accumulators of them, and the gated
+partition still drew 26.92 mW. The small buffers add 0.17 ns of insertion
+delay, which the top's trunk balances through the partition's timing view.
+After the change (run record R16) the clock tree buffers take 1.95 mW of the
+partition's 26.09 mW and 6.22 mW of the top's own 14.50 mW, and the whole
+design draws 118.86 mW, against the expected 123.6 mW of Table 8 and the
+goals of 26.8 and 125 mW.
+
 The gate's latch closes at the rising edge at its clock pin, which lies a
 gate delay and a subtree earlier than its flops' clock pins, about 0.2 to
 0.45 ns at the slow corner. The enable is launched by flops at the leaves,
@@ -666,6 +676,15 @@ its middle 60 um. No pin faces a neighbouring partition. Because the flow runs
 up the column, the partition routes mostly on its vertical layers, and global
 routing offers 55% of Metal2 and 90% of Metal4 to the router.
 
+The clock pin, 0.8 um wide on Metal4, stands alone in the middle of the
+north pins, with no other pin and no cell within 10 um of it and 12 um
+below it. The partition's abstract keeps its real shapes within 10 um of its
+edge and closes the rest. The top's clock wire to each partition thus ends
+in a gcell with room for the tree's double spacing. With the pin packed
+among the others, under an abstract that closed every layer up to the edge,
+that gcell had one track, and the top's global route took the rule off the
+four partitions' clock nets (run record R15).
+
 8.3 Top region and corridor
 ---------------------------
 
@@ -686,6 +705,15 @@ an opening of the south strip that holds their port buffers and nothing else.
 The corridor over the partitions is closed to cells except for the
 receivers' regions (section 8.1). The channels beside P1 and P2 reach up to the corridor, where the buses of
 the outer channels turn down into the top region.
+
+Where the buses turn, cells are placed at a lower density, so that every
+clock net keeps the tree's spacing rule through the global route without an
+edge over capacity. The corridor's two mouths into the top region, 80 um wide
+and 40 um each way from the partitions' north edge, are filled to at most
+50%, and the logic beside the top 60 um of each macro pair, 40 um wide, to
+at most 60%. Metal5 over the top 9 um of each pair and its halo carries no
+wire, since clock wires there wove between the vias down to the last macro
+straps and lost their spacing rule in the detailed route (run record R15).
 
 9. Power grid
 =============
