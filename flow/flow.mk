@@ -289,7 +289,7 @@ lokrum_ssc-views: $(LOKRUM_SSC_VIEWS)
 # The layout tables of the integration datasheet, read from the final
 # layouts and views of both levels. INTEGRATION_RUN names the run in each
 # table and must be set to the run that made the layouts.
-INTEGRATION_RUN    ?= the final layouts and views of commit d787298 (run record R14)
+INTEGRATION_RUN    ?= the final layouts and views of commit b0fa00a (run record R16)
 INTEGRATION_INPUTS := $(ssc_chan_DIR)/final.def $(lokrum_ssc_DIR)/final.def \
                       $(ssc_chan_VIEWS)/ssc_chan.lef $(lokrum_ssc_VIEWS)/lokrum_ssc.lef \
                       $(foreach corner,$(VIEW_CORNERS),$(ssc_chan_VIEWS)/ssc_chan_$(corner).lib \
