@@ -38,6 +38,10 @@ R13    lokrum_ssc  sign-off, DRC   +0.249    0         +0.042    0          n/a 
                    cut off
 R14    ssc_chan    sign-off        +0.528    0         +0.068    0          0      0.770
 R14    lokrum_ssc  sign-off        +0.249    0         +0.042    0          0      6.929
+R15    ssc_chan    final layout    +0.575    0         +0.085    0          0      0.770
+R15    lokrum_ssc  final layout    +0.082    0         +0.062    0          0      6.929
+R16    ssc_chan    sign-off        +0.478    0         +0.081    0          0      0.770
+R16    lokrum_ssc  sign-off        +0.083    0         +0.080    0          0      6.929
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
 
 For the top the DRC column gives the router's violations up to R08. The kit's
@@ -54,3 +58,9 @@ R13 is the Metal5 grid with planned macro clocks and reset release, signed
 off on commit ea850cd; the top's run was cut off in its DRC deck by a stop of
 the machine. R14 is the whole ``make signoff`` of the same layout from a
 clean checkout of commit d787298 and the release bars on it (release 1.1).
+
+R15 is the clock gating of both levels, the analysed feed points and the
+top's north edge, with the flow's own final timing of its last attempt and
+the router's violations. R16 is the whole ``make signoff`` of that layout
+from a clean checkout of commit b0fa00a with ``--record``, and the release
+bars on it (release 1.2).
