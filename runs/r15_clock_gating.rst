@@ -275,6 +275,13 @@ premise, and fails with ``arrive_valid`` taken off its gate or with the
 premise removed. The benches, coverage, mutants, the reset from an unknown
 state and the scan shift ran in the whole sign-off (run record R16).
 
+The feed-point script ``flow/feed_points.py`` checks that every point lies
+on a wire of its net and that every crossing holds a via. It was seen to fail
+on four spoiled copies of release 1.1's final DEFs: a partition VDD strap
+moved 5 um east, a top VDD strap moved 20 um north, a partition wire moved
+with its pin left in place, and a partition DEF cut short. Rerun on the
+final DEFs of R16, it wrote both sources files unchanged.
+
 5. What was not run
 ===================
 
