@@ -95,6 +95,7 @@ set south_end   [expr {$south_begin + $pin_south_width}]
 set_io_pin_constraint -pin_names $south_ports -region bottom:$south_begin-$south_end
 set_io_pin_constraint -pin_names $north_ports -region top:$pins_begin-$pins_end
 
+# Clock pin on a Metal4 track (0.48 um) in the middle of the north pins
 set clock_x [expr {round(($pins_begin + $pins_end) / 2.0 / 0.48) * 0.48}]
 place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x $die_ury] \
     -pin_size $clock_pin_size -force_to_die_boundary

@@ -57,7 +57,7 @@ set pin_layer_along     Metal3
 
 # The clock pin stands alone in the middle of the north pins, with no other
 # pin and no cell within 10 um, so that the top's clock wire reaches it with
-# the tree's double width and spacing.
+# the tree's double spacing.
 set clock_pin_layer     Metal4
 set clock_pin_size      {0.80 1.20}
 set clock_pin_clearance 10.0
