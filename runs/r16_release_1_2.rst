@@ -135,3 +135,13 @@ blocks hold no fill. The top's detailed route kept the clock tree's spacing
 rule on every clock net but 3.7 um of 3 nets at one place near their pins
 (run record R15). No test pattern generation was run for the gates' enable
 logic.
+
+4. Rebuild after the release
+============================
+
+Commit b235fcc changed comments in three partition flow scripts, which are
+inputs of the layout stages. Both levels were laid out again from a clean
+clone of b235fcc at eight threads (kit, synthesis and both layouts in 4
+minutes 43 s). The placed and final DEF of both levels, the partition's LEF
+abstract and its slow timing view are byte-identical to those of this run.
+No sign-off run was made on the rebuild.
