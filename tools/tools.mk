@@ -111,6 +111,13 @@ $(3)
  $(foreach box,$(BLACKBOXES_$*),--blackbox $(box)) $(4) \
  -o $(1)/$*/inputs/reference.v --findings $(1)/$*/findings.txt $(RTL_$*) \
  > $(1)/$*/reference.log 2>&1 || { tail -n 20 $(1)/$*/reference.log; exit 1; }
+$(call equiv_job_file,$(1),$(EQUIV_WALL),)
+$(call equiv_run,$(1),$(2))
+endef
+
+# $(call equiv_job_file,FOLDER,WALL,EXTRA_KEYS) writes FOLDER/NAME/job.yaml,
+# where EXTRA_KEYS are echo commands for keys after the mode
+define equiv_job_file
 @{ echo "input_paths:"; \
    echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
    echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
@@ -118,6 +125,7 @@ $(3)
    echo "verilog_design2_top: '$*'"; \
    echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBS_$*),'inputs/$(notdir $(lib))'))]"; \
    echo "mode: replace"; \
+   $(3) \
    echo "golden_x: dont_care"; \
    echo "coarse_cells: true"; \
    echo "clock: [$(subst $(space),$(comma)$(space),$(CLOCKS_$*))]"; \
@@ -125,9 +133,13 @@ $(3)
    echo "constants: {scan_en: 0, test_mode: 0}"; \
    echo "hints: ['inputs/stages']"; \
    echo "threads: $(THREADS)"; \
-   echo "budget_wall_s: $(EQUIV_WALL)"; \
+   echo "budget_wall_s: $(2)"; \
    echo "report_json: report.json"; \
    echo "log_file: equiv.log"; } > $(1)/$*/job.yaml
+endef
+
+# $(call equiv_run,FOLDER,LABEL) runs the checker on FOLDER/NAME/job.yaml
+define equiv_run
 @echo "equivalence: $*$(2) ($(1)/$*/equiv.log)"
 @folder=$$(realpath $(1)/$*); start=$$(date +%s); \
  cd $$folder && $(EQUIV) --config job.yaml > run.log 2>&1; \
@@ -257,6 +269,8 @@ EQUIV_RELEASE_DIR        ?= $(EQUIV_DIR)/release
 EQUIV_RELEASE_WALL       ?= 2400
 RELEASE_BOXES_ssc_chan   :=
 RELEASE_BOXES_lokrum_ssc := dump_receiver
+RELEASE_KEYS              = echo "reset: {$$(printf '%s: 0$(comma) ' $(RESETS_$*) | sed 's/$(comma) $$//')}"; \
+                            echo "reset_cycles: 2"; echo "clock_gates: as_enables";
 
 $(EQUIV_RELEASE_DIR)/%.pass: $(KIT_STAMP) FORCE
 	@rm -rf $(EQUIV_RELEASE_DIR)/$* $(EQUIV_RELEASE_DIR)/synth
@@ -272,30 +286,5 @@ $(EQUIV_RELEASE_DIR)/%.pass: $(KIT_STAMP) FORCE
 	 -o $(EQUIV_RELEASE_DIR)/$*/inputs/reference.v --findings $(EQUIV_RELEASE_DIR)/$*/findings.txt \
 	 $(patsubst rtl/%,$(EQUIV_RELEASE_DIR)/$*/release/rtl/%,$(RTL_$*)) \
 	 > $(EQUIV_RELEASE_DIR)/$*/reference.log 2>&1 || { tail -n 20 $(EQUIV_RELEASE_DIR)/$*/reference.log; exit 1; }
-	@{ echo "input_paths:"; \
-	   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
-	   echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
-	   echo "verilog_design1_top: '$*'"; \
-	   echo "verilog_design2_top: '$*'"; \
-	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBS_$*),'inputs/$(notdir $(lib))'))]"; \
-	   echo "mode: replace"; \
-	   echo "reset: {$$(printf '%s: 0, ' $(RESETS_$*) | sed 's/, $$//')}"; \
-	   echo "reset_cycles: 2"; \
-	   echo "clock_gates: as_enables"; \
-	   echo "golden_x: dont_care"; \
-	   echo "coarse_cells: true"; \
-	   echo "clock: [$(subst $(space),$(comma)$(space),$(CLOCKS_$*))]"; \
-	   $(if $(word 2,$(CLOCKS_$*)),echo "control_rule: off";) \
-	   echo "constants: {scan_en: 0, test_mode: 0}"; \
-	   echo "hints: ['inputs/stages']"; \
-	   echo "threads: $(THREADS)"; \
-	   echo "budget_wall_s: $(EQUIV_RELEASE_WALL)"; \
-	   echo "report_json: report.json"; \
-	   echo "log_file: equiv.log"; } > $(EQUIV_RELEASE_DIR)/$*/job.yaml
-	@echo "equivalence: $* against release $(EQUIV_RELEASE) ($(EQUIV_RELEASE_DIR)/$*/equiv.log)"
-	@folder=$$(realpath $(EQUIV_RELEASE_DIR)/$*); start=$$(date +%s); \
-	 cd $$folder && $(EQUIV) --config job.yaml > run.log 2>&1; \
-	 status=$$?; tail -n 3 $$folder/run.log; \
-	 echo "equivalence: $* against release $(EQUIV_RELEASE) exit $$status in $$(( $$(date +%s) - start )) s"; \
-	 if [ $$status -ne 0 ]; then echo "equivalence: $* against release $(EQUIV_RELEASE) failed (exit $$status)"; exit 1; fi
-	@touch $@
+	$(call equiv_job_file,$(EQUIV_RELEASE_DIR),$(EQUIV_RELEASE_WALL),$(RELEASE_KEYS))
+	$(call equiv_run,$(EQUIV_RELEASE_DIR), against release $(EQUIV_RELEASE))
