@@ -405,7 +405,7 @@ check-ir-sum-fault:
 GATING_DIR     ?= $(CHECKS_DIR)/gating
 GATING_RELEASE := 7794196
 GATING_FILES   := checks/gating/dump_receiver.sby checks/gating/dump_receiver_miter.sv \
-                  checks/gating/sg13g2_slgcp_1.sv rtl/lib/clock_gate.sv
+                  $(GATE_MODEL) rtl/lib/clock_gate.sv
 GATING_ENABLE  := dump_valid || arrive_valid || settle
 SBY            ?= sby
 
