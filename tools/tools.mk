@@ -99,6 +99,10 @@ $(foreach level,ssc_chan lokrum_ssc,$(eval $(call bench_run,$(level))))
 # take any value (golden_x). With several clocks the control rule is off.
 EQUIV_WALL ?= 1800
 
+# Inputs held in the functional comparison. An ECO that changes what
+# test_mode reaches leaves it free.
+EQUIV_CONSTANTS ?= {scan_en: 0, test_mode: 0}
+
 # $(call equiv_job,FOLDER,LABEL,NETLIST_STEP,REFERENCE_OPTIONS) in the recipe
 # of FOLDER/NAME.pass, where NETLIST_STEP leaves FOLDER/NAME/inputs/netlist.v
 define equiv_job
@@ -130,7 +134,7 @@ define equiv_job_file
    echo "coarse_cells: true"; \
    echo "clock: [$(subst $(space),$(comma)$(space),$(CLOCKS_$*))]"; \
    $(if $(word 2,$(CLOCKS_$*)),echo "control_rule: off";) \
-   echo "constants: {scan_en: 0, test_mode: 0}"; \
+   echo "constants: $(EQUIV_CONSTANTS)"; \
    echo "hints: ['inputs/stages']"; \
    echo "threads: $(THREADS)"; \
    echo "budget_wall_s: $(2)"; \
