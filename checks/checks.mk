@@ -100,12 +100,15 @@ SCAN_NETLISTS_lokrum_ssc = $(SCAN_DIR)/ssc_chan.v $(SCAN_DIR)/lokrum_ssc.v
 SCAN_BENCH_ssc_chan   = chan_shift_tb
 SCAN_BENCH_lokrum_ssc = top_shift_tb
 
-# Stitched netlist of a level, written from its placed DEF
+# Stitched netlist of a level, written from its placed DEF, or from the DEF
+# of the stage that SCAN_STAGE names
+SCAN_STAGE ?= 3_place
+
 $(SCAN_DIR)/%.v: FORCE
-	$(call need,$($*_DIR)/3_place.def $(SCAN_LEFS_$*))
+	$(call need,$($*_DIR)/$(SCAN_STAGE).def $(SCAN_LEFS_$*))
 	@mkdir -p $(SCAN_DIR)
 	@TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(filter-out $(TECH_LEF) $(CELL_LEF),$(SCAN_LEFS_$*))" \
-	 DEF=$($*_DIR)/3_place.def NETLIST=$@ \
+	 DEF=$($*_DIR)/$(SCAN_STAGE).def NETLIST=$@ \
 	 $(PNR) -log $(SCAN_DIR)/$*.write.log checks/scan/write_netlist.tcl < /dev/null > /dev/null 2>&1 \
 	 || { tail -n 20 $(SCAN_DIR)/$*.write.log; exit 1; }
 
@@ -147,6 +150,76 @@ check-scan-fault: $(SCAN_DIR)/ssc_chan/chains.svh
 	$(call expect_failure,$(call simulate,$(SCAN_FAULTS)/shift.f,chan_shift_tb,$(SCAN_FAULTS)/shift.log,SCAN,\
 	    $(SIM_GATE_LEVEL)),scan shift of the cut netlist)
 	@grep -q "SCAN chain 1: .* wrong" $(SCAN_FAULTS)/shift.log
+
+# Scan capture. Each level's chains are loaded with a random pattern and
+# one edge of one clock is given with scan_en low. Every flop behind a clock
+# gate must hold when the gate's condition is 0 and take its D when it is 1,
+# on the final netlists. The top is loaded and captured once per clock.
+CAPTURE_DIR                ?= $(CHECKS_DIR)/capture
+CAPTURE_DEF_ssc_chan       ?= $(ssc_chan_DIR)/final.def
+CAPTURE_DEF_lokrum_ssc     ?= $(lokrum_ssc_DIR)/final.def
+CAPTURE_NETLIST_ssc_chan   ?= $(CAPTURE_DIR)/ssc_chan.v
+CAPTURE_NETLIST_lokrum_ssc ?= $(CAPTURE_DIR)/lokrum_ssc.v
+CAPTURE_BLOCK_NETLIST      ?= $(CAPTURE_NETLIST_ssc_chan)
+CAPTURE_SEED               ?= 1
+CAPTURE_CLOCKS_ssc_chan    := clk
+CAPTURE_CLOCKS_lokrum_ssc  := clk pclk
+CAPTURE_BENCH_ssc_chan     := chan_capture_tb
+CAPTURE_BENCH_lokrum_ssc   := top_capture_tb
+
+.PHONY: check-capture check-capture-fault capture-ssc_chan capture-lokrum_ssc
+
+# $(call capture_write,LEVEL,DEF,NETLIST): a level's netlist from a DEF
+capture_write = mkdir -p $(dir $(3)) && \
+    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(filter-out $(TECH_LEF) $(CELL_LEF),$(SCAN_LEFS_$(1)))" \
+    DEF=$(2) NETLIST=$(3) $(PNR) -log $(3:.v=.write.log) checks/scan/write_netlist.tcl < /dev/null > /dev/null 2>&1 \
+    || { tail -n 20 $(3:.v=.write.log); exit 1; }
+
+# $(call capture,LEVEL,FOLDER,NETLISTS): chains and gates traced, then the
+# capture simulated, in FOLDER/LEVEL
+capture = { mkdir -p $(2)/$(1) && \
+    { $(PYTHON) checks/scan/chains.py --netlist $(3) --top $(1) --json $(2)/$(1)/chains.json \
+          --include $(2)/$(1)/chains.svh > $(2)/$(1)/chains.log || { cat $(2)/$(1)/chains.log; false; }; } && \
+    $(PYTHON) checks/scan/clock_gates.py --netlist $(3) --top $(1) --clocks $(CAPTURE_CLOCKS_$(1)) \
+        --scope $(CAPTURE_BENCH_$(1)).u_dut --json $(2)/$(1)/gates.json --include $(2)/$(1)/gates.svh && \
+    printf '%s\n' +define+FUNCTIONAL +incdir+$(2)/$(1) $(CELL_MODELS) $(SRAM_MODELS) $(3) \
+        checks/scan/scan_capture.sv checks/scan/$(CAPTURE_BENCH_$(1)).sv > $(2)/$(1)/capture.f && \
+    $(call simulate,$(2)/$(1)/capture.f,$(CAPTURE_BENCH_$(1)),$(2)/$(1)/capture.log,CAPTURE,\
+        $(SIM_GATE_LEVEL) +capture_seed=$(CAPTURE_SEED)); }
+
+$(CAPTURE_DIR)/%.v: FORCE
+	$(call need,$(CAPTURE_DEF_$*) $(SCAN_LEFS_$*))
+	@$(call capture_write,$*,$(CAPTURE_DEF_$*),$@)
+
+capture-ssc_chan: $(CAPTURE_NETLIST_ssc_chan)
+capture-lokrum_ssc: $(CAPTURE_BLOCK_NETLIST) $(CAPTURE_NETLIST_lokrum_ssc)
+
+capture-ssc_chan capture-lokrum_ssc: capture-%:
+	$(sim_ready)
+	@echo "checks: scan capture of $* ($(filter %.v,$^))"
+	@$(call capture,$*,$(CAPTURE_DIR),$(filter %.v,$^))
+
+check-capture: capture-ssc_chan capture-lokrum_ssc
+
+# Release 1.2 holds every gate open under test_mode, so its final layouts
+# must fail at both levels and on both clocks of the top. They are read
+# from the build folder itself and not from LAYOUT_ROOT, so that a later
+# release built elsewhere still runs this target against them.
+CAPTURE_FAULTS                 := $(CAPTURE_DIR)/release
+CAPTURE_RELEASE_DEF_ssc_chan   ?= $(BUILD)/ssc_chan/final.def
+CAPTURE_RELEASE_DEF_lokrum_ssc ?= $(BUILD)/lokrum_ssc/final.def
+
+check-capture-fault:
+	$(sim_ready)
+	$(call need,$(CAPTURE_RELEASE_DEF_ssc_chan) $(CAPTURE_RELEASE_DEF_lokrum_ssc))
+	@$(foreach level,ssc_chan lokrum_ssc,\
+	    $(call capture_write,$(level),$(CAPTURE_RELEASE_DEF_$(level)),$(CAPTURE_FAULTS)/$(level).v) &&) true
+	$(call expect_failure,$(call capture,ssc_chan,$(CAPTURE_FAULTS),$(CAPTURE_FAULTS)/ssc_chan.v),scan capture of release 1.2's partition)
+	@grep -q "^CAPTURE ssc_chan clk: FAIL: .* neither held" $(CAPTURE_FAULTS)/ssc_chan/capture.log
+	$(call expect_failure,$(call capture,lokrum_ssc,$(CAPTURE_FAULTS),$(CAPTURE_FAULTS)/ssc_chan.v \
+	    $(CAPTURE_FAULTS)/lokrum_ssc.v),scan capture of release 1.2's top)
+	@grep -q "^CAPTURE lokrum_ssc clk: FAIL: .* neither held" $(CAPTURE_FAULTS)/lokrum_ssc/capture.log
+	@grep -q "^CAPTURE lokrum_ssc pclk: FAIL: .* neither held" $(CAPTURE_FAULTS)/lokrum_ssc/capture.log
 
 # ----------------------------------------------------------------------------
 # TopMetal2 space beside wide lines
@@ -227,8 +300,8 @@ check-flat:
 # at each instance, and the top's own extraction of each corner. Setup and
 # hold are judged at both corners in both modes.
 FLAT_FINAL_DIR       ?= $(CHECKS_DIR)/flat_final
-FLAT_TOP_SPEF_slow   ?= $(lokrum_ssc_DIR)/7_final.slow.spef
-FLAT_TOP_SPEF_fast   ?= $(lokrum_ssc_DIR)/7_final.fast.spef
+FLAT_TOP_SPEF_slow   ?= $(lokrum_ssc_DIR)/$(FINAL_STAGE).slow.spef
+FLAT_TOP_SPEF_fast   ?= $(lokrum_ssc_DIR)/$(FINAL_STAGE).fast.spef
 FLAT_FAULT_LESS_NS   := 0.5
 
 flat_final_inputs = $(PYTHON) checks/flat/flat.py inputs --final --out $(1) $(flat_views) \
@@ -241,12 +314,34 @@ flat_final_inputs = $(PYTHON) checks/flat/flat.py inputs --final --out $(1) $(fl
 flat_final_time = $(foreach corner,slow fast,$(PYTHON) checks/flat/flat.py time --out $(1) $(flat_views) \
     --mode $(2) --corner $(corner) --sdc $(3) &&) true
 
+# The scan enable's change between shift and capture reaches every scan flop
+# and every clock gate's test enable, which neither sign-off mode times since
+# both hold scan_en. The capture mode is the shift constraints with scan_en
+# free and given the scan inputs' budget against both clocks. Each clock's
+# registers are timed from scan_en against their own clock only, since the
+# tester changes it in step with the clock that it pulses.
+FLAT_FINAL_MODES  := $(FLAT_MODES) capture
+FLAT_SDC_capture  ?= $(FLAT_FINAL_DIR)/lokrum_ssc_capture.sdc
+SCAN_ENABLE_DELAY := 10.0
+
+$(FLAT_SDC_capture): $(FLAT_SDC_shift)
+	@mkdir -p $(@D)
+	@grep -q '^set_case_analysis 1 \[get_ports scan_en\]$$' $< || { echo "checks: no scan_en case in $<"; exit 1; }
+	@{ echo "# generated by checks/checks.mk from $<: scan_en free"; \
+	   sed '/^set_case_analysis 1 \[get_ports scan_en\]$$/d' $<; \
+	   echo 'set_input_delay {*}$$core -max $(SCAN_ENABLE_DELAY) [get_ports scan_en]'; \
+	   echo 'set_input_delay {*}$$core -min 0.0 [get_ports scan_en]'; \
+	   echo 'set_input_delay {*}$$apb -max $(SCAN_ENABLE_DELAY) -add_delay [get_ports scan_en]'; \
+	   echo 'set_input_delay {*}$$apb -min 0.0 -add_delay [get_ports scan_en]'; \
+	   echo 'set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]'; \
+	   echo 'set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]'; } > $@
+
 .PHONY: check-flat-final check-flat-final-fault
-check-flat-final:
+check-flat-final: $(FLAT_SDC_capture)
 	@mkdir -p $(FLAT_FINAL_DIR)
 	@$(call flat_final_inputs,$(FLAT_FINAL_DIR))
-	@$(foreach mode,$(FLAT_MODES),$(call flat_final_time,$(FLAT_FINAL_DIR),$(mode),$(FLAT_SDC_$(mode))) || exit 1;)
-	@$(PYTHON) checks/flat/flat.py judge --final --out $(FLAT_FINAL_DIR) --modes $(FLAT_MODES) \
+	@$(foreach mode,$(FLAT_FINAL_MODES),$(call flat_final_time,$(FLAT_FINAL_DIR),$(mode),$(FLAT_SDC_$(mode))) || exit 1;)
+	@$(PYTHON) checks/flat/flat.py judge --final --out $(FLAT_FINAL_DIR) --modes $(FLAT_FINAL_MODES) \
 	    --pending signoff/pending
 
 # The functional constraints with clk 0.5 ns faster, on the inputs of the
@@ -282,7 +377,7 @@ handoff_check = $(PYTHON) checks/handoff/handoff_sdc.py --level $(1) --mode $(2)
     --source constraints/$(1)_$(2).sdc --handoff $(3) --out $(4) --pnr '$(PNR)' \
     --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lefs $($(1)_MACRO_LEFS) \
     --libs-slow $(CELL_LIB) $($(1)_MACRO_LIBS) --libs-fast $(CELL_LIB_FAST) $($(1)_MACRO_LIBS_FAST) \
-    --database $($(1)_DIR)/7_final.odb --spef-slow $(FINAL_SPEF_$(1)_slow) --spef-fast $(FINAL_SPEF_$(1)_fast)
+    --database $($(1)_DIR)/$(FINAL_STAGE).odb --spef-slow $(FINAL_SPEF_$(1)_slow) --spef-fast $(FINAL_SPEF_$(1)_fast)
 
 .PHONY: check-handoff-sdc check-handoff-sdc-fault
 check-handoff-sdc:

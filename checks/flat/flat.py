@@ -39,6 +39,8 @@ SETTLE_SECONDS = 10
 SESSION_SECONDS = 1800
 
 GROUPS = ("all", "sample", "dump")
+MODE_GROUPS = {"capture": ("scan_enable",)}
+ALL_GROUPS = GROUPS + ("scan_enable",)
 JUDGED = {"slow": "max", "fast": "min"}
 SIDE_NAMES = {"max": "setup", "min": "hold"}
 
@@ -243,7 +245,7 @@ def read_summary(path):
     rows = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
-        if len(fields) != 5 or fields[0] not in SIDE_NAMES or fields[1] not in GROUPS:
+        if len(fields) != 5 or fields[0] not in SIDE_NAMES or fields[1] not in ALL_GROUPS:
             fail(f"{path}:{number}: unreadable line '{line}'")
         side, group, slack, start, end = fields
         if slack != "none":
@@ -274,7 +276,7 @@ def unannotated(path, run):
 
 def judge(args):
     out = Path(args.out)
-    lines = ["Mode   Corner  Check  Group    Slack ns  Start point -> end point"]
+    lines = ["Mode    Corner  Check  Group        Slack ns  Start point -> end point"]
     failures = []
     worst = []
     for mode in args.modes:
@@ -288,11 +290,13 @@ def judge(args):
             for side in ("max", "min"):
                 judged = args.final or JUDGED[corner] == side
                 worst.append((mode, corner, side, rows[(side, "all")]))
-                for group in GROUPS:
+                for group in GROUPS + MODE_GROUPS.get(mode, ()):
+                    if (side, group) not in rows:
+                        fail(f"{summary}: no line for {side} {group}")
                     slack, start, end = rows[(side, group)]
                     text = "no path" if slack == "none" else f"{slack:8.3f}"
                     mark = "" if judged else "  (not judged)"
-                    lines.append(f"{mode:6} {corner:7} {SIDE_NAMES[side]:6} {group:7} {text:>9}  "
+                    lines.append(f"{mode:7} {corner:7} {SIDE_NAMES[side]:6} {group:11} {text:>9}  "
                                  f"{start} -> {end}{mark}")
                     if not judged:
                         continue
@@ -318,7 +322,7 @@ def judge(args):
     print(f"flat: groups in {out / 'summary.txt'}")
     pending = Pending(args.pending, "flat_")
     judged = set()
-    print(f"{'mode':<7}{'corner':<8}{'check':<7}{'slack ns':>9}  {'verdict':<9}endpoint")
+    print(f"{'mode':<8}{'corner':<8}{'check':<7}{'slack ns':>9}  {'verdict':<9}endpoint")
     for mode, corner, side, (slack, start, end) in worst:
         key = f"flat_{mode}_{corner}_{SIDE_NAMES[side]}"
         judged.add(key)
@@ -331,7 +335,7 @@ def judge(args):
                 verdict = "pending" if pending.excuse(key) is not None else "FAIL"
         if verdict == "FAIL":
             failures.append(f"{key} {text}")
-        print(f"{mode:<7}{corner:<8}{SIDE_NAMES[side]:<7}{text:>9}  {verdict:<9}{end}")
+        print(f"{mode:<8}{corner:<8}{SIDE_NAMES[side]:<7}{text:>9}  {verdict:<9}{end}")
     for key in pending.used:
         print(f"pending {key}: {pending.rows[key]}")
     for key in pending.unused(judged):
@@ -364,7 +368,7 @@ def main():
     parser.add_argument("--top-sdc")
     parser.add_argument("--block-sdc")
     parser.add_argument("--sdc")
-    parser.add_argument("--mode", choices=("func", "shift"))
+    parser.add_argument("--mode", choices=("func", "shift", "capture"))
     parser.add_argument("--corner", choices=tuple(JUDGED))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--final", action="store_true",

@@ -115,6 +115,13 @@ foreach instance $instances {
 }
 group_path -name dump -through $dump_pins
 
+# In the capture mode the scan enable's own paths form a group.
+set groups {all sample dump}
+if {$::env(MODE) eq "capture"} {
+    group_path -name scan_enable -from [get_ports scan_en]
+    lappend groups scan_enable
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -133,7 +140,7 @@ foreach clock [all_clocks] {
 # ns, then the start and end points of the worst path.
 set summary [open $reports/summary.txt w]
 foreach side {max min} {
-    foreach group {all sample dump} {
+    foreach group $groups {
         set options [list -path_delay $side]
         if {$group ne "all"} {
             lappend options -path_group $group
