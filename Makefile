@@ -71,7 +71,8 @@ check-withdrawn: $(KIT_STAMP)
 # Designs
 # ----------------------------------------------------------------------------
 
-RTL_ssc_chan        := $(call json_list,designs/ssc_chan.json,files)
+DESIGN_ssc_chan     ?= designs/ssc_chan.json
+RTL_ssc_chan        := $(call json_list,$(DESIGN_ssc_chan),files)
 BLACKBOXES_ssc_chan :=
 RESETS_ssc_chan     := rst_n
 SDC_ssc_chan        := constraints/ssc_chan_func.sdc
@@ -80,7 +81,8 @@ LEFS_ssc_chan       := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF)
 CLOCKS_ssc_chan     := clk
 
 # The partition stays a black box at the top, with its ports from its RTL.
-RTL_lokrum_ssc        := $(call json_list,designs/lokrum_ssc.json,files)
+DESIGN_lokrum_ssc     ?= designs/lokrum_ssc.json
+RTL_lokrum_ssc        := $(call json_list,$(DESIGN_lokrum_ssc),files)
 BLACKBOXES_lokrum_ssc := ssc_chan
 RESETS_lokrum_ssc     := rst_n presetn
 SDC_lokrum_ssc        := constraints/lokrum_ssc_func.sdc
@@ -197,13 +199,27 @@ unit-tests:
 bench-runs: $(foreach run,$(RUNS_ssc_chan),$(SIM_DIR)/ssc_chan/$(run).log) \
             $(foreach run,$(RUNS_lokrum_ssc),$(SIM_DIR)/lokrum_ssc/$(run).log)
 
-# Whole sign-off: both levels rebuilt to GDS, the partition's run first since
-# the top's run reads its verdict, then the own checks. Every part runs, and
-# the target fails if any part failed. SIGNOFF_FLAGS=--release applies the
-# release bars.
+# Whole sign-off of release 1.3: release 1.2's layouts rebuilt to GDS, the
+# ECO applied at both levels, the partition's run first since the top's run
+# reads its verdict, then the own checks on the ECO's layouts. Every part
+# runs, and the target fails if any part failed. SIGNOFF_FLAGS=--release
+# applies the release bars.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-base
 signoff: kit synth
+	@status=0; \
+	 $(MAKE) --no-print-directory ssc_chan-final ssc_chan-views lokrum_ssc-final || status=1; \
+	 $(MAKE) --no-print-directory eco-layout || status=1; \
+	 signoff run signoff/ssc_chan_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	 signoff run signoff/lokrum_ssc_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	 $(ECO_MAKE) check-xprop check-scan check-capture check-tm2 check-tm2-gds check-gating || status=1; \
+	 $(ECO_MAKE) -k check-flat-final check-floorplan-final check-ir-sum || status=1; \
+	 $(ECO_MAKE) handoff-sdc check-handoff-sdc || status=1; \
+	 $(MAKE) --no-print-directory check-capture-fault || status=1; \
+	 exit $$status
+
+# The same for release 1.2's own layouts and configurations
+signoff-base: kit synth
 	@status=0; \
 	 $(MAKE) --no-print-directory ssc_chan-final ssc_chan-views lokrum_ssc-final || status=1; \
 	 signoff run signoff/ssc_chan.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -215,18 +231,19 @@ signoff: kit synth
 
 -include flow/flow.mk
 include checks/checks.mk
+include flow/eco/eco.mk
 
 all: kit synth sim equiv check-withdrawn early $(LAYOUT_GOALS)
 
 # Hand-off views of both levels under build/handoff/LEVEL
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 .PHONY: handoff handoff-chan handoff-top handoff-sdc
 handoff: handoff-chan handoff-top
 
 handoff-chan: ssc_chan-views $(HANDOFF)/ssc_chan/ssc_chan_func.sdc $(HANDOFF)/ssc_chan/ssc_chan_shift.sdc
 	@mkdir -p $(HANDOFF)/ssc_chan
-	cp $(BUILD)/ssc_chan/views/ssc_chan.gds $(BUILD)/ssc_chan/views/ssc_chan.lef $(BUILD)/ssc_chan/views/ssc_chan.v \
-	   $(BUILD)/ssc_chan/views/ssc_chan_*.lib $(BUILD)/ssc_chan/views/ssc_chan_*.spef $(HANDOFF)/ssc_chan/
+	cp $(ssc_chan_VIEWS)/ssc_chan.gds $(ssc_chan_VIEWS)/ssc_chan.lef $(ssc_chan_VIEWS)/ssc_chan.v \
+	   $(ssc_chan_VIEWS)/ssc_chan_*.lib $(ssc_chan_VIEWS)/ssc_chan_*.spef $(HANDOFF)/ssc_chan/
 
 handoff-top: lokrum_ssc-final lokrum_ssc-views $(HANDOFF)/lokrum_ssc/lokrum_ssc_func.sdc \
              $(HANDOFF)/lokrum_ssc/lokrum_ssc_shift.sdc
@@ -240,17 +257,17 @@ handoff-top: lokrum_ssc-final lokrum_ssc-views $(HANDOFF)/lokrum_ssc/lokrum_ssc_
 HANDOFF_MODES      := func shift
 HANDOFF_SDC_SCRIPT := flow/handoff_sdc.tcl
 
-FINAL_SPEF_ssc_chan_slow   = $(ssc_chan_DIR)/7_final.spef
-FINAL_SPEF_ssc_chan_fast   = $(ssc_chan_DIR)/7_final.spef
-FINAL_SPEF_lokrum_ssc_slow = $(lokrum_ssc_DIR)/7_final.slow.spef
-FINAL_SPEF_lokrum_ssc_fast = $(lokrum_ssc_DIR)/7_final.fast.spef
+FINAL_SPEF_ssc_chan_slow   = $(ssc_chan_DIR)/$(FINAL_STAGE).spef
+FINAL_SPEF_ssc_chan_fast   = $(ssc_chan_DIR)/$(FINAL_STAGE).spef
+FINAL_SPEF_lokrum_ssc_slow = $(lokrum_ssc_DIR)/$(FINAL_STAGE).slow.spef
+FINAL_SPEF_lokrum_ssc_fast = $(lokrum_ssc_DIR)/$(FINAL_STAGE).fast.spef
 
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $($(1)_DIR)/7_final.odb $(FINAL_SPEF_$(1)_slow) \
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $($(1)_DIR)/$(FINAL_STAGE).odb $(FINAL_SPEF_$(1)_slow) \
                             $(FINAL_SPEF_$(1)_fast) $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS) \
                             $($(1)_MACRO_LIBS_FAST) $(HANDOFF_SDC_SCRIPT)
 	@mkdir -p $$(@D)
-	LAYOUT_DIR=$($(1)_DIR) FROM_STAGE=7_final SDC=$$< HANDOFF_SDC=$$@ \
+	LAYOUT_DIR=$($(1)_DIR) FROM_STAGE=$(FINAL_STAGE) SDC=$$< HANDOFF_SDC=$$@ \
 	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" $(call FAST_VIEWS,$(1)) \
 	SPEF_SLOW=$(FINAL_SPEF_$(1)_slow) SPEF_FAST=$(FINAL_SPEF_$(1)_fast) \
 	$(PNR) -log $($(1)_DIR)/handoff_$$*.log $(HANDOFF_SDC_SCRIPT) < /dev/null
