@@ -262,13 +262,19 @@ def read_summary(path):
 
 def unannotated(path, run):
     """Cell pins that drive a net without parasitics. A port without them
-    has no wire, such as an input that nothing reads."""
+    has no wire, such as an input that nothing reads, and an output left
+    open drives nothing."""
     if not path.is_file():
         fail(f"{path} is missing, the run did not finish")
     text = path.read_text()
     if not re.search(r"^Found \d+ unannotated drivers", text, re.MULTILINE):
         fail(f"{path}: no count of unannotated drivers")
     pins = [line.strip() for line in text.splitlines() if line.startswith(" ") and "/" in line]
+    open_list = path.parent / "open_outputs.txt"
+    if not open_list.is_file():
+        fail(f"{open_list} is missing, the run did not finish")
+    open_outputs = set(open_list.read_text().split())
+    pins = [pin for pin in pins if pin not in open_outputs]
     if pins:
         return [f"{run}: {len(pins)} cell pins drive nets without parasitics, first {pins[0]}"]
     return []

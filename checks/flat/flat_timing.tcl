@@ -132,6 +132,28 @@ file mkdir $reports
 report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
 report_parasitic_annotation
 
+# Outputs left open carry no net and so no parasitics, which the judging
+# script must tell apart from a driven net that lost its parasitics.
+set source [open $reports/annotation.rpt]
+set listed [split [read $source] \n]
+close $source
+set open_outputs [open $reports/open_outputs.txt w]
+foreach line $listed {
+    set name [string trim $line]
+    if {![string match " *" $line] || [string first / $name] < 0} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        puts $open_outputs $name
+    }
+}
+close $open_outputs
+
 foreach clock [all_clocks] {
     puts [format "flat: clock %s, mean register arrival %.3f ns" [get_name $clock] [mean_clock_arrival $clock]]
 }
