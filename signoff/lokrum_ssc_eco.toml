@@ -19,9 +19,11 @@ gds = "build/eco/lokrum_ssc/final.gds"
 # drive nothing are removed. The [frozen] table, whose exceptions are those
 # removed cells, is in lokrum_ssc_eco.frozen.toml.
 
+# The 279 cells of the new cones and three buffers that keep the APB
+# address inputs within the fanout limit
 [[goal]]
 figure = "cells_added"
-max = 279
+max = 282
 
 [[goal]]
 figure = "cells_removed"
@@ -31,7 +33,7 @@ max = 74
 figure = "cells_moved"
 max = 0
 
-# The 530 nets whose pins changed, and neighbours that the router moves
+# The 533 nets whose pins changed, and neighbours that the router moves
 [[goal]]
 figure = "nets_rerouted"
 max = 700

@@ -105,6 +105,17 @@ proc eco_source_net {source} {
     }
 }
 
+# Loads of a net, diodes aside
+proc eco_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_cell} {
+            incr loads
+        }
+    }
+    return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
 # New cells and nets
 set new_cells {}
 foreach entry $id_cone_cells {
@@ -126,6 +137,41 @@ foreach entry $id_cone_cells {
     lappend new_cells $inst
 }
 
+# A net that the new cells load past the kit's fanout limit gives them
+# buffers of their own, each taking up to the limit.
+set fanout_limit  8
+set fanout_buffer sg13g2_buf_2
+set fanout_number 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+            lappend new_loads $iterm
+        }
+    }
+    if {[llength $new_loads] == 0 || [eco_loads $net] <= $fanout_limit} {
+        continue
+    }
+    for {set first 0} {$first < [llength $new_loads]} {incr first $fanout_limit} {
+        set buffer [odb::dbInst_create $block [$db findMaster $fanout_buffer] "${cell_prefix}_fanout$fanout_number"]
+        set fanout_net [odb::dbNet_create $block "${cell_prefix}_fanout${fanout_number}_net"]
+        foreach iterm [lrange $new_loads $first [expr {$first + $fanout_limit - 1}]] {
+            $iterm disconnect
+            $iterm connect $fanout_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $fanout_net
+        dict set touched [$fanout_net getName] 1
+        lappend new_cells $buffer
+        incr fanout_number
+    }
+    puts "eco: [llength $new_loads] new loads of $name moved behind buffers, [eco_loads $net] loads left"
+    if {[eco_loads $net] > $fanout_limit} {
+        error "eco: $name keeps [eco_loads $net] loads"
+    }
+}
+
 # Registers to the new cones
 set old_nets {}
 foreach entry $id_cone_sinks {
@@ -142,16 +188,6 @@ foreach entry $id_cone_sinks {
 
 # A cell goes once none of its outputs has a load, diodes aside. Its diodes
 # go with it, and the nets that fed it are routed again.
-proc eco_loads {net} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_cell} {
-            incr loads
-        }
-    }
-    return [expr {$loads + [llength [$net getBTerms]]}]
-}
-
 set removed {}
 set stack $old_nets
 while {[llength $stack] > 0} {
