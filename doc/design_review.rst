@@ -414,3 +414,58 @@ rewritten on them.
      - The plan named no verification.
      - Accepted. Section 6.3 ends with the four checks.
      - as listed there
+
+7. Review of the release 1.3 change
+===================================
+
+Release 1.3 takes each clock gate's test enable from ``scan_en`` alone and
+gives the ID a new revision, as an ECO on release 1.2's layouts
+(specification, sections 6.3, 6.4 and 12). A description of the change, the
+ECO and its tests was reviewed before any RTL or layout changed, by a reader
+who got only the requirements and that text. The findings are listed in
+Table 7.
+
+.. list-table:: Table 7. Findings of the release 1.3 review.
+   :header-rows: 1
+   :widths: 7 8 37 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Disposition
+     - Covered by
+   * - R13-1
+     - must-fix
+     - Equivalence with ``scan_en`` and ``test_mode`` both held at 0 passes a netlist whose gates still take ``test_mode``, since the test enable is 0 there in both releases. Shift simulation and timing cannot see it either.
+     - Accepted. The ECO's sign-off configurations and the project's layout equivalence of the ECO hold ``scan_en`` alone, so ``test_mode`` is free on both sides. The ECO stage traces every gate's test enable pin to one cell and stops unless both its inputs come from ``scan_en``.
+     - sign-off ``equiv`` and ``rtl`` of both ECO configurations; ``make eco-checks`` (layout equivalence); the ECO stage's trace
+   * - R13-2
+     - should-fix
+     - One capture pattern leaves every gate whose condition is true in it open in both releases, so a gate left on ``test_mode`` there passes.
+     - Accepted in part. The capture test judges every gate in one load (the partition's 50 gates, 44 closed and 6 open; the top's 477 with the partitions'), and release 1.2's netlists fail it. A gate left on ``test_mode`` is caught by the equivalence of R13-1, not by the capture test.
+     - ``check-capture`` at both levels and both clocks; ``check-capture-fault`` on release 1.2's layouts; R13-1
+   * - R13-3
+     - must-fix
+     - Some conditions read input ports, so they are unknown in capture unless the tester holds those ports. A condition that read a macro output would be unknown after the load.
+     - Accepted. The conditions' inputs were traced: reset flops, and the ports ``cfg_enable``, ``smp_valid`` and ``smp_epoch`` (partition) and the APB select, enable and address and ``axis_tready`` (top), never a macro output. The scan procedure holds every functional input across the capture (specification 6.4, integration datasheet section 7).
+     - ``check-capture``: no gate's condition unknown after the load in the four-state simulator, the macros never written
+   * - R13-4
+     - must-fix
+     - Neither timed mode times the change of ``scan_en``, which reaches 277 gates at the top and the partitions' gates across the die.
+     - Accepted. The project's flat timing of the final layouts gets a third mode, ``capture``: the ``shift`` constraints with ``scan_en`` free and driven up to 10 ns after either clock's edge, at both corners. The integration datasheet gives the budget.
+     - ``check-flat-final`` (mode ``capture``) on the ECO's layouts
+   * - R13-5
+     - should-fix
+     - The plan named no ``[frozen]`` items or targets, and a diff against the synthesized netlist would differ at every flop.
+     - Accepted. The partition keeps base layers, ports, pins, pin order, outline and clock tree, with no cell added, removed or moved. The top keeps placement (the new cones' cells and the removed cells listed), ports, pins, outline and clock tree. The comparison is with release 1.2's final layout, and equivalence compares with the patched RTL's netlist.
+     - sign-off ``frozen`` and ``goals`` of both ECO configurations
+   * - R13-6
+     - note
+     - The rewiring is exact but leaves the partition's ``test_mode`` input buffer with no load and the port read by nothing, and the partition's Liberty views change.
+     - Accepted. Both are kept so that no cell moves. The unread port is listed in the ECO configuration, and the partition's views are written again from the ECO's layout, one corner a session.
+     - sign-off ``structure`` and ``levels``
+   * - R13-7
+     - note
+     - Bits 0 and 1 of the revision swapped would give release 1.2's ID.
+     - Accepted. The top's testbench compares the whole ID word.
+     - bench run ``apb`` on the patched RTL and netlists (sign-off ``bench`` and ``gatesim``)

@@ -68,8 +68,8 @@ dump_q             out    32      dumped Q accumulator
 sts_running        out    1       channel has captured its configuration
 sts_stall          out    1       one-cycle pulse: a sample was offered and refused
 sts_epoch_skip     out    1       one-cycle pulse: an epoch flag was ignored
-scan_en            in     1       scan shift enable
-test_mode          in     1       test mode (reset and clock-gate bypass)
+scan_en            in     1       scan shift enable, opens every clock gate
+test_mode          in     1       test mode, read nowhere from release 1.3
 scan_in            in     4       scan chain inputs
 scan_out           out    4       scan chain outputs
 =================  =====  ======  ==================================================
@@ -261,8 +261,8 @@ apb_pwdata         in     32      APB write data
 apb_prdata         out    32      APB read data
 apb_pready         out    1       APB ready (see 3.8)
 apb_pslverr        out    1       APB error
-scan_en            in     1       scan shift enable
-test_mode          in     1       test mode
+scan_en            in     1       scan shift enable, opens every clock gate
+test_mode          in     1       test mode, bypasses the reset synchronizers
 scan_in            in     24      scan chain inputs
 scan_out           out    24      scan chain outputs
 =================  =====  ======  ==================================================
@@ -410,7 +410,7 @@ Table 7. Register map. Channel c has its block at ``0x100 + 0x20*c``.
 =========  ===========  =====  ===========  ================================================
 Offset     Name         Type   Reset        Fields and errors
 =========  ===========  =====  ===========  ================================================
-0x000      ID           RO     0x4C4B5301   constant
+0x000      ID           RO     0x4C4B5302   31:8 design code 0x4C4B53, 7:0 revision
 0x004      ENABLE       RW     0            3:0 enable of channel 0 to 3
 0x008      RUNNING      RO     0            3:0 ``sts_running`` of each channel
 0x00C      DROPS        RO     0            15:0 sum of the nine drop counts modulo 2^16
@@ -428,6 +428,9 @@ Offset     Name         Type   Reset        Fields and errors
                                             23:16 dumps not written to the corner
                                             turn (each saturates at 255)
 =========  ===========  =====  ===========  ================================================
+
+The revision is 0x02 from release 1.3 and was 0x01 in releases 1.0 to 1.2,
+whose ID read 0x4C4B5301.
 
 Writes to any register of channel c's block while ENABLE bit c is 1 end with
 an error. Writes to RO registers end with an error. Bits outside the fields

@@ -501,11 +501,13 @@ which follows the synchronized enable (section 6.1). Where a capture group is
 gated, that strobe is the gate's condition, and sign-off's crossing check
 takes a clock gate behind a listed synchronizer as the qualifier.
 
-In scan, ``scan_en`` or ``test_mode`` on each gate's test enable holds
-it open in shift and in capture under test, so every gated flop
-shifts and captures on every edge. In capture, a gate's condition is thus
-observed only through its other loads. No pattern generation is part of
-this design.
+From release 1.3 each gate's test enable takes ``scan_en`` alone, at both
+levels. In shift every gate is open, so every gated flop shifts on every
+edge. In capture each gate follows its condition, so a capture clocks only
+the groups whose condition is true, and a fault in a condition is seen in
+the captured state. In releases 1.0 to 1.2 the test enable took ``scan_en``
+or ``test_mode``, which held every gate open in capture as well. No pattern
+generation is part of this design.
 
 Gating is checked in four ways. The synthesized netlist of release 1.2 is
 proved equal to the RTL of release 1.1 from reset, with the gates read as
@@ -527,10 +529,27 @@ mixes clocks. The top ports carry all 24 chains, numbered as in the interface
 datasheet, section 3.1. Chain lengths are balanced within a level and are to
 be measured after the swap.
 
-``test_mode`` bypasses the reset synchronizers. Every clock gate (section
-6.3) takes ``scan_en`` or ``test_mode`` on its test enable, so in ``shift``
-and in capture under test every gate is open and every flop is clocked on
-every edge.
+``test_mode`` bypasses the reset synchronizers and does nothing else. Every
+clock gate (section 6.3) takes ``scan_en`` alone on its test enable (release
+1.3), so in ``shift`` every gate is open and in capture each gate follows
+its condition. The partition then reads ``test_mode`` nowhere, and the port
+stays so that its pins are those of release 1.2.
+
+A scan test holds ``test_mode`` high throughout and both resets high.
+``scan_en`` is high while the chains are loaded and unloaded and low for
+the capture pulse, which is given on one clock at a time. Every functional
+input is held from the last shift edge until after the capture edge,
+because some conditions read input ports (``cfg_enable``, ``smp_valid`` and
+``smp_epoch`` at the partition, the APB select, enable and address and
+``axis_tready`` at the top). No condition reads a macro output. The
+conditions' inputs were traced in the synthesized netlists of release 1.3.
+
+Neither timing mode times a change of ``scan_en``, which both hold
+constant. Its change reaches every scan flop and every clock gate's test
+enable, so it is timed by the project's flat timing check in a third mode,
+``capture``: the ``shift`` constraints with ``scan_en`` free and driven
+10 ns after the mean clock arrival of either clock, at both corners, like
+the scan inputs.
 
 There are two timing modes. In ``func`` the clocks run at 7.8125 ns and
 20 ns with ``scan_en`` and ``test_mode`` at 0 by case analysis. In ``shift``
@@ -1044,3 +1063,27 @@ condition (two equal samples) is high in nearly every ``pclk`` cycle, as do
 the pipeline stages, the receivers' valid, first and last flops, the report
 sources' ``count``, and groups under 4 flops. The 4-flop ``enable_reg`` on
 ``pclk`` meets the rule but saves about 5 uW and was left free.
+
+Release 1.3 makes two functional changes, for the test reason of section
+6.4 and so that software can tell the releases apart. Each clock gate's test
+enable takes ``scan_en`` alone at both levels, and the ID register reads
+0x4C4B5302, whose revision field (bits 7:0) was 0x01 in releases 1.0 to
+1.2. Both are made as an ECO on release 1.2's routed layouts, whose RTL,
+testbench and scripts stay as they are. The changes are patches in
+``eco/`` that the build applies to a copy of the sources (``make
+eco-source``): the RTL patch and a test patch that sets the new ID in the
+top's testbench and reference model, from which the build writes the APB
+case again. The patched RTL is synthesized as the ECO's reference netlist.
+
+In the partition the one OR cell that formed the test enable gets its
+``test_mode`` input moved to the net of its ``scan_en`` input, so no cell
+is added, moved or removed and the four instances at the top keep their
+base layers. The top's OR is rewired in the same way. The input cones of
+the APB read-data register's bits 0 and 1, which carry the revision, are
+copied from the patched netlist as new cells beside the APB registers, and
+the old cones' cells that then drive nothing are removed. Synthesis maps
+the rest of the patched design differently, so no smaller part of the cones
+could be matched. The stage is ``flow/LEVEL/functional_eco.tcl`` (``make
+eco-layout``), and each level has its own sign-off configuration,
+``signoff/LEVEL_eco.toml``, with a ``[frozen]`` table on release 1.2's final
+layout. Run record R17 gives the figures.
