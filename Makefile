@@ -245,7 +245,7 @@ handoff-chan: ssc_chan-views $(HANDOFF)/ssc_chan/ssc_chan_func.sdc $(HANDOFF)/ss
 	cp $(ssc_chan_VIEWS)/ssc_chan.gds $(ssc_chan_VIEWS)/ssc_chan.lef $(ssc_chan_VIEWS)/ssc_chan.v \
 	   $(ssc_chan_VIEWS)/ssc_chan_*.lib $(ssc_chan_VIEWS)/ssc_chan_*.spef $(HANDOFF)/ssc_chan/
 
-handoff-top: lokrum_ssc-final lokrum_ssc-views $(HANDOFF)/lokrum_ssc/lokrum_ssc_func.sdc \
+handoff-top: $(lokrum_ssc_DIR)/final.def $(lokrum_ssc_DIR)/final.gds lokrum_ssc-views $(HANDOFF)/lokrum_ssc/lokrum_ssc_func.sdc \
              $(HANDOFF)/lokrum_ssc/lokrum_ssc_shift.sdc
 	@mkdir -p $(HANDOFF)/lokrum_ssc
 	cp $(LOKRUM_SSC_VIEWS) $(HANDOFF)/lokrum_ssc/

@@ -138,3 +138,8 @@ ECO_GOALS ?=
 .PHONY: eco-run
 eco-run:
 	$(ECO_MAKE) $(ECO_GOALS)
+
+# Hand-off views of release 1.3, from the ECO's layouts, under build/eco/handoff
+.PHONY: eco-handoff
+eco-handoff:
+	$(ECO_MAKE) handoff
