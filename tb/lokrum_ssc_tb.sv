@@ -317,6 +317,7 @@ module lokrum_ssc_tb;
     int  accepted           [CHANNELS] = '{default: 0};
     int  first_accept       [CHANNELS];
     int  last_accept        [CHANNELS];
+    int  repeated_epochs    [CHANNELS] = '{default: 0};
     int  input_stalls = 0;
     int  since_release = 0;
     int  ready_rise         [CHANNELS] = '{default: -1};
@@ -452,6 +453,8 @@ module lokrum_ssc_tb;
                 if (accepted[channel] == 1)
                     first_accept[channel] = cycle;
                 last_accept[channel] = cycle;
+                if (epoch_reg[channel] && source_index[channel] == 1)
+                    repeated_epochs[channel]++;
             end
             if (valid_reg[channel] === 1'b1 && smp_ready[channel] !== 1'b1) begin
                 input_stalls++;
@@ -486,6 +489,7 @@ module lokrum_ssc_tb;
                     counting[channel] = 1'b0;
                     refused[channel] = 0;
                     accepted[channel] = 0;
+                    repeated_epochs[channel] = 0;
                     timeline_add(channel, 0);
                     if (source_request_now[channel])
                         present(channel);
@@ -551,6 +555,9 @@ module lokrum_ssc_tb;
     int          loss_flags = 0;
     int          beats_taken = 0;
     int          map_beats_seen = 0;
+    int          map_channel = -1;
+    int          map_number = -1;
+    int          map_position = -1;
     int          last_beat_cycle = 0;
     int          profile_latest [CHANNELS] = '{default: -1};
 
@@ -710,6 +717,11 @@ module lokrum_ssc_tb;
                                 beats_got[channel][source] + 1, beats));
         if (user[30])
             loss_flags++;
+        if (source == 1) begin
+            map_channel = channel;
+            map_number = number;
+            map_position = position;
+        end
 
         // content
         if (rep_digest(report))
@@ -1053,6 +1065,10 @@ module lokrum_ssc_tb;
 
     int missing_unstarted = 0;
 
+    function automatic int saturated(int count);
+        return count > 255 ? 255 : count;
+    endfunction
+
     // Reports that never started count as dropped. Then the channel's
     // counts are checked against the case.
     task automatic finish_segment(int channel, int segment, bit check_counts = 1'b1);
@@ -1081,19 +1097,19 @@ module lokrum_ssc_tb;
 
         apb_read(channel_address(channel, OFFSET_DUMPS), dumps);
         apb_read(channel_address(channel, OFFSET_EVENTS), events);
-        expected_refused = refused[channel] > 255 ? 255 : refused[channel];
+        expected_refused = saturated(refused[channel]);
         if (dumps !== 32'(seg_word(channel, segment, FIELD_DUMPS) & 16'hFFFF))
             fail($sformatf("channel %0d: DUMPS %0d, expected %0d", channel, dumps,
                            seg_word(channel, segment, FIELD_DUMPS)));
         if (events[7:0] !== 8'(expected_refused))
             fail($sformatf("channel %0d: EVENTS refused %0d, counted %0d", channel, events[7:0],
                            expected_refused));
-        if (events[15:8] !== 8'(seg_word(channel, segment, FIELD_IGNORED)))
+        if (events[15:8] !== 8'(saturated(seg_word(channel, segment, FIELD_IGNORED))))
             fail($sformatf("channel %0d: EVENTS ignored epochs %0d, expected %0d", channel,
-                           events[15:8], seg_word(channel, segment, FIELD_IGNORED)));
-        if (events[23:16] !== 8'(seg_word(channel, segment, FIELD_SKIPS)))
+                           events[15:8], saturated(seg_word(channel, segment, FIELD_IGNORED))));
+        if (events[23:16] !== 8'(saturated(seg_word(channel, segment, FIELD_SKIPS))))
             fail($sformatf("channel %0d: EVENTS skipped dumps %0d, expected %0d", channel,
-                           events[23:16], seg_word(channel, segment, FIELD_SKIPS)));
+                           events[23:16], saturated(seg_word(channel, segment, FIELD_SKIPS))));
         if (events[31:24] !== 8'h00)
             fail($sformatf("channel %0d: EVENTS bits 31:24 set", channel));
     endtask
@@ -1244,6 +1260,119 @@ module lokrum_ssc_tb;
         expect_drops(missing_beats + missing_unstarted);
         $display("back-pressure: %0d beats dropped, %0d reports flagged",
                  missing_beats + missing_unstarted, loss_flags);
+
+        map_segment();
+    endtask
+
+    bit ignored_reading = 1'b0;
+    int ignored_limit_read = -1;
+
+    // Second segment of the back-pressure run: map rounds on channels 0 to
+    // 2 and an ignored epoch in every period of channel 3. DROPS is cleared
+    // by a core reset first, since a capture is not defined to clear it.
+    task automatic map_segment();
+        change_enable(4'hF, 4'h0);
+        repeat (50) @(posedge clk);
+        apb_expect(ADDRESS_RUNNING, 32'h0);
+        core_reset_pulse();
+        #(COUNT_LAG_NS);
+        expect_drops(0);
+        missing_beats = 0;
+        missing_unstarted = 0;
+        loss_flags = 0;
+
+        for (int channel = 0; channel < CHANNELS; channel++)
+            configure(channel, 1);
+        start_segments(4'hF, 1, SWITCH_NOW);
+        change_enable(4'h0, 4'hF);
+        ignored_reading = 1'b1;
+        fork
+            read_ignored_loop(3);
+            begin
+                map_rounds();
+                wait_segments(4'hF, 150000);
+                wait_quiet(500);
+                ignored_reading = 1'b0;
+            end
+        join
+        for (int channel = 0; channel < CHANNELS; channel++)
+            finish_segment(channel, 1);
+        if (repeated_epochs[3] <= 255 || ignored_limit_read < 0
+            || repeated_epochs[3] <= ignored_limit_read)
+            fail($sformatf("channel 3 repeated %0d epochs, %0d before EVENTS first read 255",
+                           repeated_epochs[3], ignored_limit_read));
+        expect_drops(missing_beats + missing_unstarted);
+        $display("map rounds: %0d beats dropped, %0d reports flagged",
+                 missing_beats + missing_unstarted, loss_flags);
+    endtask
+
+    // The ignored-epoch field of a channel's EVENTS, read while the count
+    // passes its limit. It must never fall and must stop at 255.
+    task automatic read_ignored_loop(int channel);
+        logic [31:0] data;
+        int          previous;
+        int          offered;
+        previous = 0;
+        while (ignored_reading) begin
+            repeat (100) @(posedge pclk);
+            offered = repeated_epochs[channel];
+            apb_read(channel_address(channel, OFFSET_EVENTS), data);
+            if (int'(data[15:8]) < previous)
+                fail($sformatf("EVENTS of channel %0d: ignored epochs fell from %0d to %0d",
+                               channel, previous, data[15:8]));
+            else if (int'(data[15:8]) > saturated(repeated_epochs[channel]))
+                fail($sformatf("EVENTS of channel %0d read %0d ignored epochs, %0d were offered",
+                               channel, data[15:8], repeated_epochs[channel]));
+            if (data[15:8] == 8'd255 && ignored_limit_read < 0)
+                ignored_limit_read = offered;
+            previous = int'(data[15:8]);
+        end
+    endtask
+
+    // Waits until the sink has taken a beat of a map of the channel at or
+    // after a position
+    task automatic wait_map_beat(int channel, int number, int position);
+        while (!(map_channel == channel && map_number == number % 256
+                 && map_position >= position))
+            @(negedge clk);
+    endtask
+
+    task automatic hold_ready_low(int cycles);
+        ready_low = 1'b1;
+        repeat (cycles) @(posedge clk);
+        ready_low = 1'b0;
+    endtask
+
+    // Channels 0 to 2 send their maps back to back in each round. The
+    // first round holds the stream low from the middle of the first map
+    // until the third has ended, so the last beat of the first map waits
+    // in the third slot and the other two maps are dropped whole.
+    //
+    // Each later round holds the stream low once, from near the end of the
+    // first map into the start of the second, 8 cycles less than in the
+    // round before, so that the second map meets full slots at a different
+    // beat in each round. Whatever part of it gets through must carry the
+    // loss flag on its last beat. The third map is left alone, so that no
+    // later drop sets the flag of the second again. The shortest hold comes
+    // last because a map dropped whole at the end keeps the run waiting for
+    // a quiet stream.
+    task automatic map_rounds();
+        int rounds;
+        rounds = report_total[0][1][1];
+
+        wait_map_beat(0, 0, 128);
+        hold_ready_low(3000);
+        repeat (500) @(posedge clk);
+        if (report_open[0][1] || list_pointer[0][1] != 1 || last_whole[0][1])
+            fail("map 0 of channel 0 did not end with beats lost");
+        for (int channel = 1; channel < 3; channel++)
+            if (report_open[channel][1] || list_pointer[channel][1] != 0)
+                fail($sformatf("map 0 of channel %0d was not dropped whole", channel));
+
+        for (int round = 1; round < rounds; round++) begin
+            wait_map_beat(0, round, 248);
+            hold_ready_low(52 - 8 * round);
+        end
     endtask
 
     task automatic run_apb();
@@ -1826,10 +1955,6 @@ module lokrum_ssc_tb;
         return 1'b1;
     endfunction
 
-    function automatic int saturated(int count);
-        return count > 255 ? 255 : count;
-    endfunction
-
     // Core reset alone. The registers keep the configuration, so the
     // recovery segment, offered through the reset and in the first cycle
     // after it, runs with the same one.
@@ -2057,7 +2182,7 @@ module lokrum_ssc_tb;
 
         case (test_name)
             "workload":     max_cycles = 400000;
-            "backpressure": max_cycles = 150000;
+            "backpressure": max_cycles = 250000;
             default:        max_cycles = reset_alone ? 250000 : 120000;
         endcase
 

@@ -29,6 +29,13 @@ MAX_BLOCK = 48
 # The workload leaves 8128 cycles for the same work.
 PAUSE_CYCLES = 8000
 
+# Map rounds of the back-pressure run's second segment
+MAP_ROUNDS = 5
+
+# Periods with an ignored epoch in the same segment, past the 255 at which
+# the EVENTS field stops
+IGNORED_PERIODS = 260
+
 APB_WRITE = 0
 APB_READ = 1
 APB_WAIT = 2
@@ -182,6 +189,8 @@ def stream(config, count, paths, tail=MAX_BLOCK, schedule=None,
 
     schedule(period) may return other paths for a period. A period listed in
     early ends one sample short, and the next one opens with T zero samples.
+    Periods 1, 1 + double_every and so on repeat the epoch flag on their
+    second sample, and double_every = 1 repeats it in every period.
     """
     length = 2 * ((1 << config.degree) - 1)
     pauses = pauses or {}
@@ -193,7 +202,7 @@ def stream(config, count, paths, tail=MAX_BLOCK, schedule=None,
             samples -= 1
         quiet = config.taps if number - 1 in early else 0
         periods.append(Period(samples, rays_at(active, number),
-                              double_every > 0 and number % double_every == 1,
+                              double_every > 0 and number % double_every == 1 % double_every,
                               pauses.get(number, 0), quiet))
     return periods
 
@@ -238,7 +247,9 @@ def backpressure():
 
     Channels 2 and 3 dump right after their first frame is complete, while
     the FFT still reads it, so that dump is skipped. Channels 0 and 1 pause
-    first and skip nothing.
+    first and skip nothing. A second segment sends rounds of three maps, in
+    which the bench drops maps whole and in part, and takes channel 3's
+    ignored-epoch count past its limit.
     """
     case = Case("backpressure")
     codes = [code(7, 0x003, 0x001), code(7, 0x009, 0x055),
@@ -275,6 +286,19 @@ def backpressure():
                              pauses={34: PAUSE_CYCLES}, double_every=5 + channel)
             busy = {32}
         case.add(channel, Segment(config, periods, busy_dumps=busy))
+
+    # Channels 0 to 2 complete their frames together, so each round sends
+    # three maps back to back. Channel 3 has an ignored epoch in every
+    # period and makes no frame.
+    pauses = {32 * number + 33: PAUSE_CYCLES for number in range(MAP_ROUNDS - 1)}
+    for channel in range(3):
+        config = tm.ChannelConfig(taps=64, periods=1, **codes[channel], dshift=3,
+                                  pshift=12, fshift=12, threshold=400)
+        case.add(channel, Segment(config, stream(config, 32 * MAP_ROUNDS, high,
+                                                 pauses=pauses)))
+    config = tm.ChannelConfig(taps=64, periods=16, **codes[3], dshift=7, pshift=12,
+                              fshift=12, threshold=400)
+    case.add(3, Segment(config, stream(config, IGNORED_PERIODS, high, double_every=1)))
     return case
 
 
