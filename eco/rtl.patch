@@ -1,3 +1,7 @@
+# ============================================================================
+# rtl.patch : release 1.3 test enable and revision ID
+# ============================================================================
+
 --- a/rtl/chan/ssc_chan.sv
 +++ b/rtl/chan/ssc_chan.sv
 @@ -36,6 +36,7 @@

@@ -1,3 +1,9 @@
+# ============================================================================
+# test.patch : release 1.3 ID in the top's testbench and model
+# ============================================================================
+# The patched testbench reads its cases from the patched copy of the sources,
+# where the build writes the APB case again from the patched model.
+
 --- a/model/top_model.py
 +++ b/model/top_model.py
 @@ -9,7 +9,7 @@
@@ -20,3 +26,15 @@
  
      localparam logic [11:0] ADDRESS_ID      = 12'h000;
      localparam logic [11:0] ADDRESS_ENABLE  = 12'h004;
+@@ -205,9 +205,9 @@
+ 
+         // the sweeps replay the enable sweep's segment
+         if (test_name inside {"presetn_sweep", "count_sweep"})
+-            path = "tests/cases/top_enable_sweep.hex";
++            path = "build/eco/source/tests/cases/top_enable_sweep.hex";
+         else
+-            path = {"tests/cases/top_", test_name, ".hex"};
++            path = {"build/eco/source/tests/cases/top_", test_name, ".hex"};
+         for (int word = 0; word < CASE_WORDS; word++)
+             case_mem[word] = '0;
+         for (int channel = 0; channel < CHANNELS; channel++) begin
