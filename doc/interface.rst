@@ -476,3 +476,18 @@ APB is stable from the ENABLE write until the bit is cleared, and the shortest
 time from clearing ENABLE to the next completed configuration write (two
 ``pclk`` cycles, 40 ns) is longer than the synchronizer's worst delay (three
 ``clk`` cycles, 23.4 ns), so the capture never sees a changing value.
+
+3.10 Scan test
+--------------
+
+A scan test holds ``test_mode`` high throughout and both resets high.
+``scan_en`` is high while the 24 chains are loaded and unloaded, one rising
+edge of a chain's clock a bit, and low for each capture pulse, which is
+given on ``clk`` or on ``pclk``, one clock at a time. From release 1.3 every
+clock gate is open while ``scan_en`` is high and follows its register
+group's load condition while it is low, so a capture loads only the groups
+whose condition is true. Every other input must keep its value from the
+last shift edge until after the capture edge, because some conditions read
+input ports. In releases 1.0 to 1.2 ``test_mode`` also held every gate open,
+so a capture loaded every flop. The chains and the timing of the test
+inputs are given in the Lokrum-SSC integration datasheet, section 7.

@@ -291,8 +291,10 @@ lokrum_ssc-views: $(LOKRUM_SSC_VIEWS)
 
 # The layout tables of the integration datasheet, read from the final
 # layouts and views of both levels. INTEGRATION_RUN names the run in each
-# table and must be set to the run that made the layouts.
-INTEGRATION_RUN    ?= the final layouts and views of commit b0fa00a (run record R16)
+# table and must be set to the run that made the layouts. The datasheet
+# holds release 1.3's, which make eco-run ECO_GOALS=check-integration-tables
+# compares.
+INTEGRATION_RUN    ?= the ECO's final layouts and views of commit 4ad1618 (run record R17)
 INTEGRATION_INPUTS := $(ssc_chan_DIR)/final.def $(lokrum_ssc_DIR)/final.def \
                       $(ssc_chan_VIEWS)/ssc_chan.lef $(lokrum_ssc_VIEWS)/lokrum_ssc.lef \
                       $(foreach corner,$(VIEW_CORNERS),$(ssc_chan_VIEWS)/ssc_chan_$(corner).lib \
