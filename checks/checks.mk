@@ -175,13 +175,15 @@ capture_write = mkdir -p $(dir $(3)) && \
     DEF=$(2) NETLIST=$(3) $(PNR) -log $(3:.v=.write.log) checks/scan/write_netlist.tcl < /dev/null > /dev/null 2>&1 \
     || { tail -n 20 $(3:.v=.write.log); exit 1; }
 
-# $(call capture,LEVEL,FOLDER,NETLISTS): chains and gates traced, then the
-# capture simulated, in FOLDER/LEVEL
-capture = { mkdir -p $(2)/$(1) && \
+# $(call capture,LEVEL,FOLDER,NETLISTS): chains, gates and the gates'
+# conditions traced, then the capture simulated, in FOLDER/LEVEL. The old
+# logs go first, so that the fault targets never grep a previous run's.
+capture = { mkdir -p $(2)/$(1) && rm -f $(2)/$(1)/gates.log $(2)/$(1)/capture.log && \
     { $(PYTHON) checks/scan/chains.py --netlist $(3) --top $(1) --json $(2)/$(1)/chains.json \
           --include $(2)/$(1)/chains.svh > $(2)/$(1)/chains.log || { cat $(2)/$(1)/chains.log; false; }; } && \
-    $(PYTHON) checks/scan/clock_gates.py --netlist $(3) --top $(1) --clocks $(CAPTURE_CLOCKS_$(1)) \
-        --scope $(CAPTURE_BENCH_$(1)).u_dut --json $(2)/$(1)/gates.json --include $(2)/$(1)/gates.svh && \
+    { $(PYTHON) checks/scan/clock_gates.py --netlist $(3) --top $(1) --clocks $(CAPTURE_CLOCKS_$(1)) \
+          --scope $(CAPTURE_BENCH_$(1)).u_dut --json $(2)/$(1)/gates.json --include $(2)/$(1)/gates.svh \
+          > $(2)/$(1)/gates.log; status=$$?; cat $(2)/$(1)/gates.log; test $$status -eq 0; } && \
     printf '%s\n' +define+FUNCTIONAL +incdir+$(2)/$(1) $(CELL_MODELS) $(SRAM_MODELS) $(3) \
         checks/scan/scan_capture.sv checks/scan/$(CAPTURE_BENCH_$(1)).sv > $(2)/$(1)/capture.f && \
     $(call simulate,$(2)/$(1)/capture.f,$(CAPTURE_BENCH_$(1)),$(2)/$(1)/capture.log,CAPTURE,\
@@ -204,8 +206,11 @@ check-capture: capture-ssc_chan capture-lokrum_ssc
 # Release 1.2 holds every gate open under test_mode, so its final layouts
 # must fail at both levels and on both clocks of the top. They are read
 # from the build folder itself and not from LAYOUT_ROOT, so that a later
-# release built elsewhere still runs this target against them.
+# release built elsewhere still runs this target against them. A copy of
+# its partition netlist whose first gate takes its condition from bit 0 of
+# an SRAM output must then fail the trace, before any simulation.
 CAPTURE_FAULTS                 := $(CAPTURE_DIR)/release
+CAPTURE_CONDITION_FAULT        := $(CAPTURE_FAULTS)/condition
 CAPTURE_RELEASE_DEF_ssc_chan   ?= $(BUILD)/ssc_chan/final.def
 CAPTURE_RELEASE_DEF_lokrum_ssc ?= $(BUILD)/lokrum_ssc/final.def
 
@@ -220,6 +225,12 @@ check-capture-fault:
 	    $(CAPTURE_FAULTS)/lokrum_ssc.v),scan capture of release 1.2's top)
 	@grep -q "^CAPTURE lokrum_ssc clk: FAIL: .* neither held" $(CAPTURE_FAULTS)/lokrum_ssc/capture.log
 	@grep -q "^CAPTURE lokrum_ssc pclk: FAIL: .* neither held" $(CAPTURE_FAULTS)/lokrum_ssc/capture.log
+	@$(PYTHON) checks/plant.py condition-macro --netlist $(CAPTURE_FAULTS)/ssc_chan.v --top ssc_chan \
+	    --out $(CAPTURE_CONDITION_FAULT)/ssc_chan.v
+	$(call expect_failure,$(call capture,ssc_chan,$(CAPTURE_CONDITION_FAULT),\
+	    $(CAPTURE_CONDITION_FAULT)/ssc_chan.v),condition trace of a partition with an SRAM output in a condition)
+	@grep -q "^capture: FAIL: .*: condition reads macro output .*A_DOUT\[0\]" $(CAPTURE_CONDITION_FAULT)/ssc_chan/gates.log
+	@test ! -e $(CAPTURE_CONDITION_FAULT)/ssc_chan/capture.log
 
 # ----------------------------------------------------------------------------
 # TopMetal2 space beside wide lines

@@ -27,7 +27,7 @@ def statement_span(text, name):
 
 def reconnect(text, name, pin, net):
     start, end = statement_span(text, name)
-    statement, count = re.subn(r"\." + pin + r"\((?:[^()]*)\)", f".{pin}({net})", text[start:end])
+    statement, count = re.subn(r"\." + pin + r"\((?:[^()]*)\)", lambda match: f".{pin}({net})", text[start:end])
     if count != 1:
         raise SystemExit(f"plant: {name} has {count} pins {pin}")
     return text[:start] + statement + text[end:]
@@ -85,6 +85,32 @@ def scan_cut(args):
     Path(args.out).write_text(text)
     print(f"plant: {args.out}: chain {args.chain} cut at flop {len(flops) // 2 + 1} of {len(flops)}, "
           f"{flop} SCD tied low")
+
+
+# ----------------------------------------------------------------------------
+# Clock gate's condition taken from a macro output
+# ----------------------------------------------------------------------------
+
+def condition_macro(args):
+    module = netlist.read(args.netlist)[args.top]
+    gates = [instance for instance in module.instances if re.fullmatch(r"sg13g2_slgcp_\d+", instance.cell)]
+    macros = [instance for instance in module.instances if instance.cell.startswith("RM_IHPSG13_")]
+    if not gates or not macros:
+        raise SystemExit(f"plant: {args.top} has {len(gates)} clock gates and {len(macros)} macros")
+    gate, macro = gates[0], macros[0]
+    outputs = macro.pins.get("A_DOUT", [])
+    if not 0 <= args.bit < len(outputs):
+        raise SystemExit(f"plant: {macro.name} has no A_DOUT[{args.bit}]")
+    net = outputs[len(outputs) - 1 - args.bit]
+    if net.startswith("1'b"):
+        raise SystemExit(f"plant: A_DOUT[{args.bit}] of {macro.name} is tied to {net}")
+    base = net.split("[")[0]
+    if not (re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", net) or base in module.widths):
+        net = f"\\{net} "
+    text = reconnect(Path(args.netlist).read_text(), gate.name, "GATE", net)
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text)
+    print(f"plant: {args.out}: GATE of {gate.name} on A_DOUT[{args.bit}] of {macro.name} ({net.strip()})")
 
 
 # ----------------------------------------------------------------------------
@@ -219,6 +245,13 @@ def main():
     command.add_argument("--chain", type=int, required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=scan_cut)
+
+    command = commands.add_parser("condition-macro")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--bit", type=int, default=0)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=condition_macro)
 
     command = commands.add_parser("tm2-pair")
     command.add_argument("--space", type=float, required=True)

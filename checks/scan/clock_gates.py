@@ -16,6 +16,11 @@ from chains import BUFFER, CELL_OUTPUTS, INVERTER, SCAN_FLOP  # noqa: E402
 
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
 MACRO_OUTPUTS = {"A_DOUT", "B_DOUT"}
+COMBINATIONAL = re.compile(r"sg13g2_(a\d+oi?|o\d+ai|and\d|or\d|nand\d+b?|nor\d+b?|xn?or2|mux\d|buf|inv"
+                           r"|dlygate4sd\d)_\d+$")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
+LATCH = re.compile(r"sg13g2_dl[hl]\w*_\d+$")
+GATING_CELL = re.compile(r"sg13g2_s?lgcp_\d+$")
 IDENTIFIER = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
 
 
@@ -33,16 +38,24 @@ class Flat:
         self.parent = {}
         self.cells = []
         self.ports = modules[top].ports
+        self.constants = {}
         self.walk(modules[top], [], {})
+        self.constants = {self.find(net): value for net, value in self.constants.items()}
+        self.inputs = {}
+        for port, way in self.ports.items():
+            if way == "input":
+                for bit in modules[top].bits(port):
+                    self.inputs[self.find(bit)] = bit
         self.drivers = {}
         self.loads = {}
         for cell in self.cells:
             outputs = self.outputs(cell)
             for pin, nets in cell.pins.items():
-                for net in nets:
+                for position, net in enumerate(nets):
                     net = self.find(net)
                     if pin in outputs:
-                        self.drivers[net] = (cell, pin)
+                        label = pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - position}]"
+                        self.drivers[net] = (cell, label)
                     else:
                         self.loads.setdefault(net, []).append((cell, pin))
 
@@ -68,7 +81,9 @@ class Flat:
             return outer.get(net, "/".join(path + [net]))
 
         for left, right in module.assigns:
-            if not right.startswith("1'b"):
+            if right.startswith("1'b"):
+                self.constants[name(left)] = right
+            else:
                 self.join(name(left), name(right))
         for instance in module.instances:
             pins = {pin: [name(net) for net in nets] for pin, nets in instance.pins.items()}
@@ -132,6 +147,53 @@ class Flat:
                     others.append((cell, pin))
         return flops, gates, others
 
+    # Sources of a condition as (kind, name), through combinational cells
+    def cone(self, net):
+        sources = set()
+        pending = [self.find(net)]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net.startswith("1'b"):
+                sources.add(("constant", net))
+                continue
+            if net in self.constants:
+                sources.add(("constant", self.constants[net]))
+                continue
+            if net in self.inputs:
+                sources.add(("port", self.inputs[net]))
+                continue
+            if net not in self.drivers:
+                sources.add(("undriven net", net))
+                continue
+            cell, pin = self.drivers[net]
+            if COMBINATIONAL.match(cell.cell):
+                outputs = self.outputs(cell)
+                for input_pin, nets in cell.pins.items():
+                    if input_pin in outputs:
+                        continue
+                    if not nets:
+                        sources.add(("open input", f"{readable(cell)}.{input_pin}"))
+                    pending += [self.find(net) for net in nets]
+                continue
+            source = f"{readable(cell)}.{pin}"
+            if SCAN_FLOP.match(cell.cell) and pin == "Q":
+                sources.add(("flop", source))
+            elif TIE.match(cell.cell):
+                sources.add(("constant", source))
+            elif cell.cell.startswith("RM_IHPSG13_"):
+                sources.add(("macro output", f"{source} ({cell.cell})"))
+            elif GATING_CELL.match(cell.cell):
+                sources.add(("clock gate output", f"{source} ({cell.cell})"))
+            elif LATCH.match(cell.cell):
+                sources.add(("latch", f"{source} ({cell.cell})"))
+            else:
+                sources.add(("cell output", f"{source} ({cell.cell})"))
+        return sources
+
 
 def reference(scope, cell, pin):
     words = [scope]
@@ -142,6 +204,29 @@ def reference(scope, cell, pin):
 
 def readable(cell):
     return ".".join(cell.path)
+
+
+# Port bits as buses, such as apb_paddr[11:2]
+def port_list(bits):
+    buses = {}
+    for bit in bits:
+        match = re.fullmatch(r"(.+)\[(\d+)\]", bit)
+        if match:
+            buses.setdefault(match.group(1), []).append(int(match.group(2)))
+        else:
+            buses[bit] = []
+    words = []
+    for name in sorted(buses):
+        indices = sorted(buses[name], reverse=True)
+        if not indices:
+            words.append(name)
+            continue
+        start = indices[0]
+        for index, following in zip(indices, indices[1:] + [None]):
+            if following != index - 1:
+                words.append(f"{name}[{start}]" if start == index else f"{name}[{start}:{index}]")
+                start = following
+    return ", ".join(words) or "none"
 
 
 def sv_list(items):
@@ -215,6 +300,25 @@ def main():
     if not gates:
         print(f"capture: FAIL: {args.top} has no clock gates")
         failures += 1
+
+    # Conditions from the loaded state, constants and input ports only
+    found = {"flop": set(), "constant": set(), "port": set()}
+    for gate in gates:
+        if gate.pins.get("GATE"):
+            sources = flat.cone(gate.pins["GATE"][0])
+        else:
+            sources = {("open input", f"{readable(gate)}.GATE")}
+        wrong = sorted(f"{kind} {source}" for kind, source in sources if kind not in found)
+        for kind, source in sources:
+            if kind in found:
+                found[kind].add(source)
+        for problem in wrong[:4]:
+            print(f"capture: FAIL: {readable(gate)}: condition reads {problem}")
+        if len(wrong) > 4:
+            print(f"capture: FAIL: {readable(gate)}: condition reads {len(wrong) - 4} more such sources")
+        failures += len(wrong)
+    print(f"capture: {args.top} conditions: {len(gates)} gates traced, sources {len(found['flop'])} flops, "
+          f"{len(found['constant'])} constants, {len(found['port'])} ports ({port_list(found['port'])})")
 
     Path(args.json).write_text(json.dumps({"gates": records}, indent=1))
     clock_index = {clock: index for index, clock in enumerate(args.clocks)}
