@@ -448,7 +448,7 @@ Table 7.
      - must-fix
      - Some conditions read input ports, so they are unknown in capture unless the tester holds those ports. A condition that read a macro output would be unknown after the load.
      - Accepted. The conditions' inputs were traced: reset flops, and the ports ``cfg_enable``, ``smp_valid`` and ``smp_epoch`` (partition) and the APB select, enable and address and ``axis_tready`` (top), never a macro output. The scan procedure holds every functional input across the capture (specification 6.4, integration datasheet section 7).
-     - ``check-capture``: no gate's condition unknown after the load in the four-state simulator, the macros never written
+     - ``check-capture``: each condition's fan-in traced to scan flops, constants and ports (a planted SRAM output fails it), and no condition unknown after the load in the four-state simulator, the macros never written
    * - R13-4
      - must-fix
      - Neither timed mode times the change of ``scan_en``, which reaches 277 gates at the top and the partitions' gates across the die.

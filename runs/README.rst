@@ -42,6 +42,8 @@ R15    ssc_chan    final layout    +0.575    0         +0.085    0          0   
 R15    lokrum_ssc  final layout    +0.082    0         +0.062    0          0      6.929
 R16    ssc_chan    sign-off        +0.478    0         +0.081    0          0      0.770
 R16    lokrum_ssc  sign-off        +0.083    0         +0.080    0          0      6.929
+R17    ssc_chan    ECO sign-off    +0.478    0         +0.080    0          0      0.770
+R17    lokrum_ssc  ECO sign-off    +0.083    0         +0.080    0          0      6.929
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
 
 For the top the DRC column gives the router's violations up to R08. The kit's
@@ -64,3 +66,9 @@ top's north edge, with the flow's own final timing of its last attempt and
 the router's violations. R16 is the whole ``make signoff`` of that layout
 from a clean checkout of commit b0fa00a with ``--record``, and the release
 bars on it (release 1.2).
+
+R17 is release 1.3, the ECO on R16's layouts (clock gates' test enable from
+``scan_en`` alone and the ID's revision), signed off in a whole ``make
+signoff`` of commit 4ad1618 from a clean checkout with ``--record``, and the
+release bars on it. Its overflow column is the ECO's incremental global
+route.
