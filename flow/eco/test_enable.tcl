@@ -2,17 +2,10 @@
 # test_enable.tcl : clock gates' test enable taken from scan_en alone
 # ============================================================================
 
+source [file dirname [info script]]/../common/scan.tcl
+
 # Buffers and inverters that repair and the scan enable's tree put on a net
 set eco_pass_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
-
-proc eco_passes {master} {
-    foreach pattern $::eco_pass_masters {
-        if {[string match $pattern $master]} {
-            return 1
-        }
-    }
-    return 0
-}
 
 proc eco_driver {net} {
     foreach iterm [$net getITerms] {
@@ -36,7 +29,7 @@ proc eco_port_behind {net} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {![eco_passes $master]} {
+        if {![matches_any $master $::eco_pass_masters]} {
             return [list "" $inversions]
         }
         if {[string match sg13g2_inv_* $master]} {
@@ -66,7 +59,7 @@ proc eco_test_enable_cell {} {
             }
             set source [$driver getInst]
             set master [[$source getMaster] getName]
-            if {![eco_passes $master]} {
+            if {![matches_any $master $::eco_pass_masters]} {
                 break
             }
             if {[string match sg13g2_inv_* $master]} {
