@@ -42,6 +42,8 @@ R15    ssc_chan    final layout    +0.575    0         +0.085    0          0   
 R15    lokrum_ssc  final layout    +0.082    0         +0.062    0          0      6.929
 R16    ssc_chan    sign-off        +0.478    0         +0.081    0          0      0.770
 R16    lokrum_ssc  sign-off        +0.083    0         +0.080    0          0      6.929
+R17    lokrum_ssc  ECO sign-off,   +0.083    0         +0.080    0          n/a    6.929
+                   first (FAIL)
 R17    ssc_chan    ECO sign-off    +0.478    0         +0.080    0          0      0.770
 R17    lokrum_ssc  ECO sign-off    +0.083    0         +0.080    0          0      6.929
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
@@ -71,4 +73,5 @@ R17 is release 1.3, the ECO on R16's layouts (clock gates' test enable from
 ``scan_en`` alone and the ID's revision), signed off in a whole ``make
 signoff`` of commit 4ad1618 from a clean checkout with ``--record``, and the
 release bars on it. Its overflow column is the ECO's incremental global
-route.
+route. Its first top row is the failed first sign-off of the ECO on the
+working build, without DRC (run record R17, section 7).

@@ -236,3 +236,33 @@ conditions read 32 flops and the ports ``cfg_enable``, ``smp_epoch`` and
 sample valid and epoch through the partitions), and none reads a macro
 output. A partition netlist with an SRAM output planted in a condition
 fails it. No other placer seed was run, and DRC density was not checked.
+
+7. Failed runs and later rebuilds
+=================================
+
+Three runs before the one of section 2 failed, each on the working build:
+
+- The first partition sign-off of the ECO failed only its record check,
+  since no row for ``ssc_chan_eco`` existed yet (all 30 other checks
+  passed). The top's ``levels`` check then failed on that verdict.
+- The first top sign-off (lock to goals without DRC and mutants) failed
+  ``bench``, ``coverage`` and ``gatesim`` on run ``test=apb``, whose
+  patched bench still read the unpatched case (``4c4b5302, expected
+  4c4b5301``), and ``electrical`` on fanout (``input6/X`` 12,
+  ``input8/X`` 10). The test patch now points the bench at the patched
+  copy's cases, and the stage buffers the new loads.
+- The flat timing on the first ECO layouts failed on the open ``net76``
+  (section 1) and, in the new capture mode, on ``scan_en`` timed from
+  ``pclk`` to ``clk`` registers under the crossing's 7.8 ns bound (-18.9
+  ns). Each clock's registers are now timed from ``scan_en`` against their
+  own clock only.
+
+CI with the ECO's stage and layout checks took 38 minutes (clean clone of
+4ad1618, beside the run of section 2), so they were taken out of CI; CI on
+a clean clone of e6a5d12 took 26 minutes.
+
+Commit 466b2fb changed the ECO's shared script (a pattern match replaced by
+the flow's own procedure). Both ECO stages rerun at eight threads gave
+final DEFs and the partition's abstract byte for byte those of section 2,
+and the same list of removed cells; no sign-off run was made on the rerun.
+
