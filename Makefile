@@ -199,39 +199,25 @@ unit-tests:
 bench-runs: $(foreach run,$(RUNS_ssc_chan),$(SIM_DIR)/ssc_chan/$(run).log) \
             $(foreach run,$(RUNS_lokrum_ssc),$(SIM_DIR)/lokrum_ssc/$(run).log)
 
-# Whole sign-off of release 1.3: release 1.2's layouts rebuilt to GDS, the
-# ECO applied at both levels, the partition's run first since the top's run
-# reads its verdict, then the own checks on the ECO's layouts. Every part
-# runs, and the target fails if any part failed. SIGNOFF_FLAGS=--release
-# applies the release bars.
+# Whole sign-off: both levels' layouts to GDS, the partition's run first
+# since the top's run reads its verdict, then the own checks on the final
+# layouts. Every part runs, and the target fails if any part failed.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-base
+.PHONY: signoff
 signoff: kit synth
-	@status=0; \
-	 $(MAKE) --no-print-directory ssc_chan-final ssc_chan-views lokrum_ssc-final || status=1; \
-	 $(MAKE) --no-print-directory eco-layout || status=1; \
-	 signoff run signoff/ssc_chan_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	 signoff run signoff/lokrum_ssc_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	 $(ECO_MAKE) check-xprop check-scan check-capture check-tm2 check-tm2-gds check-gating || status=1; \
-	 $(ECO_MAKE) -k check-flat-final check-floorplan-final check-ir-sum || status=1; \
-	 $(ECO_MAKE) handoff-sdc check-handoff-sdc || status=1; \
-	 $(MAKE) --no-print-directory check-capture-fault || status=1; \
-	 exit $$status
-
-# The same for release 1.2's own layouts and configurations
-signoff-base: kit synth
 	@status=0; \
 	 $(MAKE) --no-print-directory ssc_chan-final ssc_chan-views lokrum_ssc-final || status=1; \
 	 signoff run signoff/ssc_chan.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 signoff run signoff/lokrum_ssc.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	 $(MAKE) --no-print-directory check-xprop check-scan check-tm2 check-tm2-gds check-gating || status=1; \
+	 $(MAKE) --no-print-directory check-xprop check-scan check-capture check-tm2 check-tm2-gds check-gating || status=1; \
+	 $(MAKE) --no-print-directory check-capture-fault || status=1; \
 	 $(MAKE) --no-print-directory -k check-flat-final check-floorplan-final check-ir-sum || status=1; \
 	 $(MAKE) --no-print-directory handoff-sdc check-handoff-sdc || status=1; \
 	 exit $$status
 
 -include flow/flow.mk
 include checks/checks.mk
-include flow/eco/eco.mk
 
 all: kit synth sim equiv check-withdrawn early $(LAYOUT_GOALS)
 

@@ -203,29 +203,27 @@ capture-ssc_chan capture-lokrum_ssc: capture-%:
 
 check-capture: capture-ssc_chan capture-lokrum_ssc
 
-# Release 1.2 holds every gate open under test_mode, so its final layouts
-# must fail at both levels and on both clocks of the top. They are read
-# from the build folder itself and not from LAYOUT_ROOT, so that a later
-# release built elsewhere still runs this target against them. A copy of
-# its partition netlist whose first gate takes its condition from bit 0 of
-# an SRAM output must then fail the trace, before any simulation.
-CAPTURE_FAULTS                 := $(CAPTURE_DIR)/release
-CAPTURE_CONDITION_FAULT        := $(CAPTURE_FAULTS)/condition
-CAPTURE_RELEASE_DEF_ssc_chan   ?= $(BUILD)/ssc_chan/final.def
-CAPTURE_RELEASE_DEF_lokrum_ssc ?= $(BUILD)/lokrum_ssc/final.def
+# Copies of the final netlists whose clock gates take their test enable
+# from test_mode, as release 1.2 did, must fail at both levels and on both
+# clocks of the top, since the capture holds test_mode high and every gate
+# then stays open. A copy of the partition netlist whose first gate takes
+# its condition from bit 0 of an SRAM output must then fail the trace,
+# before any simulation.
+CAPTURE_FAULTS          := $(CAPTURE_DIR)/test_mode
+CAPTURE_CONDITION_FAULT := $(CAPTURE_DIR)/condition
 
-check-capture-fault:
+check-capture-fault: $(CAPTURE_NETLIST_ssc_chan) $(CAPTURE_NETLIST_lokrum_ssc)
 	$(sim_ready)
-	$(call need,$(CAPTURE_RELEASE_DEF_ssc_chan) $(CAPTURE_RELEASE_DEF_lokrum_ssc))
 	@$(foreach level,ssc_chan lokrum_ssc,\
-	    $(call capture_write,$(level),$(CAPTURE_RELEASE_DEF_$(level)),$(CAPTURE_FAULTS)/$(level).v) &&) true
-	$(call expect_failure,$(call capture,ssc_chan,$(CAPTURE_FAULTS),$(CAPTURE_FAULTS)/ssc_chan.v),scan capture of release 1.2's partition)
+	    $(PYTHON) checks/plant.py gates-test-mode --netlist $(CAPTURE_NETLIST_$(level)) --top $(level) \
+	        --out $(CAPTURE_FAULTS)/$(level).v &&) true
+	$(call expect_failure,$(call capture,ssc_chan,$(CAPTURE_FAULTS),$(CAPTURE_FAULTS)/ssc_chan.v),scan capture of a partition whose gates take test_mode)
 	@grep -q "^CAPTURE ssc_chan clk: FAIL: .* neither held" $(CAPTURE_FAULTS)/ssc_chan/capture.log
 	$(call expect_failure,$(call capture,lokrum_ssc,$(CAPTURE_FAULTS),$(CAPTURE_FAULTS)/ssc_chan.v \
-	    $(CAPTURE_FAULTS)/lokrum_ssc.v),scan capture of release 1.2's top)
+	    $(CAPTURE_FAULTS)/lokrum_ssc.v),scan capture of a top whose gates take test_mode)
 	@grep -q "^CAPTURE lokrum_ssc clk: FAIL: .* neither held" $(CAPTURE_FAULTS)/lokrum_ssc/capture.log
 	@grep -q "^CAPTURE lokrum_ssc pclk: FAIL: .* neither held" $(CAPTURE_FAULTS)/lokrum_ssc/capture.log
-	@$(PYTHON) checks/plant.py condition-macro --netlist $(CAPTURE_FAULTS)/ssc_chan.v --top ssc_chan \
+	@$(PYTHON) checks/plant.py condition-macro --netlist $(CAPTURE_NETLIST_ssc_chan) --top ssc_chan \
 	    --out $(CAPTURE_CONDITION_FAULT)/ssc_chan.v
 	$(call expect_failure,$(call capture,ssc_chan,$(CAPTURE_CONDITION_FAULT),\
 	    $(CAPTURE_CONDITION_FAULT)/ssc_chan.v),condition trace of a partition with an SRAM output in a condition)

@@ -114,6 +114,25 @@ def condition_macro(args):
 
 
 # ----------------------------------------------------------------------------
+# Clock gates' test enable taken from test_mode
+# ----------------------------------------------------------------------------
+
+def gates_test_mode(args):
+    module = netlist.read(args.netlist)[args.top]
+    gates = [instance for instance in module.instances if re.fullmatch(r"sg13g2_slgcp_\d+", instance.cell)]
+    if not gates:
+        raise SystemExit(f"plant: {args.top} has no clock gates")
+    if module.ports.get("test_mode") != "input":
+        raise SystemExit(f"plant: {args.top} has no input test_mode")
+    text = Path(args.netlist).read_text()
+    for gate in gates:
+        text = reconnect(text, gate.name, "SCE", "test_mode")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text)
+    print(f"plant: {args.out}: SCE of {len(gates)} clock gates on test_mode")
+
+
+# ----------------------------------------------------------------------------
 # Two wide TopMetal2 lines side by side
 # ----------------------------------------------------------------------------
 
@@ -252,6 +271,12 @@ def main():
     command.add_argument("--bit", type=int, default=0)
     command.add_argument("--out", required=True)
     command.set_defaults(run=condition_macro)
+
+    command = commands.add_parser("gates-test-mode")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=gates_test_mode)
 
     command = commands.add_parser("tm2-pair")
     command.add_argument("--space", type=float, required=True)

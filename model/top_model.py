@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 # Constants
 # ----------------------------------------------------------------------------
 
-ID_VALUE = 0x4C4B5301
+ID_VALUE = 0x4C4B5302
 CHANNELS = 4
 WINDOW_TAPS = 64
 FRAME_PERIODS = 32

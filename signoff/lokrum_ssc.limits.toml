@@ -52,9 +52,10 @@ ir_drop_pct = 1.5
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
+# Die of the strip at or below the placed-area estimate of 6.6 mm2
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6600000
 
 [[goal]]
 figure = "bench_sample_rate_ksps"

@@ -116,11 +116,13 @@ reason = "no register has a field above bit 27, and the interface datasheet igno
 # Test
 # ----------------------------------------------------------------------------
 
+# test_mode stays free, so that a clock gate whose test enable takes it
+# differs from the RTL.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in and stitched by the layout flow; functional mode holds scan_en and test_mode at 0"
+reason = "the scan flops are swapped in and stitched by the layout flow; functional mode holds scan_en at 0"
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk

@@ -97,15 +97,22 @@ what = "unread_input"
 names = ["cfg_taps[10]"]
 reason = "the last tap is T - 1, which fits in ten bits for every legal T (64 to 1024), so the top bit of T never changes it"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the clock gates take scan_en alone and the partition has no reset synchronizer, so test_mode has no load; the port stays in the partition's interface"
+
 # ----------------------------------------------------------------------------
 # Test
 # ----------------------------------------------------------------------------
 
+# test_mode stays free, so that a clock gate whose test enable takes it
+# differs from the RTL.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in and stitched by the layout flow; functional mode holds scan_en and test_mode at 0"
+reason = "the scan flops are swapped in and stitched by the layout flow; functional mode holds scan_en at 0"
 
 # ----------------------------------------------------------------------------
 # Power

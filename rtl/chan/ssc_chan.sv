@@ -36,6 +36,7 @@ module ssc_chan #(
     localparam int SUM_WIDTH  = $clog2(BLOCK_SAMPLES * 2048 + 1) + 1;
 
     logic                                 test_enable;
+    logic                                 unused_test_mode;
     logic                                 capture;
     logic                                 run_enabled;
     logic                                 strobe;
@@ -81,8 +82,10 @@ module ssc_chan #(
     logic                                 dump_bank;
     logic [1:0][63:0]                     bank_sum;
 
-    // Test controls
-    assign test_enable = scan_en | test_mode;
+    // Gates are held open in shift alone. test_mode has no load here, since
+    // the partition has no reset synchronizer, and stays in the port list.
+    assign test_enable = scan_en;
+    assign unused_test_mode = test_mode;
 
     // Chains are stitched in the layout
     assign scan_out = '0;

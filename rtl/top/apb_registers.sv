@@ -36,7 +36,8 @@ module apb_registers (
     output logic [3:0][15:0] cfg_threshold
 );
 
-    localparam logic [31:0] ID_VALUE = 32'h4C4B5301;
+    // Design code 0x4C4B53 and revision 0x02 (release 1.3)
+    localparam logic [31:0] ID_VALUE = 32'h4C4B5302;
 
     localparam logic [2:0] REG_TAPS      = 3'd0;
     localparam logic [2:0] REG_PERIODS   = 3'd1;

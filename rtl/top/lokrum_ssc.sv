@@ -71,7 +71,9 @@ module lokrum_ssc (
         .apb_rst_n      (apb_rst_n)
     );
 
-    assign test_enable = scan_en || test_mode;
+    // Gates are held open in shift alone, so that a capture clocks only the
+    // groups whose condition is true. test_mode bypasses the resets only.
+    assign test_enable = scan_en;
 
     // The top's own chains are stitched in the layout, which also connects
     // scan_in[7:0] and scan_out[7:0]
