@@ -99,9 +99,9 @@ $(foreach level,ssc_chan lokrum_ssc,$(eval $(call bench_run,$(level))))
 # take any value (golden_x). With several clocks the control rule is off.
 EQUIV_WALL ?= 1800
 
-# Inputs held in the functional comparison. An ECO that changes what
-# test_mode reaches leaves it free.
-EQUIV_CONSTANTS ?= {scan_en: 0, test_mode: 0}
+# Inputs held in the functional comparison. test_mode stays free, so that a
+# clock gate whose test enable still takes it differs from the RTL.
+EQUIV_CONSTANTS ?= {scan_en: 0}
 
 # $(call equiv_job,FOLDER,LABEL,NETLIST_STEP,REFERENCE_OPTIONS) in the recipe
 # of FOLDER/NAME.pass, where NETLIST_STEP leaves FOLDER/NAME/inputs/netlist.v
@@ -161,7 +161,7 @@ $(EQUIV_DIR)/%.pass: $(EQUIV_DIR)/%.stamp
 # written. Fill cells and antenna diodes drive nothing and are removed, while
 # clock-tree buffers and clock gates stay as the checker reads them. Scan is
 # stitched in the layout, so the scan outputs are taken off both sides, and
-# scan_en and test_mode are held at 0.
+# scan_en is held at 0.
 EQUIV_LAYOUT_DIR   ?= $(EQUIV_DIR)/layout
 EQUIV_PHYSICAL     := sg13g2_fill_ sg13g2_decap_ sg13g2_antennanp
 EQUIV_SCAN_OUTPUTS := scan_out
@@ -266,13 +266,17 @@ $(EQUIV_MUTANT_DIR)/%.pass: FORCE
 # is proved against release 1.1's RTL from both resets, with each gate read
 # as its registers' enable. The dump receivers hold what they held only on
 # the partition's idle-zero promise, which the checker cannot assume, so
-# they are boxes on both sides here and are proved by check-gating.
+# they are boxes on both sides here and are proved by check-gating. The
+# copy of release 1.1 takes the ID of release 1.3, the one register value
+# that changed since.
 # Target: EQUIV_RELEASE_DIR/NAME.pass
 EQUIV_RELEASE            ?= 7794196
 EQUIV_RELEASE_DIR        ?= $(EQUIV_DIR)/release
 EQUIV_RELEASE_WALL       ?= 2400
 RELEASE_BOXES_ssc_chan   :=
 RELEASE_BOXES_lokrum_ssc := dump_receiver
+RELEASE_ID_OLD           := 4C4B5301
+RELEASE_ID_NEW           := 4C4B5302
 RELEASE_KEYS              = echo "reset: {$$(printf '%s: 0$(comma) ' $(RESETS_$*) | sed 's/$(comma) $$//')}"; \
                             echo "reset_cycles: 2"; echo "clock_gates: as_enables";
 
@@ -280,6 +284,9 @@ $(EQUIV_RELEASE_DIR)/%.pass: $(KIT_STAMP) FORCE
 	@rm -rf $(EQUIV_RELEASE_DIR)/$* $(EQUIV_RELEASE_DIR)/synth
 	@mkdir -p $(EQUIV_RELEASE_DIR)/$*/inputs $(EQUIV_RELEASE_DIR)/$*/release
 	@git archive $(EQUIV_RELEASE) rtl | tar -x -C $(EQUIV_RELEASE_DIR)/$*/release
+	@file=$(EQUIV_RELEASE_DIR)/$*/release/rtl/top/apb_registers.sv; \
+	 sed -i "s/ID_VALUE = 32'h$(RELEASE_ID_OLD);/ID_VALUE = 32'h$(RELEASE_ID_NEW);/" $$file; \
+	 grep -q "ID_VALUE = 32'h$(RELEASE_ID_NEW);" $$file || { echo "equivalence: no ID to change in $$file"; exit 1; }
 	@$(MAKE) --no-print-directory SYNTH_DIR=$(EQUIV_RELEASE_DIR)/synth \
 	    BLACKBOXES_$*='$(BLACKBOXES_$*) $(RELEASE_BOXES_$*)' $(EQUIV_RELEASE_DIR)/synth/$*.v
 	@cp $(EQUIV_RELEASE_DIR)/synth/$*/netlist.v $(EQUIV_RELEASE_DIR)/$*/inputs/netlist.v
