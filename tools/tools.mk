@@ -280,6 +280,8 @@ RELEASE_ID_NEW           := 4C4B5302
 RELEASE_KEYS              = echo "reset: {$$(printf '%s: 0$(comma) ' $(RESETS_$*) | sed 's/$(comma) $$//')}"; \
                             echo "reset_cycles: 2"; echo "clock_gates: as_enables";
 
+# Release 1.1's clock gates took test_mode as well, so here it is held at 0.
+$(EQUIV_RELEASE_DIR)/%.pass: EQUIV_CONSTANTS = {scan_en: 0, test_mode: 0}
 $(EQUIV_RELEASE_DIR)/%.pass: $(KIT_STAMP) FORCE
 	@rm -rf $(EQUIV_RELEASE_DIR)/$* $(EQUIV_RELEASE_DIR)/synth
 	@mkdir -p $(EQUIV_RELEASE_DIR)/$*/inputs $(EQUIV_RELEASE_DIR)/$*/release
