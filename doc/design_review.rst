@@ -316,14 +316,14 @@ Table 5, with the disposition and the run or check that covers each.
      - sign-off grid and LVS checks at both levels
    * - G-5
      - low
-     - The mesh has no vias down to the rails, so the cells' current never flows through it, and its load in Table 10 (now Table 14) of the specification was not a load.
-     - Accepted. Section 9.1 says that the mesh only shares current between TopMetal1 straps, and Table 14 gives its load only where a stack is lost.
+     - The mesh has no vias down to the rails, so the cells' current never flows through it, and its load in Table 10 (now Table 15) of the specification was not a load.
+     - Accepted. Section 9.1 says that the mesh only shares current between TopMetal1 straps, and Table 15 gives its load only where a stack is lost.
      - IR drop before and after the straps (run record R13)
    * - G-6
      - low
      - The kit's via current limits are per um2 of cut, 0.014 mA per Via4 cut and 0.25 mA per TopVia1 cut, not 0.4 and 1.4 mA.
      - Accepted. Section 9.3 uses the per-area reading. A bank strap's cuts carry under 1 uA each.
-     - argued from Table 14 of the specification
+     - argued from Table 15 of the specification
    * - G-7
      - low
      - The TM2.bR spacing allows a 13 um pitch of 8 um straps, so it does not set the 60 um pitch.
@@ -469,3 +469,53 @@ Table 7.
      - Bits 0 and 1 of the revision swapped would give release 1.2's ID.
      - Accepted. The top's testbench compares the whole ID word.
      - bench run ``apb`` on the patched RTL and netlists (sign-off ``bench`` and ``gatesim``)
+
+8. Review of the release 1.4 floorplan
+======================================
+
+Release 1.4 brings the die to at most 6.6 mm2 with a new outline at both
+levels (specification, section 8). Section 8 of the specification, with the
+first candidate outline (6.581 mm2, the partition at 68.6% and a corridor of
+33 rows), was reviewed before any layout changed, by a reader who got only
+the requirements and that text. The findings are listed in Table 8, and the
+trials that settled them are in run record R18.
+
+.. list-table:: Table 8. Findings of the release 1.4 floorplan review.
+   :header-rows: 1
+   :widths: 7 8 37 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Disposition
+     - Covered by
+   * - R14-1
+     - high
+     - The requirements start both levels at 63%. The partitions, macros and the top's room at 63% with the strips and channels come to about 6.81 mm2, so no outline under 6.6 mm2 starts there.
+     - Accepted in part. The area goal of 6.6 mm2 stands, so both levels start at about 67%, and only where a trial showed room for it (specification 8.4). The README names the departure from the requirements' starting figure, and the floorplan check holds each level to its new band.
+     - trials of run record R18; ``check-floorplan`` (bands 66.5 to 68% and 66 to 67.5%); sign-off goal ``die_area_um2``
+   * - R14-2
+     - high
+     - The partition's only routing peak (101%) lies in its column, which the plan narrows by 24 um, so its vertical tracks fall by 7.7% and the peak rises to about 109%.
+     - Accepted. The trial of that column left one Metal2 edge over beside bank 1, with its tightest gcell at 109%. The column is narrowed by 19.2 um and the band under the banks loses three rows (67.1%): no edge over, tightest 103%, no violation in detailed routing.
+     - partition trials A and B (R18); sign-off ``routing`` and ``drc`` of ``ssc_chan``
+   * - R14-3
+     - high
+     - The corridor, where the top peaked at 116%, loses four rows, so its Metal3 and Metal5 tracks fall by 7% to 11%.
+     - Accepted in part. A corridor of 35 rows reached global routing in three top trials and one of 33 rows in four, and none overflowed in the corridor. Every edge over lay in the macro gaps, which the 33-row corridor helps by leaving the logic between the pairs 32.64 um wider. The receivers' regions now end on a row (16 rows, 60.48 um).
+     - top trials T1 to T8 (R18); global route of the release layout; sign-off ``routing``
+   * - R14-4
+     - medium
+     - The two standby outlines, taken together, come to 6.603 mm2.
+     - Accepted. The combined outline, with the logic between the pairs 52.80 um narrower (6.599 mm2), was tried.
+     - top trials T2, T4, T5 and T8 (R18)
+   * - R14-5
+     - medium
+     - A trial judged at global route without the derate can pass by up to 0.36 ns that sign-off takes away, and a spacing loss on clock nets shows only in detailed routing.
+     - Accepted in part. The flow times with the sign-off constraints, the 5% derate included, and a trial with no edge over is routed in detail to the flow's last timing on extracted parasitics. No per-gcell limit of 100% is set, since release 1.3 routed without a violation at 116%. The release 1.3 outline was not rerun as a control.
+     - trials of R18; sign-off of release 1.4
+   * - R14-6
+     - medium
+     - The lane and the receivers' regions hold no Metal5 strap, and the plan gives them no path to the grid; fed along Metal1 rails alone, one clock buffer there would drop 18 mV.
+     - No change. Section 9.2 of the specification gives those rows TopMetal1 via stacks, now every 25 um. Sign-off's IR analysis covers every instance there.
+     - sign-off ``ir`` of ``lokrum_ssc``

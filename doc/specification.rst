@@ -587,92 +587,125 @@ the north, about four times as long as it is tall. From west to east it holds
 P0, P1, the top region, P2 and P3. Samples enter on the south edge below each
 partition, and results, APB, clocks, resets and test ports leave on the north
 edge over the top region. Plain channels, which carry wires and hold no cells,
-are at most 30 um wide. The outline is derived here from the areas measured
-after the first synthesis (section 11), at 63% utilization at both levels.
-Utilization is the standard-cell area, with every flip-flop counted as the
-scan flop that replaces it, over the core area left to standard cells.
+are at most 30 um wide. Utilization is the standard-cell area, with every
+flip-flop counted as the scan flop that replaces it, over the core area left
+to standard cells, a partial blockage counted by the share that it bars.
 
-A partition has 15,116 cells of 289,890 um2. At 63% they need 460,143 um2 of
-core, and with the two banks (2 x 150,103 um2) the core is 760,348 um2. A bank
-turned upright is 191.34 um wide and 784.48 um tall, and the partition is two
-banks and the column of logic between them wide. Its height then follows from
-the area, as given in Table 10.
+Releases 1.0 to 1.3 started both levels at 63% utilization, the requirements'
+starting figure, in a die of 5,439.36 x 1,273.86 um (6.929 mm2). Release 1.4
+brings the die to at most 6.6 mm2, the requirements' estimate as placed. The
+partitions, the corner-turn macros and the top's room at 63% alone come to
+6.33 mm2, so the release takes part of the area from the strips and channels
+that hold no cells and part from a higher utilization. Table 10 gives the
+figures of release 1.3 (run record R17) on which the new outline rests.
 
-Table 10. Partition outline.
+Table 10. Release 1.3 figures behind the outline.
 
-================================  ============  ================================
+=================================  ================  ================
+Figure                             ``ssc_chan``      ``lokrum_ssc``
+=================================  ================  ================
+utilization at the floorplan       63.1%             62.5%
+cell area after routing            321,682 um2       1,474,982 um2
+share of the room after routing    70.1%             71.5%
+global-route use, all layers       29%               28%
+tightest gcell, global route       101%              116% (corridor
+                                                     over P2)
+gcell edges over capacity          0                 0
+setup slack at sign-off            +0.478 ns         +0.083 ns
+static IR drop of the level        0.46 mV (0.04%)   3.24 mV (0.27%)
+=================================  ================  ================
+
+Both levels start at about 67% (section 8.4 gives the trials that set the
+figures). The partition met timing by nearly half a nanosecond and its
+routing peaked at 101% in one spot of its column, so it takes most of the
+area. The top met timing by 83 ps, and its gain in density comes mostly from
+its lower region between P1 and P2.
+
+The release 1.3 netlists give each partition 288,800 um2 of cells and the top
+1,283,500 um2, every flip-flop counted as its scan flop. The banks
+(2 x 150,103 um2) stand upright, 191.34 um wide and 784.48 um tall, and the
+partition is two banks and the column of logic between them wide. The
+column is narrowed by 19.2 um and the band under the banks lowered by three
+rows, as given in Table 11.
+
+Table 11. Partition outline.
+
+================================  ============  ==================================
 Quantity                          Value         Derivation
-================================  ============  ================================
-core width                        695.04 um     191.34 + 312.36 + 191.34, 1,448 sites
-core height                       1,092.42 um   760,348 / 695.04 = 1,094.0, 289 rows
-room for cells                    459,072 um2   core less the banks
-utilization                       63.1%         289,890 / 459,072
-die                               699.84 x      one row north and south, 2.40 um
-                                  1,099.98 um   at the sides
-die area                          769,810 um2   under the 830,000 um2 goal
-================================  ============  ================================
+================================  ============  ==================================
+core width                        675.84 um     191.34 + 293.16 + 191.34, 1,408 sites
+core height                       1,081.08 um   286 rows, band of 296.60 um under
+                                                the banks
+room for cells                    430,431 um2   core less the banks
+utilization                       67.1%         288,800 / 430,431
+die                               680.64 x      one row north and south, 2.40 um
+                                  1,088.64 um   at the sides
+die area                          740,972 um2   under the 830,000 um2 goal
+================================  ============  ==================================
 
-The top has 55,830 cells of 1,288,349 um2, which at 63% need 2,044,998 um2 of
-room. Its die is the four partitions (3,079,240 um2), the eight corner-turn
-macros (1,200,819 um2), that room, and the strips and channels that hold no
-cells. The height is the partition's with a south strip of 26.46 um for the
-sample port buffers and a corridor of 139.86 um above the partitions for the
-buses of P0 and P3, given in Table 11.
+The top's die is the four partitions, the eight corner-turn macros
+(1,200,819 um2), its room, and the strips and channels that hold no cells.
+The heights from south to north are given in Table 12.
 
-Table 11. Heights from south to north.
+Table 12. Heights from south to north.
 
 =========================  ===========  ==========================================
 Region                     Height       Note
 =========================  ===========  ==========================================
 margin                     3.78 um      one row
-south strip                26.46 um     sample port buffers below each partition
-partitions                 1,099.98 um  y = 30.24 um
-corridor                   139.86 um    at least 135 um, 37 rows
+south strip                18.90 um     the partitions' halo and three rows for
+                                        the sample port buffers
+partitions                 1,088.64 um  y = 22.68 um
+corridor                   124.74 um    33 rows
 margin                     3.78 um      one row
-die height                 1,273.86 um  335 rows in the core
+die height                 1,239.84 um  326 rows in the core
 =========================  ===========  ==========================================
 
 The corridor carries, over P1 and over P2, the configuration, dump-side and
 scan buses of two channels, about 300 nets, which need about 65 um of Metal3
-and Metal5 tracks at the 0.42 um pitch. A lane of two rows along the bottom
-of the corridor holds the buffers of the clock tree and of the repairs, which
-have no other site between the top region and the outer partitions. Above
-the lane, over the middle 420 um of each partition and next to its pins, a
-region up to 70 um above the partitions holds that channel's dump receiver
-and no other cell. The lane lies above the partitions' halo of 7.56 um. The rest of the corridor is kept for wires. The
-width then follows from the room, as given in Table 12.
+and Metal5 tracks at the 0.42 um pitch. From the partitions' north edge up,
+it holds the partitions' halo of 7.56 um, a lane of two rows for the buffers
+of the clock tree and of the repairs, which have no other site between the
+top region and the outer partitions, and the receivers' regions up to 16 rows
+(60.48 um) above the partitions. Each region lies over the middle 480 um of
+its partition, next to its pins, and holds that channel's dump receiver and
+no other cell. The rest of the corridor, 64.26 um, is kept for wires, and its
+Metal5 also runs over the receivers' regions and the lane, which hold no
+Metal5 strap. In release 1.3 the regions were 420 um wide and reached 70 um,
+and the corridor was 139.86 um. The widths are given in Table 13.
 
-Table 12. Widths from west to east.
+Table 13. Widths from west to east.
 
 =============================  ===========  ===========  =========================
 Region                         Width        West edge    Note
 =============================  ===========  ===========  =========================
 margin                         2.40 um      0
-P0                             699.84 um    2.40 um
-plain channel                  9.60 um      702.24 um    no pin faces it
-P1                             699.84 um    711.84 um
-plain channel                  29.76 um     1,411.68 um  up to the corridor
-macro pair, channel 0          482.68 um    1,441.44 um  100 um gap
-plain channel                  19.20 um     1,924.12 um  backs of two macros
-macro pair, channel 1          482.68 um    1,943.32 um
-logic between the pairs        587.36 um    2,426.00 um  FFT, report, APB
-macro pair, channel 2          482.68 um    3,013.36 um
-plain channel                  19.20 um     3,496.04 um
-macro pair, channel 3          482.68 um    3,515.24 um
-plain channel                  29.76 um     3,997.92 um  up to the corridor
-P2                             699.84 um    4,027.68 um
-plain channel                  9.60 um      4,727.52 um
-P3                             699.84 um    4,737.12 um
-margin                         2.40 um      5,436.96 um
-die width                      5,439.36 um
+P0                             680.64 um    2.40 um
+plain channel                  9.60 um      683.04 um    no pin faces it
+P1                             680.64 um    692.64 um
+plain channel                  29.76 um     1,373.28 um  up to the corridor
+macro pair, channel 0          482.68 um    1,403.04 um  100 um gap
+plain channel                  9.60 um      1,885.72 um  backs of two macros
+macro pair, channel 1          482.68 um    1,895.32 um
+logic between the pairs        567.20 um    2,378.00 um  FFT, report, APB
+macro pair, channel 2          482.68 um    2,945.20 um
+plain channel                  9.60 um      3,427.88 um
+macro pair, channel 3          482.68 um    3,437.48 um
+plain channel                  29.76 um     3,920.16 um  up to the corridor
+P2                             680.64 um    3,949.92 um
+plain channel                  9.60 um      4,630.56 um
+P3                             680.64 um    4,640.16 um
+margin                         2.40 um      5,320.80 um
+die width                      5,323.20 um
 =============================  ===========  ===========  =========================
 
-The core less the partitions, the macros, the blocked parts of the south strip
-and corridor, the plain channels and the routing strips of the macro gaps
-(section 8.3) leaves 2,062,300 um2 of room, which the cells fill to 62.5%. The
-receivers' regions are filled to 53%, and the rest of the room to 62.5%. The
-die is 5,439.36 x 1,273.86 um, 6.929 mm2 under the 7 mm2 cap, and 4.27 times as
-long as it is tall. The partitions' edges lie on the 0.48 um site grid, so the
+The die is 5,323.20 x 1,239.84 um, 6,599,916 um2, and 4.29 times as long as
+it is tall. Of the 0.329 mm2 that it gives up, 0.148 mm2 comes from the
+width (four partition columns of 19.2 um, the two channels between macro
+backs at 9.6 um each, and 20.16 um of the logic between the pairs) and
+0.181 mm2 from the height (three partition rows, four corridor rows and two
+rows of the south strip). The top's room is 1,925,600 um2, which its cells
+fill to 66.7%. The partitions' edges lie on the 0.48 um site grid, so the
 four are placed without mirroring and keep their pins on track. The macros
 need no site alignment.
 
@@ -681,9 +714,9 @@ need no site alignment.
 
 The banks stand upright against the north edge of the core, bank 0 on the west
 with its pins facing east (R90) and bank 1 on the east with its pins facing
-west (MXR90). Both pin edges face the column of 312 um between them, and a
+west (MXR90). Both pin edges face the column of 293 um between them, and a
 data bit sits at the same height in both banks. Below the banks a band of
-308 um across the whole width holds the input, block register, code window and
+297 um across the whole width holds the input, block register, code window and
 tree. The accumulators follow the two pin edges up the column, each bank's
 read registers, adder and write registers beside its own pins, and the dump
 register sits at the top of the column, under the north pins. Data thus flows
@@ -713,9 +746,13 @@ pair the west macro faces east (R90) and the east one west (MXR90), 100 um
 apart. The gap holds the pair's read and write registers along the pin edges,
 and it carries both macros' data, address and control to its mouth at the top,
 which opens into the logic above the macros. A strip of 30 um down the middle
-of each gap is kept free of cells for these wires. Above the macros a band of
-477 um across the top region, and the 587 um between the pairs of channels 1
-and 2, hold the FFT, bin power, mode trackers, profile power, report logic and
+of each gap is kept free of cells for these wires. The gap keeps its 100 um,
+since both macros' 256 data nets and their address and control leave each
+gap at its mouth on Metal2 and Metal4, and the gap's vertical tracks outside the strip also
+serve the registers' own wiring. The pairs' backs stand 9.6 um apart, the
+two halos, because no pin or bus lies between them. Above the macros a band
+of 443 um across the top region, and the 567 um between the pairs of
+channels 1 and 2, hold the FFT, bin power, mode trackers, profile power, report logic and
 APB registers. The north-edge ports sit over the top region, from the first
 pair to the last, each near the logic that it serves.
 
@@ -733,6 +770,46 @@ and 40 um each way from the partitions' north edge, are filled to at most
 at most 60%. Metal5 over the top 9 um of each pair and its halo carries no
 wire, since clock wires there wove between the vias down to the last macro
 straps and lost their spacing rule in the detailed route (run record R15).
+
+8.4 Trials
+----------
+
+Each level's outline was judged by trials before it was routed for release:
+placement, the clock tree, timing repair and global routing with the flow's
+own settings and the sign-off constraints (uncertainty and 5% derate), then
+detailed routing and the flow's last timing for a trial whose global route
+left no gcell edge over capacity. The flow stops at global routing when an
+edge is over. Candidates ran side by side at a fixed thread count on release
+1.3's netlists (run record R18).
+
+The partition came first, since the top reads its views. With the column
+24 um narrower and four rows fewer (68.6%), global routing left one Metal2
+edge over in the column beside bank 1, and its tightest gcell was 109%, so
+routing in the column peaked as its narrower width foretold. With the
+column 19.2 um narrower and three rows fewer (67.1%, Table 11), no edge was
+over, the tightest gcell was 103%, detailed routing left no violation, and
+the flow's last setup slack was +0.648 ns.
+
+On that partition the top was tried with the corridor at 33 and 35 rows,
+the logic between the pairs of channels 1 and 2 at 534.56 to 567.20 um, and
+the die between 6.588 and 6.600 mm2. Every trial at the top's release 1.3
+grid left two to four vertical gcell edges over in the macro gaps, at their
+mouths or at the top of a pin edge, never in the corridor. Density caps on
+the top of the gaps or on the logic over their mouths moved the edges or
+stopped the clock tree, which then found no tree net within its radius of a
+corner-turn macro's clock pin. The cause was the grid: every TopMetal1 strap
+drops a via stack onto each rail of its net, which closes the Metal2 and
+Metal4 tracks under it, and at the top's pitch of 25 um the stacks took
+about a fifth of the vertical tracks. At the partition's pitch of 50 um
+(section 9), the outline of Tables 12 and 13 left no edge over, with its
+tightest gcell at 118% in the receivers' region over P1, detailed routing
+left no violation, and the flow's last setup and hold slacks were +0.122
+and +0.034 ns. The same grid with the 35-row corridor still left three
+edges over in a gap, because its logic between the pairs was 32.64 um
+narrower.
+
+The IR limit stays shared 1.5% to each level. The partition's grid is
+unchanged, and it draws the same current over a smaller core.
 
 9. Power grid
 =============
@@ -764,10 +841,10 @@ irregular pins in the middle of the bank, and the regular ``VSS!`` pin at
 423.4 um next to them, take no strap. The TopMetal1 straps cross the bank straps
 as they cross the mesh.
 
-The grid of both levels is given in Table 13. Offsets are to a strap's centre,
+The grid of both levels is given in Table 14. Offsets are to a strap's centre,
 from the core's west or south edge.
 
-Table 13. Power grid.
+Table 14. Power grid.
 
 ==============  ==========  =========  =======  ========  =====================================
 Level           Layer       Direction  Width    Pitch     Placement
@@ -778,23 +855,27 @@ both            Metal1      east-west  0.44 um  3.78 um   rails on the rows
 ``ssc_chan``    TopMetal1   north      2.40 um  50 um     VSS at 10 um, VDD 25 um east, pins
 ``lokrum_ssc``  Metal5      east-west  1.80 um  52.92 um  as in the partition, top region only
 ``lokrum_ssc``  Metal5      east-west  2.81 um  22.48 um  on the corner-turn macros' pins
-``lokrum_ssc``  TopMetal1   north      2.40 um  25 um     VSS at 10 um, VDD 12.5 um east
+``lokrum_ssc``  TopMetal1   north      2.40 um  50 um     VSS at 10 um, VDD 25 um east
 ``lokrum_ssc``  TopMetal2   east-west  8.00 um  60 um     over the whole strip, pins
 ==============  ==========  =========  =======  ========  =====================================
 
 9.2 Top
 -------
 
-The top repeats the partition's rails, mesh and macro straps in the top
-region, the room between P1 and P2 that holds its logic and its macros, at
-twice the partition's TopMetal1 rate. The mesh there runs from the
+The top repeats the partition's rails, mesh, macro straps and TopMetal1
+straps in the top region, the room between P1 and P2 that holds its logic
+and its macros. Releases 1.0 to 1.3 had the top's TopMetal1 straps at twice
+the partition's rate. Each strap drops a via stack onto every rail of its
+net, which closes the Metal2 and Metal4 tracks under it, and in the denser
+outline of release 1.4 the stacks at a 25 um pitch left the global route
+over capacity in the macro gaps (section 8.4). The mesh there runs from the
 partitions' south edge to their north edge. Horizontal TopMetal2 straps run over
 the whole strip, land on the partitions' TopMetal1 pins and are the top's
 supply pins. The corridors over P0 and P1 and over P2 and P3, the channels
 beside them and the south strip get no Metal5 straps. Of these, only the
 receivers' regions, the lane and the south strip's openings have rows, for
 the dump receivers, the lane's buffers and the sample port buffers, and the
-TopMetal1 via stacks reach them every 12.5 um. The plain channels have no
+TopMetal1 via stacks reach them every 25 um. The plain channels have no
 rows. The corridors' Metal5 tracks carry the
 outer channels' buses along the strip, where global routing is tightest. A
 pair there would take about a tenth of those tracks. Above the partitions'
@@ -823,9 +904,9 @@ and the logic 13.0 mW (10.8 mA). The whole design draws 131.3 mW (109 mA).
 The kit allows 2 mA per um of width on Metal5, 15 on TopMetal1 and 16 on
 TopMetal2. Its via limits, read per um2 of cut, give 0.014 mA per Via4 cut
 and 0.25 mA per TopVia1 cut. The loads of the
-busiest straps are given in Table 14.
+busiest straps are given in Table 15.
 
-Table 14. Strap loads at the workload power of R11.
+Table 15. Strap loads at the workload power of R11.
 
 =========================  ===============  ===============
 Strap                      Load             Limit
@@ -895,9 +976,9 @@ The budgets are derived at the slow corner (1.08 V, 125 C) with the
 7.8125 ns period, 0.25 ns setup uncertainty and 5% derate. A scan flop there
 takes about 0.5 ns from clock to output and 0.4 ns of setup, which leaves
 (7.8125 - 0.25 - 0.9) / 1.05 = 6.3 ns of logic per cycle. The first budgets
-are given in Table 15. Hold is also checked at the fast corner.
+are given in Table 16. Hold is also checked at the fast corner.
 
-Table 15. First timing budgets at the slow corner.
+Table 16. First timing budgets at the slow corner.
 
 ==============  ==================================  =========================
 Path            Derivation                          Budget
@@ -940,11 +1021,11 @@ The plan's outline followed from the planned counts: a partition of 880 x
 19.6 um2 a cell. Section 8 derives the outline from the measured areas
 instead.
 
-The first synthesis (run record R01) gave the figures of Table 16. The
+The first synthesis (run record R01) gave the figures of Table 17. The
 ``lokrum_ssc`` rows count the top logic without the partitions, and the cell
 areas count every flip-flop as the scan flop that replaces it.
 
-Table 16. Sizing after the first synthesis.
+Table 17. Sizing after the first synthesis.
 
 ==============================  ================  ===================
 Quantity                        Plan              Measured (R01)
@@ -991,11 +1072,11 @@ per-instance power of run record R14, which showed enable flops clocked on
 every edge, and the clock gating review (design review, section 6). Each
 gate's enable is the OR of every branch that loaded its group in release
 1.1, clears included, and each gated block keeps its asynchronous reset.
-Table 17 gives the partition's groups and Table 18 the top's. The duty is the
+Table 18 gives the partition's groups and Table 19 the top's. The duty is the
 share of ``clk`` cycles in which the enable is high in the workload of
 release 1.1, read from that run's activity.
 
-Table 17. Gated groups of ``ssc_chan``, release 1.2.
+Table 18. Gated groups of ``ssc_chan``, release 1.2.
 
 ===================  ====================================  =====  ======================================  ========
 Unit                 Registers                             Flops  Enable                                  Duty
@@ -1022,7 +1103,7 @@ edge, and groups under 4 flops. The dump output asserts that ``dump_i`` and
 gate. A gate of its own would narrow its load condition below that of
 release 1.1, so it was left as it is.
 
-Table 18. Gated groups of ``lokrum_ssc``, release 1.2. Counts are per
+Table 19. Gated groups of ``lokrum_ssc``, release 1.2. Counts are per
 instance of the unit, per channel in the corner turn and bin power unit.
 
 =================  ====================================  =====  ==========================================  ========

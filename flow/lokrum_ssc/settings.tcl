@@ -10,66 +10,64 @@
 # left to standard cells: the core less the partitions and macros, less the
 # placement blockages (the south strip under the partitions, the corridor
 # outside the receivers' regions, the plain channels and the routing strips
-# of the macro gaps). At 63 % from the synthesized netlist:
+# of the macro gaps), a partial blockage counted by the share that it bars.
 #
-#   standard cells after the swap, 55,830                 1,288,349 um2
-#   room at 63 %, 1,288,349 / 0.63                        2,044,998 um2
-#   partitions, 4 x 699.84 x 1099.98                      3,079,240 um2
-#   corner-turn macros, 8 x 191.34 x 784.48               1,200,819 um2
-#
-# The height is the partition's, a south strip for the sample port buffers
-# and a corridor for the buses of the outer channels. Heights from south to
-# north, in rows of 3.78 um:
+# The die is held to 6.6 mm2. Heights from south to north, in rows of
+# 3.78 um:
 #
 #   margin                                      3.78
-#   south strip, sample port buffers           26.46     y =   30.24, under the partitions
-#   partitions                               1099.98
-#   corridor above the partitions             139.86
+#   south strip, halo and port buffers         18.90     y =   22.68, under the partitions
+#   partitions                               1088.64
+#   corridor above the partitions             124.74     33 rows
 #   margin                                      3.78
-#   die height                               1273.86 um  (335 rows in the core)
+#   die height                               1239.84 um  (326 rows in the core)
 #
 # The macros stand upright in four pairs on the south edge of the top
 # region, 784.48 um tall, their tops at y = 792.80 um, 0.8 um above a
 # boundary of the router's 7.2 um gcells. Widths from west to east:
 #
 #   margin                                      2.40
-#   P0                                        699.84     x =    2.40
+#   P0                                        680.64     x =    2.40
 #   plain channel                               9.60
-#   P1                                        699.84     x =  711.84
+#   P1                                        680.64     x =  692.64
 #   plain channel                              29.76
-#   pair, channel 0 (191.34 + 100 + 191.34)   482.68     x = 1441.44
-#   plain channel                              19.20
-#   pair, channel 1                           482.68     x = 1943.32
-#   logic between the pairs                   587.36
-#   pair, channel 2                           482.68     x = 3013.36
-#   plain channel                              19.20
-#   pair, channel 3                           482.68     x = 3515.24
-#   plain channel                              29.76
-#   P2                                        699.84     x = 4027.68
+#   pair, channel 0 (191.34 + 100 + 191.34)   482.68     x = 1403.04
+#   plain channel, backs of two macros          9.60
+#   pair, channel 1                           482.68     x = 1895.32
+#   logic between the pairs                   567.20
+#   pair, channel 2                           482.68     x = 2945.20
 #   plain channel                               9.60
-#   P3                                        699.84     x = 4737.12
+#   pair, channel 3                           482.68     x = 3437.48
+#   plain channel                              29.76
+#   P2                                        680.64     x = 3949.92
+#   plain channel                               9.60
+#   P3                                        680.64     x = 4640.16
 #   margin                                      2.40
-#   die width                                5439.36 um
+#   die width                                5323.20 um
 #
-# The width of the logic between the pairs sets the room: 2,062,300 um2, and
-# 62.5 % utilization. The die is 5439.36 x 1273.86 um, 6,928,983 um2 under
-# the 7 mm2 cap, 4.27 times as long as it is tall.
-set die_width           5439.36
-set die_height          1273.86
+# The die is 5323.20 x 1239.84 um, 6,599,916 um2, 4.29 times as long as it
+# is tall. The room is 1.9256 mm2, which the 1.2835 mm2 of cells of release
+# 1.3's netlist fill to 66.7 %. With the corridor two rows higher and the
+# logic between the pairs 32.64 um narrower (66.9 %), and with the logic at
+# 63 % in release 1.3, the denser top left two to four gcell edges over in
+# the macro gaps until the TopMetal1 straps went to the partition's pitch
+# (see the power grid).
+set die_width           5323.20
+set die_height          1239.84
 set margin_x            2.40
 set margin_y            3.78
-set south_strip         26.46
-set corridor_min        135.0
+set south_strip         18.90
+set corridor_min        124.0
 set aspect_band         {3.6 4.4}
 
 set partition_master    ssc_chan
-set partition_x         {2.40 711.84 4027.68 4737.12}
+set partition_x         {2.40 692.64 3949.92 4640.16}
 set partition_orient    {R0 R0 R0 R0}
 
 # Each channel's dump receiver, with its reset release flop, is held in a
-# region of the corridor over its partition's pins, 420 um wide, above a lane
+# region of the corridor over its partition's pins, 480 um wide, above a lane
 # of two rows that runs along the corridor for the clock tree's and the
-# repairs' buffers, and up to 70 um above the partitions. No other cell goes
+# repairs' buffers, and up to 16 rows above the partitions. No other cell goes
 # into the region. Placed freely, the corridor took the FFT's last stage and
 # the APB registers, and the buses of the outer channels then overflowed it. The
 # profile power and mode trackers stay in the centre: each mode tracker hands
@@ -77,8 +75,8 @@ set partition_orient    {R0 R0 R0 R0}
 # channel), and with the profile power in the corridor too, the corridor
 # overflowed at its ends.
 set band_units          {g_channel[N].u_receiver u_reset.receiver_stage[N]}
-set receiver_width      420.0
-set receiver_height     70.0
+set receiver_width      480.0
+set receiver_height     60.48
 set lane_height         7.56
 
 # The corners where the corridors open into the top region, 80 um wide and
@@ -97,7 +95,7 @@ set macro_master        RM_IHPSG13_1P_512x64_c2_bm_bist
 # The pairs take the channels in the order of their instance names. On the
 # east the upper pair comes first, so that in each column the upper pair,
 # nearest the band, serves the partition next to it.
-set macro_pairs         {{1441.44 8.32} {1943.32 8.32} {3013.36 8.32} {3515.24 8.32}}
+set macro_pairs         {{1403.04 8.32} {1895.32 8.32} {2945.20 8.32} {3437.48 8.32}}
 set macro_orient        {R90 MXR90}
 set macro_pair_gap      100.0
 set pair_gap_route      30.0
@@ -142,14 +140,18 @@ set scan_strip          20.0
 # 50 um (TM2.bR): each pair of 8 um straps is 6 um apart, and the first pair
 # lies in the south strip, where the partitions cut the TopMetal1 straps.
 #
-# The top's cells are dense, and its TopMetal1 straps come at twice the
-# partition's rate: at a 50 um pitch the grid dropped 1.49 % (133 mW, default
-# activity, kit resistances), at 25 um 0.60 %.
+# TopMetal1 straps come at the partition's pitch of 50 um. Every strap drops
+# a via stack onto each rail of its net, which closes the Metal2 and Metal4
+# tracks under it, so at the 25 um of releases 1.0 to 1.3 the stacks took
+# about a fifth of the vertical tracks. In the denser outline of release 1.4
+# that left two to four gcell edges over in the macro gaps and at their
+# mouths. The top dropped 0.27 % at 25 um (release 1.3, feed points, workload
+# power), against its share of 1.5 %.
 set rail_width          0.44
 set strap_layer         TopMetal1
 set strap_width         2.40
-set strap_spacing       10.10
-set strap_pitch         25.00
+set strap_spacing       22.60
+set strap_pitch         50.00
 set strap_offset        10.00
 set top_strap_layer     TopMetal2
 set top_strap_width     8.00
@@ -181,7 +183,7 @@ set place_density       0.60
 # of the tracks. At the default of all of them, global routing was left with
 # about ten gcell edges over in the macro gaps and at the corridor's corners.
 set place_route_target  0.90
-set utilization_band    {0.62 0.64}
+set utilization_band    {0.66 0.675}
 
 # Reset nets get buffer trees planned by place before any repair, each
 # buffer driving at most the kit's fanout limit of 8. The leaves drive eight

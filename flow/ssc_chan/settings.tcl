@@ -7,32 +7,33 @@
 # ----------------------------------------------------------------------------
 
 # Utilization is the standard-cell area after the scan swap over the core
-# left to standard cells, the core less the banks. At 63 % from the
-# synthesized netlist:
+# left to standard cells, the core less the banks. The banks stand upright
+# along the west and east edges, pins facing each other across the column of
+# logic between them, so the width is two banks and that column:
 #
-#   standard cells after the swap, 15,116                  289,890 um2
-#   room at 63 %, 289,890 / 0.63                           460,143 um2
+#   core width  = 191.34 + 293.16 + 191.34                 675.84 um (1408 sites)
+#   core height = 286 rows of 3.78 um                     1081.08 um
 #   banks, 2 x 191.34 x 784.48 (turned upright)            300,205 um2
-#   core = 460,143 + 300,205                               760,348 um2
+#   room = 675.84 x 1081.08 - 300,205                      430,431 um2
+#   standard cells after the swap (release 1.3 netlist)    288,800 um2
+#   utilization                                            67.1 %
 #
-# The banks stand upright along the west and east edges, pins facing each
-# other across the logic between them, so the width is two banks and that
-# logic, and the height follows from the area:
+# Release 1.4 starts above the 63 % of releases 1.0 to 1.3 (core 695.04 x
+# 1092.42 um), because the die must come to 6.6 mm2. The column is 19.2 um
+# narrower and the band under the banks three rows lower. With the column
+# 24 um narrower and four rows fewer (68.6 %), global routing left a Metal2
+# edge over in the column beside bank 1, where routing already peaked.
 #
-#   core width  = 191.34 + 312.36 + 191.34                 695.04 um (1448 sites)
-#   core height = 760,348 / 695.04 = 1094.0 um     -> 1092.42 um (289 rows)
-#
-# The 289 rows give 459,072 um2 of room, 63.1 % (290 rows would give
-# 62.8 %). The banks meet the north edge of the core. Below them lies a band
-# of 307.94 um across the whole width for the input, block register and
-# tree, and the accumulators follow the banks' pin edges up the column
-# between them to the dump register under the north pins.
+# The banks meet the north edge of the core. Below them lies a band of
+# 296.60 um across the whole width for the input, block register and tree,
+# and the accumulators follow the banks' pin edges up the column between them
+# to the dump register under the north pins.
 #
 # The die adds one row at the north and south and 2.40 um at the sides, so
-# its width (699.84 um) stays a multiple of the 0.48 um site. Die 699.84 x
-# 1099.98 um, 769,810 um2.
-set core_width          695.04
-set core_height         1092.42
+# its width (680.64 um) stays a multiple of the 0.48 um site. Die 680.64 x
+# 1088.64 um, 740,972 um2.
+set core_width          675.84
+set core_height         1081.08
 set margin_x            2.40
 set margin_y            3.78
 
@@ -113,7 +114,7 @@ set bank_strap_pitch    22.48
 
 set signal_layers       Metal2-Metal5
 set place_density       0.60
-set utilization_band    {0.62 0.64}
+set utilization_band    {0.665 0.68}
 
 # Reset nets get buffer trees planned by place before any repair, each
 # buffer driving at most the kit's fanout limit of 8. The leaves drive eight
