@@ -430,7 +430,8 @@ Offset     Name         Type   Reset        Fields and errors
 =========  ===========  =====  ===========  ================================================
 
 The revision is 0x02 from release 1.3 and was 0x01 in releases 1.0 to 1.2,
-whose ID read 0x4C4B5301.
+whose ID read 0x4C4B5301. Release 1.4 changes only the layout, so it keeps
+revision 0x02: no register and no behaviour at the ports changed.
 
 Writes to any register of channel c's block while ENABLE bit c is 1 end with
 an error. Writes to RO registers end with an error. Bits outside the fields
