@@ -137,8 +137,11 @@ set scan_strip          20.0
 # ----------------------------------------------------------------------------
 
 # TopMetal2 straps wider than 5 um keep 5 um apart over parallel runs of
-# 50 um (TM2.bR): each pair of 8 um straps is 6 um apart, and the first pair
-# lies in the south strip, where the partitions cut the TopMetal1 straps.
+# 50 um (TM2.bR): each pair of 8 um straps is 6 um apart. The first pair
+# lies in the south strip, where the partitions cut the TopMetal1 straps,
+# and ends 0.4 um short of the partitions' south edge. At an offset of 1 um
+# the VDD strap reached 0.1 um over the partitions' TopMetal1 pins, a
+# crossing too narrow for a via.
 #
 # TopMetal1 straps come at the partition's pitch of 50 um. Every strap drops
 # a via stack onto each rail of its net, which closes the Metal2 and Metal4
@@ -157,7 +160,7 @@ set top_strap_layer     TopMetal2
 set top_strap_width     8.00
 set top_strap_spacing   6.00
 set top_strap_pitch     60.00
-set top_strap_offset    1.00
+set top_strap_offset    0.50
 
 # Metal5 straps as in the partition, in the top region between P1 and P2,
 # from the partitions' south edge to their north edge. The corridors and the
