@@ -1149,22 +1149,8 @@ Release 1.3 makes two functional changes, for the test reason of section
 6.4 and so that software can tell the releases apart. Each clock gate's test
 enable takes ``scan_en`` alone at both levels, and the ID register reads
 0x4C4B5302, whose revision field (bits 7:0) was 0x01 in releases 1.0 to
-1.2. Both are made as an ECO on release 1.2's routed layouts, whose RTL,
-testbench and scripts stay as they are. The changes are patches in
-``eco/`` that the build applies to a copy of the sources (``make
-eco-source``): the RTL patch and a test patch that sets the new ID in the
-top's testbench and reference model, from which the build writes the APB
-case again. The patched RTL is synthesized as the ECO's reference netlist.
-
-In the partition the one OR cell that formed the test enable gets its
-``test_mode`` input moved to the net of its ``scan_en`` input, so no cell
-is added, moved or removed and the four instances at the top keep their
-base layers. The top's OR is rewired in the same way. The input cones of
-the APB read-data register's bits 0 and 1, which carry the revision, are
-copied from the patched netlist as new cells beside the APB registers, and
-the old cones' cells that then drive nothing are removed. Synthesis maps
-the rest of the patched design differently, so no smaller part of the cones
-could be matched. The stage is ``flow/LEVEL/functional_eco.tcl`` (``make
-eco-layout``), and each level has its own sign-off configuration,
-``signoff/LEVEL_eco.toml``, with a ``[frozen]`` table on release 1.2's final
-layout. Run record R17 gives the figures.
+1.2. Release 1.3 made both as an ECO on release 1.2's routed layouts, with
+the changes as patches that its build applied to a copy of the sources
+(run record R17, commit ccc91d9). From release 1.4 both changes are part of
+the sources, and the layout is built from them. Release 1.4 changes no RTL,
+so the ID keeps revision 0x02.
