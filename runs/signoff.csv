@@ -1,61 +1,31 @@
 name,figure,value
 lokrum_ssc,bench_input_stalls,0
 lokrum_ssc,bench_sample_rate_ksps,4000
-lokrum_ssc,cell_area_um2,1.47498e+06
-lokrum_ssc,core_area_um2,6.88178e+06
-lokrum_ssc,die_area_um2,6.92898e+06
+lokrum_ssc,cell_area_um2,1.50317e+06
+lokrum_ssc,core_area_um2,6.55376e+06
+lokrum_ssc,die_area_um2,6.59992e+06
 lokrum_ssc,excepted_endpoints,3022
 lokrum_ssc,exceptions,17
-lokrum_ssc,hold_slack_ns,0.080422
+lokrum_ssc,hold_slack_ns,0.033976
 lokrum_ssc,max_delays_ns,43.4375
 lokrum_ssc,period_ns,7.8125
-lokrum_ssc,power_mw,118.862
-lokrum_ssc,setup_slack_ns,0.083287
-lokrum_ssc,synth_cells,55032
+lokrum_ssc,power_mw,121.189
+lokrum_ssc,setup_slack_ns,0.122002
+lokrum_ssc,synth_cells,55089
 lokrum_ssc,timed_endpoints,63262
-lokrum_ssc,wire_length_um,4.88924e+06
-lokrum_ssc_eco,bench_input_stalls,0
-lokrum_ssc_eco,bench_sample_rate_ksps,4000
-lokrum_ssc_eco,cell_area_um2,1.47708e+06
-lokrum_ssc_eco,core_area_um2,6.88178e+06
-lokrum_ssc_eco,die_area_um2,6.92898e+06
-lokrum_ssc_eco,excepted_endpoints,3022
-lokrum_ssc_eco,exceptions,17
-lokrum_ssc_eco,hold_slack_ns,0.080422
-lokrum_ssc_eco,max_delays_ns,43.4375
-lokrum_ssc_eco,period_ns,7.8125
-lokrum_ssc_eco,power_mw,118.865
-lokrum_ssc_eco,setup_slack_ns,0.082559
-lokrum_ssc_eco,synth_cells,55089
-lokrum_ssc_eco,timed_endpoints,63262
-lokrum_ssc_eco,wire_length_um,4.90628e+06
+lokrum_ssc,wire_length_um,5.07547e+06
 ssc_chan,bench_dump_latency_cycles,4
 ssc_chan,bench_tap_stalls,0
-ssc_chan,cell_area_um2,321682
-ssc_chan,core_area_um2,759276
-ssc_chan,die_area_um2,769810
+ssc_chan,cell_area_um2,321911
+ssc_chan,core_area_um2,730637
+ssc_chan,die_area_um2,740972
 ssc_chan,excepted_endpoints,256
 ssc_chan,exceptions,6
-ssc_chan,hold_slack_ns,0.080847
+ssc_chan,hold_slack_ns,0.068501
 ssc_chan,multicycles,3
 ssc_chan,period_ns,7.8125
-ssc_chan,power_mw,26.091
-ssc_chan,setup_slack_ns,0.478416
-ssc_chan,synth_cells,14968
+ssc_chan,power_mw,26.3061
+ssc_chan,setup_slack_ns,0.542944
+ssc_chan,synth_cells,14962
 ssc_chan,timed_endpoints,11622
-ssc_chan,wire_length_um,862523
-ssc_chan_eco,bench_dump_latency_cycles,4
-ssc_chan_eco,bench_tap_stalls,0
-ssc_chan_eco,cell_area_um2,321682
-ssc_chan_eco,core_area_um2,759276
-ssc_chan_eco,die_area_um2,769810
-ssc_chan_eco,excepted_endpoints,256
-ssc_chan_eco,exceptions,6
-ssc_chan_eco,hold_slack_ns,0.079956
-ssc_chan_eco,multicycles,3
-ssc_chan_eco,period_ns,7.8125
-ssc_chan_eco,power_mw,26.091
-ssc_chan_eco,setup_slack_ns,0.478416
-ssc_chan_eco,synth_cells,14962
-ssc_chan_eco,timed_endpoints,11622
-ssc_chan_eco,wire_length_um,862498
+ssc_chan,wire_length_um,852323
