@@ -517,5 +517,5 @@ trials that settled them are in run record R18.
    * - R14-6
      - medium
      - The lane and the receivers' regions hold no Metal5 strap, and the plan gives them no path to the grid; fed along Metal1 rails alone, one clock buffer there would drop 18 mV.
-     - No change. Section 9.2 of the specification gives those rows TopMetal1 via stacks, now every 25 um. Sign-off's IR analysis covers every instance there.
-     - sign-off ``ir`` of ``lokrum_ssc``
+     - No change. Section 9.2 of the specification gives those rows TopMetal1 via stacks, now every 25 um. Sign-off's IR analysis covers every instance there. In release 1.4 the top's worst cells lie in channel 3's macro gap (3.49 mV on VDD, 0.29%), not in the corridor.
+     - sign-off ``ir`` of ``lokrum_ssc`` (run record R18)

@@ -942,29 +942,30 @@ limit per rail is split 1.5% (18 mV) to each level. Each level is analysed at
 the workload power and fed only where its supply enters it. TopMetal2 is the
 top metal, so the chip can reach the top's straps only at their ends, and the
 top is fed at both ends of every strap, on a square of the strap's width at
-the die edge (42 points on VDD, 44 on VSS). The partitions enter the top's
+the die edge (42 points on each net). The partitions enter the top's
 analysis as loads at the power of their own run. A partition is fed where the
 top's TopMetal2 straps cross its TopMetal1 pins and are joined to them by
 vias. The four partitions stand at the same height without mirroring, so all
-four see the same crossings: 18 straps of each net over its 14 pins, or 252
-points a net. A script of the project derives the points from the final
+four see the same crossings: 18 straps of each net over its 13 VDD and 14
+VSS pins, or 234 and 252 points. A script of the project derives the points from the final
 layouts of both levels, and fails if a point lies on no wire of its net or a
 crossing holds no via.
 
-In the feed-point analysis of release 1.1's layouts the top drops 3.79 mV
-(0.32%) on VDD and 3.78 mV (0.32%) on VSS. Both worst cells lie in the gaps of
-corner-turn macro pairs near the middle of the strip, on VDD in channel 2's
-pair (x = 3,213 um, y = 378 um) and on VSS in channel 1's (x = 2,220 um, y =
-586 um). The partition drops 0.56 mV (0.047%) on VDD and 0.80 mV (0.067%) on
-VSS, both in the column of logic (x = 352 um, y = 945 um and x = 472 um, y =
-866 um in its own coordinates). This is nearly what it dropped with its whole
-pins as sources, because a TopMetal1 pin carries little current between
-crossings 60 um apart. Added at each partition's pins, the two levels come to
-at most 3.49 mV (0.29%) on VDD and 3.59 mV (0.30%) on VSS, both at P1, against
-36 mV. P0 and P3, nearest the feeds, see at most 2.25 mV.
+In the feed-point analysis of release 1.4's layouts (run record R18) the top
+drops 3.49 mV (0.29%) on VDD and 3.30 mV (0.28%) on VSS, with its TopMetal1
+straps at 50 um (0.27% in release 1.3 at 25 um). Both worst cells lie in the
+gap of channel 3's corner-turn pair (x = 3,655 um, y = 642 um on VDD and
+x = 3,706 um, y = 427 um on VSS). The partition drops 0.54 mV (0.045%) on VDD
+and 0.39 mV (0.032%) on VSS, both in the column of logic (x = 210 um,
+y = 915 um and x = 468 um, y = 707 um in its own coordinates). A TopMetal1
+pin carries little current between crossings 60 um apart, so the partition
+drops nearly what it dropped with its whole pins as sources. Added at each
+partition's pins, the two levels come to at most 3.15 mV (0.26%) on VDD and
+2.87 mV (0.24%) on VSS, both at P1, against 36 mV. P0 and P3, nearest the
+feeds, see at most 1.85 mV.
 
 The top's drop stays well below that of an evenly loaded strap, because the
-partitions draw 83% of the current and stand within 1,412 um of either end, so
+partitions draw 87% of the current and stand within 1,374 um of either end, so
 the middle of a strap carries little. Fed from its west ends alone, the top
 drops 20.7 mV (1.72%) on VDD and 19.8 mV (1.65%) on VSS at P3, over its share,
 so the integration notes ask for a feed at both ends of every strap.

@@ -46,6 +46,24 @@ R17    lokrum_ssc  ECO sign-off,   +0.083    0         +0.080    0          n/a 
                    first (FAIL)
 R17    ssc_chan    ECO sign-off    +0.478    0         +0.080    0          0      0.770
 R17    lokrum_ssc  ECO sign-off    +0.083    0         +0.080    0          0      6.929
+R18    ssc_chan    global route,   +0.572    0         +0.087    1          n/a    0.733
+                   trial A
+R18    lokrum_ssc  global route,   -0.149    n/a       +0.060    2          n/a    6.588
+                   trial T1
+R18    lokrum_ssc  global route,   +0.083    n/a       +0.035    2          n/a    6.599
+                   trial T2
+R18    lokrum_ssc  global route,   -0.853    n/a       -0.068    2          n/a    6.588
+                   trial T3
+R18    lokrum_ssc  global route,   -0.454    n/a       -0.027    2          n/a    6.599
+                   trial T4
+R18    lokrum_ssc  clock tree,     n/a       n/a       n/a       n/a        n/a    6.599
+                   trial T5
+R18    lokrum_ssc  global route,   -0.249    n/a       +0.053    3          n/a    6.600
+                   trial T6
+R18    lokrum_ssc  global route,   -0.049    n/a       +0.031    3          n/a    6.599
+                   trial T8
+R18    ssc_chan    sign-off        +0.543    0         +0.069    0          0      0.741
+R18    lokrum_ssc  sign-off        +0.122    0         +0.034    0          0      6.600
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
 
 For the top the DRC column gives the router's violations up to R08. The kit's
@@ -75,3 +93,10 @@ signoff`` of commit 4ad1618 from a clean checkout with ``--record``, and the
 release bars on it. Its overflow column is the ECO's incremental global
 route. Its first top row is the failed first sign-off of the ECO on the
 working build, without DRC (run record R17, section 7).
+
+R18 is release 1.4, the strip brought to 6.6 mm2. Its trial rows give the
+flow's figures after global routing, on release 1.3's netlists, for the
+outlines that the flow stopped at an edge over capacity; their TNS was not
+kept. Trial T5 stopped in the clock tree, and trial T7's layout is the
+release layout of the last two rows, the whole ``make signoff`` of commit
+4874ad9 from a clean checkout with ``--record`` (run record R18).
