@@ -292,8 +292,7 @@ lokrum_ssc-views: $(LOKRUM_SSC_VIEWS)
 # The layout tables of the integration datasheet, read from the final
 # layouts and views of both levels. INTEGRATION_RUN names the run in each
 # table and must be set to the run that made the layouts. The datasheet
-# holds release 1.3's, which make eco-run ECO_GOALS=check-integration-tables
-# compares.
+# holds release 1.4's, which make check-integration-tables compares.
 INTEGRATION_RUN    ?= the final layouts and views of commit 4874ad9 (run record R18)
 INTEGRATION_INPUTS := $(ssc_chan_DIR)/final.def $(lokrum_ssc_DIR)/final.def \
                       $(ssc_chan_VIEWS)/ssc_chan.lef $(lokrum_ssc_VIEWS)/lokrum_ssc.lef \

@@ -47,11 +47,11 @@
 #
 # The die is 5323.20 x 1239.84 um, 6,599,916 um2, 4.29 times as long as it
 # is tall. The room is 1.9256 mm2, which the 1.2835 mm2 of cells of release
-# 1.3's netlist fill to 66.7 %. With the corridor two rows higher and the
-# logic between the pairs 32.64 um narrower (66.9 %), and with the logic at
-# 63 % in release 1.3, the denser top left two to four gcell edges over in
-# the macro gaps until the TopMetal1 straps went to the partition's pitch
-# (see the power grid).
+# 1.3's netlist fill to 66.7 %. At this density the top left two to four
+# gcell edges over in the macro gaps until its TopMetal1 straps went to the
+# partition's pitch (see the power grid). With the corridor two rows higher
+# and the logic between the pairs 32.64 um narrower, three edges stayed over
+# even then.
 set die_width           5323.20
 set die_height          1239.84
 set margin_x            2.40
