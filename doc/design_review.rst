@@ -502,7 +502,7 @@ trials that settled them are in run record R18.
    * - R14-3
      - high
      - The corridor, where the top peaked at 116%, loses four rows, so its Metal3 and Metal5 tracks fall by 7% to 11%.
-     - Accepted in part. A corridor of 35 rows reached global routing in three top trials and one of 33 rows in four, and none overflowed in the corridor. Every edge over lay in the macro gaps, which the 33-row corridor helps by leaving the logic between the pairs 32.64 um wider. The receivers' regions now end on a row (16 rows, 60.48 um).
+     - Accepted in part. A corridor of 35 rows reached global routing in three top trials and one of 33 rows in four. Where the places of the edges over were kept, all but one lay in the macro gaps, and that one at P1's north edge in a 35-row trial. The 33-row corridor helps the gaps by leaving the logic between the pairs 32.64 um wider, and its release layout has no edge over. The receivers' regions now end on a row (16 rows, 60.48 um).
      - top trials T1 to T8 (R18); global route of the release layout; sign-off ``routing``
    * - R14-4
      - medium

@@ -793,8 +793,8 @@ the flow's last setup slack was +0.648 ns.
 On that partition the top was tried with the corridor at 33 and 35 rows,
 the logic between the pairs of channels 1 and 2 at 534.56 to 567.20 um, and
 the die between 6.588 and 6.600 mm2. Every trial at the top's release 1.3
-grid left two to four vertical gcell edges over in the macro gaps, at their
-mouths or at the top of a pin edge, never in the corridor. Density caps on
+grid left two to four gcell edges over, where their places were kept all in
+the macro gaps, at their mouths or at the top of a pin edge. Density caps on
 the top of the gaps or on the logic over their mouths moved the edges or
 stopped the clock tree, which then found no tree net within its radius of a
 corner-turn macro's clock pin. The cause was the grid: every TopMetal1 strap
@@ -805,8 +805,8 @@ about a fifth of the vertical tracks. At the partition's pitch of 50 um
 tightest gcell at 118% in the receivers' region over P1, detailed routing
 left no violation, and the flow's last setup and hold slacks were +0.122
 and +0.034 ns. The same grid with the 35-row corridor still left three
-edges over in a gap, because its logic between the pairs was 32.64 um
-narrower.
+edges over, two in a gap and one at P1's north edge, with its logic
+between the pairs 32.64 um narrower.
 
 The IR limit stays shared 1.5% to each level. The partition's grid is
 unchanged, and it draws the same current over a smaller core.

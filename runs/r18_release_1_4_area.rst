@@ -83,20 +83,21 @@ Table 3. Top trials.
 Trial  Corridor  Logic (um)  Die (mm2)   Change                      Global route
 =====  ========  ==========  ==========  ==========================  ===================================
 T1     33 rows   557.60      6.588                                   2 edges over, pair 3's mouth
-T2     35 rows   534.56      6.599                                   2 edges over, pair 3's mouth
+T2     35 rows   534.56      6.599                                   2 edges over, middle of gap 0
 T3     33 rows   557.60      6.588       gaps' top 60 um at 60%      2 over, pin edge of pair 3
 T4     35 rows   534.56      6.599       gaps' top 60 um at 60%      2 over, pin edge of pair 1 and gap 0
 T5     35 rows   534.56      6.599       logic over the mouths at    stopped in the clock tree: no tree
                                          50%                         net within 400 um of a macro clock
-T6     33 rows   567.20      6.600       logic over the mouths at    3 over, P1's corner and gaps
+T6     33 rows   567.20      6.600       logic over the mouths at    3 over (places not kept)
                                          50%
 T7     33 rows   567.20      6.600       TopMetal1 at 50 um          0 over, tightest 118%
-T8     35 rows   534.56      6.599       TopMetal1 at 50 um          3 over, gap 0
+T8     35 rows   534.56      6.599       TopMetal1 at 50 um          3 over, gap 0 and P1's north edge
 =====  ========  ==========  ==========  ==========================  ===================================
 
-No corridor edge was over in any trial, and the 35-row corridor did not
-help. The edges over lay in the macro pairs' gaps, at their mouths or at
-the top of a pin edge, where the vertical layers carry both macros' data
+No edge over lay in the corridor proper in any trial where its place was
+kept, and the 35-row corridor did not help. The edges over lay in the macro
+pairs' gaps, at their mouths or at the top of a pin edge (and one at P1's
+north edge in T8), where the vertical layers carry both macros' data
 out of the gap. The gaps held about 60% of cells as in release 1.3, so
 density caps there only moved the edges, and a cap over the mouths left a
 corner-turn macro's clock pin with no tree net within the radius of its own
@@ -113,7 +114,10 @@ pairs with their backs 9.6 um apart.
 Trial T7 is release 1.4's outline. Its layouts were built again on the
 working copy of the repository and then from a clean checkout, with the
 same figures at every stage. Before the release run the TopMetal2 straps
-moved 0.5 um south (section 4).
+moved 0.5 um south. At the old offset the first pair's VDD strap reached
+0.1 um over the partitions' TopMetal1 pins, crossings too narrow for a via,
+on which the project's feed-point derivation failed. Every stage's slacks
+stayed as they were.
 
 3. What was run
 ===============
@@ -122,10 +126,13 @@ moved 0.5 um south (section 4).
 4874ad9 with an empty build folder at eight threads. It built both levels
 from the RTL to GDS, ran the whole sign-off of the partition and then of the
 top, and the project's own checks on the final layouts. Its final DEFs and
-the partition's abstract were byte for byte those of the working copy on
-which the trials and the own checks of the CI list had run. After the record commit 0dab821, which adds
+the partition's abstract were byte for byte those of the working build,
+on which the own checks of the CI list had run before. After the record commit 0dab821, which adds
 the figures to ``runs/signoff.csv``, the sign-off command ran with
 ``--release`` at both levels on the same build, the partition first.
+Continuous integration (``.ci/run``) passed on a clean clone of commit
+ad2f5ca with an empty home folder in 1,867 s, alone on the machine, and in
+1,939 s on commit 3576277 beside the top's sign-off DRC.
 
 4. Result
 =========
@@ -167,6 +174,13 @@ channel 29.76 um), the IR sum (at most 3.148 mV on VDD and 2.867 mV on VSS,
 both at u_chan1, against 36 mV) and the hand-off constraints against their
 sources (largest difference 0.0000 ns).
 
+``make handoff`` built the 23 hand-off files of both levels from the
+working build, whose final DEFs and partition abstract are byte for byte
+the release run's, and the withdrawn-macro check passed on them and on the
+synthesized netlists, final DEFs and GDS. The integration datasheet's
+generated tables were written from the same build and match it, and the
+pictures were drawn from it.
+
 Some lines of the top's report of the ``--record`` run::
 
     PASS  equiv        6 of 6 items passed, 205 s
@@ -201,7 +215,12 @@ static IR drop, VDD and VSS     0.535 and 0.386 mV            3.49 and 3.30 mV (
 clock slew, typical             61 ps (R17 61 ps)             82 ps (R17 67 ps)
 global route                    0 over, tightest 103%         0 over, tightest 118%
                                 (R17 0, 101%)                 (R17 0, 116%)
+clock wire off its rule         none                          0.1 um of one net at a pin
+                                                              (R17 3.7 um of three nets)
 ==============================  ============================  ============================
+
+The length of clock wire off the tree's spacing rule is the router's own
+count in the logs of the detailed route and the ECO stage.
 
 Table 5 gives the workload power by class at the typical corner, from the
 sign-off command's per-instance power on the bench workload, with R17's.
