@@ -132,7 +132,10 @@ the figures to ``runs/signoff.csv``, the sign-off command ran with
 ``--release`` at both levels on the same build, the partition first.
 Continuous integration (``.ci/run``) passed on a clean clone of commit
 ad2f5ca with an empty home folder in 1,867 s, alone on the machine, and in
-1,939 s on commit 3576277 beside the top's sign-off DRC.
+1,939 s on commit 3576277 beside the top's sign-off DRC. After commit
+9a92481, which changes comments in the top's settings, the top's layout was
+built again at eight threads on the working build, and its final DEF was
+byte for byte the release run's.
 
 4. Result
 =========
