@@ -62,6 +62,9 @@ R18    lokrum_ssc  global route,   -0.249    n/a       +0.053    3          n/a 
                    trial T6
 R18    lokrum_ssc  global route,   -0.049    n/a       +0.031    3          n/a    6.599
                    trial T8
+R18    ssc_chan    sign-off,       +0.543    0         +0.069    0          0      0.741
+                   working
+                   build (FAIL)
 R18    ssc_chan    sign-off        +0.543    0         +0.069    0          0      0.741
 R18    lokrum_ssc  sign-off        +0.122    0         +0.034    0          0      6.600
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
@@ -98,5 +101,7 @@ R18 is release 1.4, the strip brought to 6.6 mm2. Its trial rows give the
 flow's figures after global routing, on release 1.3's netlists, for the
 outlines that the flow stopped at an edge over capacity; their TNS was not
 kept. Trial T5 stopped in the clock tree, and trial T7's layout is the
-release layout of the last two rows, the whole ``make signoff`` of commit
+release layout of the last two rows. The failed partition row is the first
+sign-off of that layout on the working build, whose IR check found a feed
+point on no wire (run record R18, section 2); the release rows are the whole ``make signoff`` of commit
 4874ad9 from a clean checkout with ``--record`` (run record R18).

@@ -116,8 +116,14 @@ working copy of the repository and then from a clean checkout, with the
 same figures at every stage. Before the release run the TopMetal2 straps
 moved 0.5 um south. At the old offset the first pair's VDD strap reached
 0.1 um over the partitions' TopMetal1 pins, crossings too narrow for a via,
-on which the project's feed-point derivation failed. Every stage's slacks
-stayed as they were.
+on which the project's feed-point derivation failed. The first sign-off of
+the partition on the working build had failed its IR check on the old feed
+points (``power.sources: ['TopMetal1', 687.4, 48.54] lies on no wire of
+VDD``) and, without ``--record``, its record check on the new areas; every
+other check passed. A partial run of the top on the same layout was stopped
+after its placement, grid, antenna, macro, parasitics, electrical, slack,
+corner and power checks had passed, once the feed points had to be derived
+again. Every stage's slacks stayed as they were after the move.
 
 3. What was run
 ===============
