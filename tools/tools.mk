@@ -267,16 +267,14 @@ $(EQUIV_MUTANT_DIR)/%.pass: FORCE
 # as its registers' enable. The dump receivers hold what they held only on
 # the partition's idle-zero promise, which the checker cannot assume, so
 # they are boxes on both sides here and are proved by check-gating. The
-# copy of release 1.1 takes the ID of release 1.3, the one register value
-# that changed since.
+# copy of release 1.1 takes the ID of this RTL, the one register value that
+# changed since.
 # Target: EQUIV_RELEASE_DIR/NAME.pass
 EQUIV_RELEASE            ?= 7794196
 EQUIV_RELEASE_DIR        ?= $(EQUIV_DIR)/release
 EQUIV_RELEASE_WALL       ?= 2400
 RELEASE_BOXES_ssc_chan   :=
 RELEASE_BOXES_lokrum_ssc := dump_receiver
-RELEASE_ID_OLD           := 4C4B5301
-RELEASE_ID_NEW           := 4C4B5302
 RELEASE_KEYS              = echo "reset: {$$(printf '%s: 0$(comma) ' $(RESETS_$*) | sed 's/$(comma) $$//')}"; \
                             echo "reset_cycles: 2"; echo "clock_gates: as_enables";
 
@@ -286,9 +284,11 @@ $(EQUIV_RELEASE_DIR)/%.pass: $(KIT_STAMP) FORCE
 	@rm -rf $(EQUIV_RELEASE_DIR)/$* $(EQUIV_RELEASE_DIR)/synth
 	@mkdir -p $(EQUIV_RELEASE_DIR)/$*/inputs $(EQUIV_RELEASE_DIR)/$*/release
 	@git archive $(EQUIV_RELEASE) rtl | tar -x -C $(EQUIV_RELEASE_DIR)/$*/release
-	@file=$(EQUIV_RELEASE_DIR)/$*/release/rtl/top/apb_registers.sv; \
-	 sed -i "s/ID_VALUE = 32'h$(RELEASE_ID_OLD);/ID_VALUE = 32'h$(RELEASE_ID_NEW);/" $$file; \
-	 grep -q "ID_VALUE = 32'h$(RELEASE_ID_NEW);" $$file || { echo "equivalence: no ID to change in $$file"; exit 1; }
+	@id=$$(grep -o "ID_VALUE = 32'h[0-9A-F]*;" rtl/top/apb_registers.sv); \
+	 file=$(EQUIV_RELEASE_DIR)/$*/release/rtl/top/apb_registers.sv; \
+	 test -n "$$id" || { echo "equivalence: no ID in rtl/top/apb_registers.sv"; exit 1; }; \
+	 grep -q "ID_VALUE = 32'h[0-9A-F]*;" $$file || { echo "equivalence: no ID to change in $$file"; exit 1; }; \
+	 sed -i "s/ID_VALUE = 32'h[0-9A-F]*;/$$id/" $$file
 	@$(MAKE) --no-print-directory SYNTH_DIR=$(EQUIV_RELEASE_DIR)/synth \
 	    BLACKBOXES_$*='$(BLACKBOXES_$*) $(RELEASE_BOXES_$*)' $(EQUIV_RELEASE_DIR)/synth/$*.v
 	@cp $(EQUIV_RELEASE_DIR)/synth/$*/netlist.v $(EQUIV_RELEASE_DIR)/$*/inputs/netlist.v
