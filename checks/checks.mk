@@ -550,3 +550,56 @@ check-gating-fault:
 	$(call expect_failure,$(call gating_run,$(GATING_FAULTS)/premise,no_premise),proof without the idle-zero premise)
 	@grep -Eq "DONE \(FAIL" $(GATING_FAULTS)/premise/no_premise.log
 	@grep -Eq "failed assertion dump_receiver_miter.a_arrive_[iq]" $(GATING_FAULTS)/premise/no_premise.log
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each level's final DEF against the spare plan in its layout settings. The
+# report lists the modules of every region and the reach of the spare flops.
+SPARES_DIR                  := $(CHECKS_DIR)/spares
+SPARES_LEVELS               := ssc_chan lokrum_ssc
+SPARES_DEF_ssc_chan         ?= $(ssc_chan_DIR)/final.def
+SPARES_DEF_lokrum_ssc       ?= $(lokrum_ssc_DIR)/final.def
+SPARES_SETTINGS_ssc_chan    ?= flow/ssc_chan/settings.tcl
+SPARES_SETTINGS_lokrum_ssc  ?= flow/lokrum_ssc/settings.tcl
+SPARES_FAULTS_PLANTED       := region output input
+
+# $(call spares,LEVEL,DEF,REPORT): the check of one DEF
+spares = $(PYTHON) checks/spares/spares.py --def $(2) --lef $(CELL_LEF) \
+    --settings $(SPARES_SETTINGS_$(1)) --report $(3)
+
+.PHONY: check-spares check-spares-fault
+check-spares:
+	$(call need,$(foreach level,$(SPARES_LEVELS),$(SPARES_DEF_$(level)) $(SPARES_SETTINGS_$(level))) $(CELL_LEF))
+	@mkdir -p $(SPARES_DIR)
+	@failed=0; \
+	 $(foreach level,$(SPARES_LEVELS),echo "checks: spare cells of $(level)"; \
+	     $(call spares,$(level),$(SPARES_DEF_$(level)),$(SPARES_DIR)/$(level).rpt) || failed=$$((failed + 1));) \
+	 if [ $$failed -ne 0 ]; then echo "checks: spare check failed at $$failed of $(words $(SPARES_LEVELS)) levels"; exit 1; fi
+
+# Copies of each final DEF with the spares of one region removed, with one
+# spare output joined to a signal net and with one spare input moved from
+# its tie net to that signal net. The check must fail on each, with the
+# fault line that faults.py expects.
+SPARES_FAULTS := $(SPARES_DIR)/faults
+
+check-spares-fault:
+	$(call need,$(foreach level,$(SPARES_LEVELS),$(SPARES_DEF_$(level)) $(SPARES_SETTINGS_$(level))) $(CELL_LEF))
+	@rm -rf $(SPARES_FAULTS)
+	@missed=0; \
+	 $(foreach level,$(SPARES_LEVELS),\
+	     $(PYTHON) checks/spares/faults.py --def $(SPARES_DEF_$(level)) --lef $(CELL_LEF) \
+	         --out $(SPARES_FAULTS)/$(level) || exit 1; \
+	     for fault in $(SPARES_FAULTS_PLANTED); do \
+	         copy=$(SPARES_FAULTS)/$(level)/$$fault; \
+	         if $(call spares,$(level),$$copy.def,$$copy.rpt) > $$copy.log; then \
+	             echo "checks: FAULT MISSED: spare check of $(level), $$fault fault, passed"; missed=1; \
+	         elif grep -F -f $$copy.expect $$copy.log; then \
+	             echo "checks: fault caught: spare check of $(level), $$fault fault, failed as it must"; \
+	         else \
+	             echo "checks: FAULT MISSED: spare check of $(level), $$fault fault, failed without: $$(cat $$copy.expect)"; \
+	             missed=1; \
+	         fi; \
+	     done;) \
+	 exit $$missed
