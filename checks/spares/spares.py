@@ -667,7 +667,9 @@ def main():
     for line in faults[:SHOWN_FAULTS]:
         print(line)
     if len(faults) > SHOWN_FAULTS:
-        print(f"spares: {len(faults) - SHOWN_FAULTS} more faults in {args.report}")
+        kinds = Counter(text.split(":")[0] for text in check.faults)
+        print(f"spares: {len(faults) - SHOWN_FAULTS} more faults in {args.report}, of all "
+              + ", ".join(f"{count} {kind}" for kind, count in kinds.items()))
     print(lines[-1])
     return 0 if not check.faults else 1
 
