@@ -71,15 +71,22 @@ class Region:
     def modules(self):
         return self.columns * self.rows
 
-    def centre(self, module):
+    def part(self, module):
         x0, y0, x1, y1 = self.box
+        width, height = (x1 - x0) / self.columns, (y1 - y0) / self.rows
         column, row = module % self.columns, module // self.columns
-        return (x0 + (column + 0.5) * (x1 - x0) / self.columns,
-                y0 + (row + 0.5) * (y1 - y0) / self.rows)
+        return (x0 + column * width, y0 + row * height, x0 + (column + 1) * width, y0 + (row + 1) * height)
 
-    def holds(self, x, y, margin=0.0):
-        x0, y0, x1, y1 = self.box
-        return x0 - margin <= x <= x1 + margin and y0 - margin <= y <= y1 + margin
+    def centre(self, module):
+        x0, y0, x1, y1 = self.part(module)
+        return (x0 + x1) / 2, (y0 + y1) / 2
+
+    def holds(self, x, y):
+        return inside(self.box, x, y)
+
+
+def inside(box, x, y, margin=0.0):
+    return box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin
 
 
 class Plan:
@@ -484,10 +491,13 @@ class Check:
         centres = [self.layout.centre(name, self.masters) for _, name in cells]
         x = sum(point[0] for point in centres) / len(centres)
         y = sum(point[1] for point in centres) / len(centres)
-        if not region.holds(x, y, PLACE_MARGIN):
-            self.fault(f"place: {label} centroid ({x:.2f}, {y:.2f}) lies outside region {region.name} "
-                       f"enlarged by {PLACE_MARGIN:g} um")
+        # The module's own part of the region is judged, not the whole box,
+        # so that a layout built on another grid of the region fails.
         planned = region.centre(module)
+        if not inside(region.part(module), x, y, PLACE_MARGIN):
+            self.fault(f"place: {label} centroid ({x:.2f}, {y:.2f}) lies outside its part of region "
+                       f"{region.name} enlarged by {PLACE_MARGIN:g} um, planned centre "
+                       f"({planned[0]:.2f}, {planned[1]:.2f})")
         return {"cells": len(cells), "centroid": (x, y), "offset": math.dist((x, y), planned)}
 
     # Reach of the spare flops
