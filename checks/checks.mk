@@ -581,7 +581,7 @@ check-spares:
 # Copies of each final DEF with the spares of one region removed, with one
 # spare output joined to a signal net and with one spare input moved from
 # its tie net to that signal net. The check must fail on each, with the
-# fault line that faults.py expects.
+# fault line that faults.py expects in its report.
 SPARES_FAULTS := $(SPARES_DIR)/faults
 
 check-spares-fault:
@@ -595,7 +595,7 @@ check-spares-fault:
 	         copy=$(SPARES_FAULTS)/$(level)/$$fault; \
 	         if $(call spares,$(level),$$copy.def,$$copy.rpt) > $$copy.log; then \
 	             echo "checks: FAULT MISSED: spare check of $(level), $$fault fault, passed"; missed=1; \
-	         elif grep -F -f $$copy.expect $$copy.log; then \
+	         elif grep -F -f $$copy.expect $$copy.rpt; then \
 	             echo "checks: fault caught: spare check of $(level), $$fault fault, failed as it must"; \
 	         else \
 	             echo "checks: FAULT MISSED: spare check of $(level), $$fault fault, failed without: $$(cat $$copy.expect)"; \
