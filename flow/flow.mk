@@ -11,6 +11,7 @@ KIT_REFS        ?= $(KIT_DIR)/ihp-sg13g2/libs.ref
 TECH_LEF        ?= $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF        ?= $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 CELL_GDS        ?= $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+CELL_CDL        ?= $(KIT_REFS)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
 CELL_LIB        ?= $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_TYP    ?= $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_LIB_FAST   ?= $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -326,3 +327,19 @@ feed-points:
 	     test -s $$file || { echo "feed-points: $$file is missing"; exit 1; }; done
 	python3 flow/feed_points.py --block-def $(ssc_chan_DIR)/final.def --top-def $(lokrum_ssc_DIR)/final.def \
 	    --block-out signoff/ssc_chan.sources.toml --top-out signoff/lokrum_ssc.sources.toml
+
+# ----------------------------------------------------------------------------
+# Decoupling capacitance
+# ----------------------------------------------------------------------------
+
+# Supply capacitance of the decap and fill cells at the three corners, from
+# the cells' CDL and the kit's own models in $(PDK_ROOT), which the simulator
+# loads through the kit's .spiceinit.
+DECAP_DIR ?= build/decap
+
+$(DECAP_DIR)/capacitance.txt: flow/decap_capacitance.py $(CELL_CDL) $(CELL_LEF)
+	python3 flow/decap_capacitance.py --cdl $(CELL_CDL) --lef $(CELL_LEF) \
+	    --work $(@D)/decks --out $@
+
+.PHONY: decap-capacitance
+decap-capacitance: $(DECAP_DIR)/capacitance.txt
