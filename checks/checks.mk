@@ -10,6 +10,8 @@ CELL_MODELS   := $(MODEL_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 SRAM_MODELS   := $(MODEL_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  $(MODEL_DIR)/sg13g2_sram/verilog/$(SRAM).v
 GATE_MODEL    := tb/models/sg13g2_slgcp_1.sv
+# Cells that the RTL places, but the clock gate, as a library for RTL runs
+CELL_LIBRARY  := -v $(MODEL_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 .PHONY: check-xprop check-xprop-fault check-scan check-scan-fault \
         check-tm2 check-tm2-gds check-tm2-fault
@@ -44,7 +46,8 @@ XPROP_DIR := $(CHECKS_DIR)/xprop
 
 XPROP_chan_rtl  = +define+FUNCTIONAL $(SRAM_MODELS) $(GATE_MODEL) $(RTL_ssc_chan) checks/xprop/chan_reset_tb.sv
 XPROP_chan_gate = +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_DIR)/ssc_chan.v checks/xprop/chan_reset_tb.sv
-XPROP_top_rtl   = +define+FUNCTIONAL $(SRAM_MODELS) $(GATE_MODEL) $(RTL_lokrum_ssc) checks/xprop/top_reset_tb.sv
+XPROP_top_rtl   = +define+FUNCTIONAL $(SRAM_MODELS) $(GATE_MODEL) $(CELL_LIBRARY) $(RTL_lokrum_ssc) \
+                  checks/xprop/top_reset_tb.sv
 XPROP_top_gate  = +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_DIR)/ssc_chan.v \
                   $(SYNTH_DIR)/lokrum_ssc.v checks/xprop/top_reset_tb.sv
 

@@ -410,7 +410,8 @@ Table 7. Register map. Channel c has its block at ``0x100 + 0x20*c``.
 =========  ===========  =====  ===========  ================================================
 Offset     Name         Type   Reset        Fields and errors
 =========  ===========  =====  ===========  ================================================
-0x000      ID           RO     0x4C4B5302   31:8 design code 0x4C4B53, 7:0 revision
+0x000      ID           RO     0x4C4B5302   31:8 design code 0x4C4B53, 7:0 revision, set
+                                            by metal-programmable cells
 0x004      ENABLE       RW     0            3:0 enable of channel 0 to 3
 0x008      RUNNING      RO     0            3:0 ``sts_running`` of each channel
 0x00C      DROPS        RO     0            15:0 sum of the nine drop counts modulo 2^16

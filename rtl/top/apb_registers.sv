@@ -36,7 +36,9 @@ module apb_registers (
     output logic [3:0][15:0] cfg_threshold
 );
 
-    // Design code 0x4C4B53 and revision 0x02 (release 1.3)
+    // Design code 0x4C4B53 and revision 0x02 (release 1.3). A metal change
+    // of the revision cells must be copied into bits 7:0, so that the RTL
+    // stays equal to the layout.
     localparam logic [31:0] ID_VALUE = 32'h4C4B5302;
 
     localparam logic [2:0] REG_TAPS      = 3'd0;
@@ -254,6 +256,22 @@ module apb_registers (
     end
 
     // ------------------------------------------------------------------------
+    // APB side: revision
+    // ------------------------------------------------------------------------
+
+    // Each bit is a tie cell behind a buffer, with the other tie cell spare,
+    // so that a metal-only change can flip it. Synthesis holds these cells.
+    logic [7:0] revision;
+
+    for (genvar b = 0; b < 8; b++) begin : g_revision
+        revision_bit #(
+            .VALUE (ID_VALUE[b])
+        ) u_bit (
+            .value (revision[b])
+        );
+    end
+
+    // ------------------------------------------------------------------------
     // APB side: decode and checks
     // ------------------------------------------------------------------------
 
@@ -337,7 +355,7 @@ module apb_registers (
         read_data = 32'd0;
         if (global_block) begin
             case (apb_paddr[3:2])
-                2'd0: read_data = ID_VALUE;
+                2'd0: read_data = {ID_VALUE[31:8], revision};
                 2'd1: read_data = {28'd0, enable_reg};
                 2'd2: read_data = {28'd0, running_sync};
                 default: read_data = {16'd0, drops_value};
