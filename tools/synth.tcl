@@ -66,6 +66,16 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# The revision cells and their nets are held as placed. Else the tie cell
+# that a bit does not use is removed, and the buffer's constant is open to
+# folding into the read logic, where a metal change could no longer reach it.
+set revision_cells [get_cells -hierarchical -quiet {*.u_bit.u_high *.u_bit.u_low *.u_bit.u_drive}]
+set revision_nets  [get_nets -hierarchical -quiet {*.u_bit.high *.u_bit.low *.u_bit.value}]
+if {[llength $revision_cells]} {
+    set_dont_touch $revision_cells
+    set_dont_touch $revision_nets
+}
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -94,6 +104,7 @@ puts $summary "cells        [llength $all_cells]"
 puts $summary "logic_cells  $logic_cells"
 puts $summary "worst_slack  [format %.4f [worst_slack -max -as_given]]"
 puts $summary "gates_kept   [llength $gates]"
+puts $summary "id_cells     [llength [get_cells -quiet {*.u_bit.u_high *.u_bit.u_low *.u_bit.u_drive}]]"
 close $summary
 
 write_netlist $::env(SYNTH_NETLIST)

@@ -268,13 +268,16 @@ $(EQUIV_MUTANT_DIR)/%.pass: FORCE
 # the partition's idle-zero promise, which the checker cannot assume, so
 # they are boxes on both sides here and are proved by check-gating. The
 # copy of release 1.1 takes the ID of this RTL, the one register value that
-# changed since.
+# changed since. Its file list leaves out the files that release 1.1 did not
+# have, such as the wrapper of the revision cells, which this RTL builds
+# from the same ID.
 # Target: EQUIV_RELEASE_DIR/NAME.pass
 EQUIV_RELEASE            ?= 7794196
 EQUIV_RELEASE_DIR        ?= $(EQUIV_DIR)/release
 EQUIV_RELEASE_WALL       ?= 2400
 RELEASE_BOXES_ssc_chan   :=
 RELEASE_BOXES_lokrum_ssc := dump_receiver
+RELEASE_NEW_FILES        := rtl/lib/revision_bit.sv
 RELEASE_KEYS              = echo "reset: {$$(printf '%s: 0$(comma) ' $(RESETS_$*) | sed 's/$(comma) $$//')}"; \
                             echo "reset_cycles: 2"; echo "clock_gates: as_enables";
 
@@ -297,7 +300,7 @@ $(EQUIV_RELEASE_DIR)/%.pass: $(KIT_STAMP) FORCE
 	@$(SYNTH_REF) --top $* $(foreach lib,$(LIBS_$*),--lib $(lib)) \
 	 $(foreach box,$(BLACKBOXES_$*) $(RELEASE_BOXES_$*),--blackbox $(box)) \
 	 -o $(EQUIV_RELEASE_DIR)/$*/inputs/reference.v --findings $(EQUIV_RELEASE_DIR)/$*/findings.txt \
-	 $(patsubst rtl/%,$(EQUIV_RELEASE_DIR)/$*/release/rtl/%,$(RTL_$*)) \
+	 $(patsubst rtl/%,$(EQUIV_RELEASE_DIR)/$*/release/rtl/%,$(filter-out $(RELEASE_NEW_FILES),$(RTL_$*))) \
 	 > $(EQUIV_RELEASE_DIR)/$*/reference.log 2>&1 || { tail -n 20 $(EQUIV_RELEASE_DIR)/$*/reference.log; exit 1; }
 	$(call equiv_job_file,$(EQUIV_RELEASE_DIR),$(EQUIV_RELEASE_WALL),$(RELEASE_KEYS))
 	$(call equiv_run,$(EQUIV_RELEASE_DIR), against release $(EQUIV_RELEASE))
