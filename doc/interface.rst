@@ -465,7 +465,12 @@ is accepted while ``rst_n`` or its synchronized copy is low.
 
 An APB reset alone returns the registers to their reset values, which clears
 every ENABLE bit, so every channel is disabled as in 2.3 within four ``clk``
-cycles.
+cycles. The counts keep their values, and their APB copies start again
+from 0. Counting ``pclk`` edges from edge 0, the first at which ``presetn``
+is sampled high, a read of DROPS, DUMPS or EVENTS whose setup phase ends at
+edge 5 or earlier returns 0. A read whose setup phase ends at edge 6 or
+later returns the count, provided that the count has not changed since
+edge 0.
 
 Each ENABLE bit crosses to ``clk`` through a two-flop synchronizer. The
 partition of channel c sees ``cfg_enable`` high only when the synchronized bit
