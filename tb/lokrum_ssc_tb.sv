@@ -1737,6 +1737,65 @@ module lokrum_ssc_tb;
         end
     endtask
 
+    // APB reset of two pclk cycles, returning at edge 0, the first pclk
+    // edge at which presetn is sampled high
+    task automatic apb_reset_pulse();
+        @(posedge pclk);
+        #6.0;
+        presetn = 1'b0;
+        #40.0;
+        presetn = 1'b1;
+        @(posedge pclk);
+    endtask
+
+    // Read whose setup phase ends at pclk edge number, called at edge 0
+    task automatic read_at_edge(int number, logic [11:0] address, output logic [31:0] data);
+        bit error;
+        repeat (number - 1) @(posedge pclk);
+        #(DRIVE_NS);
+        apb_transfer(1'b0, address, 32'h0, data, error, 1'b0, 1'b1);
+        if (error)
+            fail($sformatf("APB read of %03h at edge %0d ended with pslverr", address, number));
+    endtask
+
+    // EVENTS of each channel read at the last edge that must return 0 after
+    // an APB reset, then after a second reset at the first edge that must
+    // return the count. The count is one refused sample, Gray code 01, since
+    // a first synchronizer stage that kept its bit through the reset would
+    // then agree with the cleared stage behind it and pass the count an edge
+    // early.
+    task automatic check_copies_after_apb_reset();
+        logic [31:0] data;
+        logic [3:0]  mask;
+
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            mask = 4'(1 << channel);
+            configure(channel, 0);
+            freeze_after[channel] = 1;
+            freeze_time[channel] = -1.0;
+            start_segments(mask, 0, SWITCH_NOW);
+            change_enable(4'h0, mask);
+            while (freeze_time[channel] < 0.0)
+                @(negedge clk);
+            #(COUNT_LAG_NS);
+            apb_expect(channel_address(channel, OFFSET_EVENTS), 32'h1);
+
+            apb_reset_pulse();
+            enable_mask = '0;
+            read_at_edge(5, channel_address(channel, OFFSET_EVENTS), data);
+            if (data !== 32'h0)
+                fail($sformatf("EVENTS of channel %0d read %08h at pclk edge 5 after the APB reset",
+                               channel, data));
+
+            apb_reset_pulse();
+            read_at_edge(6, channel_address(channel, OFFSET_EVENTS), data);
+            if (data !== 32'h1)
+                fail($sformatf("EVENTS of channel %0d read %08h at pclk edge 6 after the APB reset, count 1",
+                               channel, data));
+            note($sformatf("channel %0d: EVENTS %08h at edge 6 after the APB reset", channel, data));
+        end
+    endtask
+
     // A core or APB reset in each clk cycle after the last step of the
     // refused count of channel 0, through its Gray crossing to pclk. The
     // count steps at the second edge after the refused sample, and 21 is
@@ -1811,6 +1870,8 @@ module lokrum_ssc_tb;
             fail($sformatf("%0d beats sent, where no dump was due", beats_taken));
         if (sweep_reads < 200)
             fail($sformatf("only %0d count reads", sweep_reads));
+
+        check_copies_after_apb_reset();
         clean_segment();
     endtask
 
