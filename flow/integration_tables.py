@@ -236,7 +236,9 @@ def trace_chains(layout, partition_lengths=None):
                 raise TableError(f"chain from {port}: open after {target}")
         chains.append({"in": port, "out": end, "flops": flops, "inner": inner,
                        "partitions": partitions, "first": first_flop})
-    total = sum(1 for master in layout["components"].values() if master.startswith(SCAN_FLOP))
+    # Spare flops stand outside the chains, which the spare check holds
+    total = sum(1 for inst, master in layout["components"].items()
+                if master.startswith(SCAN_FLOP) and not inst.startswith("spare_"))
     if len(visited) != total:
         raise TableError(f"{total - len(visited)} of {total} scan flops lie on no chain")
     return chains

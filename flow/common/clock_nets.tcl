@@ -8,6 +8,8 @@ proc buffer_bare_clock_nets {buffer} {
     set sinks [concat [all_registers -clock_pins] [get_pins -hierarchical */A_CLK]]
     set nets {}
     foreach pin $sinks {
+        # Spare flops hold their clock pin on a tie net
+        if {[string match spare_* [get_full_name [get_property $pin instance]]]} continue
         set net [get_nets -of_objects $pin]
         if {$net ne "" && [lsearch -exact $nets [get_full_name $net]] < 0} {
             lappend nets [get_full_name $net]

@@ -10,6 +10,22 @@ source $level_dir/../common/timing.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# ----------------------------------------------------------------------------
+# Decoupling
+# ----------------------------------------------------------------------------
+
+# The power grid's drop map guides where the cells go, so every instance is
+# joined to its supplies first.
+source $level_dir/../common/supplies.tcl
+analyze_power_grid -net VDD
+insert_decap -target_cap $decap_target -cells $decap_cells -net VDD
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
 detailed_route -output_drc $layout_dir/6_detail.drc.rpt -or_seed $route_seed -verbose 1
 
 # ----------------------------------------------------------------------------

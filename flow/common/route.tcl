@@ -49,6 +49,14 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 legalize
 check_placement
+
+# The router keeps the first route's congestion markers and would write them
+# into the second route's report, which then showed an edge over that the
+# second route no longer had. They are cleared first.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
 file delete $congestion_report
 global_route -critical_nets_percentage $route_timed_share -verbose \
     -congestion_iterations $route_iterations -congestion_report_file $congestion_report

@@ -143,11 +143,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     repair_timing -hold -hold_margin $eco_hold_margin
 
-    # Legal placement of the new and resized cells alone
+    # Legal placement of the new and resized cells alone. The decoupling
+    # cells carry no signal, so they may move to make room for new cells.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+        if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
         if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst

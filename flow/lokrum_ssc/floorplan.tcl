@@ -11,6 +11,28 @@ link_design lokrum_ssc
 read_sdc $::env(SDC)
 
 # ----------------------------------------------------------------------------
+# Revision cells
+# ----------------------------------------------------------------------------
+
+# Each revision bit's two tie cells and buffer keep their cells and nets
+# through every repair, so that a metal change can move the buffer's input
+# from one tie to the other.
+set revision_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $revision_cells [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+    incr revision_count
+}
+if {$revision_count != 3 * $revision_bits} {
+    error "floorplan: $revision_count revision cells, [expr {3 * $revision_bits}] expected"
+}
+
+# ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 

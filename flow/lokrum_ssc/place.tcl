@@ -69,11 +69,46 @@ repair_timing -setup
 repair_design
 
 # ----------------------------------------------------------------------------
+# Revision cells
+# ----------------------------------------------------------------------------
+
+# The unloaded tie of each revision bit has no net to place it by, so both
+# ties are set beside the bit's buffer, and all three are fixed once legal.
+# Moving the buffer's input from one tie to the other then takes a few
+# micrometres of metal.
+set revision_insts {}
+foreach inst [$block getInsts] {
+    if {![string match $revision_cells [$inst getName]]} continue
+    lappend revision_insts $inst
+    if {![string match *.u_drive [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set base [string range [$inst getName] 0 end-[string length u_drive]]
+    set low  [$block findInst ${base}u_low]
+    set high [$block findInst ${base}u_high]
+    $low  setLocation [expr {$x - [[$low getMaster] getWidth]}] $y
+    $high setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+}
+
+# ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
 
 legalize
 optimize_mirroring
+check_placement
+foreach inst $revision_insts {
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares go in once the logic is legal, so that the timed placement, the
+# repairs and the chains never see them.
+source $level_dir/../common/spares.tcl
+place_spares $spare_regions $spare_module $spare_tie $spare_tie_fanout
+settle_spares
 check_placement
 
 estimate_parasitics -placement

@@ -112,6 +112,10 @@ set reset_width         60.0
 set reset_height        30.24
 set reset_cells         {u_reset.core_meta* u_reset.core_sync* u_reset.core_stage* u_reset.apb_meta* u_reset.apb_sync*}
 
+# Revision field of the ID register, one tie pair and buffer a bit
+set revision_cells      {u_apb.g_revision*}
+set revision_bits       8
+
 # Placed for wire length alone, 108 of the 302 north pins crowded into
 # 100 um. At 1.5 um apart they take at least 453 um.
 set pin_min_distance    1.50
@@ -195,6 +199,42 @@ set utilization_band    {0.66 0.675}
 set reset_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set reset_fanout        8
 
+# Spare modules as in the partition. Each macro gap has two files of them,
+# one on each side of its wiring strip, beside the registers along both pin
+# edges. Each receiver's region holds its own, and the corridor's lane, two
+# rows that also take registers, has modules two rows tall.
+set spare_module {
+    sg13g2_inv_2        2
+    sg13g2_buf_2        1
+    sg13g2_nand2_1      2
+    sg13g2_nor2_1       2
+    sg13g2_a21oi_1      1
+    sg13g2_o21ai_1      1
+    sg13g2_mux2_1       1
+    sg13g2_xor2_1       1
+    sg13g2_sdfrbpq_1    2
+}
+set spare_tie           sg13g2_tielo
+set spare_tie_fanout    8
+set spare_spacing       140
+set spare_reach         160
+
+# Region, box in um (x0 y0 x1 y1), columns and rows of modules
+set spare_regions {
+    gap0    1594.38    8.32 1694.38  792.80  2 4
+    gap1    2086.66    8.32 2186.66  792.80  2 4
+    gap2    3136.54    8.32 3236.54  792.80  2 4
+    gap3    3628.82    8.32 3728.82  792.80  2 4
+    between 2378.00    3.78 2945.20  792.80  4 6
+    upper   1403.04  792.80 3920.16 1236.06 20 3
+    recv0     68.64 1126.44  548.64 1171.80  3 1
+    recv1    758.88 1126.44 1238.88 1171.80  3 1
+    recv2   4016.16 1126.44 4496.16 1171.80  3 1
+    recv3   4706.40 1126.44 5186.40 1171.80  3 1
+    lane0      2.40 1118.88 1373.28 1126.44  6 1
+    lane1   3949.92 1118.88 5320.80 1126.44  6 1
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -251,6 +291,13 @@ set antenna_margin      30
 
 set route_seed          0
 
+# Decoupling cells go in before the detailed route, which keeps them clean
+# of M1.b. Capacitance in pF per cell at the typical corner. With every free
+# gap taken, the timing ECO found no room for its buffers, so the top takes
+# about half of what its gaps hold.
+set decap_cells         {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_target        500
+
 # ----------------------------------------------------------------------------
 # Timing ECO
 # ----------------------------------------------------------------------------
@@ -270,5 +317,4 @@ set skew_spare          0.50
 # Fill
 # ----------------------------------------------------------------------------
 
-# Plain fill cells alone, because the decap cells break M1.b.
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -46,6 +46,17 @@ legalize
 optimize_mirroring
 check_placement
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares go in once the logic is legal, so that the timed placement, the
+# repairs and the chains never see them.
+source $level_dir/../common/spares.tcl
+place_spares $spare_regions $spare_module $spare_tie $spare_tie_fanout
+settle_spares
+check_placement
+
 estimate_parasitics -placement
 report_stage 3_place
 save_stage 3_place

@@ -123,6 +123,33 @@ set utilization_band    {0.665 0.68}
 set reset_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set reset_fanout        8
 
+# Spare modules go in after the timing repair, before the clock tree. A
+# module's content and the regions' grids are derived in the specification,
+# so that every point of a region lies within spare_spacing of a module's
+# centre and every register within spare_reach of a spare flop. The column's
+# two files of modules stand 73 um from the banks' pin faces.
+set spare_module {
+    sg13g2_inv_2        2
+    sg13g2_buf_2        1
+    sg13g2_nand2_1      2
+    sg13g2_nor2_1       2
+    sg13g2_a21oi_1      1
+    sg13g2_o21ai_1      1
+    sg13g2_mux2_1       1
+    sg13g2_xor2_1       1
+    sg13g2_sdfrbpq_1    2
+}
+set spare_tie           sg13g2_tielo
+set spare_tie_fanout    8
+set spare_spacing       140
+set spare_reach         160
+
+# Region, box in um (x0 y0 x1 y1), columns and rows of modules
+set spare_regions {
+    band     2.40  3.78 678.24  300.38  4 3
+    column 193.74 300.38 486.90 1084.86 2 6
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -146,8 +173,10 @@ set hold_margin         0.10
 # Turned upright, the partition carries most of its wiring north and south,
 # from the input band up the column to the accumulators and the dump pins.
 # At 0.60 on Metal2 and 0.15 on Metal4 the vertical layers were half full
-# and a few gcell edges overflowed, while Metal5 was a tenth full.
-set route_adjustments   {Metal2 0.45 Metal3 0.40 Metal4 0.10 Metal5 0.15}
+# and a few gcell edges overflowed, while Metal5 was a tenth full. With the
+# spare modules in the column, 0.45 on Metal2 left one edge of the column a
+# track over, with free tracks under it, so Metal2 is offered 3% more.
+set route_adjustments   {Metal2 0.42 Metal3 0.40 Metal4 0.10 Metal5 0.15}
 set route_timed_share   0
 
 # The router's rounds against overflow run to their limit rather than stop
@@ -161,6 +190,12 @@ set antenna_margin      30
 # Detailed route and fill
 # ----------------------------------------------------------------------------
 
-# Plain fill cells alone, because the decap cells break M1.b.
 set route_seed          0
+
+# Decoupling cells go in before the detailed route, which keeps them clean
+# of M1.b, and plain fill cells take the sites left after it. Capacitance in
+# pF per cell at the typical corner. The target is more than the free sites
+# hold, so every gap of four sites or more takes one, about 190 pF.
+set decap_cells         {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_target        250
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
