@@ -343,3 +343,24 @@ $(DECAP_DIR)/capacitance.txt: flow/decap_capacitance.py $(CELL_CDL) $(CELL_LEF)
 
 .PHONY: decap-capacitance
 decap-capacitance: $(DECAP_DIR)/capacitance.txt
+
+# The decoupling budget reads a sign-off run's power per instance and typical
+# parasitics, with the final layouts' input capacitance and decap cells.
+DECAP_SIGNOFF ?= build/signoff
+SRAM_ACCESS_NS ?= 3.83
+
+$(DECAP_DIR)/budget.txt: flow/decap_budget.py $(CELL_LIB_TYP) \
+                         $(foreach level,ssc_chan lokrum_ssc,$(LAYOUT_ROOT)/$(level)/final.def \
+                             $(DECAP_SIGNOFF)/$(level)/power/instances.tsv \
+                             $(DECAP_SIGNOFF)/$(level)/parasitics/typ_1p20V_25C.spef)
+	@mkdir -p $(@D)
+	python3 flow/decap_budget.py --macro-access-ns $(SRAM_ACCESS_NS) \
+	    $(foreach level,ssc_chan:4 lokrum_ssc:1,--level $(word 1,$(subst :, ,$(level))) $(word 2,$(subst :, ,$(level))) \
+	        $(DECAP_SIGNOFF)/$(word 1,$(subst :, ,$(level)))/power/instances.tsv \
+	        $(DECAP_SIGNOFF)/$(word 1,$(subst :, ,$(level)))/parasitics/typ_1p20V_25C.spef \
+	        $(LAYOUT_ROOT)/$(word 1,$(subst :, ,$(level)))/final.def $(CELL_LIB_TYP)) > $@.new
+	mv $@.new $@
+	cat $@
+
+.PHONY: decap-budget
+decap-budget: $(DECAP_DIR)/budget.txt
