@@ -173,7 +173,9 @@ def main():
             print(f"scan: FAIL: recorded chain {index} is not in the netlist")
             failures += 1
 
-    flops = sum(1 for instance in design.top.instances if SCAN_FLOP.match(instance.cell))
+    # Spare flops stand outside the chains, which the spare check holds
+    flops = sum(1 for instance in design.top.instances
+                if SCAN_FLOP.match(instance.cell) and not instance.name.startswith("spare_"))
     stitched = sum(chain["own"] for chain in chains)
     print(f"scan: {stitched} of {flops} scan flops of {args.top} traced on its chains")
     if stitched != flops and not any(chain["broken"] for chain in chains):
