@@ -210,7 +210,7 @@ signoff: kit synth
 	 $(MAKE) --no-print-directory ssc_chan-final ssc_chan-views lokrum_ssc-final || status=1; \
 	 signoff run signoff/ssc_chan.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 signoff run signoff/lokrum_ssc.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	 $(MAKE) --no-print-directory check-xprop check-scan check-capture check-tm2 check-tm2-gds check-gating || status=1; \
+	 $(MAKE) --no-print-directory check-xprop check-scan check-capture check-tm2 check-tm2-gds check-gating check-spares || status=1; \
 	 $(MAKE) --no-print-directory check-capture-fault || status=1; \
 	 $(MAKE) --no-print-directory -k check-flat-final check-floorplan-final check-ir-sum || status=1; \
 	 $(MAKE) --no-print-directory handoff-sdc check-handoff-sdc || status=1; \
