@@ -519,3 +519,93 @@ trials that settled them are in run record R18.
      - The lane and the receivers' regions hold no Metal5 strap, and the plan gives them no path to the grid; fed along Metal1 rails alone, one clock buffer there would drop 18 mV.
      - No change. Section 9.2 of the specification gives those rows TopMetal1 via stacks, now every 25 um. Sign-off's IR analysis covers every instance there. In release 1.4 the top's worst cells lie in channel 3's macro gap (3.49 mV on VDD, 0.29%), not in the corridor.
      - sign-off ``ir`` of ``lokrum_ssc`` (run record R18)
+
+9. Review of the ECO provisions
+===============================
+
+Release 1.5 adds spare modules, a metal-programmable revision field and
+decoupling cells to both levels (specification, section 13). A first text
+of that section, with section 8 for context, was reviewed before any layout
+of the release was committed, by a reader who got only the requirements and
+that text. The findings are listed in Table 9 with their dispositions, and
+section 13 was revised after them.
+
+.. list-table:: Table 9. Findings of the ECO provisions review.
+   :header-rows: 1
+   :widths: 7 8 37 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Disposition
+     - Covered by
+   * - R15-1
+     - high
+     - Setup is signed off at 1.08 V, 10% under nominal. A droop target of 10% on top of the static drop leaves no room for the supply's own tolerance; with a supply held to 5% the droop may be 56 mV.
+     - Accepted in part. The section now shares the 10% between the supply's tolerance, which the chip must hold to 3% at the bumps (a new requirement in the integration datasheet), the static drop (0.5% for both rails), and the droop, whose target is 6% (72 mV). A supply held only to 5% would leave about 4.5%, which the estimate does not meet; that case is for the chip's power integrity.
+     - specification 13.3; integration datasheet; ``make decap-budget``
+   * - R15-2
+     - high
+     - The conclusion rests on assumptions each of which alone breaks the target: input capacitance counted whole, the other logic spread evenly, a macro's access charge spread evenly over its access.
+     - Accepted in part. Input and wire capacitance of held nets now count at one half, and the clock trees and registers at one half a rising edge, with the reason. The budget also gives the droop with half of each macro access in the first nanosecond. No time-resolved power trace was made, so the droop stays an estimate, and the record says that it was not measured.
+     - ``make decap-budget``; run record R19
+   * - R15-3
+     - high
+     - The decoupling is not derived per level. Alone, a partition needs about 312 pF of cells and droops 13.8% with 180 pF, and the pooling rests on an unsourced 30 milliohm.
+     - Accepted. Section 13.3 gives each level's need alone (a partition 330 pF of cells, the top none) and derives the pooling from the TopMetal2 straps (about 0.15 ohm and 5 mV from a partition to the top region's middle). Every free gap of four sites or more takes a decoupling cell at both levels.
+     - specification 13.3; ``make decap-budget``
+   * - R15-4
+     - high
+     - The cells are dont_touch only from the floorplan on, so synthesis can fold each tie's constant through its buffer into the read logic, and the unloaded tie can be placed anywhere.
+     - Accepted. Synthesis holds the wrapper's cells and nets under dont_touch, the layout sets both ties beside their buffer after placement and fixes them, and the spare check also checks each revision bit on the final layout: three cells, the buffer's input on the tie that gives 0x02, the buffer driving the read logic, and the ties within a few micrometres.
+     - synthesis reports; spare check (``check-spares``) and its faults
+   * - R15-5
+     - medium
+     - The spares are fixed before the timed placement, not after global placement. Placed utilization rises to 68.5% and 68.4%, the figure of the rejected partition trial.
+     - Accepted. The spares now go in after the timed placement and its repairs and before the clock tree, and the legalizer settles them. Fixed before the timed placement, two of three top layouts failed (one gcell edge over, no clock tap for a corner-turn macro). The floorplan check holds the utilization at the floorplan, before the spares, and the section says so. The cells after routing are in Table 24.
+     - ``check-floorplan``; global route of the release layouts (R19)
+   * - R15-6
+     - medium
+     - The claim of 3% more Metal2 in the column is a setting, changes section 8.2's 55% and cites a layout run made before the review.
+     - Accepted. Section 8.2 now gives 58%, and run record R19 gives the overflow and the tightest gcell with the spares in place.
+     - run record R19; global route of ``ssc_chan``
+   * - R15-7
+     - medium
+     - Section 8 keeps each receivers' region for its receiver alone, so spares there break it and may fail the keep-out check.
+     - Accepted. Section 8.1 now names the receivers' spares, and the floorplan check on the final layout passes with them.
+     - ``check-floorplan-final``
+   * - R15-8
+     - medium
+     - A used spare flop on the nearest leaf may take a gated clock that the fix does not want, and one more sink moves the others, with top hold at +0.034 ns.
+     - Accepted. The procedure joins the leaf of the clock gate that the fixed logic runs on, and the change is signed off in every mode and corner.
+     - specification 13.1; integration datasheet
+   * - R15-9
+     - medium
+     - A used spare flop with its scan enable tied low breaks full scan, and the nearest chain may be of the other clock domain.
+     - Accepted. A used spare flop always joins a chain of its own domain, and the scan shift simulation is run again.
+     - specification 13.1
+   * - R15-10
+     - medium
+     - 180 pF takes 64% of a partition's free room, which the text does not show fits, and it sizes the cells after routing while placing them before.
+     - Accepted. Each level takes decoupling cells in every gap of four sites or more before detailed routing, and Table 24 gives what the routed layouts hold.
+     - Table 24 from the release layouts
+   * - R15-11
+     - medium
+     - Arithmetic and citations: 304.4 pC, the typical droop, denominators that appear nowhere, R18 named for power, and the 2% reason circular.
+     - Accepted. The figures were recomputed by the budget script, the denominators are named (logic cells of release 1.4's final layouts), and the count is tied to the registers' density.
+     - specification 13.1 and 13.3
+   * - R15-12
+     - low
+     - In the band above the macros, 139.3 + 18.1 + 2.1 um leaves 0.5 um of the 160 um reach, and the reach's reference points are not defined.
+     - Accepted. That region takes a 20 x 3 grid (136.8 um), and the reach is defined between cell centres, in Manhattan distance. A used spare counts as a register.
+     - spare check
+   * - R15-13
+     - low
+     - The module's flops rest on an uncited flop census, one mux a module, and tie-low cells only.
+     - Accepted. The section names the registers of the final layouts and that a constant 1 costs an inverter.
+     - specification 13.1
+   * - R15-14
+     - low
+     - The droop is not measured.
+     - Accepted. The record says so.
+     - run record R19

@@ -668,8 +668,8 @@ it holds the partitions' halo of 7.56 um, a lane of two rows for the buffers
 of the clock tree and of the repairs, which have no other site between the
 top region and the outer partitions, and the receivers' regions up to 16 rows
 (60.48 um) above the partitions. Each region lies over the middle 480 um of
-its partition, next to its pins, and holds that channel's dump receiver and
-no other cell. The rest of the corridor, 64.26 um, is kept for wires, and its
+its partition, next to its pins, and holds that channel's dump receiver and,
+from release 1.5, its three spare modules (section 13.1). The rest of the corridor, 64.26 um, is kept for wires, and its
 Metal5 also runs over the receivers' regions and the lane, which hold no
 Metal5 strap. In release 1.3 the regions were 420 um wide and reached 70 um,
 and the corridor was 139.86 um. The widths are given in Table 13.
@@ -726,7 +726,8 @@ The 127 dump, configuration, status, clock, reset and scan pins are on the
 north edge over the column, and the 27 sample pins are on the south edge in
 its middle 60 um. No pin faces a neighbouring partition. Because the flow runs
 up the column, the partition routes mostly on its vertical layers, and global
-routing offers 55% of Metal2 and 90% of Metal4 to the router.
+routing offers 58% of Metal2 and 90% of Metal4 to the router (55% of Metal2
+until release 1.4, before the spare modules of section 13.1).
 
 The clock pin, 0.8 um wide on Metal4, stands alone in the middle of the
 north pins, with no other pin and no cell within 10 um of it and 12 um
@@ -1155,3 +1156,248 @@ the changes as patches that its build applied to a copy of the sources
 (run record R17, commit ccc91d9). From release 1.4 both changes are part of
 the sources, and the layout is built from them. Release 1.4 changes no RTL,
 so the ID keeps revision 0x02.
+
+
+13. ECO provisions
+==================
+
+From release 1.5 both levels carry, in their base layers, what a late fix
+needs so that it can be made by a change of the metal and via layers alone:
+spare cells near every register, a revision field that a metal change can
+step, and decoupling cells in the room that the routing leaves. The
+function, outline, pins and grid are those of release 1.4.
+
+13.1 Spare modules
+------------------
+
+A spare module holds the cells that a fix of release 1.3's kind needs (a
+few gates and a register or two in one region), as given in Table 20. Every
+register of both levels' final layouts is an ``sg13g2_sdfrbpq_1`` or
+``sg13g2_sdfrbpq_2``, the scan flop with reset that the scan swap puts in
+for each flip-flop, so the module's flops are that cell at the smaller
+drive.
+
+Table 20. Content of one spare module.
+
+====================  =====  =========  ==========================
+Cell                  Count  Area, um2  Function
+====================  =====  =========  ==========================
+``sg13g2_inv_2``      2      14.52      inverter
+``sg13g2_buf_2``      1      9.07       buffer
+``sg13g2_nand2_1``    2      14.52      NAND2
+``sg13g2_nor2_1``     2      14.52      NOR2
+``sg13g2_a21oi_1``    1      9.07       AND-OR with inverted output
+``sg13g2_o21ai_1``    1      9.07       OR-AND with inverted output
+``sg13g2_mux2_1``     1      18.14      2-to-1 multiplexer
+``sg13g2_xor2_1``     1      14.52      XOR
+``sg13g2_sdfrbpq_1``  2      127.01     scan flip-flop with reset
+``sg13g2_tielo``      4      29.03      tie to VSS for the inputs
+total                 17     259.46
+====================  =====  =========  ==========================
+
+Every input of a spare is tied low, the flip-flops' clock, reset, data,
+scan data and scan enable included. The 32 inputs of a module share its four
+tie cells, eight to each, because the kit's fanout limit of 8 binds tie
+cells too. A tied flop is held in reset with no clock, so it never toggles
+and its output is defined. Every output is left open. A metal change frees a
+pin by cutting it from its tie net, and the tie cell stays. A constant 1
+for a fix costs a spare inverter on a tie. The spares are placed after the
+scan chains are stitched and with their clock pins on tie nets, so no chain
+and no clock tree takes them. The gates and tie cells are dont_touch, so
+that no repair resizes, moves or buffers them. The flops are not, because
+the clock tree builder stops on a dont_touch flip-flop, and no repair has a
+path through them.
+
+The regions follow the floorplan of section 8. Each region is split into
+columns x rows equal parts with a module at the centre of each, and the
+count is the smallest whose parts keep every point of the region within
+140 um of a module's centre, the Manhattan distance being half the part's
+width plus half its height. The modules go in after the timed placement and
+its repairs and before the clock tree. A module's cells are set on up to
+five rows of its part around the centre, 17.28 um wide (39 um on the two
+rows of the corridor's lane), the legalizer settles them among the logic,
+and they are fixed from then on. Fixed at legal sites before the timed
+placement instead, they moved the logic around them, and of three top
+layouts so built two failed, one with a gcell edge over and one with no
+clock tap in reach of a corner-turn macro (run record R19). A register is
+thus within 160 um of a spare flop: the 140 um, up to 18 um from the
+module's centre to the centre of its farthest flop, and the legalizer's
+moves. The spare check measures that reach between cell centres, in
+Manhattan distance. A spare that a fix has used counts as a register from
+then on. Wire of 160 um adds about 0.1 ns at the slow corner. Tables 21
+and 22 give the regions.
+
+Table 21. Spare regions of ``ssc_chan``.
+
+==========  ====================  ==============  =======  =========
+Region      Box, um               Grid            Modules  Farthest
+==========  ====================  ==============  =======  =========
+band        2.40, 3.78 to         4 x 3           12       133.9 um
+            678.24, 300.38
+column      193.74, 300.38 to     2 x 6           12       138.7 um
+            486.90, 1,084.86
+total                                             24
+==========  ====================  ==============  =======  =========
+
+The column's two files of modules stand 73 um from the banks' pin faces,
+clear of the accumulators' registers and of the pin access beside the
+banks' halos. With one file, at the column's middle, the farthest point is
+146.6 um across, beyond the spacing.
+
+Table 22. Spare regions of ``lokrum_ssc``.
+
+==============  =======================  ==============  =======  =========
+Region          Box, um                  Grid            Modules  Farthest
+==============  =======================  ==============  =======  =========
+gap0 to gap3    macro gap, 100 x 784.48  2 x 4 each      32       123.1 um
+between         2,378.00, 3.78 to        4 x 6           24       136.7 um
+                2,945.20, 792.80
+upper           1,403.04, 792.80 to      20 x 3          60       136.8 um
+                3,920.16, 1,236.06
+recv0 to recv3  receiver's region,       3 x 1 each      12       102.7 um
+                480 x 45.36
+lane0, lane1    corridor's lane over     6 x 1 each      12       118.0 um
+                P0 and P1, P2 and P3,
+                1,370.88 x 7.56
+total                                                    140
+==============  =======================  ==============  =======  =========
+
+A gap's modules stand in two files, 25 um each side of its middle, since
+the middle 30 um is kept free of cells for the macros' buses (section 8.3).
+One file would put every module into that strip. The receivers' regions hold
+their receivers and, from this release, each its own three spare modules.
+The corridor's lane, two rows along the partitions' north edges, takes the
+clock tree's and the repairs' buffers and also about a hundred registers
+that the placer sets there (APB synchronizers and profile power stages),
+some over 200 um from a receiver's modules, so it has modules of its own.
+The south strip holds only the sample ports' buffers and gets none.
+
+The count follows the registers' density. The gaps, whose pin edges are
+lined with the corner-turn registers, get a module per 9,800 um2, and the
+band above the macros a module per 18,600 um2. The partition's 24 modules
+are 408 cells and 6,227 um2, 2.0% of the 309,100 um2 of logic cells in
+release 1.4's final layout (buffers and ties included, fill and antenna
+cells not; run record R18), and the top's 140 modules are 2,380 cells and
+36,324 um2, 2.5% of its 1,453,600 um2. The plan of about 2% thus puts a
+module within the reach of every register, which the room of release 1.4's
+outline absorbs (section 13.4). The top takes more than 2% because its
+registers spread over more regions, the lane among them.
+
+A fix that uses a spare gate cuts its inputs from the tie net and routes its
+new connections on Metal2 to Metal5. A fix that uses a spare flop also joins
+its clock pin to a leaf net of the clock that the fixed logic runs on, the
+leaf of the same clock gate where that logic is gated, and its reset pin to
+the nearest leaf of its domain's reset tree. It joins a scan chain of its own
+clock domain, with its scan enable on the level's ``scan_en`` tree and its
+scan data and output spliced into that chain, so that scan stays full. The
+change is then signed off as a new release of the level: timing in every
+mode and corner, since one more sink and up to 160 um of wire move the other
+sinks of its leaf, and the scan shift simulation through every chain.
+
+13.2 Revision field
+-------------------
+
+The ID register's revision field (bits 7:0, interface datasheet, register
+map) comes from eight ``revision_bit`` wrappers, one a bit. Each holds a
+tie-high cell, a tie-low cell and a buffer, and the buffer's input is wired
+to the tie that gives the bit's value, 0x02 in this release. Synthesis keeps
+the three cells and their nets under dont_touch, so that no constant reaches
+the read logic, which takes each buffer's output as a signal. The layout
+keeps them dont_touch from the floorplan on, sets both ties beside their
+buffer after placement and fixes the three there. A metal-only change moves
+a bit by cutting the buffer's input from one tie's output and joining it to
+the other's, a few micrometres of Metal1 and Metal2 and one via beside the
+buffer, so that a new mask set of the metal layers reads a new revision.
+The design code in bits 31:8 is constant logic and does not change.
+
+13.3 Decoupling
+---------------
+
+The slow corner's 1.08 V is 10% under the nominal 1.20 V, and it covers the
+supply's own tolerance, the static drop and the dynamic droop together. The
+block takes the supply at its bumps as held within 3% of 1.20 V by the chip
+(integration datasheet). The static drop is limited to 3% a rail and reads
+0.5% for both rails together (section 9.3), which leaves the dynamic droop a target of 6% of VDD,
+72 mV.
+
+At each rising clock edge the clock trees and registers draw about half of
+their charge per cycle within a nanosecond, the other half coming at the
+falling edge. Each macro draws its access charge over its access, 3.83 ns
+at the typical corner, and the other logic over the cycle. The supply above
+a level gives the mean current, and the level's own capacitance between VDD
+and VSS gives the rest. Table 23 gives the budget from the workload power of
+release 1.4's sign-off run at the typical corner (run record R18), with the
+charge per cycle P / (V f) of each group (``make decap-budget``).
+
+Table 23. Decoupling budget from release 1.4's sign-off power.
+
+=====================================  ============  ==============
+Quantity                               ``ssc_chan``  ``lokrum_ssc``
+=====================================  ============  ==============
+clock trees and gates, per cycle       14.8 pC       52.9 pC
+registers, per cycle                   37.2 pC       31.5 pC
+macros, per cycle                      92.9 pC       0.1 pC
+other logic, per cycle                 26.3 pC       19.4 pC
+charge in the first ns                 53.6 pC       44.7 pC
+mean supply in that ns                 21.9 pC       13.3 pC
+excess over the mean                   31.7 pC       31.4 pC
+wire capacitance                       132.0 pF      796.0 pF
+input capacitance of the cells         154.3 pF      662.1 pF
+capacitance switched per cycle         65.3 pF       86.5 pF
+intrinsic decoupling                   110.5 pF      685.8 pF
+needed at 72 mV                        440.6 pF      436.4 pF
+=====================================  ============  ==============
+
+The intrinsic decoupling is half of the input and wire capacitance of the
+nets that keep their level in a cycle (the share not switched), since a held
+net couples one rail to the other through its driver and the gates that it
+drives. The macros' own arrays are not counted, since their abstract views
+do not give them, so the figures are estimates on the safe side.
+
+Alone, a partition needs 330 pF of decoupling cells, more than its free
+sites hold, and the top needs none. The four partitions and the top switch on
+the same edge, and their grids are joined by the TopMetal2 straps, whose
+twenty straps a rail, 8 um wide at 0.0145 ohm a square, carry a
+partition's excess of 32 mA from the middle of the top region, 1.6 mm
+away, with about 0.15 ohm, 5 mV. With the die's capacitance in the
+nanosecond thus pooled, the die's excess of 4 x 31.7 + 31.4 = 158.3 pC needs
+2,199 pF at 72 mV. Intrinsic decoupling gives 4 x 110.5 + 685.8 = 1,128 pF,
+so the decoupling cells must add at least 1,071 pF. In each partition every
+gap of four sites or more takes a decoupling cell before detailed routing,
+about 190 pF. The top takes 500 pF, about half of what its gaps would hold,
+since its timing ECO after detailed routing adds about a thousand buffers
+and found no room for them with every gap taken (run record R19). The die
+then has 1,260 pF of decoupling cells, 18% over the need, and Table 24
+gives what the routed layouts hold. Plain fill takes the sites left.
+
+The kit's ``sg13g2_decap_8`` and ``sg13g2_decap_4`` give 35.5 fF and
+17.9 fF at the typical corner (33.8 and 17.1 fF slow, 36.9 and 18.6 fF
+fast), from a SPICE analysis of their netlists (``make
+decap-capacitance``). They are placed before detailed routing, which keeps
+them clean of the kit's Metal1 spacing rule (M1.b), where the drop map of
+the power grid is highest. Each leaks 791 pW and 396 pW at the typical
+corner, which the power figures of sign-off include. The droop is estimated
+here and is not measured, since sign-off analyses the static drop only.
+
+13.4 Room
+---------
+
+The spares and decoupling cells come out of the room that the fill cells
+took in release 1.4. The utilization of section 8, which the floorplan check
+holds, is taken at the floorplan, before the spares are placed, and is
+unchanged. Table 24 gives the cells after routing.
+
+Table 24. Cells after routing, releases 1.4 and 1.5.
+
+=====================================  ============  ============  ==============  ==============
+Figure                                 ``ssc_chan``  ``ssc_chan``  ``lokrum_ssc``  ``lokrum_ssc``
+                                       1.4           1.5           1.4             1.5
+=====================================  ============  ============  ==============  ==============
+utilization at the floorplan           67.1%         67.1%         66.7%           66.7%
+logic cells, spares included
+spare cells                            0             6,227 um2     0               36,324 um2
+decoupling cells                       0                           0
+decoupling capacitance                 0                           0
+logic share of the room
+share of the room with decoupling
+=====================================  ============  ============  ==============  ==============
