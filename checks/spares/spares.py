@@ -10,6 +10,8 @@ import sys
 import time
 from collections import Counter, defaultdict
 
+import revision
+
 PLAN_VARIABLES = ("spare_module", "spare_tie", "spare_tie_fanout", "spare_spacing",
                   "spare_reach", "spare_regions")
 SPARE_CELL = re.compile(r"spare_([A-Za-z0-9]+)_(\d+)_(\d+)$")
@@ -92,6 +94,8 @@ def inside(box, x, y, margin=0.0):
 class Plan:
     def __init__(self, path, masters):
         self.faults = []
+        self.revision_cells = None
+        self.revision_bits = 0
         try:
             text = open(path).read()
         except OSError as error:
@@ -102,6 +106,7 @@ class Plan:
         except Unread as error:
             self.faults.append(f"plan: {path}: {error}")
             return
+        self.read_revision(values)
         for name in PLAN_VARIABLES:
             if name not in values:
                 self.faults.append(f"plan: {name} is missing from {path}")
@@ -111,6 +116,17 @@ class Plan:
             self.read(values, masters)
         except (Unread, ValueError) as error:
             self.faults.append(f"plan: {path}: {error}")
+
+    def read_revision(self, values):
+        self.revision_cells = values.get("revision_cells", "").strip() or None
+        if self.revision_cells is None:
+            return
+        bits = values.get("revision_bits", "")
+        if not bits.isdigit() or not 1 <= int(bits) <= 32:
+            self.faults.append(f"plan: revision_bits '{bits}' is not a count of 1 to 32 bits")
+            self.revision_cells = None
+            return
+        self.revision_bits = int(bits)
 
     def read(self, values, masters):
         words = values["spare_module"].split()
@@ -309,10 +325,12 @@ class Layout:
 # ----------------------------------------------------------------------------
 
 class Check:
-    def __init__(self, layout, masters, plan):
+    def __init__(self, layout, masters, plan, id_source):
         self.layout = layout
         self.masters = masters
         self.plan = plan
+        self.id_source = id_source
+        self.revision = None
         self.faults = list(plan.faults)
         self.cells = {}
         self.ties = {}
@@ -559,6 +577,11 @@ class Check:
         self.find_spares()
         self.check_pins()
         self.check_chains()
+        if self.plan.revision_cells:
+            self.revision = revision.Revision(self.layout, self.masters, self.plan.revision_cells,
+                                              self.plan.revision_bits, self.id_source)
+            self.revision.run()
+            self.faults.extend(self.revision.faults)
         if self.plan.faults:
             return
         self.check_modules()
@@ -619,6 +642,8 @@ def report(check, def_path, settings, lef, seconds):
         lines.append("")
     if "outside" in check.worst:
         lines += [f"Registers outside every region, worst {distance_text(check.worst['outside'])}", ""]
+    if check.revision:
+        lines += check.revision.report()
 
     spares = list(check.cells) + list(check.ties)
     standard = [name for name, (master, location) in layout.components.items()
@@ -651,6 +676,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--id-source", default="rtl/top/apb_registers.sv")
     args = parser.parse_args()
     start = time.time()
 
@@ -665,7 +691,7 @@ def main():
         print("spares: FAIL (1 faults)")
         return 1
 
-    check = Check(layout, masters, Plan(args.settings, masters))
+    check = Check(layout, masters, Plan(args.settings, masters), args.id_source)
     check.run()
     lines = report(check, args.def_path, args.settings, args.lef, time.time() - start)
     with open(args.report, "w") as out:
