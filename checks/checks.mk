@@ -566,15 +566,18 @@ SPARES_DEF_ssc_chan         ?= $(ssc_chan_DIR)/final.def
 SPARES_DEF_lokrum_ssc       ?= $(lokrum_ssc_DIR)/final.def
 SPARES_SETTINGS_ssc_chan    ?= flow/ssc_chan/settings.tcl
 SPARES_SETTINGS_lokrum_ssc  ?= flow/lokrum_ssc/settings.tcl
-SPARES_FAULTS_PLANTED       := region output input
+SPARES_ID_SOURCE            := rtl/top/apb_registers.sv
+SPARES_PLANTED_ssc_chan     := region output input
+SPARES_PLANTED_lokrum_ssc   := region output input revision
 
 # $(call spares,LEVEL,DEF,REPORT): the check of one DEF
 spares = $(PYTHON) checks/spares/spares.py --def $(2) --lef $(CELL_LEF) \
-    --settings $(SPARES_SETTINGS_$(1)) --report $(3)
+    --settings $(SPARES_SETTINGS_$(1)) --id-source $(SPARES_ID_SOURCE) --report $(3)
 
 .PHONY: check-spares check-spares-fault
 check-spares:
-	$(call need,$(foreach level,$(SPARES_LEVELS),$(SPARES_DEF_$(level)) $(SPARES_SETTINGS_$(level))) $(CELL_LEF))
+	$(call need,$(foreach level,$(SPARES_LEVELS),$(SPARES_DEF_$(level)) $(SPARES_SETTINGS_$(level))) \
+	    $(CELL_LEF) $(SPARES_ID_SOURCE))
 	@mkdir -p $(SPARES_DIR)
 	@failed=0; \
 	 $(foreach level,$(SPARES_LEVELS),echo "checks: spare cells of $(level)"; \
@@ -583,18 +586,21 @@ check-spares:
 
 # Copies of each final DEF with the spares of one region removed, with one
 # spare output joined to a signal net and with one spare input moved from
-# its tie net to that signal net. The check must fail on each, with the
-# fault line that faults.py expects in its report.
+# its tie net to that signal net, and at the top one revision bit moved to
+# its other tie. The check must fail on each, with the fault line that
+# faults.py expects in its report.
 SPARES_FAULTS := $(SPARES_DIR)/faults
 
 check-spares-fault:
-	$(call need,$(foreach level,$(SPARES_LEVELS),$(SPARES_DEF_$(level)) $(SPARES_SETTINGS_$(level))) $(CELL_LEF))
+	$(call need,$(foreach level,$(SPARES_LEVELS),$(SPARES_DEF_$(level)) $(SPARES_SETTINGS_$(level))) \
+	    $(CELL_LEF) $(SPARES_ID_SOURCE))
 	@rm -rf $(SPARES_FAULTS)
 	@missed=0; \
 	 $(foreach level,$(SPARES_LEVELS),\
 	     $(PYTHON) checks/spares/faults.py --def $(SPARES_DEF_$(level)) --lef $(CELL_LEF) \
+	         --settings $(SPARES_SETTINGS_$(level)) --id-source $(SPARES_ID_SOURCE) \
 	         --out $(SPARES_FAULTS)/$(level) || exit 1; \
-	     for fault in $(SPARES_FAULTS_PLANTED); do \
+	     for fault in $(SPARES_PLANTED_$(level)); do \
 	         copy=$(SPARES_FAULTS)/$(level)/$$fault; \
 	         if $(call spares,$(level),$$copy.def,$$copy.rpt) > $$copy.log; then \
 	             echo "checks: FAULT MISSED: spare check of $(level), $$fault fault, passed"; missed=1; \

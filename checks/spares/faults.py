@@ -10,6 +10,7 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import revision  # noqa: E402
 import spares  # noqa: E402
 
 SCAN_OR_CLOCK = re.compile(r"^(SCD|SCE|GATE)$|(^|_)[gp]?clk$", re.IGNORECASE)
@@ -92,6 +93,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--settings")
+    parser.add_argument("--id-source", default="rtl/top/apb_registers.sv")
     args = parser.parse_args()
 
     try:
@@ -140,6 +143,25 @@ def main():
     edit = Edit()
     edit.move(load, tie_net, net)
     copies["input"] = (edit, f"spares: FAULT tie: input {load[0]}/{load[1]} is on net {net}, which no tie cell drives")
+
+    # One revision bit moved to its other tie
+    plan = spares.Plan(args.settings, masters) if args.settings else None
+    if plan and plan.revision_cells:
+        bits = revision.Revision(layout, masters, plan.revision_cells, plan.revision_bits, args.id_source)
+        bits.run()
+        bit = next((bit for bit in bits.rows if bit.found is not None and bit.found == bit.expected), None)
+        if bit is None:
+            print(f"faults: no revision bit of {args.def_path} reads its expected value")
+            return 1
+        other = "u_low" if bit.tie == "u_high" else "u_high"
+        target = layout.net_of.get((bit.cells[other], revision.ROLES[other][1]))
+        if target is None:
+            print(f"faults: {revision.plain(bit.cells[other])} of {args.def_path} is on no net")
+            return 1
+        drive = (bit.cells["u_drive"], "A")
+        edit = Edit()
+        edit.move(drive, layout.net_of[drive], target)
+        copies["revision"] = (edit, f"spares: FAULT revision: bit {bit.index}: reads {1 - bit.found} (")
 
     for fault, (edit, expect) in copies.items():
         write(layout, args.def_path, out / f"{fault}.def", edit)
