@@ -14,13 +14,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Decoupling
 # ----------------------------------------------------------------------------
 
-# The power grid's drop map guides where the cells go, so every instance is
-# joined to its supplies first.
-source $level_dir/../common/supplies.tcl
-analyze_power_grid -net VDD
-insert_decap -target_cap $decap_target -cells $decap_cells -net VDD
-global_connect
-check_placement
+# A level with a timing ECO after this route takes its decoupling cells
+# there, since the ECO's buffers need the free sites.
+if {$decap_stage eq "6_detail"} {
+    source $level_dir/../common/decaps.tcl
+    insert_decaps $decap_target $decap_cells
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -143,13 +143,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     repair_timing -hold -hold_margin $eco_hold_margin
 
-    # Legal placement of the new and resized cells alone. The decoupling
-    # cells carry no signal, so they may move to make room for new cells.
+    # Legal placement of the new and resized cells alone
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-        if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
         if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -206,6 +204,11 @@ puts "eco: $added cells added in all"
 # ----------------------------------------------------------------------------
 # Final route and reports
 # ----------------------------------------------------------------------------
+
+# Decoupling cells take the free sites that the rounds left, ahead of the
+# last route, which routes around them.
+source $level_dir/../common/decaps.tcl
+insert_decaps $decap_target $decap_cells
 
 # A route over the finished wires gives the stage its own report of markers.
 detailed_route -output_drc $layout_dir/6_1_eco.drc.rpt -or_seed $route_seed -verbose 1

@@ -291,12 +291,14 @@ set antenna_margin      30
 
 set route_seed          0
 
-# Decoupling cells go in before the detailed route, which keeps them clean
-# of M1.b. Capacitance in pF per cell at the typical corner. With every free
-# gap taken, the timing ECO found no room for its buffers, so the top takes
-# about half of what its gaps hold.
+# Decoupling cells go in ahead of the timing ECO's last detailed route,
+# which keeps its wires clean of their Metal1 (M1.b). Put in before the first
+# route, they left the ECO's hold buffers near the corner-turn macros no free
+# site. Capacitance in pF per cell at the typical corner. The target is more
+# than the free sites hold, so every gap of four sites or more takes one.
 set decap_cells         {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
-set decap_target        500
+set decap_target        1200
+set decap_stage         6_1_eco
 
 # ----------------------------------------------------------------------------
 # Timing ECO

@@ -198,4 +198,5 @@ set route_seed          0
 # hold, so every gap of four sites or more takes one, about 190 pF.
 set decap_cells         {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 set decap_target        250
+set decap_stage         6_detail
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
