@@ -207,6 +207,13 @@ $(LAYOUT_ROOT)/%.png: $$(wildcard $$(dir $$@)[0-9]_$$(notdir $$*).def) flow/pict
 	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(if $(findstring lokrum_ssc,$@),$(ssc_chan_VIEWS)/ssc_chan.lef)" \
 	$(PICTURE_TOOL) -exit -no_init flow/picture.tcl
 
+# build/LEVEL/eco_cells.png: the macros, spare modules (red), revision
+# cells (yellow) and decoupling cells (blue) of the final layout alone
+$(LAYOUT_ROOT)/%/eco_cells.png: $(LAYOUT_ROOT)/%/final.def flow/eco_picture.py
+	python3 flow/eco_picture.py --def $< --lef $(CELL_LEF) $(SRAM_LEF) \
+	    $(if $(findstring lokrum_ssc,$@),$(ssc_chan_VIEWS)/ssc_chan.lef) \
+	    --blocks $(notdir $(basename $(SRAM_LEF))) ssc_chan --width 1600 --out $@
+
 # Utilization is judged on the DEF that placement starts from, the rest on
 # the placed one. The aspect and the plain channels are judged at the top.
 FLOORPLAN_FAULTS            := orientation pin-side keep-out chain layer utilization grid
