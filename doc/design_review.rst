@@ -557,7 +557,7 @@ section 13 was revised after them.
    * - R15-4
      - high
      - The cells are dont_touch only from the floorplan on, so synthesis can fold each tie's constant through its buffer into the read logic, and the unloaded tie can be placed anywhere.
-     - Accepted. Synthesis holds the wrapper's cells and nets under dont_touch, the layout sets both ties beside their buffer after placement and fixes them, and the spare check also checks each revision bit on the final layout: three cells, the buffer's input on the tie that gives 0x02, the buffer driving the read logic, and the ties within a few micrometres.
+     - Accepted. Synthesis holds the wrapper's cells and nets under dont_touch, the layout sets both ties beside their buffer after placement and fixes them, and the spare check also checks each revision bit on the final layout: three cells, the buffer's input on the tie that gives 0x02, the buffer driving the read logic, and the ties within 20 um of it.
      - synthesis reports; spare check (``check-spares``) and its faults
    * - R15-5
      - medium

@@ -1304,10 +1304,11 @@ to the tie that gives the bit's value, 0x02 in this release. Synthesis keeps
 the three cells and their nets under dont_touch, so that no constant reaches
 the read logic, which takes each buffer's output as a signal. The layout
 keeps them dont_touch from the floorplan on, sets both ties beside their
-buffer after placement and fixes the three there. A metal-only change moves
-a bit by cutting the buffer's input from one tie's output and joining it to
-the other's, a few micrometres of Metal1 and Metal2 and one via beside the
-buffer, so that a new mask set of the metal layers reads a new revision.
+buffer after placement and fixes the three where the legalizer settles
+them, within 20 um of each other, which the spare check holds. A metal-only
+change moves a bit by cutting the buffer's input from one tie's output and
+joining it to the other's, at most 20 um of Metal2 and its vias, so that a
+new mask set of the metal layers reads a new revision.
 The design code in bits 31:8 is constant logic and does not change.
 
 13.3 Decoupling

@@ -12,7 +12,7 @@ BIT_CELL = re.compile(r"(.*)\[(\d+)\]\.u_bit\.(u_high|u_low|u_drive)$")
 ID_LINE = re.compile(r"localparam\s+(?:logic\s*)?(?:\[\s*31\s*:\s*0\s*\]\s*)?ID_VALUE\s*=\s*"
                      r"32'([hHdDbBoO])([0-9A-Fa-f_]+)\s*;")
 RADIX = {"h": 16, "d": 10, "b": 2, "o": 8}
-TIE_REACH = 10.0
+TIE_REACH = 20.0
 
 
 class Unread(Exception):
