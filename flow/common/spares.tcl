@@ -3,14 +3,14 @@
 # ============================================================================
 
 # Each region holds columns x rows modules, one at the centre of each part of
-# its box. A module's cells are set on up to five rows of the part around
-# that centre, at least 36 sites wide, for the legalizer to settle into free
-# sites, and are fixed there. Every input goes to a tie-low net of at
-# most spare_tie_fanout loads, and every output stays open, so that a metal
+# its box. A module's cells take legal sites on up to five rows of the part
+# around that centre, at least 36 sites wide, and are fixed there, so that
+# the legalizer moves the logic off them. Every input goes to a tie-low net of
+# at most spare_tie_fanout loads, and every output stays open, so that a metal
 # change frees a cell by cutting its pins off the tie net. The gates and ties
 # are dont_touch. The flops are not, since the clock tree builder stops on a
 # dont_touch flop; their pins are tied like the rest, so the tree and the
-# scan chains never see them.
+# scan chains never see them. A module in a fenced region joins its group.
 proc place_spares {regions module tie_master tie_fanout} {
     set db     [ord::get_db]
     set block  [ord::get_db_block]
@@ -41,6 +41,16 @@ proc place_spares {regions module tie_master tie_fanout} {
     foreach mterm [$tie getMTerms] {
         if {[$mterm getSigType] eq "SIGNAL"} {
             set tie_output [$mterm getName]
+        }
+    }
+
+    # Fenced regions, for the group of each module
+    set fences {}
+    foreach group [$block getGroups] {
+        set fence [$group getRegion]
+        if {$fence eq "NULL"} continue
+        foreach box [$fence getBoundaries] {
+            lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
 
@@ -118,7 +128,14 @@ proc place_spares {regions module tie_master tie_fanout} {
                     }
                     $inst setOrient $orient
                     $inst setLocation $x [lindex $cluster_rows $index]
-                    $inst setPlacementStatus PLACED
+                    $inst setPlacementStatus FIRM
+                    foreach fence $fences {
+                        lassign $fence group fence_x0 fence_y0 fence_x1 fence_y1
+                        if {$x >= $fence_x0 && $x < $fence_x1 &&
+                            [lindex $cluster_rows $index] >= $fence_y0 && [lindex $cluster_rows $index] < $fence_y1} {
+                            $group addInst $inst
+                        }
+                    }
                     incr x $width
                     if {![string match *dfrbp* [[$inst getMaster] getName]]} {
                         $inst setDoNotTouch 1
@@ -129,26 +146,4 @@ proc place_spares {regions module tie_master tie_fanout} {
         }
     }
     puts "spares: $modules modules placed"
-}
-
-# The legalizer moves the spares alone, into free sites near their places,
-# with every other cell locked where the timed placement left it.
-proc settle_spares {} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_* [$inst getName]]} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    legalize
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_* [$inst getName]]} {
-            $inst setPlacementStatus FIRM
-        }
-    }
 }

@@ -42,6 +42,18 @@ set scan_step stitch
 source $level_dir/scan.tcl
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares take their sites once the chains are stitched, so that no chain
+# takes one, and before the timed placement, which spreads the logic around
+# them. Put in after the repairs, as in the partition, they left the
+# legalizer so little room in the macro gaps that it moved a register 600 um
+# into a sample port's opening.
+source $level_dir/../common/spares.tcl
+place_spares $spare_regions $spare_module $spare_tie $spare_tie_fanout
+
+# ----------------------------------------------------------------------------
 # Timed placement
 # ----------------------------------------------------------------------------
 
@@ -74,8 +86,8 @@ repair_design
 
 # The unloaded tie of each revision bit has no net to place it by, so both
 # ties are set beside the bit's buffer, and all three are fixed once legal.
-# Moving the buffer's input from one tie to the other then takes a few
-# micrometres of metal.
+# Moving the buffer's input from one tie to the other then takes at most
+# 20 um of metal.
 set revision_insts {}
 foreach inst [$block getInsts] {
     if {![string match $revision_cells [$inst getName]]} continue
@@ -99,17 +111,6 @@ check_placement
 foreach inst $revision_insts {
     $inst setPlacementStatus FIRM
 }
-
-# ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-
-# The spares go in once the logic is legal, so that the timed placement, the
-# repairs and the chains never see them.
-source $level_dir/../common/spares.tcl
-place_spares $spare_regions $spare_module $spare_tie $spare_tie_fanout
-settle_spares
-check_placement
 
 estimate_parasitics -placement
 report_stage 3_place

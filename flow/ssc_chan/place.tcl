@@ -39,22 +39,21 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_timing -setup
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares go in after the repairs, so that the timed placement, the
+# repairs and the chains never see them, and ahead of the legalizer, which
+# moves the logic off their sites.
+source $level_dir/../common/spares.tcl
+place_spares $spare_regions $spare_module $spare_tie $spare_tie_fanout
+
+# ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
 
 legalize
 optimize_mirroring
-check_placement
-
-# ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-
-# The spares go in once the logic is legal, so that the timed placement, the
-# repairs and the chains never see them.
-source $level_dir/../common/spares.tcl
-place_spares $spare_regions $spare_module $spare_tie $spare_tie_fanout
-settle_spares
 check_placement
 
 estimate_parasitics -placement
