@@ -562,7 +562,7 @@ section 13 was revised after them.
    * - R15-5
      - medium
      - The spares are fixed before the timed placement, not after global placement. Placed utilization rises to 68.5% and 68.4%, the figure of the rejected partition trial.
-     - Accepted. The spares now go in after the timed placement and its repairs and before the clock tree, and the legalizer settles them. Fixed before the timed placement, two of three top layouts failed (one gcell edge over, no clock tap for a corner-turn macro). The floorplan check holds the utilization at the floorplan, before the spares, and the section says so. The cells after routing are in Table 24.
+     - Accepted in part. The partition's spares go in after its timed placement and repairs. The top's go in after the first global placement, which orders the chains, and before the timed placement and the clock tree, since after the repairs they left the macro gaps too little room (a register moved 600 um) and settled with the logic locked they left their regions. The floorplan check holds the utilization at the floorplan, before the spares, and the section says so. The cells after routing are in Table 24.
      - ``check-floorplan``; global route of the release layouts (R19)
    * - R15-6
      - medium

@@ -1212,20 +1212,22 @@ The regions follow the floorplan of section 8. Each region is split into
 columns x rows equal parts with a module at the centre of each, and the
 count is the smallest whose parts keep every point of the region within
 140 um of a module's centre, the Manhattan distance being half the part's
-width plus half its height. The modules go in after the timed placement and
-its repairs and before the clock tree. A module's cells are set on up to
-five rows of its part around the centre, 17.28 um wide (39 um on the two
-rows of the corridor's lane), the legalizer settles them among the logic,
-and they are fixed from then on. Fixed at legal sites before the timed
-placement instead, they moved the logic around them, and of three top
-layouts so built two failed, one with a gcell edge over and one with no
-clock tap in reach of a corner-turn macro (run record R19). A register is
-thus within 160 um of a spare flop: the 140 um, up to 18 um from the
-module's centre to the centre of its farthest flop, and the legalizer's
-moves. The spare check measures that reach between cell centres, in
-Manhattan distance. A spare that a fix has used counts as a register from
-then on. Wire of 160 um adds about 0.1 ns at the slow corner. Tables 21
-and 22 give the regions.
+width plus half its height. A module's cells take legal sites on up to five
+rows of its part around the centre, 17.28 um wide (39 um on the two rows of
+the corridor's lane), and are fixed there before the legalizer places the
+logic, which moves off them. In the partition they go in after the timed
+placement and its repairs. At the top they go in right after the first
+global placement, which orders the chains, so that the timed placement
+spreads the logic around them. Put in after the top's repairs, they left the
+macro gaps so little room that the legalizer moved a register 600 um into a
+sample port's opening, and settled into free sites with the logic locked,
+the gaps' and the lane's modules went hundreds of micrometres from their
+places (run record R19). A register is thus within 160 um of a spare flop:
+the 140 um, up to 18 um from the module's centre to the centre of its
+farthest flop, and 2 um of snapping to rows and sites. The spare check
+measures that reach between cell centres, in Manhattan distance. A spare
+that a fix has used counts as a register from then on. Wire of 160 um adds
+about 0.1 ns at the slow corner. Tables 21 and 22 give the regions.
 
 Table 21. Spare regions of ``ssc_chan``.
 
@@ -1249,11 +1251,11 @@ Table 22. Spare regions of ``lokrum_ssc``.
 ==============  =======================  ==============  =======  =========
 Region          Box, um                  Grid            Modules  Farthest
 ==============  =======================  ==============  =======  =========
-gap0 to gap3    macro gap, 100 x 784.48  2 x 4 each      32       123.1 um
+gap0 to gap3    macro gap, 100 x 789.02  2 x 4 each      32       123.6 um
 between         2,378.00, 3.78 to        4 x 6           24       136.7 um
                 2,945.20, 792.80
-upper           1,403.04, 792.80 to      20 x 3          60       136.8 um
-                3,920.16, 1,236.06
+upper           1,373.28, 792.80 to      20 x 3          60       138.3 um
+                3,949.92, 1,236.06
 recv0 to recv3  receiver's region,       3 x 1 each      12       102.7 um
                 480 x 45.36
 lane0, lane1    corridor's lane over     6 x 1 each      12       118.0 um

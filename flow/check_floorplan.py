@@ -561,7 +561,9 @@ def check_chains(report, settings, layout):
                 complete += 1
                 if any(tcl_match(pattern, last.replace("\\", "")) for pattern in sync):
                     sync_ends.append(scan_out)
-    flops = [name for name, (master, _) in layout.components.items() if re.sub(r"_\d+$", "", master) == family]
+    # Spare flops stand outside the chains, which the spare check holds
+    flops = [name for name, (master, _) in layout.components.items()
+             if re.sub(r"_\d+$", "", master) == family and not name.startswith("spare_")]
     report.check(complete == expected and len(covered) == len(flops) and not sync_ends, "scan chains",
                  f"{complete} of {expected} chains complete, {len(covered)} of {len(flops)} scan flops on them"
                  + (f", ending on a synchronizer: {', '.join(sync_ends)}" if sync_ends else ""))
