@@ -336,6 +336,19 @@ feed-points:
 	    --block-out signoff/ssc_chan.sources.toml --top-out signoff/lokrum_ssc.sources.toml
 
 # ----------------------------------------------------------------------------
+# Top pin places
+# ----------------------------------------------------------------------------
+
+# flow/lokrum_ssc/pins.tcl holds the top's pin places of release 1.4, written
+# from that release's final DEF, which commit 4874ad9 builds. Run with
+# PIN_SOURCE_DEF set to that DEF.
+.PHONY: pin-positions
+pin-positions:
+	@test -n "$(PIN_SOURCE_DEF)" && test -s "$(PIN_SOURCE_DEF)" || { echo "pin-positions: set PIN_SOURCE_DEF"; exit 1; }
+	python3 flow/pin_positions.py --def $(PIN_SOURCE_DEF) --out flow/lokrum_ssc/pins.tcl \
+	    --source "release 1.4's final DEF of the top (commit 4874ad9, run record R18)"
+
+# ----------------------------------------------------------------------------
 # Decoupling capacitance
 # ----------------------------------------------------------------------------
 

@@ -295,34 +295,21 @@ puts "floorplan: $rows_cut row pieces cut under hard blockages"
 # Pins
 # ----------------------------------------------------------------------------
 
-# Each channel's sample ports lie on the south edge under its partition's
-# sample pins, everything else on the north edge over the top region, from
-# the first macro pair to the last. Held to the logic between the middle
-# pairs, the pins that serve the logic above pair 1 crowded its west end,
-# and their wires left a gcell edge over along the north edge.
-set sample_ports {}
-foreach x $partition_x channel {0 1 2 3} {
-    set begin [expr {$x + [lindex $south_span 0]}]
-    set end   [expr {$x + [lindex $south_span 1]}]
-    set ports [get_ports smp${channel}_*]
-    set_io_pin_constraint -pin_names $ports -region bottom:$begin-$end
-    lappend sample_ports {*}$ports
+# The pins keep release 1.4's places, so that a netlist change does not move
+# them. Pin placement chose those places under these rules: each channel's
+# sample ports on the south edge under its partition's sample pins, the
+# reset ports over the middle of the logic between pairs 1 and 2, right above
+# their synchronizers, and everything else on the north edge over the top
+# region, from the first macro pair to the last.
+source $level_dir/pins.tcl
+set placed 0
+foreach {name layer x y width height} $pin_positions {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
 }
-
-# The reset ports come in over the middle of the logic between pairs 1 and
-# 2, right above their synchronizers (see below).
-set reset_middle [expr {([lindex $macro_pairs 1 0] + $pair_width + [lindex $macro_pairs 2 0]) / 2.0}]
-set reset_pins [get_ports $reset_ports]
-set_io_pin_constraint -pin_names $reset_pins \
-    -region top:[expr {$reset_middle - $reset_width / 2.0}]-[expr {$reset_middle + $reset_width / 2.0}]
-
-set region_begin [expr {[lindex $macro_pairs 0 0] + $pin_edge_space}]
-set region_end   [expr {[lindex $macro_pairs end 0] + $pair_width - $pin_edge_space}]
-set north_ports [lmap port [get_ports *] {
-    expr {[lsearch -exact [concat $sample_ports $reset_pins] $port] >= 0 ? [continue] : $port}
-}]
-set_io_pin_constraint -pin_names $north_ports -region top:$region_begin-$region_end
-place_pins -hor_layers $pin_layer_along -ver_layers $pin_layers_across -min_distance $pin_min_distance
+if {$placed != [llength [get_ports *]]} {
+    error "floorplan: $placed pin places for [llength [get_ports *]] ports"
+}
 
 # ----------------------------------------------------------------------------
 # Scan flops
@@ -371,6 +358,7 @@ close $file
 # the reset ports. Placed freely, they followed the release flops of P2 and
 # P3 to the east end of the strip, and each reset reached the far release
 # flops through 2.5 mm of repair buffers.
+set reset_middle [expr {([lindex $macro_pairs 1 0] + $pair_width + [lindex $macro_pairs 2 0]) / 2.0}]
 set region [odb::dbRegion_create $block reset]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {int(($reset_middle - $reset_width / 2.0) * $units)}] \
