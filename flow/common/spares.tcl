@@ -11,7 +11,7 @@
 # are dont_touch. The flops are not, since the clock tree builder stops on a
 # dont_touch flop; their pins are tied like the rest, so the tree and the
 # scan chains never see them. A module in a fenced region joins its group.
-proc place_spares {regions module tie_master tie_fanout} {
+proc place_spares {regions module tie_master tie_fanout {status FIRM}} {
     set db     [ord::get_db]
     set block  [ord::get_db_block]
     set units  [$block getDbUnitsPerMicron]
@@ -128,7 +128,7 @@ proc place_spares {regions module tie_master tie_fanout} {
                     }
                     $inst setOrient $orient
                     $inst setLocation $x [lindex $cluster_rows $index]
-                    $inst setPlacementStatus FIRM
+                    $inst setPlacementStatus $status
                     foreach fence $fences {
                         lassign $fence group fence_x0 fence_y0 fence_x1 fence_y1
                         if {$x >= $fence_x0 && $x < $fence_x1 &&
@@ -146,4 +146,37 @@ proc place_spares {regions module tie_master tie_fanout} {
         }
     }
     puts "spares: $modules modules placed"
+}
+
+# The legalizer moves the spares alone, into free sites near their places,
+# with every other cell locked where the placement left it.
+proc settle_spares {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+
+# The regions of a plan whose names match, or do not match, a list
+proc spare_regions_of {regions names {keep 1}} {
+    set chosen {}
+    foreach {region x0 y0 x1 y1 columns rows} $regions {
+        if {([lsearch -exact $names $region] >= 0) == $keep} {
+            lappend chosen $region $x0 $y0 $x1 $y1 $columns $rows
+        }
+    }
+    return $chosen
 }

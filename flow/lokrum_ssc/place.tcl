@@ -42,16 +42,14 @@ set scan_step stitch
 source $level_dir/scan.tcl
 
 # ----------------------------------------------------------------------------
-# Spare cells
+# Spare cells in the macro gaps and the lane
 # ----------------------------------------------------------------------------
 
-# The spares take their sites once the chains are stitched, so that no chain
-# takes one, and before the timed placement, which spreads the logic around
-# them. Put in after the repairs, as in the partition, they left the
-# legalizer so little room in the macro gaps that it moved a register 600 um
-# into a sample port's opening.
+# The gaps and the lane are too full for spares put in later, so their
+# modules take their sites once the chains are stitched, so that no chain
+# takes one, and the timed placement spreads the logic around them.
 source $level_dir/../common/spares.tcl
-place_spares $spare_regions $spare_module $spare_tie $spare_tie_fanout
+place_spares [spare_regions_of $spare_regions $spare_reserved] $spare_module $spare_tie $spare_tie_fanout
 
 # ----------------------------------------------------------------------------
 # Timed placement
@@ -111,6 +109,18 @@ check_placement
 foreach inst $revision_insts {
     $inst setPlacementStatus FIRM
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells elsewhere
+# ----------------------------------------------------------------------------
+
+# The other modules take free sites near their places once the logic is
+# legal, with the logic locked, so that the FFT's read paths keep the
+# placement that their timing was closed on. Fixed before the timed
+# placement, they cost those paths 0.14 ns.
+place_spares [spare_regions_of $spare_regions $spare_reserved 0] $spare_module $spare_tie $spare_tie_fanout PLACED
+settle_spares
+check_placement
 
 estimate_parasitics -placement
 report_stage 3_place

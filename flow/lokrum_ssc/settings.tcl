@@ -105,9 +105,8 @@ set logic_width_min     100.0
 
 set pin_edge_space      3.84
 
-# Reset ports and synchronizers: the region under the ports, and the cells
-# that it holds
-set reset_ports         {rst_n presetn}
+# Reset synchronizers: the region under the reset ports, and the cells that
+# it holds
 set reset_width         60.0
 set reset_height        30.24
 set reset_cells         {u_reset.core_meta* u_reset.core_sync* u_reset.core_stage* u_reset.apb_meta* u_reset.apb_sync*}
@@ -115,12 +114,6 @@ set reset_cells         {u_reset.core_meta* u_reset.core_sync* u_reset.core_stag
 # Revision field of the ID register, one tie pair and buffer a bit
 set revision_cells      {u_apb.g_revision*}
 set revision_bits       8
-
-# Placed for wire length alone, 108 of the 302 north pins crowded into
-# 100 um. At 1.5 um apart they take at least 453 um.
-set pin_min_distance    1.50
-set pin_layers_across   {Metal2 Metal4}
-set pin_layer_along     Metal3
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -201,8 +194,12 @@ set reset_fanout        8
 
 # Spare modules as in the partition. Each macro gap has two files of them,
 # one on each side of its wiring strip, beside the registers along both pin
-# edges. Each receiver's region holds its own, and the corridor's lane, two
-# rows that also take registers, has modules two rows tall.
+# edges, up to 100 um below its mouth, which carries both macros' buses out
+# and overflowed with modules in it. Each receiver's region holds its own,
+# and the corridor's lane, two rows that also take registers, has modules
+# two rows tall. The gaps' and the lane's modules are placed before the
+# timed placement, the others settle among the legal logic, which moves them
+# up to about 45 um, so the reach allows for that.
 set spare_module {
     sg13g2_inv_2        2
     sg13g2_buf_2        1
@@ -217,14 +214,15 @@ set spare_module {
 set spare_tie           sg13g2_tielo
 set spare_tie_fanout    8
 set spare_spacing       140
-set spare_reach         160
+set spare_reach         200
+set spare_reserved      {gap0 gap1 gap2 gap3 lane0 lane1}
 
 # Region, box in um (x0 y0 x1 y1), columns and rows of modules
 set spare_regions {
-    gap0    1594.38    3.78 1694.38  792.80  2 4
-    gap1    2086.66    3.78 2186.66  792.80  2 4
-    gap2    3136.54    3.78 3236.54  792.80  2 4
-    gap3    3628.82    3.78 3728.82  792.80  2 4
+    gap0    1594.38    3.78 1694.38  690.00  2 3
+    gap1    2086.66    3.78 2186.66  690.00  2 3
+    gap2    3136.54    3.78 3236.54  690.00  2 3
+    gap3    3628.82    3.78 3728.82  690.00  2 3
     between 2378.00    3.78 2945.20  792.80  4 6
     upper   1373.28  792.80 3949.92 1236.06 20 3
     recv0     68.64 1126.44  548.64 1171.80  3 1
