@@ -562,7 +562,7 @@ section 13 was revised after them.
    * - R15-5
      - medium
      - The spares are fixed before the timed placement, not after global placement. Placed utilization rises to 68.5% and 68.4%, the figure of the rejected partition trial.
-     - Accepted in part. The partition's spares go in after its timed placement and repairs. The top's go in after the first global placement, which orders the chains, and before the timed placement and the clock tree, since after the repairs they left the macro gaps too little room (a register moved 600 um) and settled with the logic locked they left their regions. The floorplan check holds the utilization at the floorplan, before the spares, and the section says so. The cells after routing are in Table 24.
+     - Accepted in part. The partition's spares go in after its timed placement and repairs. At the top the gaps' and the lane's modules go in after the first global placement, which orders the chains, and before the timed placement, and the others settle into free sites once the logic is legal, all before the clock tree. Fixed after the repairs, the top's modules left the macro gaps too little room (a register moved 600 um), and fixed before the timed placement everywhere they cost the FFT's read paths 0.14 ns (run record R19). The floorplan check holds the utilization at the floorplan, before the spares, and the section says so. The cells after routing are in Table 24.
      - ``check-floorplan``; global route of the release layouts (R19)
    * - R15-6
      - medium
@@ -597,7 +597,7 @@ section 13 was revised after them.
    * - R15-12
      - low
      - In the band above the macros, 139.3 + 18.1 + 2.1 um leaves 0.5 um of the 160 um reach, and the reach's reference points are not defined.
-     - Accepted. That region takes a 20 x 3 grid (136.8 um), and the reach is defined between cell centres, in Manhattan distance. A used spare counts as a register.
+     - Accepted in part. That region takes a 20 x 3 grid (138.3 um), and the reach is defined between cell centres, in Manhattan distance. A used spare counts as a register. The top's modules outside the gaps and the lane settle among the legal logic and move by up to about 45 um, so the top's reach is 200 um, and the partition's stays 160 um.
      - spare check
    * - R15-13
      - low

@@ -1165,7 +1165,10 @@ From release 1.5 both levels carry, in their base layers, what a late fix
 needs so that it can be made by a change of the metal and via layers alone:
 spare cells near every register, a revision field that a metal change can
 step, and decoupling cells in the room that the routing leaves. The
-function, outline, pins and grid are those of release 1.4.
+function, outline, pins and grid are those of release 1.4. The top's pins
+are set from a file written from release 1.4's layout (``make
+pin-positions``), since the pin placer moved every north pin for the
+netlist of the revision cells.
 
 13.1 Spare modules
 ------------------
@@ -1214,20 +1217,23 @@ count is the smallest whose parts keep every point of the region within
 140 um of a module's centre, the Manhattan distance being half the part's
 width plus half its height. A module's cells take legal sites on up to five
 rows of its part around the centre, 17.28 um wide (39 um on the two rows of
-the corridor's lane), and are fixed there before the legalizer places the
-logic, which moves off them. In the partition they go in after the timed
-placement and its repairs. At the top they go in right after the first
-global placement, which orders the chains, so that the timed placement
-spreads the logic around them. Put in after the top's repairs, they left the
-macro gaps so little room that the legalizer moved a register 600 um into a
-sample port's opening, and settled into free sites with the logic locked,
-the gaps' and the lane's modules went hundreds of micrometres from their
-places (run record R19). A register is thus within 160 um of a spare flop:
-the 140 um, up to 18 um from the module's centre to the centre of its
-farthest flop, and 2 um of snapping to rows and sites. The spare check
-measures that reach between cell centres, in Manhattan distance. A spare
-that a fix has used counts as a register from then on. Wire of 160 um adds
-about 0.1 ns at the slow corner. Tables 21 and 22 give the regions.
+the corridor's lane). In the partition the modules go in after the timed
+placement and its repairs, are fixed there, and the legalizer moves the
+logic off them. A register is thus within 160 um of a spare flop: the
+140 um, up to 18 um from the module's centre to the centre of its farthest
+flop, and 2 um of snapping to rows and sites. At the top the macro gaps and
+the lane are too full for that, and the FFT's read paths from the corner
+turn lost 0.14 ns when every module was fixed before the timed placement.
+So the modules of the gaps and the lane are fixed right after the first
+global placement, which orders the chains, and the timed placement spreads
+the logic around them, while the other modules go in once the logic is
+legal and settle into free sites near their places with the logic locked.
+The legalizer moves a settled module's cells by up to about 45 um, so the
+top's reach is 200 um. Trials of other arrangements are in run record R19.
+The spare check measures the reach between cell centres, in Manhattan
+distance. A spare that a fix has used counts as a register from then on.
+Wire of 200 um adds about 0.12 ns at the slow corner. Tables 21 and 22 give
+the regions.
 
 Table 21. Spare regions of ``ssc_chan``.
 
@@ -1251,7 +1257,9 @@ Table 22. Spare regions of ``lokrum_ssc``.
 ==============  =======================  ==============  =======  =========
 Region          Box, um                  Grid            Modules  Farthest
 ==============  =======================  ==============  =======  =========
-gap0 to gap3    macro gap, 100 x 789.02  2 x 4 each      32       123.6 um
+gap0 to gap3    macro gap up to 102.8    2 x 3 each      24       139.4 um
+                under its mouth,
+                100 x 686.22
 between         2,378.00, 3.78 to        4 x 6           24       136.7 um
                 2,945.20, 792.80
 upper           1,373.28, 792.80 to      20 x 3          60       138.3 um
@@ -1261,12 +1269,15 @@ recv0 to recv3  receiver's region,       3 x 1 each      12       102.7 um
 lane0, lane1    corridor's lane over     6 x 1 each      12       118.0 um
                 P0 and P1, P2 and P3,
                 1,370.88 x 7.56
-total                                                    140
+total                                                    132
 ==============  =======================  ==============  =======  =========
 
 A gap's modules stand in two files, 25 um each side of its middle, since
 the middle 30 um is kept free of cells for the macros' buses (section 8.3).
-One file would put every module into that strip. The receivers' regions hold
+One file would put every module into that strip. They stop 102.8 um below
+the gap's mouth, which carries both macros' buses out and overflowed in
+global routing with modules in it. The registers there are within reach of
+the band's modules above the macros. The receivers' regions hold
 their receivers and, from this release, each its own three spare modules.
 The corridor's lane, two rows along the partitions' north edges, takes the
 clock tree's and the repairs' buffers and also about a hundred registers
@@ -1277,10 +1288,10 @@ The south strip holds only the sample ports' buffers and gets none.
 The count follows the registers' density. The gaps, whose pin edges are
 lined with the corner-turn registers, get a module per 9,800 um2, and the
 band above the macros a module per 18,600 um2. The partition's 24 modules
-are 408 cells and 6,227 um2, 2.0% of the 309,100 um2 of logic cells in
-release 1.4's final layout (buffers and ties included, fill and antenna
-cells not; run record R18), and the top's 140 modules are 2,380 cells and
-36,324 um2, 2.5% of its 1,453,600 um2. The plan of about 2% thus puts a
+are 408 cells and 6,227 um2, 1.9% of the 321,900 um2 of logic cells in
+release 1.4's final layout (buffers and ties included, fill, antenna and
+decoupling cells not; run record R18), and the top's 132 modules are 2,244
+cells and 34,249 um2, 2.3% of its 1,499,800 um2. The plan of about 2% thus puts a
 module within the reach of every register, which the room of release 1.4's
 outline absorbs (section 13.4). The top takes more than 2% because its
 registers spread over more regions, the lane among them.
@@ -1293,7 +1304,7 @@ the nearest leaf of its domain's reset tree. It joins a scan chain of its own
 clock domain, with its scan enable on the level's ``scan_en`` tree and its
 scan data and output spliced into that chain, so that scan stays full. The
 change is then signed off as a new release of the level: timing in every
-mode and corner, since one more sink and up to 160 um of wire move the other
+mode and corner, since one more sink and up to 200 um of wire move the other
 sinks of its leaf, and the scan shift simulation through every chain.
 
 13.2 Revision field
@@ -1365,13 +1376,15 @@ partition's excess of 32 mA from the middle of the top region, 1.6 mm
 away, with about 0.15 ohm, 5 mV. With the die's capacitance in the
 nanosecond thus pooled, the die's excess of 4 x 31.7 + 31.4 = 158.3 pC needs
 2,199 pF at 72 mV. Intrinsic decoupling gives 4 x 110.5 + 685.8 = 1,128 pF,
-so the decoupling cells must add at least 1,071 pF. In each partition every
-gap of four sites or more takes a decoupling cell before detailed routing,
-about 190 pF. The top takes 500 pF, about half of what its gaps would hold,
-since its timing ECO after detailed routing adds about a thousand buffers
-and found no room for them with every gap taken (run record R19). The die
-then has 1,260 pF of decoupling cells, 18% over the need, and Table 24
-gives what the routed layouts hold. Plain fill takes the sites left.
+so the decoupling cells must add at least 1,071 pF. Every gap of four sites
+or more takes a decoupling cell, 179 pF in each partition and 668 pF at the
+top, so the die has 1,384 pF of decoupling cells, 29% over the need, and an
+estimated droop of 5.3% of VDD (8.2% if half of each macro access fell in
+the first nanosecond, and 11.7% without the cells). The partition's go in
+before its detailed routing. The top's go in after its timing ECO's rounds
+and before the ECO's last detailed route, since put in before the first
+route they left the ECO's hold buffers beside the corner-turn macros no free
+site (run record R19). Plain fill takes the sites left.
 
 The kit's ``sg13g2_decap_8`` and ``sg13g2_decap_4`` give 35.5 fF and
 17.9 fF at the typical corner (33.8 and 17.1 fF slow, 36.9 and 18.6 fF
@@ -1390,17 +1403,24 @@ took in release 1.4. The utilization of section 8, which the floorplan check
 holds, is taken at the floorplan, before the spares are placed, and is
 unchanged. Table 24 gives the cells after routing.
 
-Table 24. Cells after routing, releases 1.4 and 1.5.
+Table 24. Cells after routing, releases 1.4 and 1.5 (run records R18 and
+R19).
 
 =====================================  ============  ============  ==============  ==============
 Figure                                 ``ssc_chan``  ``ssc_chan``  ``lokrum_ssc``  ``lokrum_ssc``
                                        1.4           1.5           1.4             1.5
 =====================================  ============  ============  ==============  ==============
-utilization at the floorplan           67.1%         67.1%         66.7%           66.7%
-logic cells, spares included
+utilization at the floorplan           67.1%         67.1%         66.7%           66.8%
+logic cells, spares included           321,889 um2   332,583 um2   1,499,778 um2   1,519,106 um2
 spare cells                            0             6,227 um2     0               36,324 um2
-decoupling cells                       0                           0
-decoupling capacitance                 0                           0
-logic share of the room
-share of the room with decoupling
+decoupling cells                       0             65,906 um2    0               245,819 um2
+                                                     (6,117)                       (22,733)
+decoupling capacitance, typical        0             179.0 pF      0               668.1 pF
+logic share of the room                74.8%         77.3%         77.9%           78.9%
+share of the room with decoupling      74.8%         92.6%         77.9%           91.7%
 =====================================  ============  ============  ==============  ==============
+
+Without the spares, the partition's logic grew by 4,467 um2 of repairs and
+the top's fell by 16,996 um2, mostly buffers of the repairs and of the
+timing ECO. The top's utilization at the floorplan rose by 0.1 point with
+the revision cells and the synthesis around them.
