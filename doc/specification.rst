@@ -1377,9 +1377,9 @@ away, with about 0.15 ohm, 5 mV. With the die's capacitance in the
 nanosecond thus pooled, the die's excess of 4 x 31.7 + 31.4 = 158.3 pC needs
 2,199 pF at 72 mV. Intrinsic decoupling gives 4 x 110.5 + 685.8 = 1,128 pF,
 so the decoupling cells must add at least 1,071 pF. Every gap of four sites
-or more takes a decoupling cell, 179 pF in each partition and 668 pF at the
-top, so the die has 1,384 pF of decoupling cells, 29% over the need, and an
-estimated droop of 5.3% of VDD (8.2% if half of each macro access fell in
+or more takes a decoupling cell, 179 pF in each partition and 649 pF at the
+top, so the die has 1,365 pF of decoupling cells, 27% over the need, and an
+estimated droop of 5.3% of VDD (8.3% if half of each macro access fell in
 the first nanosecond, and 11.7% without the cells). The partition's go in
 before its detailed routing. The top's go in after its timing ECO's rounds
 and before the ECO's last detailed route, since put in before the first
@@ -1411,16 +1411,16 @@ Figure                                 ``ssc_chan``  ``ssc_chan``  ``lokrum_ssc`
                                        1.4           1.5           1.4             1.5
 =====================================  ============  ============  ==============  ==============
 utilization at the floorplan           67.1%         67.1%         66.7%           66.8%
-logic cells, spares included           321,889 um2   332,583 um2   1,499,778 um2   1,519,106 um2
-spare cells                            0             6,227 um2     0               36,324 um2
-decoupling cells                       0             65,906 um2    0               245,819 um2
-                                                     (6,117)                       (22,733)
-decoupling capacitance, typical        0             179.0 pF      0               668.1 pF
-logic share of the room                74.8%         77.3%         77.9%           78.9%
-share of the room with decoupling      74.8%         92.6%         77.9%           91.7%
+logic cells, spares included           321,889 um2   332,583 um2   1,499,778 um2   1,528,637 um2
+spare cells                            0             6,227 um2     0               34,249 um2
+decoupling cells                       0             65,906 um2    0               238,877 um2
+                                                     (6,117)                       (22,066)
+decoupling capacitance, typical        0             179.0 pF      0               649.3 pF
+logic share of the room                74.8%         77.3%         77.9%           79.4%
+share of the room with decoupling      74.8%         92.6%         77.9%           91.8%
 =====================================  ============  ============  ==============  ==============
 
 Without the spares, the partition's logic grew by 4,467 um2 of repairs and
-the top's fell by 16,996 um2, mostly buffers of the repairs and of the
-timing ECO. The top's utilization at the floorplan rose by 0.1 point with
-the revision cells and the synthesis around them.
+the top's fell by 5,390 um2 of buffers of the repairs and the timing ECO.
+The top's utilization at the floorplan rose by 0.1 point with the revision
+cells and the synthesis around them.

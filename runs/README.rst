@@ -67,6 +67,36 @@ R18    ssc_chan    sign-off,       +0.543    0         +0.069    0          0   
                    build (FAIL)
 R18    ssc_chan    sign-off        +0.543    0         +0.069    0          0      0.741
 R18    lokrum_ssc  sign-off        +0.122    0         +0.034    0          0      6.600
+R19    ssc_chan    global route,   n/a       n/a       n/a       1          n/a    0.741
+                   trial P1
+R19    ssc_chan    final layout,   +0.585    0         +0.079    0          0      0.741
+                   trial P4
+R19    lokrum_ssc  global route,   n/a       n/a       n/a       1          n/a    6.600
+                   trial T2
+R19    lokrum_ssc  clock tree,     n/a       n/a       n/a       n/a        n/a    6.600
+                   trial T3
+R19    lokrum_ssc  global route,   -0.048    n/a       n/a       1          n/a    6.600
+                   trial T5
+R19    lokrum_ssc  global route,   +0.296    n/a       +0.024    6          n/a    6.600
+                   trial T6
+R19    lokrum_ssc  final layout,   +0.066    0         +0.060    0          0      6.600
+                   trial T7
+R19    lokrum_ssc  final layout,   +0.127    0         +0.059    0          0      6.600
+                   trial T8
+R19    lokrum_ssc  final layout,   +0.050    0         +0.055    0          0      6.600
+                   trial T9
+R19    lokrum_ssc  final layout,   -0.139    -0.752    -0.041    0          0      6.600
+                   trial T10
+R19    lokrum_ssc  global route,   -0.021    n/a       +0.004    5          n/a    6.600
+                   trial T11
+R19    lokrum_ssc  global route,   -0.142    n/a       +0.023    3          n/a    6.600
+                   trial T12
+R19    lokrum_ssc  global route,   +0.166    n/a       +0.037    5          n/a    6.600
+                   trial T13
+R19    lokrum_ssc  global route,   -0.071    n/a       +0.048    2          n/a    6.600
+                   trial T14
+R19    lokrum_ssc  final layout,   +0.030    0         +0.075    0          0      6.600
+                   trial T15
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
 
 For the top the DRC column gives the router's violations up to R08. The kit's

@@ -1,0 +1,203 @@
+.. ============================================================================
+.. r19_release_1_5_eco_provisions.rst : release 1.5 spares, revision, decaps
+.. ============================================================================
+
+===========================================================================
+R19 Release 1.5: spare modules, revision cells and decoupling, make signoff
+===========================================================================
+
+1. What changed
+===============
+
+Release 1.5 adds to both levels' base layers what a late fix needs so that
+it can be made in metal alone (specification, section 13): spare modules of
+17 cells near every register, a revision field of the ID register built of
+tie cells behind a buffer a bit, and decoupling cells. The function, the
+outline, the pins and the grid are release 1.4's. The plan was reviewed
+before any layout was committed (design review, section 9).
+
+- Spare modules: 24 in the partition and 132 at the top, on a grid per
+  region, every input on a tie-low net of at most eight loads, every output
+  open. The partition's are fixed after its timed placement and repairs, the
+  top's in the macro gaps and the lane before its timed placement, and the
+  top's others settle into free sites once its logic is legal.
+- The top's signal pins are set from release 1.4's places, which the pin
+  placer had moved for the revision cells' netlist.
+- Revision field: eight ``revision_bit`` wrappers (a tie-high, a tie-low and
+  a buffer each), held under dont_touch in synthesis and layout, with both
+  ties set beside the buffer. The ID still reads 0x4C4B5302.
+- Decoupling cells: every free gap of four sites or more, placed ahead of a
+  detailed route, in the partition before its first and at the top before
+  the timing ECO's last.
+- A new own check (``make check-spares``) and its planted faults, and a
+  picture of the spare, revision and decoupling cells of each level.
+- The top bench reads each channel's EVENTS copy at the ``pclk`` edges 5 and
+  6 after an APB reset, which the interface datasheet now specifies.
+
+2. Trials
+=========
+
+Each trial ran the flow from the floorplan in a working copy of its own at
+the flow's eight threads (the partition in under a minute, the top in six to
+eight). The flow stops after global routing when a gcell edge is over
+capacity. Table 1 gives the partition's trials and Table 2 the top's.
+
+Table 1. Partition trials.
+
+=====  ==========================================  =================  ==========================
+Trial  Spares                                      Global route       Result
+=====  ==========================================  =================  ==========================
+P1     fixed before the timed placement            1 edge over,       stopped at global route
+                                                   Metal2, column
+P2     as P1, the second route's report cleared    0 over, 103%       setup +0.539 ns,
+       of the first route's markers, Metal2 at                        hold +0.092 ns, clock
+       58%                                                            pins of the spare flops
+                                                                      untied
+P3     after the repairs, legalized with the       0 over, 106%       setup +0.575 ns,
+       logic                                                          hold +0.086 ns
+P4     fixed at legal sites after the repairs,     0 over, 103%       setup +0.585 ns,
+       the legalizer moving the logic off them                        hold +0.079 ns, spare
+                                                                      check passed (worst
+                                                                      register 135.8 um)
+=====  ==========================================  =================  ==========================
+
+In P1 the second global route, after the repairs, reported the edge that
+the first route had left although it routed none over: the router writes
+the first route's markers into the second route's report. The flow now
+clears them first. P4 is the release's partition. The spare check found, on
+P2's layout, that no spare flop had its clock pin tied: the flow took the
+tie's loads by signal type, and a clock pin has its own. That was mended
+before P3.
+
+Table 2. Top trials. T1 to T9 placed the pins by the pin placer, T10 to T15
+at release 1.4's places.
+
+=====  ======================================  =======================  ====================================
+Trial  Spares                                  Global route             Result
+=====  ======================================  =======================  ====================================
+T1     fixed before the timed placement,       0 over, 112%             setup +0.053 ns, hold +0.085 ns,
+       band above the macros 15 x 4, release                            decoupling before the first route
+       1.4's netlist
+T2     as T1, revision cells, 20 x 3           1 edge over at pair 2's  stopped
+                                               corner
+T3     as T1, revision cells, 15 x 4           clock tree stopped: no   stopped
+                                               tap within 400 um of a
+                                               corner-turn macro
+T4     after the repairs, legalized with the   0 over, 115%             setup +0.020 ns at global route
+       logic, 20 x 3
+T5     as T4, 15 x 4                           1 edge over in gap 2     stopped
+T6     as T4, with the lane's modules and the  6 edges over in gap 2    stopped
+       flops' clock pins tied
+T7     settled into free sites with the logic  0 over, 113%             the timing ECO found no site for
+       locked                                                           its hold buffers among the
+                                                                        decoupling cells; with those put
+                                                                        in after the ECO's rounds, setup
+                                                                        +0.066 ns, hold +0.060 ns, but the
+                                                                        gaps' and lane's modules lay
+                                                                        hundreds of um from their places
+T8     fixed at legal sites after the repairs  0 over, 115%             setup +0.127 ns, hold +0.059 ns,
+                                                                        a corner-turn register moved
+                                                                        600 um into P2's sample port
+                                                                        opening
+T9     fixed before the timed placement,       0 over, 116%             setup +0.050 ns, hold +0.055 ns,
+       regions covering every row                                       spare check passed, but every
+                                                                        north pin had moved
+T10    as T9                                   0 over, 114%             the ECO ended at -0.139 ns setup,
+                                                                        -0.041 ns hold, on the corner
+                                                                        turn's read paths into the FFT
+T11    as T8                                   5 edges over at gap 2's  stopped
+                                               mouth
+T12    gaps and lane as T9, the others         3 edges over, gap 2 and  stopped
+       settled as T7                           pair 2's corner
+T13    gaps and lane as T9, the others as T8   5 edges over at gap 2's  stopped
+                                               mouth
+T14    as T10, the gaps' modules 102.8 um      2 edges over, pair 2's   stopped
+       below their mouths, 2 x 3               corner and over P2
+T15    as T12, the gaps' modules as T14        0 over, 113%             setup +0.030 ns, hold +0.075 ns,
+                                                                        settled modules up to 186 um from
+                                                                        a register
+=====  ======================================  =======================  ====================================
+
+The top's outcome at global routing changed from run to run with small
+changes of the netlist, the pins or the spare grid, as in the trials of
+release 1.4 (run record R18), and the edges over lay where the macro gaps
+open to the north, where the modules in the gaps' top rows stood. The pin
+placer had moved every north pin of T1 to T9 for the netlist of the revision
+cells, which release 1.5 must not do, so from T10 on the pins were set from
+release 1.4's layout. A first ``make signoff`` of T9's layouts had signed
+off the partition and passed the top's checks up to gate-level simulation
+when the pin move was found, and was stopped. T15 is the release's top,
+and the top's planned reach became 200 um for its settled modules
+(specification, section 13.1). Every figure in the tables is the flow's
+own timing at its last stage, at the slow and fast corners with the sign-off
+constraints.
+
+3. What was run
+===============
+
+RESULTS
+
+4. Result
+=========
+
+RESULTS
+
+5. Spares and decoupling
+========================
+
+RESULTS
+
+6. Surviving mutants
+====================
+
+Release 1.4's sign-off left five mutants alive. The top's 14 (the first
+stage of a synchronizer of channel 2's stall-count copy never reset) is now
+caught by the bench's ``count_sweep`` run, which reads each channel's EVENTS
+copy at the ``pclk`` edges 5 and 6 after an APB reset, with one refused
+sample counted (interface datasheet, section 3.9). The other four change
+nothing at the ports in functional mode, for the reasons below, which were
+worked through from the RTL and are not proved by a tool.
+
+- Top 98 (the read enable ``~we`` of one corner-turn macro stuck at 1): the
+  macro model then writes through, so its output changes in write cycles
+  only, and the contents do not change. The ``captured`` register loads
+  only at the edge after a read, when it still takes the value of the read
+  edge, so only a read and a write of the same macro at one edge could show
+  it. The FFT reads only complete frames and the corner turn writes only
+  incomplete ones, which the assertions ``a_one_access``,
+  ``a_read_complete_frame`` and ``a_no_write_while_complete`` check in every
+  bench run.
+- Partition 10 (``tag3_valid`` never reset): the register then follows
+  ``tag2_valid``, which reset holds low, and the interface requires a reset
+  of at least two ``clk`` cycles, so an edge inside the reset clears it.
+  Before that edge its only effect is one extra load of a bank's
+  ``write_data``, which every real write loads again one edge earlier.
+- Partition 23 (``block_dump`` never reset): its clock runs only at a strobe
+  while ``scan_en`` is low, so the stale value lasts until the first strobe
+  after reset, which reloads it in both designs. Until then every reader of
+  it is masked by ``more`` or a tag's valid bit, all of which reset clears.
+- Partition 94 (bit 1 of ``dumps_open - 1`` stuck at 0): the result differs
+  only when the count is decremented from 0 or 3. Every decrement follows
+  its own increment, and a third open dump would need a third strobe within
+  L + 2 edges of the first (L the sweep length), while strobes are at least
+  L + 32 edges apart, so the count stays in 0 to 2. It shows only with
+  ``scan_en`` high.
+
+A differential bench outside the repository ran the original and mutated
+partition side by side on the nine cases with several start states and
+reset pulses with no clock edge: mutants 10, 23 and 94 gave no output
+difference in 234 runs, where caught mutants gave thousands.
+
+7. What was not run
+===================
+
+- The droop of section 13.3 of the specification is estimated and was not
+  measured. Sign-off analyses the static drop only, and no time-resolved
+  power trace was made.
+- The trials ran one placer seed at one thread count each, and the top's
+  outcome at global routing changed with small changes.
+- No metal-only change was made on the layouts to use a spare; the revision
+  change was simulated on a copy of the synthesized netlist (ID read
+  0x4C4B5303 after one buffer input moved) and planted in a copy of the
+  final DEF for the spare check's fault.
+- The IR figures are estimates with abstract SRAM views, as before.
