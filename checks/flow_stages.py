@@ -231,7 +231,11 @@ def overflow(folder, stage):
     total = figure(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$",
                    text[start:], path.name, last=False)
     tracks = int(total[2])
-    edges = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", text)
+
+    # A stage that routes twice is judged by its last route alone
+    previous = text.rfind("GRT-0096", 0, start)
+    last_route = text[previous + 1 if previous >= 0 else 0:start]
+    edges = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", last_route)
     if tracks and not edges:
         raise Unread(f"{path.name} gives {tracks} tracks of overflow but no count of edges (GRT-9010)")
     edge_count = int(edges[-1][0]) if edges else 0
@@ -479,6 +483,14 @@ def replace_once(text, pattern, replacement, name):
     return text
 
 
+def replace_last(text, pattern, replacement, name):
+    matches = list(re.finditer(pattern, text, flags=re.MULTILINE))
+    if not matches:
+        raise SystemExit(f"plant: no '{pattern}' in {name}")
+    last = matches[-1]
+    return text[:last.start()] + last.expand(replacement) + text[last.end():]
+
+
 def plant(args):
     source = Path(args.source)
     target = Path(args.out)
@@ -518,9 +530,9 @@ def plant(args):
     route = next(stage for stage in stages if stage.endswith("_route"))
     log = target / f"{route}.log"
     text = log.read_text()
-    text = replace_once(text, r"^(Total\s+\d+\s+\d+\s+[\d.]+%\s+)\d+ /\s+\d+ /\s+\d+$",
+    text = replace_last(text, r"^(Total\s+\d+\s+\d+\s+[\d.]+%\s+)\d+ /\s+\d+ /\s+\d+$",
                         r"\g<1>1 /  1 /  12", log.name)
-    text = replace_once(text, r"^(\[INFO GRT-0096\])",
+    text = replace_last(text, r"^(\[INFO GRT-0096\])",
                         "[INFO GRT-9010] 9 gcell edges exceed the adjusted capacity by 12 tracks; "
                         "all have free tracks.\n\\1", log.name)
     log.write_text(text)
