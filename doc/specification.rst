@@ -1378,9 +1378,11 @@ nanosecond thus pooled, the die's excess of 4 x 31.7 + 31.4 = 158.3 pC needs
 2,199 pF at 72 mV. Intrinsic decoupling gives 4 x 110.5 + 685.8 = 1,128 pF,
 so the decoupling cells must add at least 1,071 pF. Every gap of four sites
 or more takes a decoupling cell, 179 pF in each partition and 649 pF at the
-top, so the die has 1,365 pF of decoupling cells, 27% over the need, and an
-estimated droop of 5.3% of VDD (8.3% if half of each macro access fell in
-the first nanosecond, and 11.7% without the cells). The partition's go in
+top, so the die has 1,366 pF of decoupling cells. With release 1.5's own
+sign-off power and parasitics the die needs 1,097 pF of cells, so it has 25%
+over the need, and its estimated droop is 5.4% of VDD (8.3% if half of each
+macro access fell in the first nanosecond, and 11.8% without the cells; run
+record R19). The partition's go in
 before its detailed routing. The top's go in after its timing ECO's rounds
 and before the ECO's last detailed route, since put in before the first
 route they left the ECO's hold buffers beside the corner-turn macros no free
