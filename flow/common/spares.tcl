@@ -5,7 +5,8 @@
 # Each region holds columns x rows modules, one at the centre of each part of
 # its box. A module's cells take legal sites on up to five rows of the part
 # around that centre, at least 36 sites wide, and are fixed there, so that
-# the legalizer moves the logic off them. Every input goes to a tie-low net of
+# the legalizer moves the logic off them, or are left placed for
+# settle_spares to move into free sites. Every input goes to a tie-low net of
 # at most spare_tie_fanout loads, and every output stays open, so that a metal
 # change frees a cell by cutting its pins off the tie net. The gates and ties
 # are dont_touch. The flops are not, since the clock tree builder stops on a

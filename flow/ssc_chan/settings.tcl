@@ -195,7 +195,7 @@ set route_seed          0
 # Decoupling cells go in before the detailed route, which keeps them clean
 # of M1.b, and plain fill cells take the sites left after it. Capacitance in
 # pF per cell at the typical corner. The target is more than the free sites
-# hold, so every gap of four sites or more takes one, about 190 pF.
+# hold, so every gap of four sites or more takes one, about 180 pF.
 set decap_cells         {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 set decap_target        250
 set decap_stage         6_detail
