@@ -71,10 +71,14 @@ R19    ssc_chan    global route,   n/a       n/a       n/a       1          n/a 
                    trial P1
 R19    ssc_chan    final layout,   +0.585    0         +0.079    0          0      0.741
                    trial P4
+R19    lokrum_ssc  final layout,   +0.053    0         +0.085    0          0      6.600
+                   trial T1
 R19    lokrum_ssc  global route,   n/a       n/a       n/a       1          n/a    6.600
                    trial T2
 R19    lokrum_ssc  clock tree,     n/a       n/a       n/a       n/a        n/a    6.600
                    trial T3
+R19    lokrum_ssc  global route,   +0.020    n/a       +0.033    0          n/a    6.600
+                   trial T4
 R19    lokrum_ssc  global route,   -0.048    n/a       n/a       1          n/a    6.600
                    trial T5
 R19    lokrum_ssc  global route,   +0.296    n/a       +0.024    6          n/a    6.600
@@ -97,6 +101,8 @@ R19    lokrum_ssc  global route,   -0.071    n/a       +0.048    2          n/a 
                    trial T14
 R19    lokrum_ssc  final layout,   +0.030    0         +0.075    0          0      6.600
                    trial T15
+R19    ssc_chan    sign-off        +0.479    0         +0.080    0          0      0.741
+R19    lokrum_ssc  sign-off        +0.030    0         +0.077    0          0      6.600
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
 
 For the top the DRC column gives the router's violations up to R08. The kit's
@@ -135,3 +141,13 @@ release layout of the last two rows. The failed partition row is the first
 sign-off of that layout on the working build, whose IR check found a feed
 point on no wire (run record R18, section 2); the release rows are the whole ``make signoff`` of commit
 4874ad9 from a clean checkout with ``--record`` (run record R18).
+
+R19 is release 1.5, spare modules, revision cells and decoupling on release
+1.4's outline. Its trial rows give the flow's figures at the last stage that
+each trial reached, after global routing for those that the flow stopped at
+an edge over capacity, whose TNS was not kept. Trial T3 stopped in the
+clock tree. Trials P4 and T15 are the release layouts of the last two rows,
+which are the whole ``make signoff`` of commit c2fa17e from a clean
+checkout with ``--record`` (run record R19). A first ``make signoff`` of
+trial T9's layouts was stopped once its pins were found moved, and has no
+row.

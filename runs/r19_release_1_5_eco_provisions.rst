@@ -135,17 +135,133 @@ constraints.
 3. What was run
 ===============
 
-RESULTS
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
+c2fa17e with an empty build folder at eight threads, in 92 minutes. It built
+both levels from the RTL to GDS, ran the whole sign-off of the partition and
+then of the top, and the project's own checks on the final layouts. Its
+final DEFs were byte for byte those of trial P4 and T15, on which the spare
+check and its faults had run before. After the record commit 797d3cc, which
+adds the figures to ``runs/signoff.csv``, the sign-off command ran with
+``--release`` at both levels on the same build, the partition first.
+Continuous integration (``.ci/run``) passed on a clean clone of commit
+fe7a81e with an empty home folder in 1,495 s, beside the last part of the
+record run and the release runs. After commit 81a5dd8, which changes
+comments in the spare script and the partition's settings, both levels'
+layouts were built again at eight threads in 6.7 minutes: the final DEFs of
+both levels and the partition's abstract were byte for byte the release
+run's. The GDS files were not compared, since each holds the time it was
+written. The hand-off views (``make handoff``, 23 files), the pictures and
+the integration datasheet's generated tables were made from the release
+build, and the withdrawn-macro check passed on the hand-off files, the
+synthesized netlists and the final DEFs and GDS.
 
 4. Result
 =========
 
-RESULTS
+Both levels signed off with the record. The verdict lines of the
+``--record`` run were::
+
+    SIGNOFF PASS ssc_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lokrum_ssc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+and of the release runs::
+
+    SIGNOFF PASS ssc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS lokrum_ssc: 31 passed; not applicable: frozen, rebuilt, faults
+
+In the release runs the record check compared each level's figures with
+``runs/signoff.csv`` (``PASS  record  17 of 17 items passed`` at each
+level), and the DRC deck ran its main rules alone (590 KLayout rules),
+clean. The two release runs took 46 minutes.
+
+The DRC deck ran 862 KLayout rules at each level in the ``--record`` run,
+with no marker, and LVS compared 32,304 instances of the partition and
+123,595 of the top with no fault, the decoupling cells included. The top's
+goals passed with a die of 6.5999e+06 um2 and 122.23 mW. Some lines of the
+top's report::
+
+    PASS  slack        48 of 48 items passed, 320 s
+    PASS  power        4 of 4 items passed, 920 s
+    PASS  lvs          11 of 11 items passed, 1639 s
+    PASS  ir           2 of 2 items passed, 1855 s
+    PASS  mutants      2 of 2 items passed, 2362 s
+    PASS  drc          3 of 3 items passed, 4225 s
+    figures: ... die_area_um2=6.5999e+06 ... power_mw=122.23 period_ns=7.8125 setup_slack_ns=0.030087 hold_slack_ns=0.0774 ...
+
+Every own check passed on the final layouts: reset from an unknown state,
+scan shift (4 chains of 2,622 flops, 24 chains of 14,040), scan capture and
+its faults, TopMetal2 spacing, the gating proof, the spare check (partition
+24 of 24 modules, worst register 135.8 um from a spare flop against 160;
+top 132 of 132, worst 185.9 um against 200, revision 0x02), flat timing,
+the floorplan rules (utilization 67.1% and 66.8%, every scan flop but the
+spares on a chain), the IR sum (at most 3.616 mV on VDD and 2.992 mV on
+VSS, both at u_chan1, against 36 mV) and the hand-off constraints.
+
+Table 3 gives the main figures against release 1.4's (run record R18).
+
+Table 3. Figures of R19 against R18.
+
+==============================  ============================  ============================
+Figure                          ``ssc_chan``                  ``lokrum_ssc``
+==============================  ============================  ============================
+spare modules                   24 (408 cells, 6,227 um2,     132 (2,244 cells, 34,249 um2,
+                                1.9% of logic)                2.3% of logic)
+decoupling cells                6,117, 65,906 um2, 179.0 pF   22,066, 238,877 um2, 649.3 pF
+utilization at the floorplan    67.1% (R18 67.1%)             66.8% (R18 66.7%)
+cells after routing, room       77.3% logic, 92.6% with       79.4% logic, 91.8% with
+                                decoupling (R18 74.8%)        decoupling (R18 77.9%)
+setup slack                     +0.479 ns (R18 +0.543)        +0.030 ns (R18 +0.122)
+hold slack                      +0.080 ns (R18 +0.069)        +0.077 ns (R18 +0.034)
+workload power                  26.62 mW (R18 26.31)          122.23 mW, partitions in
+                                                              (R18 121.19)
+static IR drop, VDD and VSS     0.998 and 0.506 mV            3.40 and 3.29 mV (0.28%)
+                                (R18 0.535 and 0.386)         (R18 3.49 and 3.30)
+clock slew, typical             60 ps (R18 61)                80 ps (R18 82)
+global route                    0 over, tightest 103%         0 over, tightest 113%
+                                (R18 103%)                    (R18 118%)
+clock wire off its rule         0.1 um of one net             21.1 um of three nets at pins
+                                                              (R18 0.1 um of one)
+==============================  ============================  ============================
+
+The top's worst setup path runs inside the FFT, from a position register
+to a twiddle table register of stage 3 (+0.030 ns), and its worst hold path
+ends at an address input of a corner-turn macro of channel 1 (+0.077 ns).
+The partition's worst setup path runs from ``smp_valid`` into an input
+clock gate (+0.479 ns). The partition's power rose by 0.31 mW, mostly in
+its clock tree (2.54 mW against 2.27), and the top's own logic by 0.7 mW.
+The decoupling cells leak 4 uW in a partition and 15 uW at the top. In the
+flat timing the ``capture`` mode's scan-enable group met setup by
++13.567 ns and hold by +0.644 ns (R18 +14.116 and +1.440 ns).
 
 5. Spares and decoupling
 ========================
 
-RESULTS
+The spare check's reports give each module's place. Table 4 gives the
+spares by region.
+
+Table 4. Spares by region.
+
+==============  =======  ======  ==========  ==============
+Region          Modules  Cells   Area, um2   Worst register
+==============  =======  ======  ==========  ==============
+band            12       204     3,114       133.1 um
+column          12       204     3,114       135.8 um
+gap0 to gap3    24       408     6,227       132.2 um
+between         24       408     6,227       179.9 um
+upper           60       1,020   15,568      185.9 um
+recv0 to recv3  12       204     3,114       91.5 um
+lane0, lane1    12       204     3,114       98.9 um
+==============  =======  ======  ==========  ==============
+
+The worst register of a region is the one farthest from any spare flop,
+over 160 um only in the two regions whose modules settle among the logic.
+
+``make decap-budget`` on the record run's power and parasitics gave::
+
+    ssc_chan (x4)    excess 32.4 pC, intrinsic 112.4 pF, decoupling cells 179.0 pF
+    lokrum_ssc (x1)  excess 31.1 pC, intrinsic 685.1 pF, decoupling cells 649.5 pF
+    die: excess 160.7 pC, needed 2232.0 pF, intrinsic 1134.9 pF, decoupling cells needed 1097.1 pF, placed 1365.7 pF
+    die: droop 5.4% with the cells, 11.8% without, 8.3% with half of each macro access in the window
 
 6. Surviving mutants
 ====================
