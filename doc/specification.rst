@@ -1157,6 +1157,12 @@ the changes as patches that its build applied to a copy of the sources
 the sources, and the layout is built from them. Release 1.4 changes no RTL,
 so the ID keeps revision 0x02.
 
+Release 1.5 changes the RTL once more, for the metal-only changes of
+section 13: the ID register's revision field comes from eight
+``revision_bit`` wrappers of tie cells and a buffer (section 13.2). The ID
+still reads 0x4C4B5302, and ``make equiv-release`` proves both levels equal
+to release 1.1's RTL with that ID.
+
 
 13. ECO provisions
 ==================
