@@ -33,7 +33,7 @@ def read_sizes(paths):
     return sizes
 
 
-def kind_of(name, master, sizes, blocks):
+def kind_of(name, master, blocks):
     if master in blocks:
         return "macro"
     if name.startswith("spare_"):
@@ -71,7 +71,7 @@ def main():
     pattern = re.compile(r"^\s*- (\S+) (\S+).*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", re.M | re.S)
     for match in pattern.finditer(components):
         name, master = match.group(1).replace("\\", ""), match.group(2)
-        kind = kind_of(name, master, sizes, args.blocks)
+        kind = kind_of(name, master, args.blocks)
         if kind is None:
             continue
         if master not in sizes:
