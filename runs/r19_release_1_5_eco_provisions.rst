@@ -155,6 +155,35 @@ the integration datasheet's generated tables were made from the release
 build, and the withdrawn-macro check passed on the hand-off files, the
 synthesized netlists and the final DEFs and GDS.
 
+Several runs failed or were stopped before that one, and each changed
+the flow or a check:
+
+- A sign-off of the partition on trial P2's layout ended in SIGNOFF FAIL:
+  its rtl, structure, crossings, equiv, power, ir and gatesim checks could
+  not read the layout netlist (``Cannot add cell `\spare_band_0_tie0'
+  because a signal with the same name was already created``), and its
+  parasitics check found the 96 tie nets without parasitics. Each tie net
+  had the name of its tie cell. The nets were renamed
+  (``spare_REGION_MODULE_lowK``), and a partial sign-off of the next layout
+  passed structure, crossings, equiv, rtl, power, parasitics and gatesim.
+  The same run passed LVS with the decoupling cells.
+- The first ``make signoff`` (commit b3706e8) was stopped in its layout when
+  the spare check failed on trial T7's layout, whose gap and lane modules
+  had left their regions.
+- The second (commit 3be4cd4) was stopped in its layout when the floorplan
+  check on trial T9's layout failed its chain rule (``14040 of 14320 scan
+  flops on them``), since it counted the spare flops. The floorplan check,
+  the scan check and the integration tables now leave the spare flops out
+  of that count, as the spare check holds them out of the chains.
+- The third (commit b8a80f6, trial T9's layouts) signed off the partition
+  and passed the top's checks up to gate-level simulation before it was
+  stopped, once the top's pins were found moved.
+- A CI run on commit 13fb5c3 failed in its flow stage check: the top's
+  route log gave one edge over from the first global route and none from
+  the second, which the check read as two figures (``unread: 5_route.log
+  gives 1 and 0 tracks of overflow``). The check now judges the last route,
+  and its planted overflow goes into that route's report.
+
 4. Result
 =========
 
