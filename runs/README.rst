@@ -102,7 +102,7 @@ R19    lokrum_ssc  global route,   -0.071    n/a       +0.048    2          n/a 
 R19    lokrum_ssc  final layout,   +0.030    0         +0.075    0          0      6.600
                    trial T15
 R19    ssc_chan    sign-off,       n/a       n/a       n/a       0          n/a    0.741
-                   trial P2
+                   trial P3
                    (FAIL)
 R19    ssc_chan    sign-off        +0.479    0         +0.080    0          0      0.741
 R19    lokrum_ssc  sign-off        +0.030    0         +0.077    0          0      6.600
@@ -152,7 +152,7 @@ an edge over capacity, whose TNS was not kept. Trial T3 stopped in the
 clock tree. Trials P4 and T15 are the release layouts of the last two rows,
 which are the whole ``make signoff`` of commit c2fa17e from a clean
 checkout with ``--record`` (run record R19). The failed partition row is
-the sign-off of trial P2's layout, whose checks could not read a net and a
+the sign-off of trial P3's layout, whose checks could not read a net and a
 cell of one name. Three earlier ``make signoff`` runs were stopped, in the
 layout twice and once after the partition's sign-off, and a CI run failed
 in its flow stage check; they have no row, and run record R19, section 3

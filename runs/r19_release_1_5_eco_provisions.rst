@@ -158,7 +158,7 @@ synthesized netlists and the final DEFs and GDS.
 Several runs failed or were stopped before that one, and each changed
 the flow or a check:
 
-- A sign-off of the partition on trial P2's layout ended in SIGNOFF FAIL:
+- A sign-off of the partition on trial P3's layout ended in SIGNOFF FAIL:
   its rtl, structure, crossings, equiv, power, ir and gatesim checks could
   not read the layout netlist (``Cannot add cell `\spare_band_0_tie0'
   because a signal with the same name was already created``), and its
