@@ -280,13 +280,21 @@ of tap t is ``P(t) = usat16((I16^2 + Q16^2) >> PSHIFT)``.
 3.3 Mode tracking and the Doppler window
 ----------------------------------------
 
-Let L = 2^d - 1 and R = min(T, 2L). Over taps 0 to R-1 a tap is a mode when
-``P(t) >= THRESHOLD``, ``P(t) > P(t-1)`` and ``P(t) >= P(t+1)``, with
-``P(-1) = P(R) = 0``. The eight strongest modes are kept, sorted by power,
-highest first; of equal powers the lower tap comes first. When the profile
-ends, a mode report is sent, and if at least one mode was found the window
-start becomes ``W = clamp(tap of the strongest mode - 32, 0, R - 64)``.
-Otherwise W is unchanged.
+Let L = 2^d - 1 and R = min(T, 2L). A tap t from 1 to R-2 is a mode when
+``P(t) >= THRESHOLD``, ``P(t) > P(t-1)`` and ``P(t) >= P(t+1)``. Taps 0 and
+R-1 are never modes, since one of their neighbours lies outside the range.
+The eight strongest modes are kept, sorted by power, highest first; of equal
+powers the lower tap comes first. When the profile ends, a mode report is
+sent, and if at least one mode was found the window start becomes
+``W = clamp(tap of the strongest mode - 32, 0, R - 64)``. Otherwise W is
+unchanged, also when the profile's only local maxima lie at taps 0 and R-1.
+
+This is the rule from release 1.6 (revision 0x03). Releases 1.0 to 1.5
+searched taps 0 to R-1 with ``P(-1) = P(R) = 0``. With T < 2L the profile is
+cut at R, so a slope that still rose there was reported as a mode at tap R-1
+and the window followed it to the end of the range. With R = 2L the delay
+axis wraps, so a path that straddled taps 0 and R-1 was reported as two
+modes.
 
 3.4 Corner turn and frames
 --------------------------
@@ -410,7 +418,7 @@ Table 7. Register map. Channel c has its block at ``0x100 + 0x20*c``.
 =========  ===========  =====  ===========  ================================================
 Offset     Name         Type   Reset        Fields and errors
 =========  ===========  =====  ===========  ================================================
-0x000      ID           RO     0x4C4B5302   31:8 design code 0x4C4B53, 7:0 revision, set
+0x000      ID           RO     0x4C4B5303   31:8 design code 0x4C4B53, 7:0 revision, set
                                             by metal-programmable cells
 0x004      ENABLE       RW     0            3:0 enable of channel 0 to 3
 0x008      RUNNING      RO     0            3:0 ``sts_running`` of each channel
@@ -430,9 +438,10 @@ Offset     Name         Type   Reset        Fields and errors
                                             turn (each saturates at 255)
 =========  ===========  =====  ===========  ================================================
 
-The revision is 0x02 from release 1.3 and was 0x01 in releases 1.0 to 1.2,
-whose ID read 0x4C4B5301. Release 1.4 changes only the layout, so it keeps
-revision 0x02: no register and no behaviour at the ports changed.
+The revision is 0x03 from release 1.6, whose metal-only change alters the
+mode rule of section 3.3. It was 0x02 in releases 1.3 to 1.5 (ID 0x4C4B5302)
+and 0x01 in releases 1.0 to 1.2 (ID 0x4C4B5301). Releases 1.4 and 1.5 changed
+only the layout, so they kept revision 0x02.
 
 Writes to any register of channel c's block while ENABLE bit c is 1 end with
 an error. Writes to RO registers end with an error. Bits outside the fields
