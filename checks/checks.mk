@@ -612,3 +612,53 @@ check-spares-fault:
 	         fi; \
 	     done;) \
 	 exit $$missed
+
+# ----------------------------------------------------------------------------
+# Mask layers of the metal-only ECO
+# ----------------------------------------------------------------------------
+
+# Release 1.5's top GDS against the ECO's, compared through the hierarchy.
+# Only the metal and via layers that ECO_MASK_LAYERS names may change. The
+# report lists every GDS layer, and masks.txt holds the changed layers, which
+# are the masks to be made.
+MASKS_DIR              := $(CHECKS_DIR)/masks
+MASKS_RELEASE_GDS      ?= $(BUILD)/lokrum_ssc/final.gds
+MASKS_ECO_GDS          ?= $(BUILD)/eco/lokrum_ssc/final.gds
+MASKS_LAYER_PROPERTIES ?= $(KIT_PLATFORM)/sg13g2.lyp
+MASKS_FAULT_LAYER      ?= TopMetal1
+ECO_MASK_LAYERS        ?=
+
+# $(call masks,ECO_GDS,NAME): the check of one GDS against the release,
+# written to NAME.rpt and NAME.txt
+masks = { rm -f $(MASKS_DIR)/$(2).rpt $(MASKS_DIR)/$(2).txt; \
+          $(CHECK_PYTHON) checks/masks/masks.py --release $(MASKS_RELEASE_GDS) --eco $(1) \
+              --layers $(MASKS_LAYER_PROPERTIES) --plan $(ECO_MASK_LAYERS) \
+              --report $(MASKS_DIR)/$(2).rpt --list $(MASKS_DIR)/$(2).txt; }
+
+masks_plan = @test -n "$(strip $(ECO_MASK_LAYERS))" || { echo "checks: ECO_MASK_LAYERS names no layer"; exit 1; }
+
+.PHONY: check-masks check-masks-fault
+check-masks:
+	$(masks_plan)
+	@mkdir -p $(MASKS_DIR)
+	@$(call masks,$(MASKS_ECO_GDS),masks)
+
+# Copies of the ECO's GDS, one with a logic cell moved by a site and one with
+# a square on MASKS_FAULT_LAYER, which the plan must not name. The first must
+# fail on front-end layers and the second on a layer outside the plan.
+MASKS_FAULTS := $(MASKS_DIR)/faults
+
+check-masks-fault:
+	$(masks_plan)
+	@rm -rf $(MASKS_FAULTS)
+	@mkdir -p $(MASKS_FAULTS)
+	@$(CHECK_PYTHON) checks/masks/faults.py move --gds $(MASKS_ECO_GDS) --layers $(MASKS_LAYER_PROPERTIES) \
+	    --lef $(CELL_LEF) --out $(MASKS_FAULTS)/moved.gds
+	$(call expect_failure,$(call masks,$(MASKS_FAULTS)/moved.gds,faults/moved) \
+	    > $(MASKS_FAULTS)/moved.log,mask check of the ECO with a logic cell moved by a site)
+	@grep "^masks: FAIL: front-end layers changed: Activ" $(MASKS_FAULTS)/moved.log
+	@$(CHECK_PYTHON) checks/masks/faults.py shape --gds $(MASKS_ECO_GDS) --layers $(MASKS_LAYER_PROPERTIES) \
+	    --layer $(MASKS_FAULT_LAYER) --out $(MASKS_FAULTS)/shape.gds
+	$(call expect_failure,$(call masks,$(MASKS_FAULTS)/shape.gds,faults/shape) \
+	    > $(MASKS_FAULTS)/shape.log,mask check of the ECO with a square on $(MASKS_FAULT_LAYER))
+	@grep "^masks: FAIL: layers outside the plan changed: $(MASKS_FAULT_LAYER)\." $(MASKS_FAULTS)/shape.log
