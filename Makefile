@@ -243,17 +243,17 @@ handoff-top: $(lokrum_ssc_DIR)/final.def $(lokrum_ssc_DIR)/final.gds lokrum_ssc-
 HANDOFF_MODES      := func shift
 HANDOFF_SDC_SCRIPT := flow/handoff_sdc.tcl
 
-FINAL_SPEF_ssc_chan_slow   = $(ssc_chan_DIR)/$(FINAL_STAGE).spef
-FINAL_SPEF_ssc_chan_fast   = $(ssc_chan_DIR)/$(FINAL_STAGE).spef
-FINAL_SPEF_lokrum_ssc_slow = $(lokrum_ssc_DIR)/$(FINAL_STAGE).slow.spef
-FINAL_SPEF_lokrum_ssc_fast = $(lokrum_ssc_DIR)/$(FINAL_STAGE).fast.spef
+FINAL_SPEF_ssc_chan_slow   = $(ssc_chan_DIR)/$(FINAL_STAGE_ssc_chan).spef
+FINAL_SPEF_ssc_chan_fast   = $(ssc_chan_DIR)/$(FINAL_STAGE_ssc_chan).spef
+FINAL_SPEF_lokrum_ssc_slow = $(lokrum_ssc_DIR)/$(FINAL_STAGE_lokrum_ssc).slow.spef
+FINAL_SPEF_lokrum_ssc_fast = $(lokrum_ssc_DIR)/$(FINAL_STAGE_lokrum_ssc).fast.spef
 
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $($(1)_DIR)/$(FINAL_STAGE).odb $(FINAL_SPEF_$(1)_slow) \
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $($(1)_DIR)/$(FINAL_STAGE_$(1)).odb $(FINAL_SPEF_$(1)_slow) \
                             $(FINAL_SPEF_$(1)_fast) $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS) \
                             $($(1)_MACRO_LIBS_FAST) $(HANDOFF_SDC_SCRIPT)
 	@mkdir -p $$(@D)
-	LAYOUT_DIR=$($(1)_DIR) FROM_STAGE=$(FINAL_STAGE) SDC=$$< HANDOFF_SDC=$$@ \
+	LAYOUT_DIR=$($(1)_DIR) FROM_STAGE=$(FINAL_STAGE_$(1)) SDC=$$< HANDOFF_SDC=$$@ \
 	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" $(call FAST_VIEWS,$(1)) \
 	SPEF_SLOW=$(FINAL_SPEF_$(1)_slow) SPEF_FAST=$(FINAL_SPEF_$(1)_fast) \
 	$(PNR) -log $($(1)_DIR)/handoff_$$*.log $(HANDOFF_SDC_SCRIPT) < /dev/null

@@ -312,8 +312,8 @@ check-flat:
 # at each instance, and the top's own extraction of each corner. Setup and
 # hold are judged at both corners in both modes.
 FLAT_FINAL_DIR       ?= $(CHECKS_DIR)/flat_final
-FLAT_TOP_SPEF_slow   ?= $(lokrum_ssc_DIR)/$(FINAL_STAGE).slow.spef
-FLAT_TOP_SPEF_fast   ?= $(lokrum_ssc_DIR)/$(FINAL_STAGE).fast.spef
+FLAT_TOP_SPEF_slow   ?= $(lokrum_ssc_DIR)/$(FINAL_STAGE_lokrum_ssc).slow.spef
+FLAT_TOP_SPEF_fast   ?= $(lokrum_ssc_DIR)/$(FINAL_STAGE_lokrum_ssc).fast.spef
 FLAT_FAULT_LESS_NS   := 0.5
 
 flat_final_inputs = $(PYTHON) checks/flat/flat.py inputs --final --out $(1) $(flat_views) \
@@ -389,7 +389,7 @@ handoff_check = $(PYTHON) checks/handoff/handoff_sdc.py --level $(1) --mode $(2)
     --source constraints/$(1)_$(2).sdc --handoff $(3) --out $(4) --pnr '$(PNR)' \
     --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lefs $($(1)_MACRO_LEFS) \
     --libs-slow $(CELL_LIB) $($(1)_MACRO_LIBS) --libs-fast $(CELL_LIB_FAST) $($(1)_MACRO_LIBS_FAST) \
-    --database $($(1)_DIR)/$(FINAL_STAGE).odb --spef-slow $(FINAL_SPEF_$(1)_slow) --spef-fast $(FINAL_SPEF_$(1)_fast)
+    --database $($(1)_DIR)/$(FINAL_STAGE_$(1)).odb --spef-slow $(FINAL_SPEF_$(1)_slow) --spef-fast $(FINAL_SPEF_$(1)_fast)
 
 .PHONY: check-handoff-sdc check-handoff-sdc-fault
 check-handoff-sdc:

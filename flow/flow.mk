@@ -30,12 +30,13 @@ export TECH_LEF CELL_LEF CELL_LIB RC_SETTINGS RC_RULES
 # ----------------------------------------------------------------------------
 
 LAYOUT_ROOT         ?= build
+CHAN_LAYOUT_ROOT    ?= $(LAYOUT_ROOT)
 PICTURE_TOOL        ?= openroad
 KLAYOUT             ?= klayout
 
 ssc_chan_NETLIST    ?= build/synth/ssc_chan.v
 ssc_chan_SDC        ?= constraints/ssc_chan_func.sdc
-ssc_chan_DIR        := $(LAYOUT_ROOT)/ssc_chan
+ssc_chan_DIR        := $(CHAN_LAYOUT_ROOT)/ssc_chan
 ssc_chan_VIEWS      := $(ssc_chan_DIR)/views
 ssc_chan_MACRO_LEFS := $(SRAM_LEF)
 ssc_chan_MACRO_LIBS := $(SRAM_LIB)
@@ -139,10 +140,11 @@ $(eval $(call stage,lokrum_ssc,7_final,final,6_1_eco,$(EXTRACT_SCRIPTS),fast))
 # ----------------------------------------------------------------------------
 
 # The last stage writes final.odb and final.def beside its own database. An
-# ECO names its own stage as the last.
-FINAL_STAGE ?= 7_final
+# ECO names its own stage as the last of its level.
+FINAL_STAGE_ssc_chan   ?= 7_final
+FINAL_STAGE_lokrum_ssc ?= 7_final
 
-$(LAYOUT_ROOT)/%/final.def: $(LAYOUT_ROOT)/%/$(FINAL_STAGE).odb
+$(LAYOUT_ROOT)/%/final.def: $(LAYOUT_ROOT)/%/$$(FINAL_STAGE_$$*).odb
 	@test -f $@
 
 # The GDS merges the cells' and macros' layouts into the routed DEF.
@@ -167,19 +169,19 @@ VIEW_LIBS_slow := $(CELL_LIB) $(SRAM_LIB)
 VIEW_LIBS_typ  := $(CELL_LIB_TYP) $(SRAM_LIB_TYP)
 VIEW_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 
-$(ssc_chan_VIEWS)/ssc_chan.lef: $(ssc_chan_DIR)/$(FINAL_STAGE).odb flow/ssc_chan/abstract.tcl $(COMMON_SCRIPTS)
+$(ssc_chan_VIEWS)/ssc_chan.lef: $(ssc_chan_DIR)/$(FINAL_STAGE_ssc_chan).odb flow/ssc_chan/abstract.tcl $(COMMON_SCRIPTS)
 	@mkdir -p $(@D)
-	LAYOUT_DIR=$(ssc_chan_DIR) VIEWS_DIR=$(@D) FROM_STAGE=$(FINAL_STAGE) \
+	LAYOUT_DIR=$(ssc_chan_DIR) VIEWS_DIR=$(@D) FROM_STAGE=$(FINAL_STAGE_ssc_chan) \
 	MACRO_LEFS="$(ssc_chan_MACRO_LEFS)" MACRO_LIBS="$(ssc_chan_MACRO_LIBS)" \
 	$(PNR) -log $(@D)/abstract.log flow/ssc_chan/abstract.tcl < /dev/null
 
 $(ssc_chan_VIEWS)/ssc_chan.v: $(ssc_chan_VIEWS)/ssc_chan.lef
 	@test -f $@
 
-$(ssc_chan_VIEWS)/ssc_chan_%.lib: $(ssc_chan_DIR)/$(FINAL_STAGE).odb flow/ssc_chan/timing_view.tcl \
+$(ssc_chan_VIEWS)/ssc_chan_%.lib: $(ssc_chan_DIR)/$(FINAL_STAGE_ssc_chan).odb flow/ssc_chan/timing_view.tcl \
                                   $(COMMON_SCRIPTS) $(ssc_chan_SDC)
 	@mkdir -p $(@D)
-	LAYOUT_DIR=$(ssc_chan_DIR) VIEWS_DIR=$(@D) FROM_STAGE=$(FINAL_STAGE) SDC=$(ssc_chan_SDC) \
+	LAYOUT_DIR=$(ssc_chan_DIR) VIEWS_DIR=$(@D) FROM_STAGE=$(FINAL_STAGE_ssc_chan) SDC=$(ssc_chan_SDC) \
 	MACRO_LEFS="$(ssc_chan_MACRO_LEFS)" \
 	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
 	$(PNR) -log $(@D)/timing_$*.log flow/ssc_chan/timing_view.tcl < /dev/null
@@ -265,22 +267,22 @@ LAYOUT_GOALS ?= ssc_chan-final ssc_chan-views lokrum_ssc-final \
 lokrum_ssc_VIEWS := $(lokrum_ssc_DIR)/views
 TOP_VIEW_SCRIPTS := flow/lokrum_ssc/settings.tcl $(EXTRACT_SCRIPTS) $(COMMON_SCRIPTS)
 
-$(lokrum_ssc_VIEWS)/lokrum_ssc.lef: $(lokrum_ssc_DIR)/$(FINAL_STAGE).odb flow/lokrum_ssc/abstract.tcl \
+$(lokrum_ssc_VIEWS)/lokrum_ssc.lef: $(lokrum_ssc_DIR)/$(FINAL_STAGE_lokrum_ssc).odb flow/lokrum_ssc/abstract.tcl \
                                     $(COMMON_SCRIPTS) $(lokrum_ssc_MACRO_LEFS)
 	@mkdir -p $(@D)
-	LAYOUT_DIR=$(lokrum_ssc_DIR) VIEWS_DIR=$(@D) FROM_STAGE=$(FINAL_STAGE) \
+	LAYOUT_DIR=$(lokrum_ssc_DIR) VIEWS_DIR=$(@D) FROM_STAGE=$(FINAL_STAGE_lokrum_ssc) \
 	MACRO_LEFS="$(lokrum_ssc_MACRO_LEFS)" MACRO_LIBS="$(lokrum_ssc_MACRO_LIBS)" \
 	$(PNR) -log $(@D)/abstract.log flow/lokrum_ssc/abstract.tcl < /dev/null
 
 $(lokrum_ssc_VIEWS)/lokrum_ssc.v: $(lokrum_ssc_VIEWS)/lokrum_ssc.lef
 	@test -f $@
 
-$(lokrum_ssc_VIEWS)/lokrum_ssc_%.lib: $(lokrum_ssc_DIR)/$(FINAL_STAGE).odb $(lokrum_ssc_DIR)/final.def \
+$(lokrum_ssc_VIEWS)/lokrum_ssc_%.lib: $(lokrum_ssc_DIR)/$(FINAL_STAGE_lokrum_ssc).odb $(lokrum_ssc_DIR)/final.def \
                                       flow/lokrum_ssc/timing_view.tcl $(TOP_VIEW_SCRIPTS) \
                                       $(lokrum_ssc_SDC) $(lokrum_ssc_MACRO_LEFS) \
                                       $(ssc_chan_VIEWS)/ssc_chan_%.lib
 	@mkdir -p $(@D)
-	LAYOUT_DIR=$(lokrum_ssc_DIR) VIEWS_DIR=$(@D) FROM_STAGE=$(FINAL_STAGE) SDC=$(lokrum_ssc_SDC) \
+	LAYOUT_DIR=$(lokrum_ssc_DIR) VIEWS_DIR=$(@D) FROM_STAGE=$(FINAL_STAGE_lokrum_ssc) SDC=$(lokrum_ssc_SDC) \
 	MACRO_LEFS="$(lokrum_ssc_MACRO_LEFS)" \
 	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*) $(ssc_chan_VIEWS)/ssc_chan_$*.lib" \
 	$(PNR) -log $(@D)/timing_$*.log flow/lokrum_ssc/timing_view.tcl < /dev/null
