@@ -218,6 +218,7 @@ signoff: kit synth
 
 -include flow/flow.mk
 include checks/checks.mk
+include flow/eco/eco.mk
 
 all: kit synth sim equiv check-withdrawn early $(LAYOUT_GOALS)
 

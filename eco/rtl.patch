@@ -21,7 +21,7 @@
      localparam logic [2:0] REG_PERIODS   = 3'd1;
 --- a/rtl/top/mode_tracker.sv
 +++ b/rtl/top/mode_tracker.sv
-@@ -74,33 +74,29 @@
+@@ -74,7 +74,8 @@
          .gclk        (prior_clk)
      );
  
@@ -31,11 +31,7 @@
      always_ff @(posedge prior_clk) begin
          prior_1 <= power_value;
          prior_2 <= power_first ? 16'd0 : prior_1;
-     end
- 
-     logic        rule_inner;
--    logic        rule_end;
-     logic        candidate_valid;
+@@ -86,19 +87,22 @@
      logic [15:0] candidate_power;
      logic [9:0]  candidate_tap;
  
@@ -50,16 +46,16 @@
                       && (prior_1 >= threshold)
                       && (prior_1 > prior_2)
                       && (prior_1 >= power_value);
--    assign rule_end   = (power_tap == search_last)
--                     && (power_value >= threshold)
--                     && (power_value > prior_1);
++
++    // The end rule of releases 1.0 to 1.5 still steers the candidate's data,
++    // as the multiplexers of the metal-only change do. That data is never
++    // stored, since the end rule excludes the inner rule.
+     assign rule_end   = (power_tap == search_last)
+                      && (power_value >= threshold)
+                      && (power_value > prior_1);
  
 -    assign candidate_valid = power_valid && (rule_inner || rule_end);
--    assign candidate_power = rule_end ? power_value : prior_1;
--    assign candidate_tap   = rule_end ? power_tap : (power_tap - 10'd1);
 +    assign candidate_valid = power_valid && rule_inner;
-+    assign candidate_power = prior_1;
-+    assign candidate_tap   = power_tap - 10'd1;
+     assign candidate_power = rule_end ? power_value : prior_1;
+     assign candidate_tap   = rule_end ? power_tap : (power_tap - 10'd1);
  
-     // ------------------------------------------------------------------------
-     // Sorted list, one insertion per cycle

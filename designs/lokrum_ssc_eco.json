@@ -1,0 +1,32 @@
+{
+  "top": "lokrum_ssc",
+  "files": [
+    "build/eco/source/rtl/lib/*.sv",
+    "build/eco/source/rtl/chan/*.sv",
+    "build/eco/source/rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.8125, "target_ns": 7.8125},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lokrum_ssc_tb",
+    "files": ["build/eco/source/tb/lokrum_ssc_tb.sv"],
+    "inc": [],
+    "data": ["build/eco/source/tests/cases"],
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=apb", "+test=core_reset", "+test=apb_reset", "+test=both_resets", "+test=enable_sweep", "+test=reenable", "+test=presetn_sweep", "+test=count_sweep", "+test=reset_alone_seed5", "+test=reset_alone_seed23", "+test=mode_ends"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/source/model/top_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "ssc_chan"],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": ["constraints/lokrum_ssc_func.sdc"]
+  },
+  "goal": {"figure": "bench_sample_rate_ksps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
