@@ -1432,3 +1432,169 @@ Without the spares, the partition's logic grew by 4,467 um2 of repairs and
 the top's fell by 5,390 um2 of buffers of the repairs and the timing ECO.
 The top's utilization at the floorplan rose by 0.1 point with the revision
 cells and the synthesis around them.
+
+14. Release 1.6: metal-only change of the mode rule
+===================================================
+
+Release 1.6 changes the mode rule of the top's four mode trackers on release
+1.5's routed top, as a change after tape-out would be made. Only metal and
+via layers change. No cell is added, removed, moved or resized, fill and
+decoupling cells included, and the partition keeps release 1.5's layout,
+abstract and views. The RTL and bench changes are the patches in ``eco/``,
+which make applies to a copy of the sources, so that release 1.5 is still
+built first from ``rtl/``, ``tb/`` and the layout scripts.
+
+14.1 Rule
+---------
+
+A tap t from 1 to R-2 is a mode when ``P(t) >= THRESHOLD``,
+``P(t) > P(t-1)`` and ``P(t) >= P(t+1)``. Taps 0 and R-1 are never modes
+(interface datasheet, section 3.3). Releases 1.0 to 1.5 searched taps 0 to
+R-1 with ``P(-1) = P(R) = 0``: a slope cut at R was reported as a mode at
+tap R-1, and with R = 2L a path across the wrap was reported twice. The mode
+report, the window placement and the map are otherwise unchanged. The ID
+register reads 0x4C4B5303, set by the revision cells alone.
+
+In the RTL the tracker judges tap t when tap t+1 arrives. The inner rule now
+needs ``power_tap > 1`` where it needed ``power_tap != 0``, and the end rule,
+which judged tap R-1 on its own arrival, no longer makes a candidate valid.
+The end rule still steers the candidate's power and tap, as the multiplexers
+of release 1.5's layout keep doing. Their outputs are stored only under a
+valid candidate, and the end rule and the inner rule exclude each other
+(``P(R-1) > P(R-2)`` against ``P(R-2) >= P(R-1)``), so the steered data is
+never used. Keeping it lets the equivalence proof pair every register of the
+layout with the patched RTL.
+
+14.2 Netlist change
+-------------------
+
+Synthesis gave each channel's candidate-valid logic its own structure, so
+the change is derived for each channel from release 1.5's final netlist by
+``flow/lokrum_ssc/eco_plan.py``. It evaluates every net of the top on 1,024
+biased random values of the named registers of a channel (powers,
+threshold, taps, tags and valid), and finds nets by their function:
+
+* the root, the one net that carries the old candidate-valid function
+  ``valid and (inner or end)`` in either polarity and whose driver takes no
+  such net. Every load of the old rule hangs below it.
+* the root driver's input that carries ``valid``. It takes
+  ``valid and not tap 1``, made by spare gates from the element-1 decode of
+  the profile's beat assembly (``power_tap[2:0] = 1``, in its first,
+  inverted form, which arrives earliest), its first-beat decode
+  (``power_tap[9:3] = 0``) and an existing ``valid`` or ``not valid`` net.
+  ``power_tap = 1`` is exactly element 1 of the first beat.
+* one input pin, within four gates ahead of the root, that carries the end
+  rule. It takes another input net of its own gate, or the valid net,
+  whichever makes the root the new rule on every vector.
+
+The planner accepts a plan only when the edited netlist gives
+``valid and inner and power_tap != 1`` at the root on every vector. The
+proof is the equivalence of the final netlist with the patched RTL. Each
+spare gate is the free spare of its kind nearest to the drivers of its
+inputs, and the gate that drives the root also counts the root twice. Table
+25 gives the change as planned on release 1.5's final top.
+
+Table 25. Spare gates and moved pins of release 1.6.
+
+=======  ===========================  ================  ==========================================
+Channel  Spare (module cell)          Function          Inputs
+=======  ===========================  ================  ==========================================
+0        ``spare_upper_6_5``          nor2, tap 1       not element 1, not first beat
+0        ``spare_upper_25_6``         nor2, valid       not valid, tap 1
+1        ``spare_upper_7_8``          o21ai, not valid  not element 1, not first beat, valid
+2        ``spare_between_21_1``       inv, not first    first beat
+2        ``spare_between_21_5``       nor2, tap 1       not element 1, not first beat
+2        ``spare_upper_9_5``          nor2, valid       not valid, tap 1
+3        ``spare_between_17_5``       nor2, tap 1       not element 1, not first beat
+3        ``spare_between_21_6``       nor2, valid       not valid, tap 1
+=======  ===========================  ================  ==========================================
+
+The root and the end rule's pin are, by channel:
+
+* channel 0: the root is an and2 of ``inner or end`` and ``valid``. Its
+  valid input takes the spare's output, and the nand2 that forms
+  ``inner or end`` from the inverted rules takes its inverted-inner net on
+  both inputs.
+* channel 1: the root is an a21o that forms ``not cv`` from the inverted
+  end and inner rules and ``not valid``. Its end-rule input takes the
+  inverted-inner net, and its ``not valid`` input takes the spare's output.
+* channels 2 and 3: the root is a nand2 (channel 2) or and2 (channel 3) of
+  ``valid`` and an o21ai that forms ``inner or end``. The o21ai's inverted
+  end-rule input takes the root's old valid net, which makes it
+  ``inner or not valid``, and the root's valid input takes the spare's
+  output.
+* revision bit 0: the input of ``u_apb.g_revision[0].u_bit.u_drive`` moves
+  from its tie-low cell to its tie-high cell.
+
+Every net that loses a pin keeps its driver and its other loads: in channel
+0 the buffered valid net keeps 5 loads and the inverted end rule 1, in
+channel 1 the inverted end rule keeps 5 and ``not valid`` 2, in channel 2
+the inverted end rule keeps 4 and the valid register keeps its 4 (one moved
+to the o21ai), and in channel 3 the inverted end rule keeps 1 and the valid
+net its 4. The end rule's gates go on driving the candidate multiplexers. No
+output is left without a load, and no constant is needed, so no tie cell
+gains a load. The spares' used inputs leave their tie-low nets, whose cells
+drop from 8 loads to between 5 and 7.
+
+Release 1.5's spare flops are not used, so no clock net and no scan chain
+changes. The change touches no clock gate: the roots feed the list, entry
+and window clock gates' enables as before.
+
+Nets rerouted are the nets whose pins change: the spares' input nets that
+gain a load (12), their new output nets (8), the tie-low nets that lose
+pins (11), the nets at the roots and end-rule gates (10: six lose a pin,
+two gain one and two do both) and the two revision nets. That gives 43
+nets, which the ECO's sign-off holds as its goal ``nets_rerouted``.
+
+14.3 Mask layers
+----------------
+
+Only the signal routing layers may change: Metal1 to Metal5 and Via1 to
+Via4. The front-end layers (Activ, GatPoly, Cont, the implants, wells and
+every other layer below Metal1), TopVia1, TopMetal1, TopVia2 and TopMetal2
+must not change. The router takes the changed nets on Metal2 to Metal5 with
+Metal1 and Via1 for pin access, as in release 1.5. ``make check-masks``
+compares release 1.5's and 1.6's top GDS layer by layer and fails on any
+other layer, and its list of changed layers is the mask list of the
+hand-off. The sign-off's frozen table holds the cells (base layers and
+placement), the clock tree, pins, ports, the outline and the four top
+layers.
+
+14.4 Timing
+-----------
+
+The tap-1 term is the latest of the new terms. Its decode runs through a
+chain of small inverters from the tag register and arrives 5.8 to 6.4 ns
+after the clock edge at the slow corner, about where the inner rule reaches
+the root (6.3 to 6.5 ns). So the term enters in its first, inverted form,
+through two nor2 gates at most, and the gate that drives the root stands
+77 to 117 um from it. Table 26 gives the worst slack of the paths through
+each root, from the ECO stage's extraction.
+
+Table 26. Worst slack through the candidate-valid roots (ns).
+
+=======  ===============  ===============  ===============  ===============
+Channel  Setup, slow,     Setup, slow,     Hold, fast,      Hold, fast,
+         release 1.5      release 1.6      release 1.5      release 1.6
+=======  ===============  ===============  ===============  ===============
+0        0.81             0.85             0.35             0.57
+1        0.51             0.23             0.46             0.54
+2        0.24             0.07             0.42             0.65
+3        0.70             0.86             0.55             0.96
+=======  ===============  ===============  ===============  ===============
+
+Channel 2 keeps 0.07 ns, into its window register. The whole top keeps its
+release 1.5 setup slack of +0.03 ns (the FFT) and hold slack of +0.075 ns.
+Two earlier plans missed (run record R20). The first took the element-1
+load enable, which includes ``valid``, and put the spares nearest the root:
+channel 2 was left at -0.53 ns. The second put a multiplexer on the valid
+net: -0.30 ns.
+
+14.5 Cases
+----------
+
+A ``mode_ends`` run of the top bench puts peaks at taps 0, 1, R-2 and R-1,
+cuts a rising slope at R with T < 2L, sends a path across the wrap with
+R = 2L (degree 7, T = 1,024, R = 254), uses the smallest range R = 64 and a
+profile whose only maxima are its ends, which leaves the window start as it
+was. Release 1.5's rule fails it on every channel.
