@@ -566,13 +566,15 @@ SPARES_DEF_ssc_chan         ?= $(ssc_chan_DIR)/final.def
 SPARES_DEF_lokrum_ssc       ?= $(lokrum_ssc_DIR)/final.def
 SPARES_SETTINGS_ssc_chan    ?= flow/ssc_chan/settings.tcl
 SPARES_SETTINGS_lokrum_ssc  ?= flow/lokrum_ssc/settings.tcl
-SPARES_ID_SOURCE            := rtl/top/apb_registers.sv
+SPARES_ID_SOURCE            ?= rtl/top/apb_registers.sv
+SPARES_USED_lokrum_ssc      ?=
 SPARES_PLANTED_ssc_chan     := region output input
 SPARES_PLANTED_lokrum_ssc   := region output input revision
 
 # $(call spares,LEVEL,DEF,REPORT): the check of one DEF
 spares = $(PYTHON) checks/spares/spares.py --def $(2) --lef $(CELL_LEF) \
-    --settings $(SPARES_SETTINGS_$(1)) --id-source $(SPARES_ID_SOURCE) --report $(3)
+    --settings $(SPARES_SETTINGS_$(1)) --id-source $(SPARES_ID_SOURCE) --report $(3) \
+    $(if $(SPARES_USED_$(1)),--used $(SPARES_USED_$(1)))
 
 .PHONY: check-spares check-spares-fault
 check-spares:

@@ -325,8 +325,9 @@ class Layout:
 # ----------------------------------------------------------------------------
 
 class Check:
-    def __init__(self, layout, masters, plan, id_source):
+    def __init__(self, layout, masters, plan, id_source, used=()):
         self.layout = layout
+        self.used = set(used)
         self.masters = masters
         self.plan = plan
         self.id_source = id_source
@@ -388,8 +389,13 @@ class Check:
     def check_pins(self):
         nets = self.layout.nets
         tie_nets = set()
+        for name in sorted(self.used - set(self.cells)):
+            self.fault(f"used: {name} is listed as used but is no spare cell of the DEF")
         for name in sorted(self.cells):
             master = self.master(name)
+            if name in self.used:
+                self.check_used(name, master)
+                continue
             for pin in master.inputs:
                 net = self.layout.net_of.get((name, pin))
                 if net is None:
@@ -424,8 +430,19 @@ class Check:
                            f"spare_tie_fanout {self.plan.tie_fanout}")
         self.tie_nets = tie_nets
 
+    # A spare that a metal change took is logic from then on: its output
+    # must drive a load, and each input is on a signal net or still tied.
+    def check_used(self, name, master):
+        for pin in master.outputs:
+            net = self.layout.net_of.get((name, pin))
+            if net is None or len(self.layout.nets[net]) < 2:
+                self.fault(f"used: {name}/{pin} is listed as used but drives nothing")
+        for pin in master.inputs:
+            if self.layout.net_of.get((name, pin)) is None:
+                self.fault(f"used: input {name}/{pin} is on no net")
+
     def check_chains(self):
-        for name in sorted(self.cells):
+        for name in sorted(set(self.cells) - self.used):
             master = self.master(name)
             scan = clock = None
             if "CLK" in master.inputs:
@@ -522,7 +539,7 @@ class Check:
 
     def check_reach(self):
         flops = [(self.layout.centre(name, self.masters), name) for name in self.cells
-                 if REGISTER in self.layout.components[name][0]]
+                 if REGISTER in self.layout.components[name][0] and name not in self.used]
         size = self.plan.reach
         grid = defaultdict(list)
         for (x, y), name in flops:
@@ -547,7 +564,7 @@ class Check:
         if not flops:
             self.fault("reach: the DEF holds no spare flop")
         for name, (master, location) in self.layout.components.items():
-            if self.is_spare(name) or REGISTER not in master:
+            if (self.is_spare(name) and name not in self.used) or REGISTER not in master:
                 continue
             if master not in self.masters:
                 self.fault(f"reach: register {name} is a {master}, which is not in the cell LEF")
@@ -658,6 +675,12 @@ def report(check, def_path, settings, lef, seconds):
     share = 100 * spare_area / standard_area if standard_area else 0.0
     lines.append(f"  standard cells   {standard_area:.1f} um2 without fill, decap, antenna and spare cells")
     lines.append(f"  spare share      {share:.2f} %")
+    if check.used:
+        used = sorted(check.used & set(check.cells))
+        flops = [name for name in used if REGISTER in layout.components[name][0]]
+        lines.append(f"  used by an ECO   {len(used)} ({len(used) - len(flops)} as logic, {len(flops)} as registers)")
+        for name in used:
+            lines.append(f"    {name:<24} {layout.components[name][0]}")
     if regions:
         lines.append(f"  registers        {check.registers}, reach {plan.reach:g} um")
         lines.append(f"  worst register   {distance_text(check.worst.get('overall'))}")
@@ -677,6 +700,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--id-source", default="rtl/top/apb_registers.sv")
+    parser.add_argument("--used", help="settings file whose eco_spares_used lists the spares that an ECO took")
     args = parser.parse_args()
     start = time.time()
 
@@ -691,7 +715,22 @@ def main():
         print("spares: FAIL (1 faults)")
         return 1
 
-    check = Check(layout, masters, Plan(args.settings, masters), args.id_source)
+    used = []
+    if args.used:
+        try:
+            values = tcl_sets(open(args.used).read())
+        except (OSError, Unread) as error:
+            values = {}
+            print(f"spares: FAULT input: {args.used}: {error}")
+        if "eco_spares_used" not in values:
+            lines = [f"spares: FAULT input: eco_spares_used is missing from {args.used}", "spares: FAIL (1 faults)"]
+            with open(args.report, "w") as out:
+                out.write("\n".join(lines) + "\n")
+            print("\n".join(lines))
+            return 1
+        used = values["eco_spares_used"].split()
+
+    check = Check(layout, masters, Plan(args.settings, masters), args.id_source, used)
     check.run()
     lines = report(check, args.def_path, args.settings, args.lef, time.time() - start)
     with open(args.report, "w") as out:

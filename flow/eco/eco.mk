@@ -54,7 +54,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -f Makefile \
     FINAL_STAGE_lokrum_ssc=$(ECO_STAGE) SCAN_STAGE=final \
     DESIGN_lokrum_ssc=designs/lokrum_ssc_eco.json ssc_chan_NETLIST=$(SYNTH_DIR)/ssc_chan.v \
     IR_SUM_TOP_RUN=$(SIGNOFF_DIR)/lokrum_ssc_eco IR_SUM_BLOCK_RUN=$(SIGNOFF_DIR)/ssc_chan \
-    ECO_RELEASE_DEF=$(RELEASE_ROOT)/lokrum_ssc/final.def
+    SPARES_USED_lokrum_ssc=flow/eco/settings.tcl SPARES_ID_SOURCE=$(ECO_SOURCE)/rtl/top/apb_registers.sv
 
 # The ECO's stage on release 1.5's final top. The start's floorplan and
 # placement stand in for the ECO's in the checks that read them, since the
