@@ -45,6 +45,29 @@ def kind_of(name, master, blocks):
     return None
 
 
+def rerouted_wires(text, names, units, scale, height):
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    lines = []
+    found = set()
+    for block in re.finditer(r"^\s*- (\S+)(.*?);\s*$", nets, re.M | re.S):
+        name = block.group(1).replace("\\", "")
+        if name not in names:
+            continue
+        found.add(name)
+        for piece in re.split(r"\b(?:ROUTED|NEW)\b", block.group(2))[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece):
+                last = points[-1] if points else (0, 0)
+                point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+                points.append(point)
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                lines.append(f"line {x0 / units * scale:.1f},{(height - y0 / units) * scale:.1f} "
+                             f"{x1 / units * scale:.1f},{(height - y1 / units) * scale:.1f}")
+    if found != names:
+        fail(f"{len(names - found)} rerouted nets are not in the DEF")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -52,6 +75,8 @@ def main():
     parser.add_argument("--blocks", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", nargs="*", default=[], help="spare cells that a metal change took")
+    parser.add_argument("--nets", help="file of the nets that a metal change rerouted, one a line")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -93,6 +118,25 @@ def main():
     for kind, colour in COLOURS:
         drawing.append(f"fill {colour}")
         drawing.extend(shapes[kind])
+
+    # A metal change: its rerouted wires in green and a ring round each
+    # spare that it took, since single cells are a pixel wide here
+    if args.nets:
+        rerouted = {line.strip().replace("\\", "") for line in open(args.nets) if line.strip()}
+        lines = rerouted_wires(text, rerouted, units, scale, height)
+        drawing += ["stroke #30ff30", "stroke-width 2", "fill none"] + lines + ["stroke none"]
+        counts["rerouted segment"] = len(lines)
+    rings = []
+    for match in pattern.finditer(components):
+        name = match.group(1).replace("\\", "")
+        if name in args.used:
+            x, y = int(match.group(3)) / units * scale, (height - int(match.group(4)) / units) * scale
+            rings.append(f"circle {x:.1f},{y:.1f} {x + 9:.1f},{y:.1f}")
+    if len(rings) != len(args.used):
+        fail(f"{len(args.used) - len(rings)} used spares are not in {args.def_path}")
+    if rings:
+        drawing += ["stroke #ffffff", "stroke-width 2", "fill none"] + rings + ["stroke none"]
+        counts["used spare"] = len(rings)
     mvg = args.out + ".mvg"
     with open(mvg, "w") as handle:
         handle.write("\n".join(drawing) + "\n")

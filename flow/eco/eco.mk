@@ -113,3 +113,17 @@ eco-run:
 # partition, under build/eco/handoff
 eco-handoff:
 	$(ECO_MAKE) handoff
+
+# Picture of the change: the used spares ringed and the rerouted wires in
+# green, drawn at 1.5 pixels a micron and cut to the mode trackers' area
+ECO_USED_SPARES = $(shell sed -n '/^set eco_spares_used {/,/^}/p' flow/eco/settings.tcl | grep -v '[{}]')
+ECO_PICTURE_CROP := 960x720+3120+390
+
+$(ECO_ROOT)/lokrum_ssc/eco_change.png: $(ECO_ROOT)/lokrum_ssc/final.def flow/eco_picture.py flow/eco/settings.tcl
+	python3 flow/eco_picture.py --def $< --lef $(CELL_LEF) $(SRAM_LEF) $(ssc_chan_VIEWS)/ssc_chan.lef \
+	    --blocks $(notdir $(basename $(SRAM_LEF))) ssc_chan --width 7920 \
+	    --used $(ECO_USED_SPARES) --nets $(ECO_ROOT)/lokrum_ssc/eco_nets.txt --out $@.full.png
+	convert $@.full.png -crop $(ECO_PICTURE_CROP) +repage $@
+
+doc/pictures/lokrum_ssc_eco_change.png: $(ECO_ROOT)/lokrum_ssc/eco_change.png
+	convert $< -colors 64 $@
