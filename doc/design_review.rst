@@ -609,3 +609,62 @@ section 13 was revised after them.
      - The droop is not measured.
      - Accepted. The record says so.
      - run record R19
+
+10. Review of the metal-only change
+===================================
+
+Release 1.6 changes the mode rule of release 1.5's routed top in metal alone
+(specification, section 14). The first text of section 14 was reviewed by a
+reader who got only the requirements and that text, after the ECO stage's
+trial layouts had been run. The findings are listed in Table 10 with their
+dispositions, and section 14 was revised after them.
+
+.. list-table:: Table 10. Findings of the metal-only change review.
+   :header-rows: 1
+   :widths: 7 8 37 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Disposition
+     - Covered by
+   * - R16-1
+     - medium
+     - At R = 2L a path that peaks at tap 0 across the wrap, reported twice by release 1.5, is reported nowhere by the new rule, and the section did not say what the bench expects there.
+     - Accepted as the rule of the change: taps 0 and R-1 are never modes. Section 14.1 and the interface datasheet now say that such a path gives no mode. A cyclic judgement would need new registers and cannot be made in metal.
+     - ``mode_ends`` run, channel 1 (R = 254); model unit tests
+   * - R16-2
+     - low
+     - Peaks at taps 0 and 1 cannot stand in one profile, and at R = 64 every window start is 0, so an ends-only profile there proves nothing about the window.
+     - Already met by the case: each peak has a profile of its own, plateaus at both ends are sent, and the ends-only profile runs at R = 128 after a profile whose window start is 48. Section 14.5 now says so.
+     - ``mode_ends`` run, channels 0 and 2
+   * - R16-3
+     - medium
+     - Table 26 did not state its conditions. Without the 5% derate, channel 2's 0.07 ns would be about -0.3 ns.
+     - Accepted. The figures are on extracted parasitics with the constraints' 5% derate, slow corner and maximum RC for setup, fast and minimum RC for hold, as sign-off times them; section 14.4 now says so. Sign-off's own slack of the ECO's top is in run record R20.
+     - ECO stage report; ECO sign-off, slack
+   * - R16-4
+     - low
+     - "Two nor2 gates at most" is wrong for channel 2, whose first-beat term passes an inverter and two nor2 gates.
+     - Accepted. The element term, the latest, passes two nor2 gates; channel 2's first-beat term, which arrives earlier, takes an inverter first. The sentence is corrected.
+     - specification 14.4
+   * - R16-5
+     - low
+     - The planner checked the new function at the root alone, so an edited gate with another load would change that load unseen until the layout's equivalence proof.
+     - Accepted. The planner now also requires every net outside the root's fanout to keep its value on every vector, unless all its loads lead only to the root. A copy of the start netlist with a buffer added on channel 0's edited nand2 makes it fail.
+     - ``eco_plan.py``; equivalence of the layout netlist
+   * - R16-6
+     - medium
+     - The end-rule steering kept in the patched RTL is never observable, so its mutants survive and its stuck-at faults are redundant for scan test.
+     - Kept, since without it the equivalence proof of the layout did not finish (145 points undecided after 1,800 s; with it, equivalent in 78 s). The sign-off's mutant run replaces a mutant that a proof shows to change no output; the ECO's mutant result is in run record R20. No ATPG is run, so the redundant faults are noted in the integration datasheet only.
+     - ECO sign-off, mutants; run record R20
+   * - R16-7
+     - low
+     - "No tie cell gains a load" and "no output is left without a load" are false for revision bit 0.
+     - Accepted. The section now says that the bit's tie-high cell gains the buffer's input and its tie-low cell is left without a load, as every unused revision tie already is.
+     - spare check (revision bits)
+   * - R16-8 to R16-12
+     - none
+     - The logic argument, the cut nets and the net count of 43, hold at the fast corner, scan and clock gates, and the checks named were worked through and found sound.
+     - None needed.
+     - equivalence; frozen table; mask check; bench

@@ -1452,8 +1452,11 @@ A tap t from 1 to R-2 is a mode when ``P(t) >= THRESHOLD``,
 (interface datasheet, section 3.3). Releases 1.0 to 1.5 searched taps 0 to
 R-1 with ``P(-1) = P(R) = 0``: a slope cut at R was reported as a mode at
 tap R-1, and with R = 2L a path across the wrap was reported twice. The mode
-report, the window placement and the map are otherwise unchanged. The ID
-register reads 0x4C4B5303, set by the revision cells alone.
+report, the window placement and the map are otherwise unchanged. A path
+whose peak lies at tap 0 or tap R-1 is no longer reported at all. With
+R = 2L this includes a path that peaks at tap 0 across the wrap, which
+releases 1.0 to 1.5 reported at taps 0 and R-1. The ID register reads
+0x4C4B5303, set by the revision cells alone.
 
 In the RTL the tracker judges tap t when tap t+1 arrives. The inner rule now
 needs ``power_tap > 1`` where it needed ``power_tap != 0``, and the end rule,
@@ -1488,8 +1491,10 @@ threshold, taps, tags and valid), and finds nets by their function:
   whichever makes the root the new rule on every vector.
 
 The planner accepts a plan only when the edited netlist gives
-``valid and inner and power_tap != 1`` at the root on every vector. The
-proof is the equivalence of the final netlist with the patched RTL. Each
+``valid and inner and power_tap != 1`` at the root on every vector, and
+when every net outside the root's fanout keeps its value, unless all its
+loads lead only to the root (the end rule's gate). The proof is the
+equivalence of the final netlist with the patched RTL. Each
 spare gate is the free spare of its kind nearest to the drivers of its
 inputs, and the gate that drives the root also counts the root twice. Table
 25 gives the change as planned on release 1.5's final top.
@@ -1532,9 +1537,11 @@ channel 1 the inverted end rule keeps 5 and ``not valid`` 2, in channel 2
 the inverted end rule keeps 4 and the valid register keeps its 4 (one moved
 to the o21ai), and in channel 3 the inverted end rule keeps 1 and the valid
 net its 4. The end rule's gates go on driving the candidate multiplexers. No
-output is left without a load, and no constant is needed, so no tie cell
-gains a load. The spares' used inputs leave their tie-low nets, whose cells
-drop from 8 loads to between 5 and 7.
+constant is needed, so no spare tie cell gains a load: the spares' 16 used
+inputs leave 11 tie-low nets, whose cells drop from 8 loads to between 5
+and 7. Of the revision bit, the tie-high cell gains the buffer's input and
+the tie-low cell is left without a load, as every unused tie of the
+revision cells already is.
 
 Release 1.5's spare flops are not used, so no clock net and no scan chain
 changes. The change touches no clock gate: the roots feed the list, entry
@@ -1563,13 +1570,17 @@ layers.
 14.4 Timing
 -----------
 
-The tap-1 term is the latest of the new terms. Its decode runs through a
-chain of small inverters from the tag register and arrives 5.8 to 6.4 ns
-after the clock edge at the slow corner, about where the inner rule reaches
-the root (6.3 to 6.5 ns). So the term enters in its first, inverted form,
-through two nor2 gates at most, and the gate that drives the root stands
-77 to 117 um from it. Table 26 gives the worst slack of the paths through
-each root, from the ECO stage's extraction.
+The tap-1 term is the latest of the new terms. Its element-1 decode runs
+through a chain of small inverters from the tag register and arrives 5.8 to
+6.4 ns after the clock edge at the slow corner, about where the inner rule
+reaches the root (6.3 to 6.5 ns). So the element term enters in its first,
+inverted form and passes two nor2 gates (one o21ai in channel 1). The
+first-beat term arrives earlier; in channel 2 it takes a spare inverter
+first. The gate that drives the root stands 77 to 117 um from it. Table 26
+gives the worst slack of the paths through each root in functional mode,
+on the ECO stage's extracted parasitics with the constraints' 5% derate
+(slow corner with maximum RC for setup, fast corner with minimum RC for
+hold), as sign-off times them.
 
 Table 26. Worst slack through the candidate-valid roots (ns).
 
@@ -1593,8 +1604,11 @@ net: -0.30 ns.
 14.5 Cases
 ----------
 
-A ``mode_ends`` run of the top bench puts peaks at taps 0, 1, R-2 and R-1,
-cuts a rising slope at R with T < 2L, sends a path across the wrap with
-R = 2L (degree 7, T = 1,024, R = 254), uses the smallest range R = 64 and a
-profile whose only maxima are its ends, which leaves the window start as it
-was. Release 1.5's rule fails it on every channel.
+A ``mode_ends`` run of the top bench puts peaks at taps 0, 1, R-2 and R-1
+in profiles of their own, and plateaus at both ends, cuts a rising slope at
+R with T < 2L, sends a path across the wrap with R = 2L (degree 7,
+T = 1,024, R = 254), which gives no mode when it peaks at tap 0, and uses
+the smallest range R = 64. A profile whose only maxima are its ends is sent
+at R = 128 after one whose strongest mode gives a window start of 48, which
+it must keep (release 1.5's rule gives 0). Release 1.5's rule fails the run
+on every channel.

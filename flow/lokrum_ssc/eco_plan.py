@@ -258,7 +258,27 @@ def fanin(netlist, net, depth):
     return found
 
 
-def plan_channel(channel, netlist, evaluator, terms, nets_by_value):
+def fanout(netlist, net):
+    """Nets that the gates below net drive, up to the registers."""
+    found = {net}
+    frontier = [net]
+    while frontier:
+        following = []
+        for item in frontier:
+            for name, pin in netlist.loads[item]:
+                master, pins = netlist.cells[name]
+                if master not in netlist.functions or master.startswith(tuple("sg13g2_" + s for s in SEQUENTIAL)):
+                    continue
+                for output in netlist.functions[master]:
+                    driven = pins.get(output)
+                    if driven and driven not in found and not netlist.is_source(driven):
+                        found.add(driven)
+                        following.append(driven)
+        frontier = following
+    return found
+
+
+def plan_channel(channel, netlist, evaluator, terms, nets_by_value, region):
     def find(term):
         value = terms[term]
         return (sorted(nets_by_value.get(value, [])), sorted(nets_by_value.get(MASK & ~value, [])))
@@ -356,12 +376,36 @@ def plan_channel(channel, netlist, evaluator, terms, nets_by_value):
         raise SystemExit(f"eco_plan: channel {channel}: no single pin removes the end rule")
     moves[chosen[0]] = chosen[1]
 
-    # Every vector must give the new rule at the root
+    # Every vector must give the new rule at the root, and every net outside
+    # the root's fanout must keep its value, so that an edited gate with
+    # another load would be seen here and not only by the layout's proof.
+    before = {net: evaluator.value(net) for net in region}
     saved = evaluator.trial(moves, added)
     check = signed(evaluator.value(root), terms["new"])
+    cone = fanout(netlist, root)
+    changed = {net for net in region if net not in cone and evaluator.value(net) != before[net]}
     evaluator.restore(saved)
+
+    # A changed net ahead of the root is allowed when all its loads lead
+    # only to the root, such as the end rule's gate
+    allowed = set(cone)
+    growing = True
+    while growing:
+        growing = False
+        for net in changed - allowed:
+            outputs = set()
+            for name, pin in netlist.loads[net]:
+                master, pins = netlist.cells[name]
+                outputs |= {pins.get(output) for output in netlist.functions.get(master, {})}
+            if netlist.loads[net] and outputs <= allowed:
+                allowed.add(net)
+                growing = True
+    changed = sorted(changed - allowed)
     if check != polarity:
         raise SystemExit(f"eco_plan: channel {channel}: the edited root does not give the new rule")
+    if changed:
+        raise SystemExit(f"eco_plan: channel {channel}: {len(changed)} nets outside the root's fanout change "
+                         f"({' '.join(changed[:5])})")
 
     return {"channel": channel, "root": root, "root_cell": root_cell, "polarity": polarity,
             "moves": moves, "gates": gates}
@@ -525,7 +569,7 @@ def main():
         nets_by_value = collections.defaultdict(list)
         for net in region:
             nets_by_value[evaluator.value(net)].append(net)
-        plans.append(plan_channel(channel, netlist, evaluator, terms, nets_by_value))
+        plans.append(plan_channel(channel, netlist, evaluator, terms, nets_by_value, region))
 
     assign_spares(plans, netlist, places, units)
     revision = revision_moves(netlist, args.revision)
