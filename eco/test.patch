@@ -5,7 +5,9 @@
 # again in the patched copy, since the new rule changes the expected mode
 # reports of most runs.
 # The patched testbench reads its cases from the patched copy of the sources,
-# where make runs it from the project's root.
+# where make runs it from the project's root. It plays the cases of seeds 5
+# and 23 in one run, reset_alone, so that the new run mode_ends leaves the
+# bench at twelve runs.
 
 --- a/model/top_model.py
 +++ b/model/top_model.py
@@ -50,15 +52,26 @@
  
      localparam logic [11:0] ADDRESS_ID      = 12'h000;
      localparam logic [11:0] ADDRESS_ENABLE  = 12'h004;
-@@ -205,9 +205,9 @@
+@@ -196,7 +196,7 @@
+         return case_mem[report_offset[report] + 2 + position];
+     endfunction
+ 
+-    task automatic load_case();
++    task automatic load_case(input string name);
+         string path;
+         int    pointer;
+         int    periods;
+@@ -204,10 +204,10 @@
+         int    kind;
  
          // the sweeps replay the enable sweep's segment
-         if (test_name inside {"presetn_sweep", "count_sweep"})
+-        if (test_name inside {"presetn_sweep", "count_sweep"})
 -            path = "tests/cases/top_enable_sweep.hex";
++        if (name inside {"presetn_sweep", "count_sweep"})
 +            path = "build/eco/source/tests/cases/top_enable_sweep.hex";
          else
 -            path = {"tests/cases/top_", test_name, ".hex"};
-+            path = {"build/eco/source/tests/cases/top_", test_name, ".hex"};
++            path = {"build/eco/source/tests/cases/top_", name, ".hex"};
          for (int word = 0; word < CASE_WORDS; word++)
              case_mem[word] = '0;
          for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -83,14 +96,106 @@
      // Register values after an APB reset, apart from ENABLE
      task automatic expect_reset_configuration();
          for (int channel = 0; channel < CHANNELS; channel++) begin
-@@ -2300,6 +2314,7 @@
+@@ -2163,8 +2177,7 @@
+     // Episode e runs segment 2e as traffic on a random set of channels and
+     // segment 2e+1 after the reset. The case gives the kind of reset: the
+     // recovery of a core reset has the traffic's configuration.
+-    task automatic run_reset_alone();
+-        int          seed;
++    task automatic play_reset_alone(int seed);
+         int          traffic;
+         int          recovery;
+         bit          core_kind;
+@@ -2175,8 +2188,8 @@
+         int          phases [4];
+         int          other;
+ 
+-        if ($sscanf(test_name, "reset_alone_seed%d", seed) != 1)
+-            fail({"no seed in the run name ", test_name});
++        random_reads = 0;
++        apb_resets = 0;
+         random_state[0] = (32'(seed) * 32'h9E3779B9) | 32'h1;
+         random_state[1] = (32'(seed) * 32'h85EBCA6B) ^ 32'h6A09E667;
+         for (int choice = 0; choice < 4; choice++)
+@@ -2221,8 +2234,30 @@
+             join
+         end
+         if (random_reads < 100)
+-            fail($sformatf("only %0d random APB reads", random_reads));
+-        note($sformatf("%0d random APB reads", random_reads));
++            fail($sformatf("seed %0d: only %0d random APB reads", seed, random_reads));
++        note($sformatf("seed %0d: %0d random APB reads", seed, random_reads));
++    endtask
++
++    // Seeds of the reset_alone run, one case file each
++    localparam int RESET_ALONE_SEEDS [2] = '{5, 23};
++
++    function automatic string seed_case(int seed);
++        return $sformatf("reset_alone_seed%0d", seed);
++    endfunction
++
++    // The seeds' cases are played one after the other in one run. Every
++    // episode ends with its channels idle, disabled and checked, so the
++    // next case is loaded only then and starts as a new episode would.
++    task automatic run_reset_alone();
++        foreach (RESET_ALONE_SEEDS[number]) begin
++            if (number > 0)
++                load_case(seed_case(RESET_ALONE_SEEDS[number]));
++            if (!case_ok) begin
++                fail({"no case file for ", seed_case(RESET_ALONE_SEEDS[number])});
++                return;
++            end
++            play_reset_alone(RESET_ALONE_SEEDS[number]);
++        end
+     endtask
+ 
+     // ------------------------------------------------------------------------
+@@ -2231,20 +2266,17 @@
+ 
+     int max_cycles = 0;
+     bit watchdog = 1'b0;
+-    bit reset_alone;
+ 
+     initial begin
+         if (!$value$plusargs("test=%s", test_name))
+             test_name = "workload";
+-        load_case();
+-
+-        // runs named reset_alone_seedN
+-        reset_alone = test_name.len() > 16 && test_name.substr(0, 15) == "reset_alone_seed";
++        load_case(test_name == "reset_alone" ? seed_case(RESET_ALONE_SEEDS[0]) : test_name);
+ 
+         case (test_name)
+             "workload":     max_cycles = 400000;
+             "backpressure": max_cycles = 250000;
+-            default:        max_cycles = reset_alone ? 250000 : 120000;
++            "reset_alone":  max_cycles = 250000;
++            default:        max_cycles = 120000;
+         endcase
+ 
+         // Power-up reset in two pulses. The first falls before the first clock
+@@ -2289,9 +2321,7 @@
+ 
+         if (case_ok) begin
+             apb_expect(ADDRESS_ID, ID_VALUE);
+-            if (reset_alone)
+-                run_reset_alone();
+-            else case (test_name)
++            case (test_name)
+                 "workload":      run_workload();
+                 "backpressure":  run_backpressure();
+                 "apb":           run_apb();
+@@ -2300,8 +2330,10 @@
                  "both_resets":   run_both_resets();
                  "enable_sweep":  run_enable_sweep();
                  "reenable":      run_reenable();
 +                "mode_ends":     run_mode_ends();
                  "presetn_sweep": run_presetn_sweep();
                  "count_sweep":   run_count_sweep();
++                "reset_alone":   run_reset_alone();
                  default:         fail({"unknown test ", test_name});
+             endcase
+         end else begin
 --- a/tests/cases/gen_top.py
 +++ b/tests/cases/gen_top.py
 @@ -538,6 +538,89 @@
