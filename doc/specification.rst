@@ -1551,7 +1551,11 @@ Nets rerouted are the nets whose pins change: the spares' input nets that
 gain a load (12), their new output nets (8), the tie-low nets that lose
 pins (11), the nets at the roots and end-rule gates (10: six lose a pin,
 two gain one and two do both) and the two revision nets. That gives 43
-nets, which the ECO's sign-off holds as its goal ``nets_rerouted``.
+nets, which the ECO's sign-off holds as its goal ``nets_rerouted``. Only
+their wires are destroyed and routed again, and every other net is held as
+a special net while the router runs, so that its wires stand as fixed
+shapes. Without that the router moved one neighbour's via by a track, and
+44 nets changed (run record R20).
 
 14.3 Mask layers
 ----------------

@@ -39,6 +39,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The nets whose pins change (specification, section 14.2)
+[[goal]]
+figure = "nets_rerouted"
+max = 43
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -127,8 +127,25 @@ global_route -end_incremental
 # Route
 # ----------------------------------------------------------------------------
 
+# Every other net is held as special while the router runs, so that it
+# routes round their wires as fixed shapes. Left as ordinary nets, one was
+# moved by a track to make room, and its mask shapes changed with it.
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -sorted $touched [$net getName]] >= 0} {
+        continue
+    }
+    $net setSpecial
+    lappend held $net
+}
+puts "eco: [llength $held] nets held while the touched ones are routed"
+
 # No diode may be added, so an antenna fault stops the stage.
 detailed_route -output_drc $layout_dir/$stage.drc.rpt -or_seed $route_seed -verbose 1
+foreach net $held {
+    $net clearSpecial
+}
+detailed_route -check_only -output_drc $layout_dir/$stage.drc.rpt -verbose 1
 set antennas [check_antennas -report_file $layout_dir/$stage.antenna.rpt]
 puts "route: $antennas nets break the antenna rules"
 if {$antennas > 0} {
