@@ -640,7 +640,7 @@ dispositions, and section 14 was revised after them.
      - ``mode_ends`` run, channels 0 and 2
    * - R16-3
      - medium
-     - Table 26 did not state its conditions. Without the 5% derate, channel 2's 0.07 ns would be about -0.3 ns.
+     - Table 26 did not state its conditions. Without the 5% derate, channel 2's margin (then 0.07 ns) would be about -0.3 ns.
      - Accepted. The figures are on extracted parasitics with the constraints' 5% derate, slow corner and maximum RC for setup, fast and minimum RC for hold, as sign-off times them; section 14.4 now says so. Sign-off's own slack of the ECO's top is in run record R20.
      - ECO stage report; ECO sign-off, slack
    * - R16-4

@@ -1592,13 +1592,13 @@ Table 26. Worst slack through the candidate-valid roots (ns).
 Channel  Setup, slow,     Setup, slow,     Hold, fast,      Hold, fast,
          release 1.5      release 1.6      release 1.5      release 1.6
 =======  ===============  ===============  ===============  ===============
-0        0.81             0.85             0.35             0.57
-1        0.51             0.23             0.46             0.54
-2        0.24             0.07             0.42             0.65
-3        0.70             0.86             0.55             0.96
+0        0.81             0.62             0.35             0.36
+1        0.51             0.09             0.46             0.47
+2        0.24             0.05             0.42             0.43
+3        0.70             0.69             0.55             0.56
 =======  ===============  ===============  ===============  ===============
 
-Channel 2 keeps 0.07 ns, into its window register. The whole top keeps its
+Channels 1 and 2 keep 0.09 and 0.05 ns, into their window registers. The whole top keeps its
 release 1.5 setup slack of +0.03 ns (the FFT) and hold slack of +0.075 ns.
 Two earlier plans missed (run record R20). The first took the element-1
 load enable, which includes ``valid``, and put the spares nearest the root:
