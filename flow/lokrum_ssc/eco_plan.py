@@ -11,8 +11,8 @@ import re
 import sys
 
 # Gates keep no RTL names, so each point of the change is found by its logic
-# function over named registers: every net of the mode tracker's cone is
-# evaluated on biased random register values and compared with the rule's
+# function over named registers: every net of the top is evaluated on biased
+# random values of one channel's registers and compared with the rule's
 # terms. Edits are accepted only when the edited netlist gives the new rule
 # on every vector, and the layout's equivalence proof follows.
 
