@@ -106,6 +106,14 @@ R19    ssc_chan    sign-off,       n/a       n/a       n/a       0          n/a 
                    (FAIL)
 R19    ssc_chan    sign-off        +0.479    0         +0.080    0          0      0.741
 R19    lokrum_ssc  sign-off        +0.030    0         +0.077    0          0      6.600
+R20    lokrum_ssc  ECO, trial E1   -0.534    -4.324    +0.075    n/a        0      6.600
+R20    lokrum_ssc  ECO, trial E2   -0.304    -1.746    +0.075    n/a        0      6.600
+R20    lokrum_ssc  ECO, trial E3   +0.031    0         +0.075    n/a        0      6.600
+R20    lokrum_ssc  ECO sign-off,   +0.031    0         +0.077    n/a        0      6.600
+                   working
+                   build (FAIL)
+R20    ssc_chan    sign-off        +0.479    0         +0.080    0          0      0.741
+R20    lokrum_ssc  ECO sign-off    +0.030    0         +0.077    n/a        0      6.600
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
 
 For the top the DRC column gives the router's violations up to R08. The kit's
@@ -157,3 +165,14 @@ cell of one name. Three earlier ``make signoff`` runs were stopped, in the
 layout twice and once after the partition's sign-off, and a CI run failed
 in its flow stage check; they have no row, and run record R19, section 3
 gives each.
+
+R20 is release 1.6, the metal-only change of the mode rule on R19's top.
+Its trial rows give the ECO stage's own timing on its extracted parasitics;
+the stage runs no global route of its own beyond the incremental one, so
+the overflow column does not apply. Trial E4, which holds every other net
+while the router runs, is the release layout of the last row. The failed
+top row is the sign-off of trial E3's layout on the working build (bench
+runs, levels and record). The last two rows are the whole ``make signoff``
+of commit a9a5741 from a clean checkout with ``--record`` (run record R20);
+a first such run on commit 91ba711 was stopped in the partition's DRC and
+has no row.
