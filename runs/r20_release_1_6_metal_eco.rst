@@ -159,7 +159,7 @@ Worst setup through the roots, ch. 0-3   0.81 0.51 0.24 0.70 ns   0.62 0.09 0.05
 Worst hold through the roots, ch. 0-3    0.35 0.46 0.42 0.55 ns   0.36 0.47 0.43 0.56 ns
 Workload power, whole design             122.231 mW               122.234 mW
 IR sum per rail at u_chan1               3.616 / 2.992 mV         3.616 / 2.992 mV
-Cells, spares used                       0                        8 (5 modules)
+Cells, spares used                       0                        8 (6 modules)
 Nets rerouted                            n/a                      43
 Wire length                              5,097,094 um             5,099,409 um
 Mask layers changed                      n/a                      Metal1-5, Via1-4
