@@ -127,7 +127,10 @@ and of the release runs::
 The release run of the top passed its record (17 of 17 figures), its goals
 (9 of 9, nets rerouted 43 among them), DRC (590 rules of the kit's deck) and
 LVS. Its static drop was 3.40 mV (0.28%) on VDD and 3.29 mV (0.27%) on VSS,
-and its clock slew 80 ps, as in release 1.5.
+and its clock slew 80 ps, as in release 1.5. Of the top's drawn mutants,
+three fell in the patched mode tracker and the bench caught all three; none
+fell in the end rule's steering of the candidate's data (design review
+R16-6). The one survivor is 98, in the SRAM wrapper, as in release 1.5.
 
 The frozen comparison with release 1.5's final top DEF passed all 11 items
 (base layers, placement, pins, pin order, ports, outline, clock tree and
