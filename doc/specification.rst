@@ -1499,7 +1499,7 @@ spare gate is the free spare of its kind nearest to the drivers of its
 inputs, and the gate that drives the root also counts the root twice. Table
 25 gives the change as planned on release 1.5's final top.
 
-Table 25. Spare gates and moved pins of release 1.6.
+Table 25. Spare gates of release 1.6.
 
 =======  ===========================  ================  ==========================================
 Channel  Spare (module cell)          Function          Inputs
