@@ -5,10 +5,11 @@
 
 import argparse
 import collections
-import math
 import random
 import re
 import sys
+
+import channel_logic
 
 # Gates keep no RTL names, so each point of the change is found by its logic
 # function over named registers: every net of the top is evaluated on biased
@@ -17,7 +18,6 @@ import sys
 # on every vector, and the layout's equivalence proof follows.
 
 VECTORS = 1024
-TIE_LOW = "1'b0"
 MASK = (1 << VECTORS) - 1
 CHANNELS = 4
 
@@ -52,17 +52,9 @@ def python_expression(function):
 
 
 def read_netlist(path, top):
-    text = open(path).read()
-    begin = text.index(f"module {top}")
-    body = text[begin:text.index("endmodule", begin)]
-    cells = {}
-    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\((.*?)\);", body, re.M | re.S):
-        master, name, pins = match.groups()
-        if master in ("module", "input", "output", "wire", "assign"):
-            continue
-        connections = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins))
-        cells[name.lstrip("\\")] = (master, {pin: net.lstrip("\\") for pin, net in connections.items()})
-    return cells
+    """{cell: (master, {pin: net})}, escapes dropped from every name."""
+    return {name: (master, {pin: net.lstrip("\\") for pin, net in connections.items()})
+            for master, name, connections in channel_logic.read_netlist(path, top)}
 
 
 def read_places(path):
@@ -507,8 +499,7 @@ def write_plan(path, plans, revision):
         sink.write("set eco_spares {\n")
         for plan in plans:
             for name, master, pins, output, net in plan["cells"]:
-                connections = " ".join(f"{pin} {tcl_word(other)}" for pin, other in sorted(pins.items())
-                                       if other != TIE_LOW)
+                connections = " ".join(f"{pin} {tcl_word(other)}" for pin, other in sorted(pins.items()))
                 sink.write(f"    {{{tcl_word(name)} {master} {{{connections}}} {output} {tcl_word(net)}}}\n")
         sink.write("}\n\nset eco_moves {\n")
         for plan in plans:
@@ -528,8 +519,7 @@ def write_report(path, plans, revision, netlist):
                        f"modules {' '.join(plan['modules'])}, last spare {plan['distance']:.1f} um "
                        f"from the root\n")
             for name, master, pins, output, net in plan["cells"]:
-                inputs = ", ".join(f"{pin}={'tie' if other == TIE_LOW else other}"
-                                   for pin, other in sorted(pins.items()))
+                inputs = ", ".join(f"{pin}={other}" for pin, other in sorted(pins.items()))
                 sink.write(f"  spare {name:<22} {master:<16} {output}={net}  {inputs}\n")
             for (name, pin), net in sorted(plan["moves"].items()):
                 master, pins = netlist.cells[name]
@@ -562,10 +552,7 @@ def main():
         columns = channel_vectors(rng)
         evaluator = Evaluator(netlist, register_sources(channel, columns), rng)
         terms = rule_terms(columns)
-        scope = f"g_channel[{channel}]."
-        region = [net for net in netlist.drivers
-                  if any(scope in name for name in [net] + [netlist.drivers[net][0]])
-                  or not netlist.is_source(net)]
+        region = list(netlist.drivers)
         nets_by_value = collections.defaultdict(list)
         for net in region:
             nets_by_value[evaluator.value(net)].append(net)

@@ -129,10 +129,11 @@ global_route -end_incremental
 
 # Every other net is held as special while the router runs, so that it
 # routes round their wires as fixed shapes. Left as ordinary nets, one was
-# moved by a track to make room, and its mask shapes changed with it.
+# moved by a track to make room, and its mask shapes changed with it. The
+# touched nets have no wire by now.
 set held {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -sorted $touched [$net getName]] >= 0} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
     $net setSpecial
