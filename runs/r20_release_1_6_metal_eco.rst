@@ -105,9 +105,12 @@ the record run, and on a clean clone of the release commit d37f585, whose CI
 runs the ECO's checks beside the own checks, in 1,866 s, beside the release
 runs, and on a clean clone of commit 56859b5 (documents after the release)
 in 1,528 s with the machine otherwise idle. After the comments-only commit
-to the planner, the ECO stage ran again in the working build, whose release
-1.5 top is byte for byte the release build's: its 8_eco and final DEFs were
-byte for byte the release build's. The hand-off views (``make eco-handoff``, 23 files) were built from
+to the planner, and again after commit 680edef (the planner reads the
+netlist with the top's existing reader and the stage drops a redundant
+search), the ECO stage ran again in the working build, whose release 1.5
+top is byte for byte the release build's: each time its 8_eco and final
+DEFs were byte for byte the release build's, and the planner still failed on
+the netlist copy with a buffer added on an edited gate. The hand-off views (``make eco-handoff``, 23 files) were built from
 the release build, and the withdrawn-macro check passed on them, the
 patched top's netlist and the changed top's DEF and GDS.
 
