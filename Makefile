@@ -199,28 +199,13 @@ unit-tests:
 bench-runs: $(foreach run,$(RUNS_ssc_chan),$(SIM_DIR)/ssc_chan/$(run).log) \
             $(foreach run,$(RUNS_lokrum_ssc),$(SIM_DIR)/lokrum_ssc/$(run).log)
 
-# Whole sign-off: release 1.5's layouts of both levels to GDS, then the
-# release 1.6 ECO of the top. The partition's run comes first, since the
-# top's run reads its verdict, then the own checks on the ECO's layouts and
-# the mask check against release 1.5's top. Every part runs, and the target
-# fails if any part failed. SIGNOFF_FLAGS=--release applies the release bars.
+# Whole sign-off: both levels' layouts to GDS, the sign-off command on each
+# level, the partition first since the top's run reads its verdict, then the
+# own checks on the final layouts. Every part runs, and the target fails if
+# any part failed. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-base
+.PHONY: signoff
 signoff: kit synth
-	@status=0; \
-	 $(MAKE) --no-print-directory ssc_chan-final ssc_chan-views lokrum_ssc-final || status=1; \
-	 $(MAKE) --no-print-directory eco-layout || status=1; \
-	 signoff run signoff/ssc_chan.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	 signoff run signoff/lokrum_ssc_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	 $(ECO_MAKE) check-xprop check-scan check-capture check-tm2 check-tm2-gds check-gating check-spares || status=1; \
-	 $(ECO_MAKE) check-capture-fault || status=1; \
-	 $(ECO_MAKE) -k check-flat-final check-floorplan-final check-ir-sum || status=1; \
-	 $(ECO_MAKE) handoff-sdc check-handoff-sdc || status=1; \
-	 $(MAKE) --no-print-directory check-masks check-masks-fault || status=1; \
-	 exit $$status
-
-# The same for release 1.5's own top and configurations
-signoff-base: kit synth
 	@status=0; \
 	 $(MAKE) --no-print-directory ssc_chan-final ssc_chan-views lokrum_ssc-final || status=1; \
 	 signoff run signoff/ssc_chan.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -233,7 +218,6 @@ signoff-base: kit synth
 
 -include flow/flow.mk
 include checks/checks.mk
-include flow/eco/eco.mk
 
 all: kit synth sim equiv check-withdrawn early $(LAYOUT_GOALS)
 

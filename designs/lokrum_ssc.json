@@ -17,7 +17,7 @@
     "files": ["tb/lokrum_ssc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=backpressure", "+test=apb", "+test=core_reset", "+test=apb_reset", "+test=both_resets", "+test=enable_sweep", "+test=reenable", "+test=presetn_sweep", "+test=count_sweep", "+test=reset_alone_seed5", "+test=reset_alone_seed23"]
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=apb", "+test=core_reset", "+test=apb_reset", "+test=both_resets", "+test=enable_sweep", "+test=reenable", "+test=presetn_sweep", "+test=count_sweep", "+test=reset_alone", "+test=mode_ends"]
   },
   "spec": "doc/specification.rst",
   "model": "model/top_model.py",

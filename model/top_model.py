@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 # Constants
 # ----------------------------------------------------------------------------
 
-ID_VALUE = 0x4C4B5302
+ID_VALUE = 0x4C4B5303
 CHANNELS = 4
 WINDOW_TAPS = 64
 FRAME_PERIODS = 32
@@ -115,13 +115,15 @@ def search_range(taps, degree):
 
 
 def find_modes(powers, search, threshold):
-    """Up to eight (power, tap) pairs, strongest first, lower tap on ties."""
+    """Up to eight (power, tap) pairs, strongest first, lower tap on ties.
+
+    Taps 0 and search - 1 are never modes, since one of their neighbours
+    lies outside the range.
+    """
     modes = []
-    for tap in range(search):
-        left = powers[tap - 1] if tap > 0 else 0
-        right = powers[tap + 1] if tap + 1 < search else 0
+    for tap in range(1, search - 1):
         here = powers[tap]
-        if here >= threshold and here > left and here >= right:
+        if here >= threshold and here > powers[tap - 1] and here >= powers[tap + 1]:
             modes.append((here, tap))
     modes.sort(key=lambda mode: (-mode[0], mode[1]))
     return modes[:MAX_MODES]

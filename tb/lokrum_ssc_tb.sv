@@ -25,7 +25,7 @@ module lokrum_ssc_tb;
 
     localparam logic [31:0] CASE_MAGIC = 32'h4C4B5443;
     localparam logic [31:0] END_MAGIC  = 32'h454E4443;
-    localparam logic [31:0] ID_VALUE   = 32'h4C4B5302;
+    localparam logic [31:0] ID_VALUE   = 32'h4C4B5303;
 
     localparam logic [11:0] ADDRESS_ID      = 12'h000;
     localparam logic [11:0] ADDRESS_ENABLE  = 12'h004;
@@ -196,7 +196,7 @@ module lokrum_ssc_tb;
         return case_mem[report_offset[report] + 2 + position];
     endfunction
 
-    task automatic load_case();
+    task automatic load_case(input string name);
         string path;
         int    pointer;
         int    periods;
@@ -204,10 +204,10 @@ module lokrum_ssc_tb;
         int    kind;
 
         // the sweeps replay the enable sweep's segment
-        if (test_name inside {"presetn_sweep", "count_sweep"})
-            path = "tests/cases/top_enable_sweep.hex";
+        if (name inside {"presetn_sweep", "count_sweep"})
+            path = "build/eco/source/tests/cases/top_enable_sweep.hex";
         else
-            path = {"tests/cases/top_", test_name, ".hex"};
+            path = {"build/eco/source/tests/cases/top_", name, ".hex"};
         for (int word = 0; word < CASE_WORDS; word++)
             case_mem[word] = '0;
         for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1645,6 +1645,20 @@ module lokrum_ssc_tb;
         apb_expect(ADDRESS_RUNNING, 32'hF);
     endtask
 
+    // Peaks at the ends of each channel's search range, with the stream
+    // always ready, so that every mode report and map reaches the checks
+    task automatic run_mode_ends();
+        for (int channel = 0; channel < CHANNELS; channel++)
+            configure(channel, 0);
+        start_segments(4'hF, 0, SWITCH_NOW);
+        change_enable(4'h0, 4'hF);
+        wait_segments(4'hF, 100000);
+        wait_quiet(200);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            finish_segment(channel, 0);
+        expect_drops(0);
+    endtask
+
     // Register values after an APB reset, apart from ENABLE
     task automatic expect_reset_configuration();
         for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -2163,8 +2177,7 @@ module lokrum_ssc_tb;
     // Episode e runs segment 2e as traffic on a random set of channels and
     // segment 2e+1 after the reset. The case gives the kind of reset: the
     // recovery of a core reset has the traffic's configuration.
-    task automatic run_reset_alone();
-        int          seed;
+    task automatic play_reset_alone(int seed);
         int          traffic;
         int          recovery;
         bit          core_kind;
@@ -2175,8 +2188,8 @@ module lokrum_ssc_tb;
         int          phases [4];
         int          other;
 
-        if ($sscanf(test_name, "reset_alone_seed%d", seed) != 1)
-            fail({"no seed in the run name ", test_name});
+        random_reads = 0;
+        apb_resets = 0;
         random_state[0] = (32'(seed) * 32'h9E3779B9) | 32'h1;
         random_state[1] = (32'(seed) * 32'h85EBCA6B) ^ 32'h6A09E667;
         for (int choice = 0; choice < 4; choice++)
@@ -2221,8 +2234,30 @@ module lokrum_ssc_tb;
             join
         end
         if (random_reads < 100)
-            fail($sformatf("only %0d random APB reads", random_reads));
-        note($sformatf("%0d random APB reads", random_reads));
+            fail($sformatf("seed %0d: only %0d random APB reads", seed, random_reads));
+        note($sformatf("seed %0d: %0d random APB reads", seed, random_reads));
+    endtask
+
+    // Seeds of the reset_alone run, one case file each
+    localparam int RESET_ALONE_SEEDS [2] = '{5, 23};
+
+    function automatic string seed_case(int seed);
+        return $sformatf("reset_alone_seed%0d", seed);
+    endfunction
+
+    // The seeds' cases are played one after the other in one run. Every
+    // episode ends with its channels idle, disabled and checked, so the
+    // next case is loaded only then and starts as a new episode would.
+    task automatic run_reset_alone();
+        foreach (RESET_ALONE_SEEDS[number]) begin
+            if (number > 0)
+                load_case(seed_case(RESET_ALONE_SEEDS[number]));
+            if (!case_ok) begin
+                fail({"no case file for ", seed_case(RESET_ALONE_SEEDS[number])});
+                return;
+            end
+            play_reset_alone(RESET_ALONE_SEEDS[number]);
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -2231,20 +2266,17 @@ module lokrum_ssc_tb;
 
     int max_cycles = 0;
     bit watchdog = 1'b0;
-    bit reset_alone;
 
     initial begin
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
-        load_case();
-
-        // runs named reset_alone_seedN
-        reset_alone = test_name.len() > 16 && test_name.substr(0, 15) == "reset_alone_seed";
+        load_case(test_name == "reset_alone" ? seed_case(RESET_ALONE_SEEDS[0]) : test_name);
 
         case (test_name)
             "workload":     max_cycles = 400000;
             "backpressure": max_cycles = 250000;
-            default:        max_cycles = reset_alone ? 250000 : 120000;
+            "reset_alone":  max_cycles = 250000;
+            default:        max_cycles = 120000;
         endcase
 
         // Power-up reset in two pulses. The first falls before the first clock
@@ -2289,9 +2321,7 @@ module lokrum_ssc_tb;
 
         if (case_ok) begin
             apb_expect(ADDRESS_ID, ID_VALUE);
-            if (reset_alone)
-                run_reset_alone();
-            else case (test_name)
+            case (test_name)
                 "workload":      run_workload();
                 "backpressure":  run_backpressure();
                 "apb":           run_apb();
@@ -2300,8 +2330,10 @@ module lokrum_ssc_tb;
                 "both_resets":   run_both_resets();
                 "enable_sweep":  run_enable_sweep();
                 "reenable":      run_reenable();
+                "mode_ends":     run_mode_ends();
                 "presetn_sweep": run_presetn_sweep();
                 "count_sweep":   run_count_sweep();
+                "reset_alone":   run_reset_alone();
                 default:         fail({"unknown test ", test_name});
             endcase
         end else begin

@@ -86,11 +86,46 @@ class ModeTest(unittest.TestCase):
         powers = [0, 5, 9, 9, 9, 2, 0, 0]
         self.assertEqual(tm.find_modes(powers, 8, 1), [(9, 2)])
 
-    def test_edges_use_zero_neighbours(self):
+    def test_ends_are_never_modes(self):
         powers = [7, 3, 3, 3, 3, 3, 4, 8]
-        self.assertEqual(tm.find_modes(powers, 8, 1), [(8, 7), (7, 0)])
-        # a shorter search range cuts the slope and makes its end a mode
-        self.assertEqual(tm.find_modes(powers, 7, 1), [(7, 0), (4, 6)])
+        self.assertEqual(tm.find_modes(powers, 8, 1), [])
+        # a shorter search range cuts the slope, which stays a slope
+        self.assertEqual(tm.find_modes(powers, 7, 1), [])
+
+    def test_taps_next_to_the_ends(self):
+        powers = [3, 7, 3, 3, 3, 3, 8, 4]
+        self.assertEqual(tm.find_modes(powers, 8, 1), [(8, 6), (7, 1)])
+        self.assertEqual(tm.find_modes(powers, 7, 1), [(7, 1)])
+
+    def test_plateaus_at_the_ends(self):
+        powers = [9, 9, 2, 2, 2, 6, 6]
+        self.assertEqual(tm.find_modes(powers, 7, 1), [(6, 5)])
+
+    def test_wrapped_range(self):
+        # With R = 2L the profile repeats every R taps, and a path across
+        # the wrap shows at both ends.
+        period = [1] * 254
+        period[253] = period[0] = 500
+        period[252] = period[1] = 120
+        self.assertEqual(tm.find_modes((period * 5)[:1024], 254, 10), [])
+        period[120] = 300
+        self.assertEqual(tm.find_modes((period * 5)[:1024], 254, 10), [(300, 120)])
+
+    def test_smallest_range(self):
+        self.assertEqual(tm.search_range(64, 12), 64)
+        for tap, expected in ((0, []), (1, [(900, 1)]), (62, [(900, 62)]), (63, [])):
+            powers = [1] * 64
+            powers[tap] = 900
+            self.assertEqual(tm.find_modes(powers, 64, 2), expected, tap)
+        self.assertEqual(tm.place_window([(900, 62)], 0, 64), 0)
+
+    def test_ends_leave_room_for_eight(self):
+        powers = [0] * 64
+        powers[0] = powers[63] = 1000
+        for number, tap in enumerate(range(5, 60, 6)):
+            powers[tap] = 100 + number
+        modes = tm.find_modes(powers, 64, 1)
+        self.assertEqual([tap for _, tap in modes], [59, 53, 47, 41, 35, 29, 23, 17])
 
     def test_threshold_and_eight_strongest(self):
         powers = [0] * 64
@@ -115,6 +150,21 @@ class WindowTest(unittest.TestCase):
     def test_middle_and_unchanged(self):
         self.assertEqual(tm.place_window([(10, 100), (9, 200)], 0, 254), 68)
         self.assertEqual(tm.place_window([], 77, 254), 77)
+
+    def test_only_end_maxima_keep_the_window(self):
+        model = tm.TopModel()
+        model.capture(0, tm.ChannelConfig(taps=128, threshold=10))
+        words = [(0, 0)] * 128
+        words[80] = (200, 0)
+        model.dump(0, words)
+        self.assertEqual(model.channels[0].window, 48)
+
+        words = [(0, 0)] * 128
+        words[0], words[1] = (250, 0), (100, 0)
+        words[126], words[127] = (90, 0), (240, 0)
+        model.dump(0, words)
+        self.assertEqual(model.channels[0].window, 48)
+        self.assertEqual([beat.tdata for beat in model.reports[-1].beats], [0, 0])
 
     def test_search_range(self):
         self.assertEqual(tm.search_range(1024, 7), 254)
@@ -191,6 +241,9 @@ class RegisterTest(unittest.TestCase):
         self.assertTrue(registers.write(tm.ADDRESS_ID, 0))
         self.assertEqual(registers.read(0x010), (0, True))
 
+    def test_revision(self):
+        self.assertEqual(tm.RegisterFile().read(tm.ADDRESS_ID), (0x4C4B5303, False))
+
     def test_code_rules(self):
         self.assertFalse(tm.code_error(0x7001003))
         self.assertTrue(tm.code_error(0x7001002))
@@ -247,7 +300,7 @@ class PartitionAgreementTest(unittest.TestCase):
         sys.path.insert(0, str(ROOT / "tests" / "cases"))
         import gen_top
         for name in ("backpressure", "core_reset", "apb_reset", "reenable", "enable_sweep",
-                     "reset_alone_seed5", "reset_alone_seed23"):
+                     "mode_ends", "reset_alone_seed5", "reset_alone_seed23"):
             case = gen_top.RUNS[name]()
             for channel, segments in enumerate(case.segments):
                 for segment in segments:
@@ -265,7 +318,7 @@ class PartitionAgreementTest(unittest.TestCase):
         # lower channels first. The paused dumps come long after all four.
         sys.path.insert(0, str(ROOT / "tests" / "cases"))
         import gen_top
-        for name in ("backpressure", "reenable"):
+        for name in ("backpressure", "reenable", "mode_ends"):
             case = gen_top.RUNS[name]()
             for channel, segments in enumerate(case.segments):
                 for segment in segments:
@@ -339,6 +392,106 @@ class WindowCoverageTest(unittest.TestCase):
                             (moved if found else kept).add(channel)
         self.assertEqual(moved, self.MOVED)
         self.assertEqual(kept, self.KEPT)
+
+
+def modes_before_release_1_6(powers, search, threshold):
+    """The rule of releases 1.0 to 1.5, with zero power outside the range."""
+    modes = []
+    for tap in range(search):
+        left = powers[tap - 1] if tap > 0 else 0
+        right = powers[tap + 1] if tap + 1 < search else 0
+        if powers[tap] >= threshold and powers[tap] > left and powers[tap] >= right:
+            modes.append((powers[tap], tap))
+    modes.sort(key=lambda mode: (-mode[0], mode[1]))
+    return modes[:tm.MAX_MODES]
+
+
+def dump_modes(segment):
+    """(powers, modes, earlier modes, window, earlier window) of each dump."""
+    config = segment.config
+    search = tm.search_range(config.taps, config.degree)
+    window = earlier_window = 0
+    results = []
+    for words in segment.dump_words():
+        powers = [tm.tap_power(tm.scale_word(i, config.dshift), tm.scale_word(q, config.dshift),
+                               config.pshift) for i, q in words]
+        modes = tm.find_modes(powers, search, config.threshold)
+        earlier = modes_before_release_1_6(powers, search, config.threshold)
+        window = tm.place_window(modes, window, search)
+        earlier_window = tm.place_window(earlier, earlier_window, search)
+        results.append((powers, modes, earlier, window, earlier_window))
+    return results
+
+
+class ModeEndsCaseTest(unittest.TestCase):
+    """The mode_ends run covers the ends of the range, and the rule of
+    releases 1.0 to 1.5 fails it on every channel."""
+
+    @classmethod
+    def setUpClass(cls):
+        sys.path.insert(0, str(ROOT / "tests" / "cases"))
+        import gen_top
+        case = gen_top.RUNS["mode_ends"]()
+        cls.segments = [segments[0] for segments in case.segments]
+        cls.dumps = [dump_modes(segment) for segment in cls.segments]
+
+    def search(self, channel):
+        config = self.segments[channel].config
+        return tm.search_range(config.taps, config.degree)
+
+    def test_ranges(self):
+        self.assertEqual([self.search(channel) for channel in range(tm.CHANNELS)],
+                         [64, 254, 128, 99])
+        config = self.segments[1].config
+        self.assertEqual((config.taps, config.degree), (1024, 7))
+
+    def test_peaks_at_and_next_to_the_ends(self):
+        for channel in (0, 1, 3):
+            search = self.search(channel)
+            peaks, found = set(), set()
+            for powers, modes, _, _, _ in self.dumps[channel]:
+                if powers[0] > powers[1]:
+                    peaks.add(0)
+                if powers[search - 1] > powers[search - 2]:
+                    peaks.add(search - 1)
+                found |= {tap for _, tap in modes}
+            self.assertEqual(peaks, {0, search - 1}, channel)
+            self.assertLessEqual({1, search - 2}, found, channel)
+            self.assertFalse({0, search - 1} & found, channel)
+
+    def test_rule_of_earlier_releases_fails(self):
+        for channel in range(tm.CHANNELS):
+            differ = [modes != earlier for _, modes, earlier, _, _ in self.dumps[channel]]
+            self.assertTrue(any(differ), channel)
+
+    def test_path_across_the_wrap(self):
+        search = self.search(1)
+        self.assertIn(([], {0, search - 1}),
+                      [(modes, {tap for _, tap in earlier})
+                       for _, modes, earlier, _, _ in self.dumps[1]])
+
+    def test_slope_cut_by_the_range(self):
+        for channel in (0, 2, 3):
+            search = self.search(channel)
+            cut = [number for number, period in enumerate(self.segments[channel].periods[:-1])
+                   if any(ray.delay == search for ray in period.rays)]
+            self.assertTrue(cut, channel)
+            for number in cut:
+                powers, modes, earlier, _, _ = self.dumps[channel][number]
+                self.assertGreater(powers[search - 1], powers[search - 2])
+                self.assertNotIn(search - 1, [tap for _, tap in modes])
+                self.assertIn(search - 1, [tap for _, tap in earlier])
+
+    def test_only_end_maxima_keep_the_window(self):
+        dumps = self.dumps[2]
+        search = self.search(2)
+        _, modes, earlier, window, earlier_window = dumps[31]
+        self.assertEqual((modes, {tap for _, tap in earlier}), ([], {0, search - 1}))
+        self.assertEqual((dumps[30][3], window), (48, 48))
+        self.assertNotEqual(earlier_window, window)
+        reports, counts = self.segments[2].expected(2)
+        self.assertEqual(counts["skips"], 0)
+        self.assertEqual([report.window for report in reports if report.kind == tm.MAP], [0, 48])
 
 
 class CaseFileTest(unittest.TestCase):

@@ -2,6 +2,10 @@
 # eco.mk : release 1.6 metal-only ECO on release 1.5's top
 # ============================================================================
 
+# Release 1.6's change, which runs at its release commit d37f585. From
+# release 1.7 on the RTL holds the patches, and the Makefile does not include
+# this file.
+#
 # Release 1.5's RTL, testbench and scripts build its layouts under build/.
 # The ECO applies its patches to a copy of the sources, synthesizes the
 # patched top as its reference netlist and rewires spare cells in release

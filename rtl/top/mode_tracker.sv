@@ -74,7 +74,8 @@ module mode_tracker (
         .gclk        (prior_clk)
     );
 
-    // No reset: prior_1 is read from tap 1 on and prior_2 is zeroed at tap 0
+    // No reset: prior_1 is read from tap 1 on. prior_2 is still zeroed at
+    // tap 0, although no tap reads it before tap 2 from release 1.6 on.
     always_ff @(posedge prior_clk) begin
         prior_1 <= power_value;
         prior_2 <= power_first ? 16'd0 : prior_1;
@@ -86,19 +87,22 @@ module mode_tracker (
     logic [15:0] candidate_power;
     logic [9:0]  candidate_tap;
 
-    // A tap is judged when its successor arrives, except tap R-1, which is
-    // judged on arrival against P(R) = 0. Both cannot hold in one cycle
-    // because the end rule needs P(R-1) > P(R-2).
-    assign rule_inner = (power_tap != 10'd0)
+    // A tap is judged when its successor arrives. Taps 0 and R-1 have a
+    // neighbour outside the range, so neither is ever a mode.
+    assign rule_inner = (power_tap > 10'd1)
                      && (power_tap <= search_last)
                      && (prior_1 >= threshold)
                      && (prior_1 > prior_2)
                      && (prior_1 >= power_value);
+
+    // The end rule of releases 1.0 to 1.5 still steers the candidate's data,
+    // as the multiplexers of the metal-only change do. That data is never
+    // stored, since the end rule excludes the inner rule.
     assign rule_end   = (power_tap == search_last)
                      && (power_value >= threshold)
                      && (power_value > prior_1);
 
-    assign candidate_valid = power_valid && (rule_inner || rule_end);
+    assign candidate_valid = power_valid && rule_inner;
     assign candidate_power = rule_end ? power_value : prior_1;
     assign candidate_tap   = rule_end ? power_tap : (power_tap - 10'd1);
 

@@ -538,6 +538,89 @@ def reenable():
     return case
 
 
+def mode_ends():
+    """Peaks at and next to both ends of the search range, one dump a period.
+
+    Channel 0 has the smallest range (R = 64), channel 1 the wrapped delay
+    axis (T = 1024, R = 2L = 254) and channel 3 an odd range (R = T = 99).
+    Channel 2 (R = T = 128) sends two frames. Its periods hold a weak path
+    at tap 80 and a strong one just past the range, whose slope rises into
+    tap 127, except period 31, whose only local maxima are taps 0 and 127.
+    The second frame therefore opens on the window that tap 80 set.
+    """
+    case = Case("mode_ends")
+
+    def plateau(delay, amplitude, doppler_bin, phase):
+        return [(delay, amplitude, doppler_bin, phase),
+                (delay + 1, amplitude, doppler_bin, phase)]
+
+    def crowd(last, first, step):
+        paths = [(0, 350, 2, 0.15), (last, 340, 29, 0.65)]
+        paths += [(first + step * number, 100 + 10 * number, 3 * number + 1, 0.11 * number)
+                  for number in range(9)]
+        return paths
+
+    # taps 0, 1, 62 and 63 alone, plateaus at both ends, a slope cut at
+    # tap 63, both ends alone, both ends among nine paths
+    smallest = [
+        [(0, 500, 1, 0.0)],
+        [(1, 500, 4, 0.25)],
+        [(62, 500, 7, 0.5)],
+        [(63, 500, 10, 0.75)],
+        plateau(0, 400, 13, 0.1),
+        plateau(62, 400, 16, 0.3),
+        [(64, 500, 19, 0.6)],
+        [(0, 500, 22, 0.2), (64, 450, 25, 0.8)],
+        crowd(63, 5, 6),
+    ]
+
+    # a path across the wrap, the same path on either side of it, peaks
+    # next to both ends, both ends with a path inside, both ends among nine
+    wrapped = [
+        [(253, 400, 3, 0.2), (0, 400, 3, 0.2)],
+        [(0, 500, 6, 0.7)],
+        [(253, 500, 11, 0.5)],
+        [(1, 500, 14, 0.3), (252, 450, 20, 0.6)],
+        [(253, 400, 3, 0.2), (0, 400, 3, 0.2), (120, 300, 25, 0.9)],
+        crowd(253, 20, 25),
+    ]
+
+    # tap 98 alone, a slope cut at tap 98, taps 1 and 97, both ends alone,
+    # plateaus at both ends
+    odd = [
+        [(98, 400, 5, 0.4)],
+        [(99, 400, 8, 0.1)],
+        [(1, 400, 12, 0.9), (97, 350, 17, 0.2)],
+        [(0, 400, 21, 0.5), (99, 350, 26, 0.3)],
+        plateau(0, 300, 30, 0.8) + plateau(97, 300, 9, 0.45),
+    ]
+
+    inside = [(80, 250, 5, 0.1), (128, 600, 9, 0.4)]
+    ends_only = [(0, 500, 2, 0.3), (128, 600, 9, 0.4)]
+
+    def windowed(period):
+        return ends_only if period == 31 else inside
+
+    configs = [
+        tm.ChannelConfig(taps=64, periods=1, **code(7, 0x009, 0x055),
+                         dshift=3, pshift=13, fshift=12, threshold=400),
+        tm.ChannelConfig(taps=1024, periods=1, **code(7, 0x027, 0x003),
+                         dshift=3, pshift=13, fshift=12, threshold=400),
+        tm.ChannelConfig(taps=128, periods=1, **code(7, 0x011, 0x07F),
+                         dshift=3, pshift=13, fshift=12, threshold=400),
+        tm.ChannelConfig(taps=99, periods=1, **code(8, 0x02B, 0x001),
+                         dshift=4, pshift=13, fshift=12, threshold=400),
+    ]
+    for channel, plan in ((0, smallest), (1, wrapped), (3, odd)):
+        config = configs[channel]
+        periods = stream(config, len(plan), None,
+                         schedule=lambda period, plan=plan: plan[min(period, len(plan) - 1)])
+        case.add(channel, Segment(config, periods))
+    case.add(2, Segment(configs[2], stream(configs[2], 64, None, schedule=windowed,
+                                           pauses={33: PAUSE_CYCLES})))
+    return case
+
+
 # Maximal degree-7 codes, so that a frame of 32 periods stays short
 RANDOM_POLYS = (0x003, 0x009, 0x011, 0x01D, 0x027)
 
@@ -595,6 +678,7 @@ RUNS = {
     "both_resets": lambda: reset_pair("both_resets", [3, 3, 3, 1]),
     "enable_sweep": enable_sweep,
     "reenable": reenable,
+    "mode_ends": mode_ends,
     "reset_alone_seed5": lambda: reset_alone(5),
     "reset_alone_seed23": lambda: reset_alone(23),
 }
