@@ -205,9 +205,9 @@ module lokrum_ssc_tb;
 
         // the sweeps replay the enable sweep's segment
         if (name inside {"presetn_sweep", "count_sweep"})
-            path = "build/eco/source/tests/cases/top_enable_sweep.hex";
+            path = "tests/cases/top_enable_sweep.hex";
         else
-            path = {"build/eco/source/tests/cases/top_", name, ".hex"};
+            path = {"tests/cases/top_", name, ".hex"};
         for (int word = 0; word < CASE_WORDS; word++)
             case_mem[word] = '0;
         for (int channel = 0; channel < CHANNELS; channel++) begin
