@@ -36,9 +36,9 @@ module apb_registers (
     output logic [3:0][15:0] cfg_threshold
 );
 
-    // Design code 0x4C4B53 and revision 0x03 (release 1.6, a metal change
-    // of the revision cells). A metal change must be copied into bits 7:0,
-    // so that the RTL stays equal to the layout.
+    // Design code 0x4C4B53 and revision 0x03 (release 1.6). A metal change
+    // of the revision cells must be copied into bits 7:0, so that the RTL
+    // stays equal to the layout.
     localparam logic [31:0] ID_VALUE = 32'h4C4B5303;
 
     localparam logic [2:0] REG_TAPS      = 3'd0;

@@ -12,6 +12,7 @@ module gray_capture #(
 );
 
     logic [WIDTH-1:0] sample;
+    logic [WIDTH-1:0] sample_value;
     logic [WIDTH-1:0] previous;
     logic [WIDTH-1:0] held;
 
@@ -25,26 +26,32 @@ module gray_capture #(
         );
     end
 
-    // The copy follows only when two successive samples agree, so a sample
-    // taken while several bits moved (clear at capture) is never shown.
+    // Gray to binary
+    always_comb begin
+        sample_value[WIDTH-1] = sample[WIDTH-1];
+        for (int b = WIDTH - 2; b >= 0; b--) begin
+            sample_value[b] = sample_value[b+1] ^ sample[b];
+        end
+    end
+
+    // A step changes one bit, so a sample taken while the count steps is
+    // one of its two values. A clear changes several bits at once, and a
+    // sample taken then can be a value that the count never held. Such a
+    // sample is shown only once the next sample is not below it: the count
+    // then held every value from zero up to that next sample. A sample
+    // below its predecessor (a clear, or a wrap) waits for the next one.
     always_ff @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
             previous <= '0;
             held     <= '0;
         end else begin
-            previous <= sample;
-            if (sample == previous) begin
-                held <= sample;
+            previous <= sample_value;
+            if (sample_value >= previous) begin
+                held <= previous;
             end
         end
     end
 
-    // Gray to binary
-    always_comb begin
-        value[WIDTH-1] = held[WIDTH-1];
-        for (int b = WIDTH - 2; b >= 0; b--) begin
-            value[b] = value[b+1] ^ held[b];
-        end
-    end
+    assign value = held;
 
 endmodule

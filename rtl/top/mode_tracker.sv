@@ -96,8 +96,8 @@ module mode_tracker (
                      && (prior_1 >= power_value);
 
     // The end rule of releases 1.0 to 1.5 still steers the candidate's data,
-    // as the multiplexers of the metal-only change do. That data is never
-    // stored, since the end rule excludes the inner rule.
+    // as in release 1.6's metal-only change. That data is never stored,
+    // since the end rule excludes the inner rule.
     assign rule_end   = (power_tap == search_last)
                      && (power_value >= threshold)
                      && (power_value > prior_1);

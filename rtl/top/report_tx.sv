@@ -143,16 +143,6 @@ module report_tx (
         .drop         (drop[8])
     );
 
-    // A channel's reports still staged count as its work
-    for (genvar c = 0; c < 4; c++) begin : g_busy
-        logic [2:0] map_of_channel;
-
-        for (genvar e = 0; e < 3; e++) begin : g_entry
-            assign map_of_channel[e] = map_held[e] && (map_held_payload[e][155:154] == c);
-        end
-
-        assign busy[c] = (|profile_held[c]) || (|mode_held[c]) || (|map_of_channel);
-    end
 
     // ------------------------------------------------------------------------
     // Arbitration
@@ -350,6 +340,31 @@ module report_tx (
 
     assign axis_tlast = head_last;
     assign {axis_tid, axis_tdest, axis_tuser, axis_tdata} = head;
+
+    // ------------------------------------------------------------------------
+    // Channel work
+    // ------------------------------------------------------------------------
+
+    // A channel's beats in the staging slots and in the output queue count
+    // as its work, so that it cannot capture before they have left.
+    for (genvar c = 0; c < 4; c++) begin : g_busy
+        logic [2:0] map_of_channel;
+        logic       head_of_channel;
+        logic       second_of_channel;
+
+        for (genvar e = 0; e < 3; e++) begin : g_entry
+            assign map_of_channel[e] = map_held[e] && (map_held_payload[e][155:154] == c);
+        end
+
+        assign head_of_channel   = axis_tvalid && (axis_tid == c);
+        assign second_of_channel = second_valid && (second[163:162] == c);
+
+        assign busy[c] = (|profile_held[c])
+                      || (|mode_held[c])
+                      || (|map_of_channel)
+                      || head_of_channel
+                      || second_of_channel;
+    end
 
     // ------------------------------------------------------------------------
     // Assertions
