@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 # Constants
 # ----------------------------------------------------------------------------
 
-ID_VALUE = 0x4C4B5303
+ID_VALUE = 0x4C4B5304
 CHANNELS = 4
 WINDOW_TAPS = 64
 FRAME_PERIODS = 32

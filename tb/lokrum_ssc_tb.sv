@@ -25,7 +25,7 @@ module lokrum_ssc_tb;
 
     localparam logic [31:0] CASE_MAGIC = 32'h4C4B5443;
     localparam logic [31:0] END_MAGIC  = 32'h454E4443;
-    localparam logic [31:0] ID_VALUE   = 32'h4C4B5303;
+    localparam logic [31:0] ID_VALUE   = 32'h4C4B5304;
 
     localparam logic [11:0] ADDRESS_ID      = 12'h000;
     localparam logic [11:0] ADDRESS_ENABLE  = 12'h004;

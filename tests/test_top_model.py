@@ -242,7 +242,7 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(registers.read(0x010), (0, True))
 
     def test_revision(self):
-        self.assertEqual(tm.RegisterFile().read(tm.ADDRESS_ID), (0x4C4B5303, False))
+        self.assertEqual(tm.RegisterFile().read(tm.ADDRESS_ID), (0x4C4B5304, False))
 
     def test_code_rules(self):
         self.assertFalse(tm.code_error(0x7001003))

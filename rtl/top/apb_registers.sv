@@ -36,10 +36,10 @@ module apb_registers (
     output logic [3:0][15:0] cfg_threshold
 );
 
-    // Design code 0x4C4B53 and revision 0x03 (release 1.6). A metal change
+    // Design code 0x4C4B53 and revision 0x04 (release 1.7). A metal change
     // of the revision cells must be copied into bits 7:0, so that the RTL
     // stays equal to the layout.
-    localparam logic [31:0] ID_VALUE = 32'h4C4B5303;
+    localparam logic [31:0] ID_VALUE = 32'h4C4B5304;
 
     localparam logic [2:0] REG_TAPS      = 3'd0;
     localparam logic [2:0] REG_PERIODS   = 3'd1;
