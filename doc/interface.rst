@@ -361,7 +361,8 @@ Bits     Field
 10:0     index of the beat's first element
 20:11    map: window start F of the frame; otherwise 0
 28:21    report number modulo 256
-29       first beat of the report
+29       first beat of the report (beat 0 only; no beat carries it
+         when beat 0 was dropped)
 30       loss: set on the last beat when beats of the report were dropped
 31       0
 =======  =========================================================
@@ -397,7 +398,10 @@ full is dropped, unless it is the last beat of its report, which then takes
 the third slot. A report whose first beat arrives while the third slot is
 still occupied is dropped whole. Each dropped beat increments that source's
 drop count by one. The last beat of a report from which beats were dropped
-has the loss bit set. With ``axis_tready`` held high, no beat is ever
+has the loss bit set. Behind the slots a two-beat output queue, whose
+first entry drives the port, takes a beat whenever it has room: the map's
+first, then the profiles', then the mode reports', round-robin between
+channels within each. With ``axis_tready`` held high, no beat is ever
 dropped. The stream follows the AXI4-Stream rules: a beat, once valid, holds
 its content until it is taken.
 
@@ -405,20 +409,20 @@ its content until it is taken.
 -----------------
 
 All registers are 32 bits wide. ``apb_pready`` is high out of reset, so every
-transfer takes the two APB cycles. It is low while ``presetn`` or its
-synchronized copy is low, so a transfer whose setup phase falls in the two
-``pclk`` cycles after ``presetn`` rises waits one access cycle and is then
-carried out. A transfer listed as an error in Table 7
-ends with ``apb_pslverr`` high and changes nothing. Reads of unmapped
-addresses return 0 with an error. During ``presetn`` low no transfer is
-accepted.
+transfer takes the two APB cycles. It is low while ``presetn`` is low and is
+loaded high at ``pclk`` edge 2, edge 0 being the first edge at which
+``presetn`` is sampled high, so a transfer whose setup phase ends at edge 2
+or earlier ends at edge 3. A transfer listed as an error in Table 7
+ends with ``apb_pslverr`` high and changes nothing. Transfers to unmapped
+addresses end with an error and change nothing; reads return 0. During
+``presetn`` low no transfer is accepted.
 
 Table 7. Register map. Channel c has its block at ``0x100 + 0x20*c``.
 
 =========  ===========  =====  ===========  ================================================
 Offset     Name         Type   Reset        Fields and errors
 =========  ===========  =====  ===========  ================================================
-0x000      ID           RO     0x4C4B5303   31:8 design code 0x4C4B53, 7:0 revision, set
+0x000      ID           RO     0x4C4B5304   31:8 design code 0x4C4B53, 7:0 revision, set
                                             by metal-programmable cells
 0x004      ENABLE       RW     0            3:0 enable of channel 0 to 3
 0x008      RUNNING      RO     0            3:0 ``sts_running`` of each channel
@@ -431,17 +435,22 @@ Offset     Name         Type   Reset        Fields and errors
                                             at or above the degree
 +0x0C      SCALE        RW     0            4:0 DSHIFT, 12:8 PSHIFT, 20:16 FSHIFT
 +0x10      THRESHOLD    RW     0            15:0 mode threshold
-+0x14      DUMPS        RO     0            15:0 dumps sent since capture or reset,
-                                            modulo 2^16
-+0x18      EVENTS       RO     0            7:0 refused samples, 15:8 ignored epochs,
++0x14      DUMPS        RO     0            15:0 dumps received from the partition
+                                            since capture or reset, also those whose
+                                            reports were dropped, modulo 2^16
++0x18      EVENTS       RO     0            7:0 refused samples (the partition's
+                                            ``sts_stall`` pulses, so offers to a
+                                            channel that is not running are not
+                                            counted), 15:8 ignored epochs,
                                             23:16 dumps not written to the corner
                                             turn (each saturates at 255)
 =========  ===========  =====  ===========  ================================================
 
-The revision is 0x03 from release 1.6, whose metal-only change alters the
-mode rule of section 3.3. It was 0x02 in releases 1.3 to 1.5 (ID 0x4C4B5302)
-and 0x01 in releases 1.0 to 1.2 (ID 0x4C4B5301). Releases 1.4 and 1.5 changed
-only the layout, so they kept revision 0x02.
+The revision is 0x04 from release 1.7, a new layout of the top in which
+the output queue holds a capture (3.9) and the count copies follow a
+stepping count. It was 0x03 in release 1.6, whose metal-only change alters
+the mode rule of section 3.3, 0x02 in releases 1.3 to 1.5 (ID 0x4C4B5302) and 0x01 in releases 1.0 to 1.2 (ID 0x4C4B5301).
+Releases 1.4 and 1.5 changed only the layout, so they kept revision 0x02.
 
 Writes to any register of channel c's block while ENABLE bit c is 1 end with
 an error. Writes to RO registers end with an error. Bits outside the fields
@@ -449,10 +458,15 @@ are ignored on write and read as 0, and the range checks apply to the fields
 only. An address whose bits 1:0 are not zero is unmapped. RUNNING is the
 synchronized level of each partition's ``sts_running``. Counts (DROPS, DUMPS,
 EVENTS) are kept on ``clk`` and cleared by a core reset or, for a
-channel's own counts, at its capture. Each count steps by at most one per
-``clk`` cycle and crosses to ``pclk`` in Gray code; its APB copy is updated
-only when two successive ``pclk`` samples agree, so a read returns a value
-that the count really held, possibly a few cycles old.
+channel's own counts, at its capture. DROPS is cleared only by a core
+reset. Each count steps by at most one per ``clk`` cycle and crosses to
+``pclk`` in Gray code. Its APB copy takes a ``pclk`` sample once the next
+sample is not below it, so a sample taken while a clear changed several
+bits is never shown. A read returns a value
+that the count held at some time within the six ``pclk`` cycles (120 ns, 16
+``clk`` cycles) before the ``pclk`` edge that ends the read. A refused
+sample enters the count of EVENTS bits 7:0 at the second ``clk`` edge after
+the edge at which it was refused.
 
 3.9 Clocks and resets
 ---------------------
@@ -484,9 +498,12 @@ edge 0.
 Each ENABLE bit crosses to ``clk`` through a two-flop synchronizer. The
 partition of channel c sees ``cfg_enable`` high only when the synchronized bit
 is high, its own ``sts_running`` has fallen since the last disable, and the
-top holds no work of the channel's earlier run: a profile or mode report in
-the top or its staging slots, or a complete frame waiting for or in the FFT.
-A partly filled frame is discarded at the next capture. The partition sees
+top holds no work of the channel's earlier run: a profile, mode report or
+map of that run anywhere in the top, staging slots and output queue
+included, or a complete frame waiting for or in the FFT. An idle channel
+that owes no work captures at the fourth or fifth ``clk`` edge after the
+``pclk`` edge that ends the ENABLE write. A partly filled frame is discarded
+at the next capture. The partition sees
 ``cfg_enable`` low at the cycle after the synchronized bit falls. The configuration written over
 APB is stable from the ENABLE write until the bit is cleared, and the shortest
 time from clearing ENABLE to the next completed configuration write (two

@@ -279,14 +279,20 @@ configuration fails and changes nothing. When ENABLE is set, the values have
 been stable for at least one APB transfer (40 ns). When ENABLE is cleared,
 the next configuration write completes at least 40 ns later, and the
 partition stops seeing ``cfg_enable`` within three ``clk`` cycles (23.4 ns).
-The ``cfg_*`` paths carry a data-path maximum delay of one ``clk`` period so
-that the layout cannot use up the 16.6 ns margin.
+The ``cfg_*`` paths carry a data-path maximum delay of two ``clk`` periods
+(15.625 ns), so that the layout cannot use up the margin.
 
 Status crosses back as synchronized levels and Gray-coded counts. Each count
-source has a separate counter that steps by one, sums are formed on
-``pclk``, and the APB copy is updated only when two successive samples agree
-(interface datasheet, section 3.8). The count bits carry the same one-period
-bound, which keeps their skew below one step. No crossing uses a toggle
+is one Gray counter on ``clk`` that steps by at most one a cycle. The nine
+drop pulses are summed on ``clk`` into one pending count, which steps the
+DROPS counter in every cycle in which it is not zero. Each Gray bit passes a
+two-flop synchronizer on ``pclk``, and the APB copy takes a sample once the
+next sample is not below it (interface datasheet, section 3.8). A step
+changes one bit, so a sample taken during a step is one of the count's two
+values, and a sample torn by a clear is shown only when the count has since
+held every value up to the next sample, which includes it. The count bits
+carry a data-path maximum delay of one ``clk`` period, which keeps their
+skew below one step. No crossing uses a toggle
 handshake, so a reset of one domain can neither lose nor invent a transfer.
 
 6.2 Resets
@@ -407,7 +413,7 @@ Unit                   Registers                                   Flops   Load 
 ``doppler_fft``        counters and windows                        56      their own steps
 ``report_source``      staging flags and slot pointers             13      slot writes and reads
 ``apb_registers``      Gray counts, per count                      8, 16   one step of the count
-``apb_registers``      held copies of the counts, per count        8, 16   two equal samples
+``apb_registers``      held copies of the counts, per count        8, 16   a sample not below the one before
 =====================  ==========================================  ======  ===========================
 
 The dump receivers' capture registers load on every edge in release 1.1,
@@ -428,9 +434,8 @@ The Gray counts that carry status to ``pclk`` step by at most one a cycle
 and step rarely in the workload. Each count's registers are gated on the
 cycles in which they can change, the step itself for the count and the
 following cycle for a Gray register computed from it. The held copies of the
-counts on ``pclk`` are gated on ``pclk`` by their own condition, two equal
-samples that differ from the copy. Their sample and compare registers stay
-free.
+counts on ``pclk`` are gated on ``pclk`` by their own condition, a sample
+not below the one before it. Their sample and compare registers stay free.
 
 Registers that stay on the free clock are:
 
