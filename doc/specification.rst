@@ -253,9 +253,11 @@ delay of each partition's timing view. ``pclk`` clocks only the APB registers.
 
 The corner-turn macros' clock pins are left out of the tree while it is
 built. Each is then driven by a buffer of its own from the net of the
-ungated tree, within 250 um of the pin and with room in its fanout, whose
+ungated tree, within 400 um of the pin and with room in its fanout, whose
 arrival best meets the mean arrival at the macro's capture registers less a
-lead of 0.25 ns. The macro's read is a single-cycle path with no logic. With
+lead of 0.25 ns. The buffers put in for a macro are taps for the macros
+after it, since the two macros of a pair often find a single leaf in time,
+which the first of them fills. The macro's read is a single-cycle path with no logic. With
 the macro clocked with its capture registers it would keep the period less
 the access time, the capture register's setup and the uncertainty,
 7.8125 - 6.78 - 0.33 - 0.25 = 0.45 ns at the slow corner, less about 0.2 ns
@@ -1445,9 +1447,10 @@ Release 1.6 changes the mode rule of the top's four mode trackers on release
 1.5's routed top, as a change after tape-out would be made. Only metal and
 via layers change. No cell is added, removed, moved or resized, fill and
 decoupling cells included, and the partition keeps release 1.5's layout,
-abstract and views. The RTL and bench changes are the patches in ``eco/``,
-which make applies to a copy of the sources, so that release 1.5 is still
-built first from ``rtl/``, ``tb/`` and the layout scripts.
+abstract and views. The RTL and bench changes are the patches in ``eco/``.
+At release 1.6's commit d37f585 make applies them to a copy of the sources,
+after it has built release 1.5 from ``rtl/``, ``tb/`` and the layout
+scripts. From release 1.7 on the sources hold them (section 15).
 
 14.1 Rule
 ---------

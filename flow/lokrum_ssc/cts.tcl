@@ -45,9 +45,12 @@ estimate_parasitics -placement
 set units [$block getDefUnits]
 
 # Taps are the buffers of the ungated tree, found from the clock port through
-# buffers alone, since a gated branch would drop the macro's writes. A tap
-# takes a buffer only while its net drives fewer than a leaf's registers, and
-# never one that comes more than half a buffer late.
+# buffers alone, since a gated branch would drop the macro's writes, and the
+# buffers put in for the macros before. A tap takes a buffer only while its
+# net drives fewer than a leaf's registers, and never one that comes more
+# than half a buffer late. The two macros of a pair often find one leaf of
+# the tree in time, which the first of them fills, so the second taps the
+# first one's buffers.
 set tree_outputs {}
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets]} {
@@ -128,6 +131,7 @@ foreach macro $macro_clocks {
         [$buffer findITerm X] connect $clock_net
         $buffer setLocation $pin_x $pin_y
         $buffer setPlacementStatus PLACED
+        lappend tree_outputs [list $buffer $clock_net [expr {$tap_arrival + $stage * $macro_clock_delay}]]
         set input_net $clock_net
     }
     $pin connect $input_net
