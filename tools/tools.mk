@@ -267,10 +267,12 @@ $(EQUIV_MUTANT_DIR)/%.pass: FORCE
 # as its registers' enable. The dump receivers hold what they held only on
 # the partition's idle-zero promise, which the checker cannot assume, so
 # they are boxes on both sides here and are proved by check-gating. The
-# mode trackers (release 1.6's mode rule), the report arbiter and the count
-# copies (release 1.7's repairs) changed function since release 1.1, so
-# they are boxes on both sides too. The copy of release 1.1 takes the ID of
-# this RTL, the one register value that changed since. Its file list leaves out the files that release 1.1 did not
+# mode trackers (release 1.6's mode rule), the report arbiter and the
+# register file with its count copies (release 1.7's repairs) changed
+# function since release 1.1, so they are boxes on both sides too; the
+# checker takes no box with parameters, which rules out the count copies
+# alone. The copy of release 1.1 takes the ID of this RTL, the one register
+# value that changed since. Its file list leaves out the files that release 1.1 did not
 # have, such as the wrapper of the revision cells, which this RTL builds
 # from the same ID.
 # Target: EQUIV_RELEASE_DIR/NAME.pass
@@ -278,7 +280,7 @@ EQUIV_RELEASE            ?= 7794196
 EQUIV_RELEASE_DIR        ?= $(EQUIV_DIR)/release
 EQUIV_RELEASE_WALL       ?= 2400
 RELEASE_BOXES_ssc_chan   :=
-RELEASE_BOXES_lokrum_ssc := dump_receiver mode_tracker report_tx gray_capture
+RELEASE_BOXES_lokrum_ssc := dump_receiver mode_tracker report_tx apb_registers
 RELEASE_NEW_FILES        := rtl/lib/revision_bit.sv
 RELEASE_KEYS              = echo "reset: {$$(printf '%s: 0$(comma) ' $(RESETS_$*) | sed 's/$(comma) $$//')}"; \
                             echo "reset_cycles: 2"; echo "clock_gates: as_enables";
