@@ -541,6 +541,10 @@ module lokrum_ssc_tb;
     int  ready_density = 16;
     bit  ready_low = 1'b0;
 
+    // Beats still to be taken before the sink holds axis_tready low again;
+    // 0 leaves ready_low to the test
+    int  ready_beats = 0;
+
     // expectation state, owned by the sink process
     int          newest_seg   [CHANNELS] = '{default: 0};
     int          list_seg     [CHANNELS][SOURCES] = '{default: '{default: 0}};
@@ -779,8 +783,14 @@ module lokrum_ssc_tb;
                 sink_fail("a beat changed or vanished before it was taken");
         end
 
-        if (reset_seen && rst_n && axis_tvalid === 1'b1 && axis_tready)
+        if (reset_seen && rst_n && axis_tvalid === 1'b1 && axis_tready) begin
             take_beat(axis_tid, axis_tdest, axis_tdata, axis_tuser, axis_tlast);
+            if (ready_beats > 0) begin
+                ready_beats--;
+                if (ready_beats == 0)
+                    ready_low = 1'b1;
+            end
+        end
 
         held = reset_seen && rst_n && axis_tvalid === 1'b1 && !axis_tready;
         held_data = axis_tdata;
@@ -1643,6 +1653,144 @@ module lokrum_ssc_tb;
         change_enable(4'h0, 4'hF);
         repeat (50) @(posedge clk);
         apb_expect(ADDRESS_RUNNING, 32'hF);
+
+        capture_behind_port_beat();
+    endtask
+
+    // Edges seen by watch_capture: smp0_ready rising, the first beat of
+    // channel 0 taken and the last one taken before the capture
+    real capture_edge = -1.0;
+    real first_beat_edge = -1.0;
+    real last_beat_edge = -1.0;
+
+    // Every beat of channel 0 taken after the capture is an error, since
+    // the new run is offered no samples.
+    task automatic watch_capture(int cycles);
+        repeat (cycles) begin
+            @(posedge clk);
+            if (rst_n && axis_tvalid === 1'b1 && axis_tready === 1'b1 && axis_tid === 2'd0) begin
+                if (capture_edge >= 0.0)
+                    fail($sformatf("beat of the earlier run (tdest %0d, tuser %08h) left %0d cycles after the capture of channel 0",
+                                   axis_tdest, axis_tuser,
+                                   int'(($realtime - capture_edge) / period_ns)));
+                else
+                    last_beat_edge = $realtime;
+                if (first_beat_edge < 0.0)
+                    first_beat_edge = $realtime;
+            end
+            // sampled at the edge after the one that raised it
+            if (smp_ready[0] === 1'b1 && capture_edge < 0.0)
+                capture_edge = $realtime - period_ns;
+        end
+    endtask
+
+    // Six dumps of channel 0 meet a stream held low, so profile 0 and mode
+    // report 0 are staged and the later reports are dropped. Six beats are
+    // then taken, which leaves the last beat of mode report 0 waiting at
+    // the port and no beat of the channel in a staging slot. ENABLE is set
+    // while that beat waits, and the capture must follow it out.
+    task automatic capture_behind_port_beat();
+        logic [31:0] dumps;
+        logic [31:0] events;
+        logic [31:0] running;
+        int          taken;
+        real         enable_edge;
+        int          delay;
+
+        change_enable(4'hF, 4'h0);
+        repeat (50) @(posedge clk);
+        apb_expect(ADDRESS_RUNNING, 32'h0);
+        missing_beats = 0;
+        missing_unstarted = 0;
+
+        // six dumps into a stalled stream
+        drops_allowed = 1'b1;
+        ready_density = 16;
+        ready_low = 1'b1;
+        configure(0, 2);
+        start_segments(4'h1, 2, SWITCH_NOW);
+        change_enable(4'h0, 4'h1);
+        do begin
+            repeat (20) @(posedge clk);
+            apb_read(channel_address(0, OFFSET_DUMPS), dumps);
+        end while (dumps < 32'(seg_word(0, 2, FIELD_DUMPS)));
+        repeat (100) @(posedge clk);
+        change_enable(4'h1, 4'h0);
+
+        fork
+            repeat (300) @(posedge clk);
+            begin
+                repeat (20) @(posedge clk);
+                apb_expect(ADDRESS_RUNNING, 32'h0);
+                apb_expect(channel_address(0, OFFSET_DUMPS), 32'(seg_word(0, 2, FIELD_DUMPS)));
+                apb_read(channel_address(0, OFFSET_EVENTS), events);
+                if (events !== 32'(saturated(refused[0])))
+                    fail($sformatf("EVENTS of channel 0 read %08h after six dumps, %0d refused",
+                                   events, refused[0]));
+            end
+        join
+
+        // profile 0 with beats 4 to 6 dropped, then mode report 0 up to its
+        // last beat
+        taken = beats_taken;
+        ready_beats = 6;
+        ready_low = 1'b0;
+        while (beats_taken < taken + 6)
+            @(negedge clk);
+        repeat (2) @(negedge clk);
+        if (list_pointer[0][0] != 1 || beats_got[0][0] != 5 || last_whole[0][0])
+            fail($sformatf("profile 0 of channel 0: %0d beats, expected beats 0 to 3 and the last",
+                           beats_got[0][0]));
+        if (!report_open[0][2] || beats_got[0][2] != 1)
+            fail("mode report 0 of channel 0 not open after its first beat");
+        if (axis_tvalid !== 1'b1 || axis_tid !== 2'd0 || axis_tdest !== 2'd2
+            || axis_tuser !== 32'h0000_0004 || axis_tlast !== 1'b1)
+            fail($sformatf("port shows tvalid %b tid %0d tdest %0d tuser %08h tlast %b, expected the last beat of mode report 0",
+                           axis_tvalid, axis_tid, axis_tdest, axis_tuser, axis_tlast));
+
+        // enable while that beat waits
+        repeat (50) @(posedge clk);
+        capture_edge = -1.0;
+        first_beat_edge = -1.0;
+        last_beat_edge = -1.0;
+        change_enable(4'h0, 4'h1);
+        enable_edge = $realtime - DRIVE_NS;
+        fork
+            watch_capture(400);
+            begin
+                repeat (200) @(posedge clk);
+                apb_read(ADDRESS_RUNNING, running);
+                if (running[0] !== 1'b0)
+                    fail("RUNNING bit 0 reads 1 while the last beat of mode report 0 waits at the port");
+            end
+        join
+        if (capture_edge >= 0.0)
+            fail($sformatf("smp0_ready rose %0.1f ns after the pclk edge that ended the ENABLE write, while the last beat of mode report 0 waited at the port",
+                           capture_edge - enable_edge));
+
+        // capture once the beat has left, and nothing of the earlier run after it
+        ready_low = 1'b0;
+        watch_capture(200);
+        if (first_beat_edge < 0.0) begin
+            fail("the last beat of mode report 0 was never taken");
+        end else if (capture_edge < 0.0) begin
+            fail("channel 0 did not capture after the last beat of mode report 0 left");
+        end else if (capture_edge > first_beat_edge) begin
+            delay = int'((capture_edge - first_beat_edge) / period_ns);
+            if (delay > 8)
+                fail($sformatf("smp0_ready rose %0d clk cycles after the last beat of mode report 0 was taken, limit 8",
+                               delay));
+            note($sformatf("channel 0 captured %0d clk cycles after the last beat of mode report 0 and %0d after the last beat of its earlier run were taken",
+                           delay, int'((capture_edge - last_beat_edge) / period_ns)));
+        end
+        apb_expect(ADDRESS_RUNNING, 32'h1);
+        finish_segment(0, 2, 1'b0);
+        expect_drops(missing_beats + missing_unstarted);
+
+        change_enable(4'h1, 4'h0);
+        repeat (50) @(posedge clk);
+        apb_expect(ADDRESS_RUNNING, 32'h0);
+        drops_allowed = 1'b0;
     endtask
 
     // Peaks at the ends of each channel's search range, with the stream

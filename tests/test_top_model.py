@@ -294,7 +294,8 @@ def partition_run(segment, block_samples):
 
 
 class PartitionAgreementTest(unittest.TestCase):
-    """Case dumps against the partition model, for the legal range of M."""
+    """Case dumps against the partition model, for the legal range of M, or
+    for the planned M alone where a segment has an epoch in every block."""
 
     def test_dump_words(self):
         sys.path.insert(0, str(ROOT / "tests" / "cases"))
@@ -305,7 +306,8 @@ class PartitionAgreementTest(unittest.TestCase):
             for channel, segments in enumerate(case.segments):
                 for segment in segments:
                     expected = segment.dump_words()
-                    for block_samples in (16, 32, 48):
+                    sizes = (gen_top.PLANNED_BLOCK,) if segment.block_epochs else (16, 32, 48)
+                    for block_samples in sizes:
                         dumps = partition_run(segment, block_samples).dumps
                         self.assertEqual(len(dumps), len(expected), name)
                         for dump, words in zip(dumps, expected):

@@ -25,6 +25,10 @@ END_MAGIC = 0x454E4443
 # samples follow its closing epoch, so the cases hold for every legal M.
 MAX_BLOCK = 48
 
+# BLOCK_SAMPLES of the top. A segment with an epoch in every block holds
+# only for this M.
+PLANNED_BLOCK = 32
+
 # Gap after a frame that lets the FFT read the frames of all four channels.
 # The workload leaves 8128 cycles for the same work.
 PAUSE_CYCLES = 8000
@@ -95,6 +99,7 @@ class Segment:
     gap: int = 0
     busy_dumps: set = field(default_factory=set)
     digest: bool = False
+    block_epochs: bool = False
 
     def period_samples(self, period, signs):
         length = len(signs)
@@ -118,14 +123,20 @@ class Segment:
         following blocks starting on the second half of a chip. Taps that
         reach back across that epoch depend on where the blocks fall, so the
         next period must open with at least T zero samples.
+
+        With block_epochs every period is one block of the planned M, so
+        each epoch opens a block (e = 0) and every dump holds one block.
         """
         config = self.config
         signs = sample_signs(config)
         length = len(signs)
         closed = self.periods[:-1]
-        if any(p.samples not in (length, length - 1) for p in closed):
+        if self.block_epochs:
+            if any(p.samples != PLANNED_BLOCK or p.quiet for p in self.periods):
+                raise ValueError("every period must be one quiet-free block")
+        elif any(p.samples not in (length, length - 1) for p in closed):
             raise ValueError("only the last period may be partial")
-        if self.periods[-1].samples not in (length, length - 1) \
+        elif self.periods[-1].samples not in (length, length - 1) \
                 and self.periods[-1].samples < MAX_BLOCK:
             raise ValueError("a partial last period needs a whole block")
         for early, following in zip(self.periods, self.periods[1:]):
@@ -205,6 +216,11 @@ def stream(config, count, paths, tail=MAX_BLOCK, schedule=None,
                               double_every > 0 and number % double_every == 1 % double_every,
                               pauses.get(number, 0), quiet))
     return periods
+
+
+def blocks(count, paths):
+    """count periods of one planned block each, every one opening with an epoch."""
+    return [Period(PLANNED_BLOCK, rays_at(paths, number)) for number in range(count)]
 
 
 def code(degree, poly, seed):
@@ -501,6 +517,10 @@ def reenable():
     The second frame of channels 0 and 1 follows a dump without modes, so
     its window (1 for T = 65) is the one that the dump kept. That of channel
     3 follows dumps whose strongest mode moved the window.
+
+    The third segment of channel 0 sends six dumps, one a block, into a
+    stream held low, and is enabled again while the last beat of its first
+    mode report waits at the port.
     """
     case = Case("reenable")
     first = tm.ChannelConfig(taps=256, periods=1, **code(7, 0x003, 0x001),
@@ -513,6 +533,11 @@ def reenable():
     second_paths = [(60, 500, 6, 0.2), (8, 350, 22, 0.5), (33, 250, 13, 0.8)]
     case.add(0, Segment(second, stream(second, 64, None, schedule=fading(second_paths),
                                        pauses={33: PAUSE_CYCLES})))
+
+    stalled = tm.ChannelConfig(taps=64, periods=1, **code(7, 0x003, 0x001),
+                               dshift=1, pshift=8, fshift=4, threshold=0)
+    stalled_paths = [(11, 150, 0, 0.1), (29, 100, 0, 0.4), (46, 60, 0, 0.7)]
+    case.add(0, Segment(stalled, blocks(7, stalled_paths), block_epochs=True))
 
     # Saturates the scaling, the tap power and the butterflies. The channel
     # is enabled again once its map has left.
