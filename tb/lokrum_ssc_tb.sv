@@ -58,6 +58,10 @@ module lokrum_ssc_tb;
     // agreement stage and the read register.
     localparam real COUNT_LAG_NS = 200.0;
 
+    // A read returns a value that the count held within this time before
+    // the pclk edge that ends it (six pclk cycles).
+    localparam real COPY_AGE_NS = 120.0;
+
     // ------------------------------------------------------------------------
     // Clocks and resets
     // ------------------------------------------------------------------------
@@ -1958,6 +1962,66 @@ module lokrum_ssc_tb;
         end
     endtask
 
+    // Refused samples of a channel counted at clk edges up to a time, from
+    // the start of its source
+    function automatic int refused_by(int channel, real limit);
+        int value;
+        value = 0;
+        for (int entry = 0; entry < timeline_count[channel]; entry++)
+            if (timeline_time[channel][entry] <= limit)
+                value = timeline_value[channel][entry];
+        return value;
+    endfunction
+
+    // With 1024 taps a full block of channel 0 waits about 990 cycles for
+    // its sweep, and the refused count steps in every clk cycle meanwhile.
+    // Eight back-to-back reads of EVENTS must each return a value that the
+    // count held within COPY_AGE_NS of the pclk edge that ends the read.
+    // The lower bound allows one clk cycle more than the two that a refusal
+    // takes to reach the count.
+    task automatic read_stepping_count();
+        logic [31:0] data;
+        bit          error;
+        real         finish;
+        int          low;
+        int          high;
+        string       reads;
+
+        apb_write(channel_address(0, OFFSET_TAPS), 32'd1024);
+        apb_write(channel_address(0, OFFSET_PERIODS), 32'd1);
+        apb_write(channel_address(0, OFFSET_CODE), 32'h0700_1003);
+        apb_write(channel_address(0, OFFSET_SCALE), 32'h0000_0C04);
+        apb_write(channel_address(0, OFFSET_THRESHOLD), 32'd0);
+        timeline_count[0] = 0;
+        start_segments(4'h1, 0, SWITCH_NOW);
+        change_enable(4'h0, 4'h1);
+        while (refused[0] < 20)
+            @(negedge clk);
+
+        reads = "";
+        for (int read = 0; read < 8; read++) begin
+            apb_transfer(1'b0, channel_address(0, OFFSET_EVENTS), 32'h0, data, error, read > 0,
+                         1'b0, read < 7);
+            finish = $realtime - (read < 7 ? 0.0 : DRIVE_NS);
+            low = refused_by(0, finish - COPY_AGE_NS - 3.0 * period_ns);
+            high = refused_by(0, finish);
+            if (error)
+                fail("APB read of EVENTS ended with pslverr");
+            else if (int'(data[7:0]) < low || int'(data[7:0]) > high)
+                fail($sformatf("EVENTS of channel 0 read %0d refused samples at the pclk edge of %0.3f ns, where %0d to %0d were refused at the ports in the %0.3f ns before it",
+                               data[7:0], finish, low, high, COPY_AGE_NS + 3.0 * period_ns));
+            reads = {reads, $sformatf(" %0d (%0d-%0d)", data[7:0], low, high)};
+        end
+        note({"EVENTS of channel 0 while its refused count steps:", reads});
+
+        change_enable(4'h1, 4'h0);
+        stop_sources(4'h1);
+        repeat (50) @(posedge clk);
+        apb_expect(ADDRESS_RUNNING, 32'h0);
+        if (beats_taken != 0)
+            fail($sformatf("%0d beats sent, where no dump was due", beats_taken));
+    endtask
+
     // A core or APB reset in each clk cycle after the last step of the
     // refused count of channel 0, through its Gray crossing to pclk. The
     // count steps at the second edge after the refused sample, and 21 is
@@ -2033,6 +2097,7 @@ module lokrum_ssc_tb;
         if (sweep_reads < 200)
             fail($sformatf("only %0d count reads", sweep_reads));
 
+        read_stepping_count();
         check_copies_after_apb_reset();
         clean_segment();
     endtask
