@@ -98,7 +98,7 @@ because it held for the plan as written.
    * - R2-1
      - Re-enabling a channel during its last dump changed the configuration under that dump.
      - Fixed. Capture waits until the channel is idle and the top holds no work of the old run (interface 2.3, 3.9).
-     - ``ssc_chan`` bench run test=enable, ``lokrum_ssc`` bench run test=reenable
+     - ``ssc_chan`` bench run test=enable, ``lokrum_ssc`` bench run test=reenable (also a re-enable while the last beat of the old run waits at the port)
    * - R2-2
      - The first interval was correlated with unaligned chips when its epoch fell inside a block.
      - Fixed. After capture, samples are accepted and discarded until the first epoch, which starts block 0 (interface 2.3).
@@ -114,7 +114,7 @@ because it held for the plan as written.
    * - R2-5
      - Gray-coded counts could change several bits at once, after a core reset or where one counter served several sources.
      - Fixed. Each count crossing to ``pclk`` steps by at most one per cycle: drops of all sources are first collected in a pending count on ``clk`` that feeds one Gray counter, and the APB copy is updated only when two successive samples agree (interface 3.8).
-     - ``lokrum_ssc`` bench run test=core_reset (a core reset with drop counts non-zero, every APB read a value the count held)
+     - ``lokrum_ssc`` bench run test=core_reset (a core reset with drop counts non-zero, every APB read a value the count held), test=count_sweep (reads of EVENTS back to back while the refused count steps in every ``clk`` cycle, each within six ``pclk`` cycles of the count)
 
 3. Reset cases
 ==============
