@@ -113,7 +113,7 @@ because it held for the plan as written.
      - ``lokrum_ssc`` bench run test=reenable
    * - R2-5
      - Gray-coded counts could change several bits at once, after a core reset or where one counter served several sources.
-     - Fixed. Each count crossing to ``pclk`` steps by at most one per cycle: drops of all sources are first collected in a pending count on ``clk`` that feeds one Gray counter, and the APB copy is updated only when two successive samples agree (interface 3.8).
+     - Fixed. Each count crossing to ``pclk`` steps by at most one per cycle: drops of all sources are first collected in a pending count on ``clk`` that feeds one Gray counter, and the APB copy takes a sample once the next sample is not below it (interface 3.8).
      - ``lokrum_ssc`` bench run test=core_reset (a core reset with drop counts non-zero, every APB read a value the count held), test=count_sweep (reads of EVENTS back to back while the refused count steps in every ``clk`` cycle, each within six ``pclk`` cycles of the count)
 
 3. Reset cases
@@ -204,9 +204,10 @@ The results are those of the last run of every listed run in the simulator
 
 Note that a zero-delay simulation moves every bit of a Gray count at the
 same instant. The count sweep therefore checks what each reset does to the
-counts, but cannot show a sample taken while several bits move. The agreement
-of two ``pclk`` samples guards that case, and it is judged by the structure
-of the crossing, not by the bench. Each new check was seen to fail on a planted
+counts, but cannot show a sample taken while several bits move. The copy's
+rule, which shows a sample only once the next one is not below it, guards
+that case, and it is judged by the structure of the crossing (specification,
+section 6.1), not by the bench. Each new check was seen to fail on a planted
 fault, in a copy of the RTL outside the repository: test=presetn_sweep on a
 register file that takes no setup phase from a transfer held through the
 reset, and test=count_sweep on a refused count that the APB reset also
