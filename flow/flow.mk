@@ -302,8 +302,8 @@ lokrum_ssc-views: $(LOKRUM_SSC_VIEWS)
 # The layout tables of the integration datasheet, read from the final
 # layouts and views of both levels. INTEGRATION_RUN names the run in each
 # table and must be set to the run that made the layouts. The datasheet
-# holds release 1.5's, which make check-integration-tables compares.
-INTEGRATION_RUN    ?= the final layouts and views of commit c2fa17e (run record R19)
+# holds release 1.7's, which make check-integration-tables compares.
+INTEGRATION_RUN    ?= the final layouts and views of commit 7d4fe3a (run record R21)
 INTEGRATION_INPUTS := $(ssc_chan_DIR)/final.def $(lokrum_ssc_DIR)/final.def \
                       $(ssc_chan_VIEWS)/ssc_chan.lef $(lokrum_ssc_VIEWS)/lokrum_ssc.lef \
                       $(foreach corner,$(VIEW_CORNERS),$(ssc_chan_VIEWS)/ssc_chan_$(corner).lib \
