@@ -1,19 +1,19 @@
 name,figure,value
 lokrum_ssc,bench_input_stalls,0
 lokrum_ssc,bench_sample_rate_ksps,4000
-lokrum_ssc,cell_area_um2,1.53202e+06
+lokrum_ssc,cell_area_um2,1.5193e+06
 lokrum_ssc,core_area_um2,6.55376e+06
 lokrum_ssc,die_area_um2,6.59992e+06
 lokrum_ssc,excepted_endpoints,3022
 lokrum_ssc,exceptions,17
-lokrum_ssc,hold_slack_ns,0.0774
+lokrum_ssc,hold_slack_ns,0.086776
 lokrum_ssc,max_delays_ns,43.4375
 lokrum_ssc,period_ns,7.8125
-lokrum_ssc,power_mw,122.231
-lokrum_ssc,setup_slack_ns,0.030087
-lokrum_ssc,synth_cells,55239
+lokrum_ssc,power_mw,121.902
+lokrum_ssc,setup_slack_ns,0.119284
+lokrum_ssc,synth_cells,55157
 lokrum_ssc,timed_endpoints,63262
-lokrum_ssc,wire_length_um,5.09709e+06
+lokrum_ssc,wire_length_um,5.13556e+06
 lokrum_ssc_eco,bench_input_stalls,0
 lokrum_ssc_eco,bench_sample_rate_ksps,4000
 lokrum_ssc_eco,cell_area_um2,1.53202e+06
