@@ -1624,3 +1624,55 @@ the smallest range R = 64. A profile whose only maxima are its ends is sent
 at R = 128 after one whose strongest mode gives a window start of 48, which
 it must keep (release 1.5's rule gives 0). Release 1.5's rule fails the run
 on every channel.
+
+15. Release 1.7: capture and count-copy repairs
+===============================================
+
+Release 1.7 lays the top out again from ``rtl/``, which holds release 1.6's
+mode rule and two repairs of the top, and steps the ID's revision to 0x04
+(ID 0x4C4B5304). The partition is release 1.5's. The top keeps release
+1.5's floorplan, pins, grid, spare modules and decoupling (sections 8, 9
+and 13).
+
+15.1 Repairs
+------------
+
+A channel's beats in the report arbiter's two-entry output queue count as
+its work, as its beats in the staging slots do, so the channel does not
+capture while a beat of its earlier run waits at the port (interface
+datasheet, section 3.9). The port register and the second entry each add a
+comparison of their beat's channel field to the channel's work signal.
+
+The APB copy of each count shows a sample once the next sample is not below
+it (section 6.1). Each of the 17 copies (176 bits) gains a Gray-to-binary
+converter on its synchronized sample and a magnitude comparator, and keeps
+its previous sample in binary. The two repairs add 235 cells to the
+synthesized top in synthesis's count (55,169 against 54,934 for release
+1.6's RTL), and no flop.
+
+15.2 Layout
+-----------
+
+The top's layout of release 1.7 runs release 1.5's scripts from the
+floorplan on, with release 1.4's pins. The one change is in the macro
+clocks (section 6.1): in channels 0, 2 and 3 the pair's second macro takes
+its clock from the first one's buffers. Table 27 gives the top's figures
+against release 1.6's, whose layout was release 1.5's (run records R19, R20
+and R21).
+
+Table 27. Top figures of releases 1.6 and 1.7.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.6 (R20)   Release 1.7 (R21)
+=====================================  ==================  ==================
+synthesized cells, sign-off's count    54,922              55,157
+utilization at the floorplan           66.8%               66.6%
+global route, tightest gcell           0 over, 113%        0 over, 112%
+setup slack                            +0.030 ns           +0.119 ns
+hold slack                             +0.077 ns           +0.087 ns
+worst register to a spare flop         185.9 um            172.1 um
+decoupling cells, typical              649.3 pF            673.7 pF
+workload power, whole design           122.23 mW           121.90 mW
+static IR drop, VDD and VSS            3.40 and 3.29 mV    3.87 and 3.73 mV
+clock slew, typical                    80 ps               87 ps
+=====================================  ==================  ==================
