@@ -114,6 +114,15 @@ R20    lokrum_ssc  ECO sign-off,   +0.031    0         +0.077    n/a        0   
                    build (FAIL)
 R20    ssc_chan    sign-off        +0.479    0         +0.080    0          0      0.741
 R20    lokrum_ssc  ECO sign-off    +0.030    0         +0.077    n/a        0      6.600
+R21    lokrum_ssc  clock tree,     n/a       n/a       n/a       n/a        n/a    6.600
+                   layout L1
+                   (stopped)
+R21    lokrum_ssc  final layout,   +0.119    0         +0.071    0          0      6.600
+                   layout L2
+R21    ssc_chan    sign-off,       +0.479    0         +0.080    0          0      0.741
+                   working build
+R21    ssc_chan    sign-off        +0.479    0         +0.080    0          0      0.741
+R21    lokrum_ssc  sign-off        +0.119    0         +0.087    0          0      6.600
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
 
 For the top the DRC column gives the router's violations up to R08. The kit's
@@ -176,3 +185,10 @@ runs, levels and record). The last two rows are the whole ``make signoff``
 of commit a9a5741 from a clean checkout with ``--record`` (run record R20);
 a first such run on commit 91ba711 was stopped in the partition's DRC and
 has no row.
+
+R21 is release 1.7, the top laid out again with the capture and count-copy
+repairs. Layout L1 stopped in the clock tree, before its global route;
+layout L2 is the release layout of the last two rows, which are the whole
+``make signoff`` of commit 7d4fe3a from a clean checkout with ``--record``
+(run record R21). The working-build row is the partition's sign-off on the
+same layouts before that run.
