@@ -82,8 +82,10 @@ L2      macro buffers are taps for the     0 over, tightest 112%   setup +0.119 
                                                                    172.1 um)
 ======  =================================  ======================  ===========================
 
-L1's macro clock step listed every tree net within 700 um of the pin of
-channel 0's second macro. Within 400 um the only net in time was the leaf
+A copy of the clock tree stage that lists every tree net within 700 um of
+each macro's clock pin, run outside the repository on L1's placement,
+showed the cause. Within 400 um of channel 0's second macro the only net in
+time was the leaf
 ``clknet_leaf_10_clk`` (139 um, 0.36 ns early), which the pair's first macro
 had already taken, so that it drove nine loads against a leaf of eight;
 the nets nearer the pin came 0.12 to 0.40 ns late. From L2 on the buffers
