@@ -449,8 +449,9 @@ Offset     Name         Type   Reset        Fields and errors
 The revision is 0x04 from release 1.7, a new layout of the top in which
 the output queue holds a capture (3.9) and the count copies follow a
 stepping count. It was 0x03 in release 1.6, whose metal-only change alters
-the mode rule of section 3.3, 0x02 in releases 1.3 to 1.5 (ID 0x4C4B5302) and 0x01 in releases 1.0 to 1.2 (ID 0x4C4B5301).
-Releases 1.4 and 1.5 changed only the layout, so they kept revision 0x02.
+the mode rule of section 3.3, 0x02 in releases 1.3 to 1.5 (ID 0x4C4B5302)
+and 0x01 in releases 1.0 to 1.2 (ID 0x4C4B5301). Releases 1.4 and 1.5
+changed only the layout, so they kept revision 0x02.
 
 Writes to any register of channel c's block while ENABLE bit c is 1 end with
 an error. Writes to RO registers end with an error. Bits outside the fields
@@ -462,9 +463,11 @@ channel's own counts, at its capture. DROPS is cleared only by a core
 reset. Each count steps by at most one per ``clk`` cycle and crosses to
 ``pclk`` in Gray code. Its APB copy takes a ``pclk`` sample once the next
 sample is not below it, so a sample taken while a clear changed several
-bits is never shown. A read returns a value
-that the count held at some time within the six ``pclk`` cycles (120 ns, 16
-``clk`` cycles) before the ``pclk`` edge that ends the read. A refused
+bits is shown only when the count has since held its value. A read returns
+a value that the count held at some time within the six ``pclk`` cycles
+(120 ns, 16 ``clk`` cycles) before the ``pclk`` edge that ends the read.
+This holds while two clears of a count (a capture and a core reset) are at
+least two ``pclk`` cycles apart. A refused
 sample enters the count of EVENTS bits 7:0 at the second ``clk`` edge after
 the edge at which it was refused.
 
