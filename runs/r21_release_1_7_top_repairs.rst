@@ -120,7 +120,9 @@ figures to ``runs/signoff.csv`` (the partition's are unchanged), the
 sign-off command ran with ``--release`` at both levels on the same build.
 The record run's report folders were copied before that. Continuous
 integration (``.ci/run``) passed on a clean clone of commit 7d4fe3a with an
-empty home folder in 2,071 s, beside the record run. The hand-off views
+empty home folder in 2,071 s, beside the record run, and on a clean clone
+of commit 66855c1 (documents after the release) in 1,643 s with the machine
+otherwise idle. The hand-off views
 (``make handoff``, 23 files) were built from the release build, and the
 withdrawn-macro check passed on them, the kit copy, the synthesized
 netlists and the final DEFs and GDS (346 files). ``make decap-budget`` read
@@ -212,7 +214,6 @@ surviving mutants               98                  25
   begin, since the first block is swept at once and the second waits for
   its strobe; the test counts the refusals at the ports, so it holds
   either way.
-- CI was not timed with the machine idle on release 1.7.
 - The results rest on one placer seed and thread count (eight), the IR
   figures are estimates with abstract SRAM views, and the RC corners are
   one nominal rule set scaled by 1.12 and 0.88.
