@@ -620,6 +620,8 @@ check-spares-fault:
 # ----------------------------------------------------------------------------
 
 # Release 1.5's top GDS against the ECO's, compared through the hierarchy.
+# It runs at release 1.6's commit d37f585, whose make builds both GDS and
+# sets ECO_MASK_LAYERS; from release 1.7 on nothing here builds the ECO's.
 # Only the metal and via layers that ECO_MASK_LAYERS names may change. The
 # report lists every GDS layer, and masks.txt holds the changed layers, which
 # are the masks to be made.
