@@ -464,12 +464,12 @@ reset. Each count steps by at most one per ``clk`` cycle and crosses to
 ``pclk`` in Gray code. Its APB copy takes a ``pclk`` sample once the next
 sample is not below it, so a sample taken while a clear changed several
 bits is shown only when the count has since held its value. A read returns
-a value that the count held at some time within the six ``pclk`` cycles
-(120 ns, 16 ``clk`` cycles) before the ``pclk`` edge that ends the read.
+a value that the count held at some time within the seven ``pclk`` cycles
+(140 ns, 18 ``clk`` cycles) before the ``pclk`` edge that ends the read.
 This holds while two clears of a count (a capture and a core reset) are at
-least two ``pclk`` cycles apart. A refused
-sample enters the count of EVENTS bits 7:0 at the second ``clk`` edge after
-the edge at which it was refused.
+least two ``pclk`` cycles apart. A refused sample enters the count of
+EVENTS bits 7:0 at the second ``clk`` edge after the edge at which it was
+refused.
 
 3.9 Clocks and resets
 ---------------------

@@ -58,8 +58,10 @@ module lokrum_ssc_tb;
     // agreement stage and the read register.
     localparam real COUNT_LAG_NS = 200.0;
 
-    // A read returns a value that the count held within this time before
-    // the pclk edge that ends it (six pclk cycles).
+    // The simulator clears every bit of a count at one instant, so no
+    // sample is torn and a read returns a value that the count held within
+    // six pclk cycles before the pclk edge that ends it. Interface datasheet
+    // section 3.8 allows seven, for a sample torn by a clear.
     localparam real COPY_AGE_NS = 120.0;
 
     // ------------------------------------------------------------------------
