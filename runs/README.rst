@@ -123,6 +123,10 @@ R21    ssc_chan    sign-off,       +0.479    0         +0.080    0          0   
                    working build
 R21    ssc_chan    sign-off        +0.479    0         +0.080    0          0      0.741
 R21    lokrum_ssc  sign-off        +0.119    0         +0.087    0          0      6.600
+R22    ssc_chan    final layout,   +0.585    0         +0.079    0          0      0.741
+                   CI (two runs)
+R22    lokrum_ssc  final layout,   +0.119    0         +0.071    0          0      6.600
+                   CI (two runs)
 =====  ==========  ==============  ========  ========  ========  =========  =====  ==========
 
 For the top the DRC column gives the router's violations up to R08. The kit's
@@ -192,3 +196,8 @@ layout L2 is the release layout of the last two rows, which are the whole
 ``make signoff`` of commit 7d4fe3a from a clean checkout with ``--record``
 (run record R21). The working-build row is the partition's sign-off on the
 same layouts before that run.
+
+R22 is continuous integration on clean clones of commits 9047901 and
+897dd3c, whose layouts of release 1.7 came out with the same figures. Its
+record gives the run time before and after the own checks were run side
+by side.
